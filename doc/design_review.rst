@@ -1,0 +1,163 @@
+Kyushu-RLD design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+with only the requirements and the plan. Each finding below is a failing case
+worked through the plan, its severity, the fix taken into the specification,
+and the testbench run or script that covers it. A second reading of the plan
+added the S cases, and writing the specification added the D cases, which
+change the architecture and were worked through the same way.
+
+Bench runs are named by their plusargs (tb/README.rst lists them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A descriptor entry is never invalidated and its 8-bit tag repeats every
+       256 slots, so a carrier idle for 256 slots whose next burst fails its
+       CRC releases the old payload, and entries from before a reset fire when
+       their tag comes round.
+     - high
+     - Valid array of 32 x `CARRIERS` flops beside the table, cleared by reset
+       and row by row at slot start, set by the descriptor write. Release needs
+       the valid bit and a matching tag.
+     - `test=idle`, `test=reset`, gate-level runs from random starts
+   * - R2
+     - Bank region and slot context selected by slot index: with 250 slots a
+       superframe, slot 248 and the next slot 0 share a region two slots apart.
+     - high
+     - Region, slot context and descriptor row are selected by the
+       free-running slot sequence number only.
+     - `test=superframe`
+   * - R3
+     - Slot 0's dwell read ahead from the old plan after a swap, and no
+       read-ahead at all for an unpredicted strobe.
+     - high
+     - Every slot's dwell is read after its boundary through one pipeline,
+       and the receive streams are delayed to match. Misaligned and missing
+       strobes are specified with an event, a stamp and the cut rule.
+     - `test=superframe`
+   * - R4
+     - Registered `rst_n` and `scan_en` pins, and the reset register next to
+       each slice, are scan flops that reset logic or capture during shift.
+     - high
+     - `clk_core`, `rst_n`, `scan_en`, `test_mode`, `scan_in`, `scan_out` are
+       not registered at the slice pins, and the test-mode reset bypass comes
+       after the last reset register.
+     - scan shift simulation of every chain on the final netlists
+   * - R5
+     - Per-burst port grant: the second of two slices on one port reaches the
+       pins 38 cycles after its decision.
+     - high
+     - Beats interleave on a port, and the tag carries source slice, first,
+       last and truncated. S2 replaces the arbitration of the uncontended case.
+     - `test=shared`, `FIGURE release_latency_cycles`
+   * - R6
+     - Two full slices on one port fill it exactly at 528-cycle slots, so any
+       lost cycle a burst grows a backlog until releases are cut.
+     - high
+     - First bank read on the decision edge, header followed by payload,
+       next descriptor prefetched, port never idle while a beat and a credit
+       wait. With S2 the two slices alternate cycle by cycle.
+     - `test=shared` (two full slices a port, 64 slots, no cut)
+   * - R7
+     - A burst that straddles a slot boundary writes its last words and its
+       descriptor into the next slot.
+     - medium
+     - The slot sequence number is latched in the carrier context at the
+       header and used by every write and the descriptor.
+     - `test=basic`
+   * - R8
+     - A cut between a header and its first payload beat leaves the burst open.
+     - medium
+     - A cut always closes the open burst with a beat tagged last and
+       truncated.
+     - `test=contention`
+   * - R9
+     - `core_rst_n` alone with credits outstanding overruns the switch or
+       starves the port, and leaves a burst without its last beat.
+     - medium
+     - Credit counts reset to the switch depth and ignore credits in reset.
+       Minimum reset width 64 cycles against a 48-cycle credit return. The
+       interface states what the switch sees of an open burst.
+     - `test=reset`
+   * - R10
+     - A 100 um band cannot hold the east edge pins and their tracks.
+     - high
+     - Beam counters in the centre strip, east and west pins on Metal3 and
+       Metal5, band height derived from pins and tracks.
+     - top global route and the floorplan check script
+   * - R11
+     - An access in the first cycle after a short `presetn` completes on the
+       previous acknowledge.
+     - medium
+     - Level handshake. The APB side's acknowledge synchronizer has no reset,
+       and no request starts until the acknowledge has fallen.
+     - `test=apb`
+   * - R12
+     - Four framers end bursts of one beam in one cycle, and a counter that
+       takes one increment a cycle loses counts.
+     - medium
+     - Beam counters add up to four a cycle.
+     - `test=beams`
+   * - S1
+     - After `core_rst_n`, A is active again and its contents are stale or
+       random, so good bursts go to wrong ports with wrong beams and no error.
+     - high
+     - Plan-valid flag, cleared by `core_rst_n` and set when the first armed
+       swap takes effect. While it is 0 every dwell is inactive.
+     - `test=reset`
+   * - S2
+     - With two slices on one port, each slice drains at half rate, its FIFO
+       fills, and later headers wait behind about five beats: about 16 cycles
+       of latency against the bound of 8.
+     - high
+     - The top sends each slice the count `n` of slices on its port and its
+       rank `r`, and a slice starts beats only in cycles whose slot count mod
+       `n` is `r`. No queue forms and every header keeps its latency of 6.
+     - `test=shared` (latency of every burst of both slices)
+   * - S3
+     - `SLOT_CYCLES` of 520 with 252-byte bursts on all carriers needs 528
+       output cycles a slot on a shared port, so the release falls behind
+       until cut.
+     - medium
+     - `SLOT_CYCLES` must be at least 66 x `CARRIERS`, and smaller writes
+       complete with `pslverr`.
+     - `test=apb`
+   * - S4
+     - `presetn` while a `SLOT_CYCLES` write crosses to the core clears the
+       held address and data, so the core writes a wrong value.
+     - medium
+     - Held address, data and direction have no reset and load only while no
+       request or acknowledge is in flight.
+     - `test=apb`
+   * - D1
+     - A six-entry crossbar FIFO covers the six beats in flight over the
+       three-cycle ready loop each way only if the ready level falls when the
+       FIFO holds one beat, so a port streaming one beat a cycle drops its
+       ready level every other cycle and loses throughput.
+     - medium
+     - Eight entries: six for the loop and two for streaming.
+     - `test=credits`, workload run
+   * - D2
+     - The descriptor of a burst that ends in the last cycle of slot s+1 is
+       written a few cycles after slot s+2 begins, so a release that looks at
+       the valid row at once misses it.
+     - medium
+     - The sequencer reads the valid row six cycles after the slot begins and
+       takes its first decision twelve cycles after.
+     - `test=basic` (bursts straddling into the last cycles)
+   * - D3
+     - Two slices sharing a port that both decide twelve cycles after the
+       slot begins start their headers in the same cycle.
+     - medium
+     - The first decision is offset by the rank `r`, and 12 is a multiple of
+       every `n`, so each slice starts in its own beat slot.
+     - `test=shared`
