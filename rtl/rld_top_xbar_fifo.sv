@@ -1,0 +1,81 @@
+// Eight-beat crossbar FIFO for the release bus of one slice, with its ready level.
+module rld_top_xbar_fifo (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+
+    // FROM THE SLICE
+    input  logic        write,
+    input  logic [7:0]  write_tag,
+    input  logic [63:0] write_data,
+    output logic        ready,
+
+    // HEAD, TO THE PORT ARBITERS
+    output logic        head_valid,
+    output logic [7:0]  head_tag,
+    output logic [63:0] head_data,
+    input  logic        pop
+);
+
+    localparam int DEPTH = 8;
+    // A beat may land in each of the five edges after ready falls: the beat already
+    // in the slice output register and three more presented on the sampled level.
+    localparam int READY_LIMIT = DEPTH - 5;
+
+    logic [71:0] storage [DEPTH];
+    logic [DEPTH-1:0] entry_clk;
+    logic [2:0]  write_pointer;
+    logic [2:0]  read_pointer;
+    logic [3:0]  count;
+
+    // STORAGE
+    // No reset: an entry is read only after it has been written.
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+        rld_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (write && write_pointer == 3'(i)),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk[i])
+        );
+
+        logic [71:0] entry;
+
+        always_ff @(posedge entry_clk[i]) begin
+            entry <= {write_tag, write_data};
+        end
+
+        assign storage[i] = entry;
+    end
+
+    // POINTERS
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= '0;
+            read_pointer  <= '0;
+            count         <= '0;
+        end else begin
+            if (write) begin
+                write_pointer <= write_pointer + 3'd1;
+            end
+            if (pop) begin
+                read_pointer <= read_pointer + 3'd1;
+            end
+            count <= count + 4'(write) - 4'(pop);
+        end
+    end
+
+    // READY LEVEL
+    // Taken from the count before this edge's pop, which can only overstate the fill.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready <= 1'b0;
+        end else begin
+            ready <= count + 4'(write) <= 4'(READY_LIMIT);
+        end
+    end
+
+    assign head_valid = count != 4'd0;
+    assign head_tag   = storage[read_pointer][71:64];
+    assign head_data  = storage[read_pointer][63:0];
+
+endmodule
