@@ -431,8 +431,9 @@ module rld_top (
     assign scan_out = {2'b00, slice_scan_out[3]};
 
     // CROSSBAR FIFOS
-    logic [3:0]  head_valid;
-    logic [7:0]  head_tag  [4];
+    logic [3:0]  head_request [4]; // by slice, one bit a port
+    logic [3:0]  port_request [4]; // by port, one bit a slice
+    logic [5:0]  head_tag     [4];
     logic [63:0] head_data [4];
     logic [3:0]  pop;
     logic [3:0]  grant     [4]; // by port, one bit a slice
@@ -441,17 +442,17 @@ module rld_top (
         assign pop[k] = grant[0][k] || grant[1][k] || grant[2][k] || grant[3][k];
 
         rld_top_xbar_fifo u_fifo (
-            .clk        (clk_core),
-            .rst_n      (core_rst_sync_n),
-            .scan_en    (scan_en),
-            .write      (rel_valid[k]),
-            .write_tag  (rel_tag[k]),
-            .write_data (rel_data[k]),
-            .ready      (rel_ready[k]),
-            .head_valid (head_valid[k]),
-            .head_tag   (head_tag[k]),
-            .head_data  (head_data[k]),
-            .pop        (pop[k])
+            .clk          (clk_core),
+            .rst_n        (core_rst_sync_n),
+            .scan_en      (scan_en),
+            .write        (rel_valid[k]),
+            .write_tag    (rel_tag[k]),
+            .write_data   (rel_data[k]),
+            .ready        (rel_ready[k]),
+            .head_request (head_request[k]),
+            .head_tag     (head_tag[k]),
+            .head_data    (head_data[k]),
+            .pop          (pop[k])
         );
     end
 
@@ -481,17 +482,21 @@ module rld_top (
             .credit_ok  (credit_ok[p])
         );
 
-        rld_top_port_arbiter #(.PORT(2'(p))) u_arbiter (
-            .clk        (clk_core),
-            .rst_n      (core_rst_sync_n),
-            .head_valid (head_valid),
-            .head_tag   (head_tag),
-            .head_data  (head_data),
-            .credit_ok  (credit_ok[p]),
-            .grant      (grant[p]),
-            .beat_valid (xbar_valid[p]),
-            .beat_tag   (xbar_tag[p]),
-            .beat_data  (xbar_data[p])
+        for (genvar k = 0; k < 4; k++) begin : g_request
+            assign port_request[p][k] = head_request[k][p];
+        end
+
+        rld_top_port_arbiter u_arbiter (
+            .clk          (clk_core),
+            .rst_n        (core_rst_sync_n),
+            .head_request (port_request[p]),
+            .head_tag     (head_tag),
+            .head_data    (head_data),
+            .credit_ok    (credit_ok[p]),
+            .grant        (grant[p]),
+            .beat_valid   (xbar_valid[p]),
+            .beat_tag     (xbar_tag[p]),
+            .beat_data    (xbar_data[p])
         );
 
         rld_top_framer u_framer (

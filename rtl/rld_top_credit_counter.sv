@@ -10,7 +10,8 @@ module rld_top_credit_counter (
     localparam logic [5:0] SWITCH_DEPTH = 6'd32;
 
     logic       credit_q;
-    logic [5:0] count;
+    logic [5:0] in_flight; // beats sent and not yet returned
+    logic       exhausted;
 
     // PIN REGISTER
     always_ff @(posedge clk or negedge rst_n) begin
@@ -22,15 +23,17 @@ module rld_top_credit_counter (
     end
 
     // COUNT
-    // The flag is formed from the count's next value so that a grant of the last credit stops the next one.
+    // The flag is formed from the next count, so a beat that takes the last credit stops the one after it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count     <= SWITCH_DEPTH;
-            credit_ok <= 1'b1;
+            in_flight <= '0;
+            exhausted <= 1'b0;
         end else begin
-            count     <= count + 6'(credit_q) - 6'(beat_sent);
-            credit_ok <= credit_q || (beat_sent ? count[5:1] != 5'd0 : count != 6'd0);
+            in_flight <= in_flight + 6'(beat_sent) - 6'(credit_q);
+            exhausted <= !credit_q && (beat_sent ? in_flight == SWITCH_DEPTH - 6'd1 : in_flight == SWITCH_DEPTH);
         end
     end
+
+    assign credit_ok = !exhausted;
 
 endmodule

@@ -1,13 +1,11 @@
 // Beat-by-beat round-robin arbiter and crossbar output register of one east port.
-module rld_top_port_arbiter #(
-    parameter logic [1:0] PORT = 2'd0
-) (
+module rld_top_port_arbiter (
     input  logic        clk,
     input  logic        rst_n,
 
     // FIFO HEADS
-    input  logic [3:0]  head_valid,
-    input  logic [7:0]  head_tag  [4],
+    input  logic [3:0]  head_request, // one bit a slice
+    input  logic [5:0]  head_tag  [4],
     input  logic [63:0] head_data [4],
     input  logic        credit_ok,
     output logic [3:0]  grant,
@@ -28,7 +26,7 @@ module rld_top_port_arbiter #(
     // REQUESTS
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            request[k] = head_valid[k] && head_tag[k][7:6] == PORT && credit_ok;
+            request[k] = head_request[k] && credit_ok;
         end
     end
 
@@ -51,7 +49,7 @@ module rld_top_port_arbiter #(
         data_next = '0;
         for (int k = 0; k < 4; k++) begin
             if (grant[k]) begin
-                tag_next  = tag_next | head_tag[k][5:0];
+                tag_next  = tag_next | head_tag[k];
                 data_next = data_next | head_data[k];
             end
         end

@@ -11,8 +11,8 @@ module rld_top_xbar_fifo (
     output logic        ready,
 
     // HEAD, TO THE PORT ARBITERS
-    output logic        head_valid,
-    output logic [7:0]  head_tag,
+    output logic [3:0]  head_request, // head beat waiting, one bit an output port
+    output logic [5:0]  head_tag,
     output logic [63:0] head_data,
     input  logic        pop
 );
@@ -27,6 +27,10 @@ module rld_top_xbar_fifo (
     logic [2:0]  write_pointer;
     logic [2:0]  read_pointer;
     logic [3:0]  count;
+    logic [1:0]  port_at_read;
+    logic [1:0]  port_after_read;
+    logic [1:0]  head_port_next;
+    logic        head_valid_next;
 
     // STORAGE
     // No reset: an entry is read only after it has been written.
@@ -74,8 +78,34 @@ module rld_top_xbar_fifo (
         end
     end
 
-    assign head_valid = count != 4'd0;
-    assign head_tag   = storage[read_pointer][71:64];
-    assign head_data  = storage[read_pointer][63:0];
+    // HEAD REQUEST
+    // Registered from the next pointer state, so that the arbiters start from a flop
+    // and not from the storage read mux.
+    assign port_at_read    = storage[read_pointer][71:70];
+    assign port_after_read = storage[read_pointer + 3'd1][71:70];
+    assign head_valid_next = write || (count != 4'd0 && !(count == 4'd1 && pop));
+
+    always_comb begin
+        if (count == 4'd0 || (count == 4'd1 && pop)) begin
+            head_port_next = write_tag[7:6];
+        end else if (pop) begin
+            head_port_next = port_after_read;
+        end else begin
+            head_port_next = port_at_read;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_request <= '0;
+        end else begin
+            for (int p = 0; p < 4; p++) begin
+                head_request[p] <= head_valid_next && head_port_next == 2'(p);
+            end
+        end
+    end
+
+    assign head_tag  = storage[read_pointer][69:64];
+    assign head_data = storage[read_pointer][63:0];
 
 endmodule
