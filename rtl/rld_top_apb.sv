@@ -34,7 +34,7 @@ module rld_top_apb (
 
     logic        ack_sync;
     logic [3:0]  status_sync;
-    logic        setup;
+    logic        start;
     logic        local_register;
     logic        waiting;
     logic        load;
@@ -66,7 +66,9 @@ module rld_top_apb (
     );
 
     // DECODE
-    assign setup          = psel && !penable;
+    // An access is taken from its first selected cycle, so one whose setup phase fell
+    // in the APB reset is still served from its access phase.
+    assign start          = psel && !waiting && !pready;
     assign local_register = paddr[11:3] == 9'd0;
     assign load           = waiting && core_ready && !request && !ack_sync;
     assign status_word    = {27'd0, status_sync, !core_ready};
@@ -97,15 +99,15 @@ module rld_top_apb (
             prdata  <= '0;
         end else begin
             pready <= 1'b0;
-            if (setup && local_register) begin
+            if (start && local_register) begin
                 pready  <= 1'b1;
                 pslverr <= 1'b0;
                 prdata  <= paddr[2] ? status_word : IDENTIFICATION;
-            end else if (setup && !core_ready) begin
+            end else if (start && !core_ready) begin
                 pready  <= 1'b1;
                 pslverr <= 1'b1;
                 prdata  <= '0;
-            end else if (setup) begin
+            end else if (start) begin
                 waiting <= 1'b1;
             end else if (waiting && !core_ready) begin
                 waiting <= 1'b0;

@@ -68,6 +68,10 @@ module rld_top_xbar_fifo (
         end
     end
 
+    // OVERFLOW CHECK
+    // A slice that keeps to the ready rule never writes a full FIFO.
+    assert property (@(posedge clk) !(write && count == 4'(DEPTH)));
+
     // READY LEVEL
     // Taken from the count before this edge's pop, which can only overstate the fill.
     always_ff @(posedge clk or negedge rst_n) begin
