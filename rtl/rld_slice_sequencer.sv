@@ -287,7 +287,7 @@ module rld_slice_sequencer #(
     logic       start_cut;
 
     // A beat that starts in the first cycle of slot s+4 is replaced: a header is dropped, a payload beat closes the burst
-    assign start_cut = start_valid && running_now && (seq_now[1:0] == start_slot);
+    assign start_cut = start_valid && (start_kind != KIND_CLOSE) && running_now && (seq_now[1:0] == start_slot);
 
     // DECISIONS FOR THE NEXT CYCLE
     logic       header_slot;
