@@ -493,6 +493,8 @@ Where requests meet
   length.
 - A counter cleared in the same cycle as it counts: the clear wins and the
   count of that cycle is lost.
+- An `IRQ_STATUS` bit cleared in the same cycle as its event: the event wins
+  and the bit stays set.
 
 Resets
 ------
@@ -525,9 +527,11 @@ not, never corrupted, because the address and data that the core samples are
 held without reset and loaded only while no request or acknowledge is in
 flight.
 
-An access that starts in the first cycle after either reset is served
-normally once the core is out of reset. It never completes on an acknowledge
-left over from before the reset.
+An access that starts in the first cycle after `presetn` rises is served
+normally. An access that starts after `core_rst_n` rises is served normally
+once `STATUS` bit 0 reads 0, which takes up to two `clk_core` and three
+`pclk` cycles. Until then it completes at once with `pslverr`. No access ever
+completes on an acknowledge left over from before a reset.
 
 Slice ports
 -----------

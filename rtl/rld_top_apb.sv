@@ -66,9 +66,7 @@ module rld_top_apb (
     );
 
     // DECODE
-    // An access is taken from its first selected cycle, so one whose setup phase fell
-    // in the APB reset is still served from its access phase.
-    assign start          = psel && !waiting && !pready;
+    assign start          = psel && penable && !waiting && !pready;
     assign local_register = paddr[11:3] == 9'd0;
     assign load           = waiting && core_ready && !request && !ack_sync;
     assign status_word    = {27'd0, status_sync, !core_ready};
