@@ -159,7 +159,7 @@ module rld_slice #(
     logic [2:0]  descriptor_push_carrier;
     logic [5:0]  descriptor_length;
     logic [7:0]  descriptor_terminal;
-    logic [5:0][3:0] event_count;
+    logic [5:0][CARRIERS+1:0] event_raise;
 
     rld_slice_parser #(
         .CARRIERS (CARRIERS)
@@ -167,14 +167,14 @@ module rld_slice #(
         .clk                 (clk_core),
         .rst_n               (reset_n),
         .scan_en             (scan_en),
-        .beat_valid          (rx_valid_q),
-        .beat_start          (rx_start_q),
-        .beat_end            (rx_end_q),
-        .beat_carrier        (rx_carrier_q),
-        .beat_data           (rx_data_q),
-        .slot_start          (slot_start_q),
-        .seq_now             (seq_now),
-        .active_now          (active_now),
+        .rx_valid            (rx_valid_q),
+        .rx_start            (rx_start_q),
+        .rx_end              (rx_end_q),
+        .rx_carrier          (rx_carrier_q),
+        .rx_data             (rx_data_q),
+        .rx_slot_start       (slot_start_q),
+        .rx_seq              (seq_now),
+        .rx_active           (active_now),
         .queue_full          (queue_full),
         .push                (push),
         .push_bank           (push_bank),
@@ -185,11 +185,11 @@ module rld_slice #(
         .descriptor_carrier  (descriptor_push_carrier),
         .descriptor_length   (descriptor_length),
         .descriptor_terminal (descriptor_terminal),
-        .hdr_count           (event_count[0]),
-        .len_count           (event_count[1]),
-        .crc_count           (event_count[2]),
-        .inactive_count      (event_count[3]),
-        .overrun_count       (event_count[5])
+        .hdr_raise           (event_raise[0]),
+        .len_raise           (event_raise[1]),
+        .crc_raise           (event_raise[2]),
+        .inactive_raise      (event_raise[3]),
+        .overrun_raise       (event_raise[5])
     );
 
     // BANKS
@@ -246,7 +246,7 @@ module rld_slice #(
     );
 
     // SEQUENCER
-    logic [1:0] late_count;
+    logic [2:0] late_raise;
 
     rld_slice_sequencer #(
         .CARRIERS (CARRIERS)
@@ -282,20 +282,21 @@ module rld_slice #(
         .rel_valid          (rel_valid),
         .rel_tag            (rel_tag),
         .rel_data           (rel_data),
-        .late_count         (late_count)
+        .late_raise         (late_raise)
     );
 
-    assign event_count[4] = 4'(late_count);
+    assign event_raise[4] = (CARRIERS + 2)'(late_raise);
 
     // EVENTS
     logic [5:0] event_pulse;
 
     rld_slice_events #(
-        .EVENTS (6)
+        .EVENTS (6),
+        .WIDTH  (CARRIERS + 2)
     ) u_events (
         .clk   (clk_core),
         .rst_n (reset_n),
-        .count (event_count),
+        .raise (event_raise),
         .pulse (event_pulse)
     );
 

@@ -7,16 +7,16 @@ module rld_slice_parser #(
     input  logic        scan_en,
 
     // BEAT FROM THE PIN REGISTERS
-    input  logic        beat_valid,
-    input  logic        beat_start,
-    input  logic        beat_end,
-    input  logic [3:0]  beat_carrier,
-    input  logic [31:0] beat_data,
+    input  logic        rx_valid,
+    input  logic        rx_start,
+    input  logic        rx_end,
+    input  logic [3:0]  rx_carrier,
+    input  logic [31:0] rx_data,
 
-    // SLOT IN PROGRESS
-    input  logic        slot_start,
-    input  logic [7:0]  seq_now,
-    input  logic        active_now,
+    // SLOT OF THAT BEAT
+    input  logic        rx_slot_start,
+    input  logic [7:0]  rx_seq,
+    input  logic        rx_active,
 
     // BANK WRITE
     input  logic [1:0]  queue_full,
@@ -32,13 +32,70 @@ module rld_slice_parser #(
     output logic [5:0]  descriptor_length,
     output logic [7:0]  descriptor_terminal,
 
-    // EVENT COUNTS OF THIS CYCLE
-    output logic [3:0]  hdr_count,
-    output logic [3:0]  inactive_count,
-    output logic [3:0]  overrun_count,
-    output logic [3:0]  len_count,
-    output logic [3:0]  crc_count
+    // EVENTS OF THIS CYCLE
+    output logic [CARRIERS+1:0] hdr_raise,
+    output logic [CARRIERS+1:0] inactive_raise,
+    output logic [CARRIERS+1:0] overrun_raise,
+    output logic [CARRIERS+1:0] len_raise,
+    output logic [CARRIERS+1:0] crc_raise
 );
+
+    // RECEIVE STAGE
+    // The data term of the CRC-16 and the header check are formed here, so the carrier loop keeps only the 16-bit term.
+    logic        beat_valid;
+    logic        beat_start;
+    logic        beat_end;
+    logic [2:0]  beat_carrier;
+    logic [CARRIERS-1:0] beat_select;  // one-hot carrier, zero for a carrier out of range
+    logic [31:0] beat_data;
+    logic [15:0] data_crc;
+    logic        header_good;
+    logic        slot_start;
+    logic [7:0]  seq_now;
+    logic        active_now;
+    logic [15:0] rx_data_crc;
+    logic        rx_header_good;
+
+    rld_slice_crc16 u_data_crc (
+        .crc_in  (16'h0000),
+        .data    (rx_data),
+        .crc_out (rx_data_crc)
+    );
+
+    rld_slice_header_check u_header_check (
+        .header (rx_data),
+        .good   (rx_header_good)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_valid   <= 1'b0;
+            beat_start   <= 1'b0;
+            beat_end     <= 1'b0;
+            beat_carrier <= 3'd0;
+            beat_select  <= '0;
+            beat_data    <= 32'd0;
+            data_crc     <= 16'd0;
+            header_good  <= 1'b0;
+            slot_start   <= 1'b0;
+            seq_now      <= 8'd0;
+            active_now   <= 1'b0;
+        end else begin
+            beat_valid   <= rx_valid;
+            beat_start   <= rx_start;
+            beat_end     <= rx_end;
+            beat_carrier <= rx_carrier[2:0];
+            for (int c = 0; c < CARRIERS; c++) begin
+                beat_select[c] <= (rx_carrier == 4'(c));
+            end
+            beat_data    <= rx_data;
+            data_crc     <= rx_data_crc;
+            header_good  <= rx_header_good;
+            slot_start   <= rx_slot_start;
+            seq_now      <= rx_seq;
+            active_now   <= rx_active;
+        end
+    end
 
     // CARRIER CONTEXTS
     logic        open       [CARRIERS];  // header seen, trailer not yet
@@ -69,23 +126,6 @@ module rld_slice_parser #(
         end
     end
 
-    // BEAT DECODE
-    logic       carrier_good;
-    logic [2:0] carrier;
-    logic       header_beat;
-    logic       payload_beat;
-    logic       trailer_beat;
-    logic       burst_open;
-    logic       discard;
-
-    assign carrier_good = (beat_carrier < 4'(CARRIERS));
-    assign carrier      = beat_carrier[2:0];
-    assign burst_open   = carrier_good && open_now[carrier];
-    assign header_beat  = beat_valid && carrier_good && beat_start && !beat_end;
-    assign payload_beat = beat_valid && burst_open && !beat_start && !beat_end;
-    assign trailer_beat = beat_valid && burst_open && !beat_start && beat_end;
-    assign discard      = beat_valid && !header_beat && !payload_beat && !trailer_beat;
-
     // SELECTED CONTEXT
     logic        old_hdr_error;
     logic        old_inactive;
@@ -97,27 +137,59 @@ module rld_slice_parser #(
     logic [6:0]  old_count;
     logic [15:0] old_crc;
     logic [31:0] old_half;
+    logic        old_open;
+    logic        old_seen;
 
-    assign old_hdr_error = hdr_error[carrier];
-    assign old_inactive  = inactive[carrier];
-    assign old_overrun   = overrun[carrier];
-    assign old_too_long  = too_long[carrier];
-    assign old_seq       = seq[carrier];
-    assign old_length    = length[carrier];
-    assign old_terminal  = terminal[carrier];
-    assign old_count     = count[carrier];
-    assign old_crc       = crc[carrier];
-    assign old_half      = half[carrier];
+    always_comb begin
+        old_hdr_error = 1'b0;
+        old_inactive  = 1'b0;
+        old_overrun   = 1'b0;
+        old_too_long  = 1'b0;
+        old_seq       = '0;
+        old_length    = '0;
+        old_terminal  = '0;
+        old_count     = '0;
+        old_crc       = '0;
+        old_half      = '0;
+        old_open      = 1'b0;
+        old_seen      = 1'b0;
+        for (int c = 0; c < CARRIERS; c++) begin
+            if (beat_select[c]) begin
+                old_hdr_error = old_hdr_error | hdr_error[c];
+                old_inactive  = old_inactive | inactive[c];
+                old_overrun   = old_overrun | overrun[c];
+                old_too_long  = old_too_long | too_long[c];
+                old_seq       = old_seq | seq[c];
+                old_length    = old_length | length[c];
+                old_terminal  = old_terminal | terminal[c];
+                old_count     = old_count | count[c];
+                old_crc       = old_crc | crc[c];
+                old_half      = old_half | half[c];
+                old_open      = old_open | open_now[c];
+                old_seen      = old_seen | seen_now[c];
+            end
+        end
+    end
 
-    // HEADER
-    logic header_good;
+    // BEAT DECODE
+    logic       carrier_good;
+    logic [2:0] carrier;
+    logic       header_beat;
+    logic       payload_beat;
+    logic       trailer_beat;
+    logic       burst_open;
+    logic       discard;
 
-    rld_slice_header_check u_header_check (
-        .header (beat_data),
-        .good   (header_good)
-    );
+    assign carrier_good = (beat_select != '0);
+    assign carrier      = beat_carrier;
+    assign burst_open   = old_open;
+    assign header_beat  = beat_valid && carrier_good && beat_start && !beat_end;
+    assign payload_beat = beat_valid && burst_open && !beat_start && !beat_end;
+    assign trailer_beat = beat_valid && burst_open && !beat_start && beat_end;
+    assign discard      = beat_valid && !header_beat && !payload_beat && !trailer_beat;
 
     // PAYLOAD
+    logic [15:0] shifted_crc;
     logic [15:0] next_crc;
     logic        clean;
     logic        word_taken;
@@ -126,11 +198,13 @@ module rld_slice_parser #(
     logic        word_needed;
     logic        word_lost;
 
-    rld_slice_crc16 u_crc16 (
+    rld_slice_crc16 u_context_crc (
         .crc_in  (old_crc),
-        .data    (beat_data),
-        .crc_out (next_crc)
+        .data    (32'd0),
+        .crc_out (shifted_crc)
     );
+
+    assign next_crc = shifted_crc ^ data_crc;
 
     assign clean        = !old_hdr_error && !old_inactive && !old_overrun;
     assign word_taken   = (old_count <= {1'b0, old_length});
@@ -156,7 +230,7 @@ module rld_slice_parser #(
     logic close_good;
 
     // A header on an open burst closes it as well, with whatever error it carries
-    assign closing        = trailer_beat || (header_beat && open_now[carrier]);
+    assign closing        = trailer_beat || (header_beat && old_open);
     assign close_hdr      = closing && old_hdr_error;
     assign close_inactive = closing && !old_hdr_error && old_inactive;
     assign close_overrun  = closing && !old_hdr_error && !old_inactive && (old_overrun || (trailer_beat && word_lost));
@@ -176,7 +250,7 @@ module rld_slice_parser #(
         logic state_clk;
         logic data_clk;
 
-        assign selected = (header_beat || payload_beat || trailer_beat) && (carrier == 3'(c));
+        assign selected = (header_beat || payload_beat || trailer_beat) && beat_select[c];
 
         rld_clock_gate u_state_gate (
             .clk         (clk),
@@ -219,7 +293,7 @@ module rld_slice_parser #(
                 open_bit      <= 1'b1;
                 older_bit     <= 1'b0;
                 seen_bit      <= 1'b1;
-                hdr_error_bit <= !header_good || seen_now[c];
+                hdr_error_bit <= !header_good || old_seen;
                 inactive_bit  <= !active_now;
                 overrun_bit   <= 1'b0;
                 too_long_bit  <= 1'b0;
@@ -274,27 +348,26 @@ module rld_slice_parser #(
         assign half[c]      = half_value;
     end
 
-    // EVENT COUNTS
-    // Late closes can fall on several carriers at once, so events are counted, not flagged.
+    // EVENTS
+    // Late closes can fall on several carriers at once, so each carrier raises its own bit.
     always_comb begin
-        hdr_count      = 4'(discard) + 4'(close_hdr);
-        inactive_count = 4'(close_inactive);
-        overrun_count  = 4'(close_overrun);
-        len_count      = 4'(close_len);
-        crc_count      = 4'(close_crc);
         for (int c = 0; c < CARRIERS; c++) begin
-            if (late[c]) begin
-                if (hdr_error[c]) begin
-                    hdr_count = hdr_count + 4'd1;
-                end else if (inactive[c]) begin
-                    inactive_count = inactive_count + 4'd1;
-                end else if (overrun[c]) begin
-                    overrun_count = overrun_count + 4'd1;
-                end else begin
-                    len_count = len_count + 4'd1;
-                end
-            end
+            hdr_raise[c]      = late[c] && hdr_error[c];
+            inactive_raise[c] = late[c] && !hdr_error[c] && inactive[c];
+            overrun_raise[c]  = late[c] && !hdr_error[c] && !inactive[c] && overrun[c];
+            len_raise[c]      = late[c] && !hdr_error[c] && !inactive[c] && !overrun[c];
+            crc_raise[c]      = 1'b0;
         end
+        hdr_raise[CARRIERS]        = close_hdr;
+        hdr_raise[CARRIERS+1]      = discard;
+        inactive_raise[CARRIERS]   = close_inactive;
+        inactive_raise[CARRIERS+1] = 1'b0;
+        overrun_raise[CARRIERS]    = close_overrun;
+        overrun_raise[CARRIERS+1]  = 1'b0;
+        len_raise[CARRIERS]        = close_len;
+        len_raise[CARRIERS+1]      = 1'b0;
+        crc_raise[CARRIERS]        = close_crc;
+        crc_raise[CARRIERS+1]      = 1'b0;
     end
 
 endmodule

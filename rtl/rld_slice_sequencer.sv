@@ -43,7 +43,7 @@ module rld_slice_sequencer #(
     output logic                rel_valid,
     output logic [7:0]          rel_tag,
     output logic [63:0]         rel_data,
-    output logic [1:0]          late_count
+    output logic [2:0]          late_raise
 );
 
     // BEAT SLOTS
@@ -419,7 +419,7 @@ module rld_slice_sequencer #(
     end
 
     // One event for each truncated and each unsent burst
-    assign late_count = 2'(start_cut) + 2'(close_beat) + 2'(drain);
+    assign late_raise = {start_cut, close_beat, drain};
 
     // MACRO STAGE
     logic       macro_valid;
