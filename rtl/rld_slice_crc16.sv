@@ -6,14 +6,16 @@ module rld_slice_crc16 (
 );
 
     always_comb begin
-        crc_out = crc_in;
+        logic [15:0] state;
+        state = crc_in;
         for (int i = 31; i >= 0; i--) begin
-            if (crc_out[15] ^ data[i]) begin
-                crc_out = {crc_out[14:0], 1'b0} ^ 16'h1021;
+            if (state[15] ^ data[i]) begin
+                state = {state[14:0], 1'b0} ^ 16'h1021;
             end else begin
-                crc_out = {crc_out[14:0], 1'b0};
+                state = {state[14:0], 1'b0};
             end
         end
+        crc_out = state;
     end
 
 endmodule
