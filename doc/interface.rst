@@ -171,11 +171,15 @@ A burst is good when all of these hold, and it is then buffered and released:
 - the slice's write queue did not overflow while it arrived.
 
 A burst that fails one of these is dropped whole, and one event is counted
-for it (see Events). A beat with `rxK_carrier` at or above `CARRIERS`, a
-payload or trailer beat on a carrier with no open burst, and a beat with both
-`rxK_start` and `rxK_end` high are discarded and counted as header errors. A
-header on a carrier whose burst is still open drops the open burst as a length
-error and opens the new one.
+for it (see Events). A header with a bad check or reserved bits still opens a
+burst, which is dropped at its trailer, so its payload and trailer beats are
+part of it. Every header counts toward the one-header-per-slot rule. A beat
+with `rxK_carrier` at or above `CARRIERS`, a payload or trailer beat on a
+carrier with no open burst, and a beat with both `rxK_start` and `rxK_end`
+high are discarded and counted as header errors. A header on a carrier whose
+burst is still open drops the open burst as a length error and opens the new
+one. A burst still open when the slot after next begins is dropped as a
+length error, and its later beats are discarded beats.
 
 Slots
 -----
@@ -254,8 +258,11 @@ Port sharing. For each slot, the active slices that name the same output port
 share it. `n` is their number (1 to 4) and `r` is the slice's rank among them
 in order of slice index (0 to n-1). A slice starts release beats only in its
 own beat slots: cycles in which (cycles since its current slot began) mod n =
-r. All slices see every slot begin in the same cycle, so two slices on one
-port never start a beat in the same cycle. The release decision of a burst is
+r. The first cycle of a slot still counts on from the slot before (the count
+there is the previous slot's length), because the slice learns of the
+boundary only in that cycle. The two counts agree when `SLOT_CYCLES` is a
+multiple of 12, as 528 is. All slices see every slot begin in the same cycle,
+so two slices on one port never start a beat in the same cycle. The release decision of a burst is
 the start of its header beat.
 
 Timing, when credits are available:
@@ -274,12 +281,14 @@ Timing, when credits are available:
   slot s+1 begins after it.
 
 Cut. When slot s+4 begins at the slice (cycle B' + 7, B' being its first
-cycle at the west pins), the release of slot s stops:
+cycle at the west pins), the release of slot s stops, and no beat of slot s
+starts in that cycle or later but the closing beat:
 
-- A burst whose header has been presented and whose last beat has not gets one
-  closing beat in the slice's next beat slot: data 0, tag last and truncated.
-  Its other payload beats are not sent.
-- Every burst of slot s that has not been started is not sent.
+- A burst whose header has started and whose last beat has not gets one
+  closing beat in the first beat slot at or after the cut in which the ready
+  level allows a beat: data 0, tag last and truncated. Its other payload
+  beats are not sent.
+- Every burst of slot s whose header has not started is not sent.
 - One `LATE_DROP` event is counted for each truncated and each unsent burst.
 
 Every burst that a port opens is therefore closed by a beat tagged last, except
@@ -374,7 +383,9 @@ Events
      - the strobe rules in Slots
 
 Each dropped burst counts once, under the first rule that it breaks in this
-order: header, inactive, overrun, length, CRC. Slice events are counted per
+order: header, inactive, overrun, length, CRC. A slice raises at most one
+event pulse a cycle, some cycles after the cause, so the order and timing of
+pulses are free and only the counts are specified. Slice events are counted per
 slice in 16-bit wrapping counters, and every event sets its bit in
 `IRQ_STATUS`.
 
