@@ -206,7 +206,11 @@ module rld_top_registers #(
                     end
                 end
                 DECODE: begin
-                    state <= at_plan && !out_of_range ? PLAN : EXECUTE;
+                    if (at_plan && !out_of_range) begin
+                        state <= PLAN;
+                    end else begin
+                        state <= EXECUTE;
+                    end
                 end
                 EXECUTE: begin
                     state     <= IDLE;
