@@ -502,12 +502,12 @@ class Model:
         return [slot.cycle + SLICE_DELAY for slot in self.slots]
 
     def beat_slot(self, after, share, rank, begins):
-        """First beat slot at or after a cycle, counting from the slot in progress at the slice."""
+        """First beat slot at or after a cycle. A slot's first cycle still counts on from the slot before."""
         cycle = after
         while True:
             current = None
             for begin in begins:
-                if begin <= cycle:
+                if begin < cycle:
                     current = begin
                 else:
                     break
@@ -588,8 +588,7 @@ class Model:
                         break
                     cycles.append(beat)
                 if release.truncated:
-                    # the closing beat takes the first beat slot after the cut cycle
-                    cycles.append(self.beat_slot(cut + 1, release.share, release.rank, begins))
+                    cycles.append(self.beat_slot(cut, release.share, release.rank, begins))
                     self.events.append(Event(LATE_DROP, slice_index, cut, cut + EVENT_SETTLE, release.slot.epoch))
                 release.beat_cycles = cycles
                 busy = cycles[-1]
