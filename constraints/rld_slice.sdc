@@ -1,0 +1,51 @@
+# CLOCKS
+if {![info exists clk_core_period]} {
+    set clk_core_period 8.68
+}
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
+set_clock_uncertainty -setup 0.26 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT GROUPS
+set receive_inputs [get_ports {rx_valid rx_start rx_end rx_carrier[*] rx_data[*]}]
+set slot_inputs [get_ports {slot_start slot_index[*] slot_seq[*] sf_number[*] dwell_*}]
+set release_inputs [get_ports rel_ready]
+set release_outputs [get_ports {rel_valid rel_tag[*] rel_data[*]}]
+set event_outputs [get_ports ev_*]
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set test_outputs [get_ports scan_out[*]]
+
+# DRIVERS AND LOADS
+# The clock port is left undriven, so the abstract's arcs carry no driver delay.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X \
+    [concat $receive_inputs $slot_inputs $release_inputs $test_inputs [get_ports rst_n]]
+set_load 0.010 [concat $release_outputs $event_outputs $test_outputs]
+
+# BUDGETS
+# Every data and control port is registered next to its pin, so the top gets the larger share.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set slice_input_budget 5.0
+set slice_output_budget 5.0
+
+# Receive, slot and release interfaces
+set_input_delay {*}$outside -max $slice_input_budget [concat $receive_inputs $slot_inputs $release_inputs]
+set_input_delay {*}$outside -min 0.0 [concat $receive_inputs $slot_inputs $release_inputs]
+set_output_delay {*}$outside -max $slice_output_budget [concat $release_outputs $event_outputs]
+set_output_delay {*}$outside -min 0.0 [concat $release_outputs $event_outputs]
+
+# Reset from the register next to the slice in the top
+set_input_delay {*}$outside -max $slice_input_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# Test interface
+set_input_delay {*}$outside -max $slice_input_budget $test_inputs
+set_input_delay {*}$outside -min 0.0 $test_inputs
+set_output_delay {*}$outside -max $slice_output_budget $test_outputs
+set_output_delay {*}$outside -min 0.0 $test_outputs

@@ -1,0 +1,79 @@
+# Physical flow of both levels on ORFS. Each stage keeps its database under build/flow/LEVEL/ and
+# runs again only when the content of its inputs changes (a hash of them in build/flow/LEVEL/STAGE.stamp).
+
+FLOW_CORES := 8
+FLOW_PLATFORM := ihp-sg13g2
+FLOW_BUILD := build/flow
+FLOW_SCRIPTS := flow/scripts
+
+flow_work = $(FLOW_BUILD)/$(1)
+flow_results = $(FLOW_BUILD)/$(1)/results/$(FLOW_PLATFORM)/$(1)/base
+flow_reports = $(FLOW_BUILD)/$(1)/reports/$(FLOW_PLATFORM)/$(1)/base
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/$(call flow_work,$(1)) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(FLOW_CORES)
+run_stage = python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,$(1))/$(2).stamp \
+	--output $(call flow_results,$(1))/$(3) --settings NUM_CORES=$(FLOW_CORES)
+
+# STAGE INPUTS
+SLICE_RTL = $(shell python3 $(FLOW_SCRIPTS)/rtl_files.py rld_slice rtl)
+TOP_RTL = $(shell python3 $(FLOW_SCRIPTS)/rtl_files.py rld_top rtl)
+SLICE_ABSTRACT = $(call flow_work,rld_slice)/abstract
+SLICE_VIEWS = $(SLICE_ABSTRACT)/rld_slice.lef $(foreach corner,slow typ fast,$(SLICE_ABSTRACT)/rld_slice_$(corner).lib)
+
+synth_inputs = $(2) constraints/$(1).sdc flow/$(1)/config.mk $(FLOW_SCRIPTS)/synth.tcl $(FLOW_SCRIPTS)/rtl_files.py
+floorplan_inputs = flow/$(1)/config.mk flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(FLOW_SCRIPTS)/make_tracks.tcl \
+	$(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/scan_replace.tcl $(2)
+place_inputs = $(FLOW_SCRIPTS)/scan_stitch.tcl
+cts_inputs = $(FLOW_SCRIPTS)/post_cts.tcl constraints/$(1).sdc
+grt_inputs = $(FLOW_SCRIPTS)/route_layers.tcl
+
+# STAGES
+# $(1) level, $(2) target prefix, $(3) RTL, $(4) extra floorplan inputs
+define flow_level
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-grt
+$(2)-synth:
+	$$(call run_stage,$(1),synth,1_synth.odb) --inputs $$(call synth_inputs,$(1),$(3)) -- \
+		$$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+
+$(2)-floorplan: $(2)-synth
+	$$(call run_stage,$(1),floorplan,2_floorplan.odb) --previous $(call flow_work,$(1))/synth.stamp \
+		--inputs $$(call floorplan_inputs,$(1),$(4)) -- $$(call orfs,$(1)) do-floorplan
+
+$(2)-place: $(2)-floorplan
+	$$(call run_stage,$(1),place,3_place.odb) --previous $(call flow_work,$(1))/floorplan.stamp \
+		--inputs $$(place_inputs) -- $$(call orfs,$(1)) do-place
+
+$(2)-cts: $(2)-place
+	$$(call run_stage,$(1),cts,4_cts.odb) --previous $(call flow_work,$(1))/place.stamp \
+		--inputs $$(call cts_inputs,$(1)) -- $$(call orfs,$(1)) do-cts
+
+$(2)-grt: $(2)-cts
+	$$(call run_stage,$(1),grt,5_1_grt.odb) --previous $(call flow_work,$(1))/cts.stamp \
+		--inputs $$(grt_inputs) -- $$(call orfs,$(1)) do-5_1_grt
+endef
+
+$(eval $(call flow_level,rld_slice,slice,$$(SLICE_RTL),))
+$(eval $(call flow_level,rld_top,top,$$(TOP_RTL),$$(SLICE_VIEWS)))
+
+# The top reads the slice's views from synthesis on.
+top-synth: slice-abstract
+
+# SLICE ABSTRACT
+# One session a corner: with several corners loaded, every view would get the slow clock-to-output.
+.PHONY: slice-abstract
+slice-abstract: slice-place
+	python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,rld_slice)/abstract.stamp \
+		--previous $(call flow_work,rld_slice)/place.stamp --inputs $(FLOW_SCRIPTS)/abstract.sh \
+		--output $(SLICE_ABSTRACT)/rld_slice_fast.lib --settings NUM_CORES=$(FLOW_CORES) -- \
+		$(FLOW_SCRIPTS)/abstract.sh "$(call orfs,rld_slice)" $(call flow_results,rld_slice) $(SLICE_ABSTRACT) 3_place
+
+# TIMING REPORTS
+# Placed timing in the functional mode: the flow's own SDC with the mode's case analysis on top.
+.PHONY: slice-timing top-timing
+slice-timing: slice-place
+	$(call orfs,rld_slice) run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/report_timing.tcl RUN_LOG_NAME_STEM=timing_place \
+		REPORT_DB=3_place.odb REPORT_SDC=3_place.sdc REPORT_MODE_SDC=$(CURDIR)/constraints/rld_slice_func.sdc
+
+top-timing: top-place
+	$(call orfs,rld_top) run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/report_timing.tcl RUN_LOG_NAME_STEM=timing_place \
+		REPORT_DB=3_place.odb REPORT_SDC=3_place.sdc REPORT_MODE_SDC=$(CURDIR)/constraints/rld_top_func.sdc
