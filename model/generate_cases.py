@@ -361,8 +361,18 @@ def case_errors():
     case.burst(3, 8, begin(2) + 120, 2)
     case.burst(3, 2, begin(2) + 200, 64)
 
+    # every carrier context of every slice meets every kind of error, one slot in two
+    kinds = [{}, {"bad_check": True}, {"reserved": 0x300}, {"bad_crc": True}, {"count": 9}, {"count": 11},
+             {"count": 70}, {"trailer": False}]
+    for index in (4, 6, 9, 11):
+        for slice_index in range(rld.SLICES):
+            for carrier in range(rld.CARRIERS):
+                options = kinds[(carrier + 3 * slice_index + index) % len(kinds)]
+                length = 4 if options.get("count") == 70 else 10
+                case.burst(slice_index, carrier, begin(index) + carrier, length, stride=8, **options)
+
     # counters and interrupts
-    quiet = begin(5)
+    quiet = begin(14)
     case.apb.append(ApbAction(quiet, "irq"))
     case.write(quiet, rld.ADDR_IRQ_ENABLE, 0x3F)
     case.apb.append(ApbAction(quiet, "irq"))
@@ -521,7 +531,15 @@ def case_reset():
     for port in range(4):
         case.credits(up + 100, port, PROMPT_CREDITS)
 
-    # APB during the reset and in the first cycle after it
+    # beats and a strobe while the reset holds are ignored, so no burst is left open by them
+    for slice_index in range(4):
+        for offset, carrier in enumerate((0, 2, 4, 7)):
+            case.burst(slice_index, carrier, reset_at + 100 + offset, 12, count=9, trailer=False, stride=4)
+        case.burst(slice_index, 5, reset_at + 250 + slice_index, 20)
+    case.strobe(reset_at + 200, 0xDEAD)
+
+    # APB as the reset falls, during the reset and in the first cycle after it
+    case.apb.append(ApbAction(reset_at - 3, "read", rld.ADDR_SLOT_CYCLES, mask=0, either=True))
     case.read(reset_at + 30, rld.ADDR_STATUS)
     case.read(reset_at + 30, rld.ADDR_ID)
     case.read(reset_at + 30, rld.ADDR_SLOT_CYCLES)
@@ -560,7 +578,7 @@ def case_reset():
     case.credits(again(7) + 600, 1, PROMPT_CREDITS)
     case.credit_periods.append((again(6) + 100, again(9), 1))
     done = again(12)
-    closing_reads(case, done, events=(rld.INACTIVE, rld.LATE_DROP, rld.CRC_ERR))
+    closing_reads(case, done, events=(rld.HDR_ERR, rld.LEN_ERR, rld.INACTIVE, rld.LATE_DROP, rld.CRC_ERR))
     case.frames(again(4), slots, 601)
     case.end(case.finish() + 20)
     return case
@@ -596,6 +614,10 @@ def case_apb():
     case.read(first, rld.ADDR_STATUS)
     case.write(first, rld.plan_address(3), 0x12345678)
     case.read(first, rld.plan_address(3))
+    case.write(first, rld.ADDR_SLOTS_PER_SF, 0)
+    case.write(first, rld.ADDR_CONTROL, 0)
+    case.write(first, rld.ADDR_SLOT_CYCLES, 1)
+    case.read(first, rld.plan_address(4))
     first = case.finish() + 40
     lengths = [600] * 7 + [720, 720] + [600] * 40
     boundary = [first]
@@ -605,7 +627,8 @@ def case_apb():
     case.read(boundary[0] + 80, rld.ADDR_SLOT)
     case.read(boundary[0] + 80, rld.ADDR_SUPERFRAME)
 
-    # plan A through the window while B runs
+    # plan A through the window while B runs, the first write right after a refused one
+    case.write(boundary[0] + 300, rld.ADDR_SLOTS_PER_SF, 513)
     case.configure(boundary[0] + 300, plan=other, arm=False)
     case.read(boundary[0] + 300, rld.plan_address(4))
 
@@ -751,8 +774,8 @@ def case_beams():
     slots = 4
     plan = {0: record(dwell(0, 17), dwell(1, 17), dwell(2, 17), dwell(3, 17)),
             1: record(dwell(3, 31), dwell(2, 31), dwell(1, 31), dwell(0, 31)),
-            2: record(dwell(1, 0), dwell(0, 0), dwell(3, 0), dwell(2, 0)),
-            3: record(dwell(0, 5), dwell(1, 6), dwell(2, 7), dwell(3, 8))}
+            2: record(dwell(1, 0), dwell(0, 0), dwell(3, 9), dwell(2, 0)),
+            3: record(dwell(0, 5), dwell(1, 5), dwell(2, 7), dwell(3, 8))}
     first = case.configure(CONFIG_START, slot_cycles=528, slots_per_sf=slots, plan=plan) + 40
     begin = lambda index: first + 528 * index
     for index in range(8):

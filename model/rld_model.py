@@ -16,6 +16,7 @@ ID_VALUE = 0x524C4401
 
 EVENT_NAMES = ["HDR_ERR", "LEN_ERR", "CRC_ERR", "INACTIVE", "LATE_DROP", "OVERRUN"]
 HDR_ERR, LEN_ERR, CRC_ERR, INACTIVE, LATE_DROP, OVERRUN = range(6)
+PRIORITY = [HDR_ERR, INACTIVE, OVERRUN, LEN_ERR, CRC_ERR]   # a dropped burst counts under the first it breaks
 STROBE_MISALIGNED, STROBE_MISSING = 6, 7
 
 # REGISTER MAP
@@ -448,6 +449,8 @@ class Model:
                             self.drop(state, slice_index, cycle, LEN_ERR, epoch)
                             del open_bursts[carrier]
                     continue
+                if any(low + 2 <= cycle <= high - 2 for low, high in resets):
+                    continue
                 for low, high in resets:
                     assert not (low - 2 <= cycle <= high + RESET_SETTLE + 4), \
                         f"beat in cycle {cycle} too near the reset at {low}"
@@ -486,15 +489,17 @@ class Model:
                 elif crc16(state["words"]) != data & 0xFFFF:
                     reasons.append(CRC_ERR)
                 if reasons:
-                    self.drop(state, slice_index, cycle, min(reasons), epoch)
+                    self.drop(state, slice_index, cycle, None, epoch, reasons)
                 else:
                     assert state["burst"].header, "a good burst needs its header"
                     self.good.append((state["burst"], state["slot"], cycle))
             for state in open_bursts.values():
                 self.notes.append(f"burst open at the end on slice {slice_index} from cycle {state['first']}")
 
-    def drop(self, state, slice_index, cycle, reason, epoch):
-        self.events.append(Event(reason, slice_index, state["first"], cycle + EVENT_SETTLE, epoch))
+    def drop(self, state, slice_index, cycle, reason, epoch, reasons=None):
+        reasons = list(reasons or state["reasons"]) + ([reason] if reason is not None else [])
+        first = min(reasons, key=PRIORITY.index)
+        self.events.append(Event(first, slice_index, state["first"], cycle + EVENT_SETTLE, epoch))
 
     # RELEASE SEQUENCER
 
