@@ -22,9 +22,13 @@ set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set test_outputs [get_ports scan_out[*]]
 
 # DRIVERS AND LOADS
-# The clock port is left undriven, so the abstract's arcs carry no driver delay.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X \
     [concat $receive_inputs $slot_inputs $release_inputs $test_inputs [get_ports rst_n]]
+# The slice's timing views are written with an undriven clock, because write_timing_model would add
+# the driver's delay to every arc of the view.
+if {![info exists abstract_views]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk_core]
+}
 set_load 0.010 [concat $release_outputs $event_outputs $test_outputs]
 
 # BUDGETS

@@ -23,7 +23,7 @@ SLICE_VIEWS = $(SLICE_ABSTRACT)/rld_slice.lef $(foreach corner,slow typ fast,$(S
 synth_inputs = $(2) constraints/$(1).sdc flow/$(1)/config.mk $(FLOW_SCRIPTS)/synth.tcl $(FLOW_SCRIPTS)/rtl_files.py
 floorplan_inputs = flow/$(1)/config.mk flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(FLOW_SCRIPTS)/make_tracks.tcl \
 	$(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/scan_replace.tcl $(2)
-place_inputs = $(FLOW_SCRIPTS)/scan_stitch.tcl
+place_inputs = $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/connect_supplies.tcl
 cts_inputs = $(FLOW_SCRIPTS)/post_cts.tcl constraints/$(1).sdc
 grt_inputs = $(FLOW_SCRIPTS)/route_layers.tcl
 
@@ -63,9 +63,10 @@ top-synth: slice-abstract
 .PHONY: slice-abstract
 slice-abstract: slice-place
 	python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,rld_slice)/abstract.stamp \
-		--previous $(call flow_work,rld_slice)/place.stamp --inputs $(FLOW_SCRIPTS)/abstract.sh \
-		--output $(SLICE_ABSTRACT)/rld_slice_fast.lib --settings NUM_CORES=$(FLOW_CORES) -- \
-		$(FLOW_SCRIPTS)/abstract.sh "$(call orfs,rld_slice)" $(call flow_results,rld_slice) $(SLICE_ABSTRACT) 3_place
+		--previous $(call flow_work,rld_slice)/place.stamp \
+		--inputs $(FLOW_SCRIPTS)/abstract.sh $(FLOW_SCRIPTS)/abstract.tcl constraints/rld_slice.sdc \
+		--output $(SLICE_ABSTRACT)/rld_slice_slow.lib --settings NUM_CORES=$(FLOW_CORES) -- \
+		$(FLOW_SCRIPTS)/abstract.sh "$(call orfs,rld_slice)" $(SLICE_ABSTRACT) 3_place
 
 # TIMING REPORTS
 # Placed timing in the functional mode: the flow's own SDC with the mode's case analysis on top.
@@ -77,3 +78,34 @@ slice-timing: slice-place
 top-timing: top-place
 	$(call orfs,rld_top) run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/report_timing.tcl RUN_LOG_NAME_STEM=timing_place \
 		REPORT_DB=3_place.odb REPORT_SDC=3_place.sdc REPORT_MODE_SDC=$(CURDIR)/constraints/rld_top_func.sdc
+
+# STAGE CHECKS
+# Each mode of a level in its own session; a level fails on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or cell, or a supply pin off the grid.
+stage_check = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/check_stage.tcl \
+	RUN_LOG_NAME_STEM=check_$(3) CHECK_DB=$(2) \
+	CHECK_SDC="$(CURDIR)/constraints/$(1)_$(3).sdc $(CURDIR)/constraints/$(1).sdc"
+SLICE_PLACED = $(call flow_results,rld_slice)/3_place.odb
+TOP_PLACED = $(call flow_results,rld_top)/3_place.odb
+TOP_NETLIST = $(call flow_results,rld_top)/1_2_yosys.v
+
+.PHONY: slice-check top-check
+slice-check: slice-place
+	$(call stage_check,rld_slice,3_place.odb,func)
+	$(call stage_check,rld_slice,3_place.odb,shift)
+	openroad -python -no_splash -exit scripts/check_floorplan.py rld_slice $(SLICE_PLACED) flow/rld_slice/config.mk
+
+top-check: top-place
+	$(call stage_check,rld_top,3_place.odb,func)
+	$(call stage_check,rld_top,3_place.odb,shift)
+	openroad -python -no_splash -exit scripts/check_floorplan.py rld_top $(TOP_PLACED) flow/rld_top/config.mk
+
+# CONTINUOUS INTEGRATION
+# The slice through placement with its checks, the floorplan check's own test, and the early sign-off
+# run of each level: the slice on its placed database, the top on its netlist.
+.PHONY: ci-flow
+ci-flow: slice-check
+	python3 -m pytest -q tests/test_check_floorplan.py
+	signoff run signoff/rld_slice.toml -j $(FLOW_CORES) --early $(SLICE_PLACED) --out build/signoff/early-rld_slice
+	$(MAKE) --no-print-directory top-synth
+	signoff run signoff/rld_top.toml -j $(FLOW_CORES) --early $(TOP_NETLIST) --out build/signoff/early-rld_top

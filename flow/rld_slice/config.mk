@@ -38,6 +38,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/rld_slice/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk_core:0,1,2,3
 
@@ -50,3 +51,4 @@ export HOLD_SLACK_MARGIN = 0.03
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl

@@ -9,3 +9,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# SUPPLY PINS OF NEW CELLS
+global_connect

@@ -6,14 +6,22 @@ hierarchy -check -top $::env(DESIGN_NAME)
 synth -top $::env(DESIGN_NAME) -run :fine
 
 # KEPT HIERARCHY
-# A module with several instances stays whole, so that equal registers of different copies are never
-# merged into one flop that would have to serve them all across the die. Large modules stay whole too,
-# which keeps their names for placement queries and their logic apart for the timer.
-set modules [tee -q -s result.string select -list-mod =* =A:blackbox %d =A:liberty_cell %d]
-foreach module [split [string trim $modules] "\n"] {
-    set instances [llength [tee -q -s result.string select -list t:$module]]
-    set registers [llength [tee -q -s result.string select -list =$module/t:\$*dff*]]
-    if {$instances > 1 && $registers > 0} {
+# A module with several instances stays whole, so that equal registers of different copies (the reset
+# and fan-out registers next to each slice) are never merged into one flop that serves them all across
+# the die. The frontend gives each instance a module of its own (NAME$PATH), so copies are counted by
+# the name before the $. Large modules stay whole too, which keeps their names for placement queries.
+set modules [split [string trim [tee -q -s result.string select -list-mod =* =A:blackbox %d =A:liberty_cell %d]] "\n"]
+set copies {}
+foreach module $modules {
+    set base [lindex [split $module \$] 0]
+    set pattern [string map {\[ \\\[ \] \\\]} $module]
+    dict incr copies $base [llength [tee -q -s result.string select -list t:$pattern]]
+}
+foreach module $modules {
+    set base [lindex [split $module \$] 0]
+    set pattern [string map {\[ \\\[ \] \\\]} $module]
+    set registers [llength [tee -q -s result.string select -list =$pattern/t:\$*dff*]]
+    if {[dict get $copies $base] > 1 && $registers > 0} {
         select -module $module
         setattr -mod -set keep_hierarchy 1
         select -clear
@@ -21,7 +29,6 @@ foreach module [split [string trim $modules] "\n"] {
 }
 convert_liberty_areas
 set blackboxes [tee -q -s result.string select -list-mod =A:blackbox =A:liberty_cell %d]
-puts "synth: blackboxes $blackboxes"
 foreach module [split [string trim $blackboxes] "\n"] {
     if {$module ne ""} {
         rtlil::set_attr -mod -uint $module gate_cost_equivalent 1
@@ -55,6 +62,17 @@ abc {*}$abc_args
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+
+# BLACKBOX PARAMETERS
+# The frontend copies a blackbox's parameters onto its instances (the slice at the top). They are
+# dropped, so the slice is instantiated as in the RTL, with its own defaults.
+foreach module [split [string trim $blackboxes] "\n"] {
+    if {$module eq ""} continue
+    set dump [tee -q -s result.string dump t:$module]
+    foreach {match name} [regexp -all -inline {parameter \\(\S+)} $dump] {
+        setparam -unset $name t:$module
+    }
+}
 
 # REPORTS
 tee -o $::env(REPORTS_DIR)/synth_check.txt check
