@@ -521,7 +521,8 @@ descriptor must be written again after the reset to be valid. While it is low,
 and until it has been released inside:
 
 - the west ports are ignored,
-- the east ports send nothing, and `txK_credit` is ignored,
+- every east output (`txK_valid`, `txK_tag`, `txK_data`) is 0, and
+  `txK_credit` is ignored,
 - the strobe is ignored,
 - APB accesses but `ID` and `STATUS` complete with `pslverr`, and `STATUS`
   bit 0 reads 1.
