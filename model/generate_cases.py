@@ -361,18 +361,19 @@ def case_errors():
     case.burst(3, 8, begin(2) + 120, 2)
     case.burst(3, 2, begin(2) + 200, 64)
 
-    # every carrier context of every slice meets every kind of error, one slot in two
+    # every carrier context of every slice meets every kind of error, one slot in two, and once more
+    # in a slot where slice 3 is inactive
     kinds = [{}, {"bad_check": True}, {"reserved": 0x300}, {"bad_crc": True}, {"count": 9}, {"count": 11},
              {"count": 70}, {"trailer": False}]
-    for index in (4, 6, 9, 11):
+    for number, index in enumerate((4, 6, 8, 10, 12, 14, 16, 18, 21)):
         for slice_index in range(rld.SLICES):
             for carrier in range(rld.CARRIERS):
-                options = kinds[(carrier + 3 * slice_index + index) % len(kinds)]
+                options = kinds[(carrier + 3 * slice_index + number) % len(kinds)]
                 length = 4 if options.get("count") == 70 else 10
                 case.burst(slice_index, carrier, begin(index) + carrier, length, stride=8, **options)
 
     # counters and interrupts
-    quiet = begin(14)
+    quiet = begin(24)
     case.apb.append(ApbAction(quiet, "irq"))
     case.write(quiet, rld.ADDR_IRQ_ENABLE, 0x3F)
     case.apb.append(ApbAction(quiet, "irq"))
@@ -539,7 +540,7 @@ def case_reset():
     case.strobe(reset_at + 200, 0xDEAD)
 
     # APB as the reset falls, during the reset and in the first cycle after it
-    case.apb.append(ApbAction(reset_at - 3, "read", rld.ADDR_SLOT_CYCLES, mask=0, either=True))
+    case.apb.append(ApbAction(reset_at - 9, "read", rld.ADDR_SLOT_CYCLES, expect=528, either=True))
     case.read(reset_at + 30, rld.ADDR_STATUS)
     case.read(reset_at + 30, rld.ADDR_ID)
     case.read(reset_at + 30, rld.ADDR_SLOT_CYCLES)
@@ -770,19 +771,23 @@ def case_credits():
 
 
 def case_beams():
+    """Every beam counter takes four increments in one cycle, then three and two."""
     case = Case("beams", 10)
-    slots = 4
-    plan = {0: record(dwell(0, 17), dwell(1, 17), dwell(2, 17), dwell(3, 17)),
-            1: record(dwell(3, 31), dwell(2, 31), dwell(1, 31), dwell(0, 31)),
-            2: record(dwell(1, 0), dwell(0, 0), dwell(3, 9), dwell(2, 0)),
-            3: record(dwell(0, 5), dwell(1, 5), dwell(2, 7), dwell(3, 8))}
+    slots = 36
+    plan = {}
+    for index in range(32):
+        plan[index] = record(*[dwell((slice_index + index) % 4, index) for slice_index in range(4)])
+    plan[32] = record(dwell(1, 0), dwell(0, 0), dwell(3, 9), dwell(2, 0))
+    plan[33] = record(dwell(0, 5), dwell(1, 5), dwell(2, 7), dwell(3, 8))
+    plan[34] = record(dwell(3, 31), dwell(2, 30), dwell(1, 31), dwell(0, 31))
+    plan[35] = record(dwell(0, 12), dwell(1, 13), dwell(2, 12), dwell(3, 13))
     first = case.configure(CONFIG_START, slot_cycles=528, slots_per_sf=slots, plan=plan) + 40
     begin = lambda index: first + 528 * index
-    for index in range(8):
-        lengths = [64, 7, 0, 33, 2, 0, 64, 19] if index % 4 != 3 else [3, 0, 0, 0, 0, 0, 0, 64]
+    for index in range(slots):
+        lengths = [(64, 7, 0, 33, 2, 0, 0, 19), (3, 0, 0, 0, 0, 0, 0, 64), (0, 12, 0, 0, 12, 0, 1, 0)][index % 3]
         for slice_index in range(4):
-            case.sequential(slice_index, begin(index) + 2 * slice_index, lengths)
-    done = begin(12)
+            case.sequential(slice_index, begin(index) + 2 * slice_index, list(lengths))
+    done = begin(slots + 4)
     closing_reads(case, done, slices=(), beams=range(32))
     for beam in (0, 17, 31):
         case.write(done, rld.beam_address(beam), 0)
@@ -791,7 +796,6 @@ def case_beams():
     case.frames(first, slots, 1)
     case.end(case.finish() + 20)
     return case
-
 
 def case_workload():
     case = Case("workload", 11)
