@@ -361,6 +361,13 @@ def case_errors():
     case.burst(3, 8, begin(2) + 120, 2)
     case.burst(3, 2, begin(2) + 200, 64)
 
+    # slot 2, slice 0: second header, header on an open burst, missing trailer
+    case.burst(0, 0, begin(2) + 5, 4)
+    case.burst(0, 0, begin(2) + 30, 4)
+    case.burst(0, 1, begin(2) + 50, 10, trailer=False, count=6)
+    case.burst(0, 1, begin(3) + 50, 10)
+    case.burst(0, 2, begin(2) + 90, 8, trailer=False)
+
     # every carrier context of every slice meets every kind of error, one slot in two, and once more
     # in a slot where slice 3 is inactive
     kinds = [{}, {"bad_check": True}, {"reserved": 0x300}, {"bad_crc": True}, {"count": 9}, {"count": 11},
@@ -713,6 +720,8 @@ def case_contention():
     plan[1] = record(dwell(0, 1), dwell(0, 2), dwell(0, 3), dwell(0, 4))
     for index in (6, 7, 8):
         plan[index] = record(dwell(1, 5), dwell(2, 6), dwell(1, 7), dwell(1, 8))
+    plan[10] = record(dwell(3, 9), dwell(3, 10), dwell(3, 11), dwell(0, 12))
+    plan[11] = record(dwell(2, 13), dwell(2, 14), dwell(2, 15), dwell(2, 16))
     first = case.configure(CONFIG_START, slot_cycles=528, slots_per_sf=slots, plan=plan) + 40
     case.strobe(first, 9)
     begin = lambda index: first + 528 * index
@@ -730,7 +739,12 @@ def case_contention():
         for slice_index in (0, 2, 3):
             case.full_slot(slice_index, restart(index))
         case.full_slot(1, restart(index), lengths=[20] * 8)
-    done = restart(14)
+
+    # slots 10 and 11: three and then four slices on one port, within their windows, so timed
+    for slice_index in range(4):
+        case.full_slot(slice_index, restart(10), lengths=[64, 0, 64, 64, 0, 64, 0, 63])
+        case.full_slot(slice_index, restart(11), lengths=[64, 0, 0, 64, 0, 64, 0, 30])
+    done = restart(16)
     closing_reads(case, done, beams=range(1, 9))
     case.frames(restart(12), slots, 21)
     case.end(case.finish() + 20)
