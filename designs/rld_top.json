@@ -36,7 +36,8 @@
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "rld_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/rld_top/config.mk", "sdc": ["constraints/rld_top.sdc", "constraints/rld_top_func.sdc"]},
