@@ -370,17 +370,21 @@ def case_errors():
 
     # every carrier context of every slice meets every kind of error, one slot in two, and once more
     # in a slot where slice 3 is inactive
-    kinds = [{}, {"bad_check": True}, {"reserved": 0x300}, {"bad_crc": True}, {"count": 9}, {"count": 11},
-             {"count": 70}, {"trailer": False}]
-    for number, index in enumerate((4, 6, 8, 10, 12, 14, 16, 18, 21)):
+    kinds = [{}, {"bad_check": True}, {"reserved": 1}, {"bad_crc": True}, {"count": 9}, {"count": 11},
+             {"count": 70}, {"trailer": False}, {"again": True}]
+    for number, index in enumerate((4, 6, 8, 10, 12, 14, 16, 18, 20, 25)):
         for slice_index in range(rld.SLICES):
             for carrier in range(rld.CARRIERS):
-                options = kinds[(carrier + 3 * slice_index + number) % len(kinds)]
+                options = dict(kinds[(carrier + 3 * slice_index + number) % len(kinds)])
                 length = 4 if options.get("count") == 70 else 10
+                if "reserved" in options:
+                    options["reserved"] = 1 << ((carrier + 2 * slice_index + 2 * (number // 9)) % 10)
+                if options.pop("again", False):
+                    case.burst(slice_index, carrier, begin(index) + 100 + carrier, length, stride=8)
                 case.burst(slice_index, carrier, begin(index) + carrier, length, stride=8, **options)
 
     # counters and interrupts
-    quiet = begin(24)
+    quiet = begin(29)
     case.apb.append(ApbAction(quiet, "irq"))
     case.write(quiet, rld.ADDR_IRQ_ENABLE, 0x3F)
     case.apb.append(ApbAction(quiet, "irq"))
@@ -402,41 +406,59 @@ def case_errors():
 
 
 def case_idle():
-    """One carrier idle past a full turn of the slot sequence number, then a bad CRC on the same row."""
+    """Carriers idle past a full turn of the slot sequence number, then bad CRCs on the same rows and tags."""
     case = Case("idle", 3)
     slots = 16
+    short = 48
     plan = standard_plan(slots, one_per_port)
     first = case.configure(CONFIG_START, slot_cycles=528, slots_per_sf=slots, plan=plan) + 40
     case.strobe(first, 40)
     begin = lambda index: first + 528 * index
 
-    # slot 1 (sequence 1): the burst whose descriptor must never come back
+    def every_carrier(cycle, **options):
+        for slice_index in range(rld.SLICES):
+            for carrier in range(rld.CARRIERS):
+                if (slice_index, carrier) != (0, 3):
+                    case.burst(slice_index, carrier, cycle + 2 + carrier, 1, stride=8, **options)
+
+    # sequence 1: the burst on carrier 3 of slice 0 whose descriptor must never come back
     case.burst(0, 3, begin(1) + 40, 40)
     case.burst(0, 5, begin(1) + 200, 7)
     case.burst(1, 3, begin(1) + 60, 12)
 
-    # 250 short slots by early strobes, which end every slot at once
-    cycle = begin(6)
+    # sequences 6 to 255 in short slots, each begun by an early strobe; sequences 8 to 39 fill all 32 rows
+    storm = begin(6)
     for number in range(250):
-        case.strobe(cycle, 0x200 + number)
-        cycle += 48
-    restart = cycle
-    # sequence numbers: slots 0 to 5 are 0 to 5, the strobes give 6 to 255, the next strobe 256 = 0 again
+        case.strobe(storm + short * number, 0x200 + number)
+        if 8 <= number + 6 <= 39:
+            every_carrier(storm + short * number)
+    restart = storm + short * 250
     case.strobe(restart, 0x300)
     after = lambda index: restart + 528 * index
-    # sequence 1 again: the same row and tag, a CRC error on carrier 3, a good burst on carrier 5
+
+    # sequence 257: the row and tag of sequence 1, a CRC error on carrier 3, a good burst on carrier 5
     case.burst(0, 3, after(1) + 40, 20, bad_crc=True)
     case.burst(0, 5, after(1) + 200, 9)
     case.burst(1, 4, after(1) + 60, 12)
-    # carrier 3 good again later
+
+    # sequences 264 to 299 short again; 264 to 295 carry bad CRCs on the rows and tags of 8 to 39
+    again = after(8)
+    for number in range(36):
+        case.strobe(again + short * number, 0x400 + number)
+        if number < 32:
+            every_carrier(again + short * number, bad_crc=True)
+    late = again + short * 36
+    case.strobe(late, 0x500)
+    final = lambda index: late + 528 * index
+
+    # carrier 3 good again
     for index in range(2, 6):
-        case.burst(2, index, after(index) + 30, 30)
-    case.burst(0, 3, after(5) + 40, 33)
-    done = after(10)
+        case.burst(2, index, final(index) + 30, 30)
+    case.burst(0, 3, final(5) + 40, 33)
+    done = final(10)
     closing_reads(case, done, slices=(0, 1), events=(rld.CRC_ERR, rld.LATE_DROP), beams=range(0, 32, 3))
     case.end(case.finish() + 20)
     return case
-
 
 def case_superframe():
     case = Case("superframe", 4)
