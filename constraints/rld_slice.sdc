@@ -32,11 +32,12 @@ if {![info exists abstract_views]} {
 set_load 0.010 [concat $release_outputs $event_outputs $test_outputs]
 
 # BUDGETS
-# Every data and control port is registered next to its pin, so the top gets the larger share.
+# Derived from the placed top in the floorplan notes (Slice port budgets): each side keeps about the
+# same slack in every one of the four placements.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
-set slice_input_budget 5.0
-set slice_output_budget 5.0
+set slice_input_budget 4.6
+set slice_output_budget 5.6
 
 # Receive, slot and release interfaces
 set_input_delay {*}$outside -max $slice_input_budget [concat $receive_inputs $slot_inputs $release_inputs]

@@ -23,7 +23,7 @@ SLICE_VIEWS = $(SLICE_ABSTRACT)/rld_slice.lef $(foreach corner,slow typ fast,$(S
 synth_inputs = $(2) constraints/$(1).sdc flow/$(1)/config.mk $(FLOW_SCRIPTS)/synth.tcl $(FLOW_SCRIPTS)/rtl_files.py
 floorplan_inputs = flow/$(1)/config.mk flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(FLOW_SCRIPTS)/make_tracks.tcl \
 	$(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/scan_replace.tcl $(2)
-place_inputs = $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/connect_supplies.tcl
+place_inputs = $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/connect_supplies.tcl $(wildcard flow/$(1)/feed_place.tcl flow/$(1)/hold_nets.tcl)
 cts_inputs = $(FLOW_SCRIPTS)/post_cts.tcl constraints/$(1).sdc
 grt_inputs = $(FLOW_SCRIPTS)/route_layers.tcl
 
@@ -41,7 +41,7 @@ $(2)-floorplan: $(2)-synth
 
 $(2)-place: $(2)-floorplan
 	$$(call run_stage,$(1),place,3_place.odb) --previous $(call flow_work,$(1))/floorplan.stamp \
-		--inputs $$(place_inputs) -- $$(call orfs,$(1)) do-place
+		--inputs $$(call place_inputs,$(1)) -- $$(call orfs,$(1)) do-place
 
 $(2)-cts: $(2)-place
 	$$(call run_stage,$(1),cts,4_cts.odb) --previous $(call flow_work,$(1))/place.stamp \
@@ -59,14 +59,16 @@ $(eval $(call flow_level,rld_top,top,$$(TOP_RTL),$$(SLICE_VIEWS)))
 top-synth: slice-abstract
 
 # SLICE ABSTRACT
-# One session a corner: with several corners loaded, every view would get the slow clock-to-output.
+# From the slice with its clock tree, so the views carry its insertion delay and the top sees the
+# tree's first buffer at the clock pin. One session a corner: with several corners loaded, every
+# view would get the slow clock-to-output.
 .PHONY: slice-abstract
-slice-abstract: slice-place
+slice-abstract: slice-cts
 	python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,rld_slice)/abstract.stamp \
-		--previous $(call flow_work,rld_slice)/place.stamp \
+		--previous $(call flow_work,rld_slice)/cts.stamp \
 		--inputs $(FLOW_SCRIPTS)/abstract.sh $(FLOW_SCRIPTS)/abstract.tcl constraints/rld_slice.sdc \
 		--output $(SLICE_ABSTRACT)/rld_slice_slow.lib --settings NUM_CORES=$(FLOW_CORES) -- \
-		$(FLOW_SCRIPTS)/abstract.sh "$(call orfs,rld_slice)" $(SLICE_ABSTRACT) 3_place
+		$(FLOW_SCRIPTS)/abstract.sh "$(call orfs,rld_slice)" $(SLICE_ABSTRACT) 4_cts
 
 # TIMING REPORTS
 # Placed timing in the functional mode: the flow's own SDC with the mode's case analysis on top.

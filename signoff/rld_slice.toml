@@ -24,8 +24,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # Test ports share them: shift runs at 40 ns, far inside.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 5.6]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

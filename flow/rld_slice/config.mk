@@ -26,8 +26,8 @@ export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
 # Outline and channel derived in the floorplan notes.
-export DIE_AREA = 0 0 1323.36 945.00
-export CORE_AREA = 4.80 3.78 1318.56 941.22
+export DIE_AREA = 0 0 1389.60 990.36
+export CORE_AREA = 4.80 3.78 1384.80 986.58
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -45,6 +45,8 @@ export SCAN_CHAINS = clk_core:0,1,2,3
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export SRAM_CLOCK_EARLY = 0.7
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03

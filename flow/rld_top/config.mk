@@ -32,3 +32,37 @@ export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# Outline, band and strip derived in the floorplan notes.
+export DIE_AREA = 0 0 3277.44 2184.84
+export CORE_AREA = 10.08 11.34 3267.36 2173.51
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/scripts/make_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/rld_top/floorplan.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/rld_top/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/rld_top/hold_nets.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/rld_top/feed_place.tcl
+export SCAN_CHAINS = clk_core:4 pclk:5
+export SCAN_ORDER_TCL = $(PROJECT_ROOT)/flow/rld_top/feed_place.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export SRAM_CLOCK_EARLY = 0.7
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl

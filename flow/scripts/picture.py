@@ -9,12 +9,13 @@ options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.read_lef_with_def = False
 
 view = pya.LayoutView()
-view.load_layout(def_file if "def_file" in globals() else globals()["def"], options, True)
+view.load_layout(globals()["def"], options, True)
 layer_properties = globals().get("lyp")
 if layer_properties:
     view.load_layer_props(layer_properties)
 view.max_hier()
-view.zoom_fit()
+box = view.active_cellview().cell.dbbox()
+margin = 0.02 * max(box.width(), box.height())
+view.zoom_box(box.enlarged(margin, margin))
 size = int(globals().get("width", 900))
-box = view.box()
-view.save_image(png, size, max(1, int(size * box.height() / box.width())))
+view.save_image(png, size, max(1, int(size * (box.height() + 2 * margin) / (box.width() + 2 * margin))))

@@ -5,7 +5,15 @@ load_design [file tail $::env(REPORT_DB)] [file tail $::env(REPORT_SDC)]
 if {[info exists ::env(REPORT_MODE_SDC)]} {
     read_sdc $::env(REPORT_MODE_SDC)
 }
-estimate_parasitics -placement
+if {[string match 5_* [file tail $::env(REPORT_DB)]]} {
+    set_propagated_clock [all_clocks]
+    source $::env(FASTROUTE_TCL)
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 report_tns
 report_wns

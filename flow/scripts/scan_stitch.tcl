@@ -6,6 +6,12 @@ set dbu [$block getDbUnitsPerMicron]
 # locations, so the cells are spread once here; global placement starts again from this.
 global_placement -skip_io -density [place_density_with_lb_addon]
 
+# A level that moves cells after global placement (the top's slice feed registers) moves them here
+# too, so the chains are ordered where those cells will end.
+if {[info exists ::env(SCAN_ORDER_TCL)]} {
+    source $::env(SCAN_ORDER_TCL)
+}
+
 # CLOCK DOMAINS
 # A flop belongs to the clock port that its clock pin reaches back through gates, buffers and inverters.
 proc clock_port {iterm} {

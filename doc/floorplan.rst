@@ -1,0 +1,330 @@
+Kyushu-RLD floorplan
+====================
+
+The die is a rectangle 1.5 times as wide as it is tall. The four port slices
+stand in its corners, each with its pin edge toward the centre, and the top's
+own logic fills the cross between them: a horizontal band between the north
+and south slices and a vertical strip between the west and east ones. These
+notes derive the slice and die outlines, the band and strip, the SRAM clock and
+the slice port budgets from trial synthesis and placement. The runs that give
+each figure are in the run table (runs/README.rst). Figures from the top rest
+on an early slice abstract (the slice's views after its clock tree) and are
+estimates until the slice is routed.
+
+Slice
+-----
+
+Contents
+~~~~~~~~
+
+The slice holds two 512x64 banks and the 256x32 descriptor table. Its logic
+comes mostly from flip-flops: every one of them becomes a scan flop of 63.5 um2
+in the floorplan, against 49 um2 for the plain flop.
+
+.. list-table:: Slice area (run slice-02)
+   :header-rows: 1
+
+   * - item
+     - count
+     - area (um2)
+   * - 512x64 banks (784.48 x 191.34 um)
+     - 2
+     - 300,206
+   * - 256x32 descriptor table (416.64 x 118.78 um)
+     - 1
+     - 49,488
+   * - logic cells after synthesis, without the ABC buffers
+     - 11,179
+     - 237,900
+   * - of which flip-flops, clock gates
+     - 3,430, 85
+     -
+   * - standard cells after placement (scan flops, port buffers, ties)
+     -
+     - 321,900
+   * - standard cells after the clock tree and global route
+     -
+     - 351,000
+
+Outline
+~~~~~~~
+
+The specification asks for 52% utilization, counted as cells and SRAMs over
+the core. We size the core for the area after global route, which is within a
+point of the routed area:
+
+    core = (349,694 + 351,000) / 0.52 = 1.347 mm2
+
+The banks are 784.48 um long, and the pins must sit on a short edge, so the
+slice is wider than it is tall. The channel between the banks must hold the
+turned descriptor table (416.64 um) with room on both sides for its routing.
+We take 260 rows (982.80 um) by 1380.00 um, which is 1.356 mm2 and leaves a
+channel of 600.12 um. With a margin of 4.80 um on the east and west sides and
+one row on the north and south sides, the slice outline is 1389.60 x 990.36 um.
+Placement lands at 49.5% and global route at 51.7%.
+
+Macros and keep-outs
+~~~~~~~~~~~~~~~~~~~~
+
+- The south bank is mirrored (MX) and the north bank is upright (R0), both
+  flush with the west edge of the core, so their pins (all on the macro's
+  bottom edge) face each other across the channel.
+- The descriptor table is turned (R90), flush with the west edge, centred in
+  the channel, with its pins facing east along the channel toward the slice
+  pins.
+- Two rows (7.56 um) along each bank's pin edge, and four sites along the
+  table's, are kept free of cells for the Metal2 escapes of the macro pins.
+  The read registers of each SRAM sit right behind them.
+
+Logic fills the channel from the table to the pins. The north-east and
+south-east corners, beside the banks, stay mostly empty: they are the slack
+that the 52% target leaves, and the clock tree and repair use them.
+
+Pins
+~~~~
+
+All 193 signal pins are on the east edge at the mouth of the channel, at
+1.26 um pitch, alternately on Metal3 and Metal5, in five groups 6.3 um apart.
+From the south end up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+   * - release
+     - `rel_ready`, `rel_valid`, `rel_tag`, `rel_data`
+   * - events and scan outputs
+     - `ev_*`, `scan_out`
+   * - clock, reset and test inputs
+     - `scan_in`, `scan_en`, `test_mode`, `clk_core`, `rst_n`
+   * - slot and dwell
+     - `slot_start`, `slot_index`, `slot_seq`, `sf_number`, `dwell_*`
+   * - receive
+     - `rx_valid`, `rx_start`, `rx_end`, `rx_carrier`, `rx_data`
+
+The release bus is the one that runs to the centre of the die, and the top
+mirrors the south slices so that this end of the group faces the band in all
+four corners. The group spans 267 um, centred on the channel.
+
+Power grid
+~~~~~~~~~~
+
+Slice signals use Metal2 to Metal5. The grid has Metal1 rails, TopMetal1
+straps (2.2 um at 75.6 um pitch), which are the slice's supply pins for the
+top, and Metal5 straps (2 um at 22 um pitch) across the banks, where they cross
+the banks' upright Metal4 supply pins (`VDD!`, `VDDARRAY!`, `VSS!`). Metal5 is
+the only signal layer over the SRAMs, so it carries no straps elsewhere. The
+table is turned, so its Metal4 supply pins run east-west, and the TopMetal1
+straps cross them directly.
+
+SRAM read path and clock
+------------------------
+
+At the slow corner a bank reads in 6.53 ns at its placed load, 6.85 ns with
+the 5% late derate. The read register at the macro needs 0.35 ns of setup, and
+the clock has 0.26 ns of uncertainty. With the SRAM clocked with the registers,
+that leaves
+
+    8.68 - 0.26 - 6.85 - 0.35 = 1.22 ns
+
+less whatever the tree gives the SRAM late. The tree builder balances SRAMs on
+a macro tree of their own, and in run slice-01 it clocked the banks 0.15 ns
+after their read registers, for a read slack of 1.05 ns. The SRAM inputs need
+0.85 to 1.05 ns of hold at the slow corner, which costs delay cells on 195
+address, data and control pins.
+
+So each SRAM takes its clock from a point of the tree 0.7 ns ahead of the
+registers' mean arrival at the slow corner, through a buffer of its own at the
+clock pin (flow/scripts/post_cts.tcl, `SRAM_CLOCK_EARLY`). The script walks up
+the tree from the SRAM's clock pin and picks the net whose arrival, plus the
+new buffer, comes nearest that point. In run slice-02 the banks were clocked
+at 1.10 and 1.16 ns against a register mean of 1.81 ns, the read slack rose to
+1.76 and 1.90 ns (2.86 ns for the table), and the inputs met hold at the fast
+corner with 0.10 ns or more, while the address setup slack fell from 8.4 to
+7.7 ns.
+
+Top
+---
+
+Band
+~~~~
+
+The band height is set by the east edge. Its 296 pins (four ports of 73
+outputs and a credit input) go on Metal3 and Metal5 at 0.42 um pitch,
+alternately, and span 124.3 um. The 296 east-bound nets run along the band on
+the horizontal layers, Metal3 and Metal5 at 0.42 um pitch. After the
+global-route adjustments (0.5 on Metal3, 0.15 on Metal5) a band of height h
+offers 2.38 h x (0.5 + 0.85) = 3.21 h usable tracks, and the nets may take at
+most about 60% of them:
+
+    h >= 296 / (0.6 x 3.21) = 154 um
+
+The band also carries the receive pipeline westward and its own framers, so we
+take 48 rows, 181.44 um, which puts the east-bound nets at 51% of the usable
+tracks.
+
+Strip and die
+~~~~~~~~~~~~~
+
+With the band, two slice heights and a core margin of 11.34 um (three rows) on
+each side, the die is
+
+    height = 2 x 990.36 + 181.44 + 2 x 11.34 = 2184.84 um
+
+and the aspect ratio sets its width at 1.5 times that, 3277.44 um on the
+0.48 um site grid (ratio 1.50008). With a core margin of 10.08 um on each
+side, the strip between the west and east slices is
+
+    strip = 3277.44 - 2 x 10.08 - 2 x 1389.60 = 478.08 um
+
+It holds the plan SRAMs (416.64 um wide) with 30 um to spare on each side. The
+cross offers 1.54 mm2 for the top's own cells and the plan SRAMs (0.159 mm2).
+No gap between slices is left without top logic: the band and the strip are
+the only space between them.
+
+Slices, SRAMs and pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - corner
+     - orientation
+     - pin edge
+   * - `u_slice0`
+     - north-west
+     - R0
+     - east
+   * - `u_slice1`
+     - south-west
+     - MX
+     - east
+   * - `u_slice2`
+     - north-east
+     - MY
+     - west
+   * - `u_slice3`
+     - south-east
+     - R180
+     - west
+
+The four orientations make the slices point-symmetric about the die centre,
+so every slice pin stands at the same distance from the centre as the same pin
+of the other three, and one set of slice budgets serves all four placements.
+
+- Plans A and B stand in the north half of the strip, next to the slot timer
+  that reads them: A flush with the north edge, B below it with a 60 um
+  channel between them. Both face south, and two rows below each are kept
+  free for the pins' escapes.
+- The registers that drive each slice's inputs (the last receive delay, the
+  slot fan-out, the slice reset register and the crossbar's ready) are moved
+  beside the pins that they drive after global placement, 8 um into the strip,
+  and legalized there (flow/rld_top/feed_place.tcl). The long wire of each
+  path is so kept ahead of the register, where the pipeline gives it a whole
+  cycle. Synthesis keeps each per-slice module whole, so equal registers of
+  different slices are never merged into one.
+- West pins: the four receive ports in the band, those of the south slices
+  lowest. East pins: the four output ports in the band, each credit beside its
+  port. North: `sf_strobe` and `sf_number` on the strip. South, on the strip:
+  APB, `pclk`, `presetn`, `clk_core` in the middle, `core_rst_n`, `irq` and
+  the test ports. North and south pins are on Metal2 and Metal4 at 0.96 um.
+
+Power grid
+~~~~~~~~~~
+
+Top signals use Metal2 to TopMetal1, and never cross a slice: the slice
+abstract obstructs Metal1 to TopMetal1 over its whole outline. The grid has
+Metal1 rails and TopMetal1 straps in the cross, TopMetal2 straps (4 um at
+60 um pitch) over the whole die, which are the top's supply pins, and Metal5
+straps across the plan SRAMs. The TopMetal2 straps drop onto the slices'
+TopMetal1 straps through a macro grid that has only that connection.
+
+Slice port budgets
+------------------
+
+Every slice data and control port is registered next to its pin inside the
+slice, and every slice input comes from a register next to the slice in the
+top, so each path across the slice edge has one long wire at most, on the
+top's side. Budgets count from the mean clock arrival of the registers at
+each level, and one set serves all four slices because their pin groups stand
+at the same distance from the centre.
+
+We measured each side's share at the slow corner: the top's on the placed top
+(run top-02, ideal clocks, the worst of the four slices), the slice's on the
+slice after its clock tree and global route (run slice-02).
+
+.. list-table:: Shares of the 8.42 ns between registers (period less uncertainty)
+   :header-rows: 1
+
+   * - ports
+     - farthest top register (um)
+     - top side (ns)
+     - slice side (ns)
+   * - receive inputs
+     - 179
+     - 1.91
+     - 1.05
+   * - slot and dwell inputs
+     - 122
+     - 0.60
+     - 1.38
+   * - `rel_ready`
+     - 35
+     - 1.68
+     - 0.98
+   * - `rst_n`
+     - 28
+     - 0.98
+     - 1.28
+   * - release outputs
+     - 1,413
+     - 3.89
+     - 1.48
+   * - event outputs
+     - 663
+     - 0.62
+     - 0.95
+
+The top side of an input is the arrival at the slice pin; of an output, the
+delay from the slice pin to the top register plus its setup. The worst release
+output is `rel_valid`, which reaches the FIFO's write and entry-enable logic
+before its register. The top side gets a further 0.3 ns for its registers'
+spread about the mean arrival, which sign-off bounds at ports; the slice side
+was measured on its built tree and already holds its own.
+
+The budget splits what is left evenly between the two sides:
+
+    input  = (8.42 + 1.91 + 0.30 - 1.38) / 2 = 4.63, taken as 4.6 ns
+    output = (8.42 + 3.89 + 0.30 - 1.48) / 2 = 5.57, taken as 5.6 ns
+
+which leaves about 2.4 ns on each side of an input and 1.4 ns on each side of
+an output. The minimum delays are 0 ns: the slice's pin registers hold from
+the mean arrival, and the top checks its own hold against the slice views.
+Test ports take the same budgets. They are constrained in the functional
+mode too, and shift runs at 40 ns.
+
+Clock tree
+----------
+
+The kit's fanout limit of 8 binds the tree, so sinks are clustered by eight
+(`CTS_CLUSTER_SIZE`) and the root is buffered every 100 um
+(`CTS_BUF_DISTANCE`). The tree builder picked `sg13g2_buf_16` for every
+buffer by itself, which in run slice-01 gave 1,444 clock cells of 54,800 um2
+in the slice, five points of utilization. With `sg13g2_buf_2`, `_4` and `_8`
+allowed the tree has 1,366 cells of 27,500 um2. The SRAM clocks are then moved ahead as
+described above, and the port budgets are read again on the built tree before
+timing repair (`SKIP_CTS_REPAIR_TIMING`, `POST_CTS_TCL`).
+
+Scan
+----
+
+Flops are replaced by their scan twins in the floorplan, before the grid, and
+stitched by location after a first global placement. The slice has four chains
+of `clk_core` flops, each covering a quarter of the core along the pin edge and
+snaking away from the pins and back in eight stripes, so both of its ends are
+near the pins. In the top, chains 0 to 3 run from the south pins through the
+four slices as the RTL wires them, chain 4 holds the top's own `clk_core`
+flops and chain 5 its `pclk` flops. No chain ends on a synchronizer's first
+stage. scripts/check_floorplan.py traces every chain on the placed database.

@@ -1,0 +1,160 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc instances_of {block pattern} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# SLICES
+# One slice in each corner of the core, its pin edge toward the centre strip. The west slices face east
+# as drawn, the east ones are mirrored to face west, and the south ones are mirrored north to south, so
+# all four pin groups stand at the same distance from the centre and their release pins nearest the band.
+set slices [instances_of $block rld_slice]
+if {[llength $slices] != 4} {
+    utl::error FLW 40 "the top holds [llength $slices] slices, not 4"
+}
+set slice_width [[[lindex $slices 0] getMaster] getWidth]
+set slice_height [[[lindex $slices 0] getMaster] getHeight]
+set west [$core xMin]
+set east [expr {[$core xMax] - $slice_width}]
+set south [$core yMin]
+set north [expr {[$core yMax] - $slice_height}]
+foreach slice $slices corner {north_west south_west north_east south_east} {
+    switch $corner {
+        north_west { set place [list R0 $west $north] }
+        south_west { set place [list MX $west $south] }
+        north_east { set place [list MY $east $north] }
+        south_east { set place [list R180 $east $south] }
+    }
+    lassign $place orient x y
+    $slice setOrient $orient
+    $slice setLocation $x $y
+    $slice setPlacementStatus FIRM
+    puts "floorplan: [$slice getName] $corner $orient"
+}
+
+set band_low [expr {$south + $slice_height}]
+set band_high $north
+set strip_low [expr {$west + $slice_width}]
+set strip_high $east
+puts [format "floorplan: band %.2f um high, strip %.2f um wide" \
+    [expr {($band_high - $band_low) / double($dbu)}] [expr {($strip_high - $strip_low) / double($dbu)}]]
+
+# PLAN SRAMS
+# Both plans stand in the north half of the strip, next to the slot timer that reads them. Plan A is
+# flush with the north edge, plan B below it; both face south, A into the channel between them and
+# B toward the band and the dwell fan-out.
+set plans [instances_of $block RM_IHPSG13_1P_512x32*]
+set plan_width [[[lindex $plans 0] getMaster] getWidth]
+set plan_height [[[lindex $plans 0] getMaster] getHeight]
+set plan_channel [expr {60 * $dbu}]
+set plan_x [expr {($strip_low + $strip_high - $plan_width) / 2}]
+set plan_x [expr {$plan_x - $plan_x % (48 * $dbu / 100)}]
+set plan_y [expr {[$core yMax] - $plan_height}]
+foreach plan $plans {
+    $plan setOrient R0
+    $plan setLocation $plan_x $plan_y
+    $plan setPlacementStatus FIRM
+    set plan_y [expr {$plan_y - $plan_height - $plan_channel}]
+}
+
+# MACRO KEEP-OUTS
+# Two rows below each plan stay free for its pins' Metal2 escapes.
+foreach plan $plans {
+    set box [$plan getBBox]
+    odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - 2 * $row_height}] [$box xMax] [$box yMin]
+}
+
+# PINS
+# West: the receive ports in the band, south slices' ports lowest. East: the output ports in the band,
+# each port's credit beside its data. North: superframe timing on the strip. South: clock, resets,
+# APB and test on the strip, with clk_core in the middle.
+proc bus_members {block patterns} {
+    set members {}
+    foreach pattern $patterns {
+        set matched {}
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            if {[string match $pattern $name]} {
+                set bit 0
+                regexp {\[(\d+)\]$} $name -> bit
+                lappend matched [list $bit $name]
+            }
+        }
+        if {![llength $matched]} {
+            utl::error FLW 41 "no top port matches $pattern"
+        }
+        foreach entry [lsort -integer -index 0 [lsort -index 1 $matched]] {
+            if {[lindex $entry 1] ni $members} {
+                lappend members [lindex $entry 1]
+            }
+        }
+    }
+    return $members
+}
+
+proc place_edge {names edge start pitch layers} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    foreach name $names {
+        set offset [expr {$start + $index * $pitch}]
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        switch $edge {
+            west  { set location [list [expr {[$die xMin] / double($dbu)}] $offset]; set size {1.0 0.2} }
+            east  { set location [list [expr {[$die xMax] / double($dbu)}] $offset]; set size {1.0 0.2} }
+            south { set location [list $offset [expr {[$die yMin] / double($dbu)}]]; set size {0.2 1.0} }
+            north { set location [list $offset [expr {[$die yMax] / double($dbu)}]]; set size {0.2 1.0} }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        incr index
+    }
+    return [expr {$start + $index * $pitch}]
+}
+
+set band_middle [expr {($band_low + $band_high) / 2.0 / $dbu}]
+set strip_middle [expr {($strip_low + $strip_high) / 2.0 / $dbu}]
+set side_pitch 0.42
+set end_pitch 0.96
+
+set west_pins [bus_members $block {rx1_* rx3_* rx2_* rx0_*}]
+set span [expr {[llength $west_pins] * $side_pitch}]
+place_edge $west_pins west [expr {$side_pitch * round(($band_middle - $span / 2) / $side_pitch)}] \
+    $side_pitch {Metal3 Metal5}
+
+set east_pins {}
+foreach port {1 3 2 0} {
+    lappend east_pins {*}[bus_members $block [list tx${port}_valid tx${port}_tag* tx${port}_data* tx${port}_credit]]
+}
+set span [expr {[llength $east_pins] * $side_pitch}]
+place_edge $east_pins east [expr {$side_pitch * round(($band_middle - $span / 2) / $side_pitch)}] \
+    $side_pitch {Metal3 Metal5}
+
+set north_pins [bus_members $block {sf_strobe sf_number*}]
+set span [expr {[llength $north_pins] * $end_pitch}]
+place_edge $north_pins north [expr {$end_pitch * round(($strip_middle - $span / 2) / $end_pitch)}] \
+    $end_pitch {Metal2 Metal4}
+
+set south_pins [bus_members $block {psel penable pwrite paddr* pwdata* pclk presetn clk_core core_rst_n
+    prdata* pready pslverr irq scan_en test_mode scan_in* scan_out*}]
+set span [expr {[llength $south_pins] * $end_pitch}]
+place_edge $south_pins south [expr {$end_pitch * round(($strip_middle - $span / 2) / $end_pitch)}] \
+    $end_pitch {Metal2 Metal4}
+
+set placed [expr {[llength $west_pins] + [llength $east_pins] + [llength $north_pins] + [llength $south_pins]}]
+set ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^VDD$|^VSS$}]]
+if {$placed != $ports} {
+    utl::error FLW 42 "the pin groups hold $placed of the $ports top ports"
+}
+puts "floorplan: $placed pins, [llength $east_pins] on the east edge"

@@ -1,0 +1,45 @@
+Runs
+====
+
+One row a run that decided something; the record of each is beside this file.
+Timing is the functional mode at the slow corner with 0.26 ns of uncertainty
+and 5% OCV, holds at the fast corner. Placement figures use ideal clocks;
+global route figures use the built tree and global-route parasitics. Top
+figures rest on the slice's early views. Area is the design area (cells and
+macros) and its share of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - slice-01
+     - global route
+     - +0.72
+     - 0
+     - 0.00
+     - 0
+     - not run
+     - 731,577 (59.4%)
+   * - top-01
+     - placement
+     - +0.97
+     - 0
+     - -0.46 (no tree)
+     - not run
+     - not run
+     - 5,764,034 (89.2%)
+   * - slice-02
+     - global route
+     - +0.44
+     - 0
+     - +0.03
+     - 0
+     - not run
+     - 700,660 (51.7%)
