@@ -383,8 +383,14 @@ def case_errors():
                     case.burst(slice_index, carrier, begin(index) + 100 + carrier, length, stride=8)
                 case.burst(slice_index, carrier, begin(index) + carrier, length, stride=8, **options)
 
+    # each reserved header bit on every slice
+    for bit in range(10):
+        for slice_index in range(rld.SLICES):
+            case.burst(slice_index, bit % 8, begin(27 + 2 * (bit // 8)) + 10 * (bit % 8) + slice_index, 2,
+                       reserved=1 << bit)
+
     # counters and interrupts
-    quiet = begin(29)
+    quiet = begin(32)
     case.apb.append(ApbAction(quiet, "irq"))
     case.write(quiet, rld.ADDR_IRQ_ENABLE, 0x3F)
     case.apb.append(ApbAction(quiet, "irq"))
@@ -829,8 +835,14 @@ def case_beams():
         case.write(done, rld.beam_address(beam), 0)
         case.read(done, rld.beam_address(beam))
     case.read(done, rld.beam_address(5))
-    case.frames(first, slots, 1)
-    case.end(case.finish() + 20)
+
+    # a core reset while all four ports are in the middle of a burst
+    last = (case.finish() - first) // 528 + 2
+    for slice_index in range(4):
+        case.sequential(slice_index, begin(last) + 2 * slice_index, [64, 64])
+    case.reset(begin(last + 2) + rld.FIRST_DECISION + 40, 100)
+    case.frames(first, slots, 1, until=begin(last + 3))
+    case.end(begin(last + 3))
     return case
 
 def case_workload():
