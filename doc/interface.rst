@@ -210,7 +210,9 @@ slot two before it, so the cut rule (Release) can remove releases that a full
 slot would have sent.
 
 After `core_rst_n` no slot is in progress until the first strobe. Bursts that
-arrive before it are dropped as inactive.
+arrive before it are dropped as inactive. The first strobe raises no event,
+and its slot has sequence number 0. A `SLOTS_PER_SF` written below the slot
+index in progress makes the counter wrap at the end of that slot.
 
 A free-running 8-bit slot sequence number counts every slot begun, including
 shortened ones. It tags everything that is reused slot by slot.
@@ -338,7 +340,9 @@ words has 1 + ceil(`LEN`/2) beats.
      - carrier
 
 Beats of different slices may interleave on one port. Beats of one slice
-never do: its bursts leave in order, each whole or truncated.
+never do: its bursts leave in order, each whole or truncated. While
+`txK_valid` is low, `txK_tag` and `txK_data` carry no meaning and their value
+is free, except in reset.
 
 Credits. Each port keeps a credit count of the switch's buffer space, 32 beats
 after reset. A beat is sent only when the count is above 0, and each beat
@@ -398,7 +402,8 @@ takes a few cycles of both clocks (`pready` low meanwhile), except `ID` and
 `STATUS`, which answer in the access phase. `pslverr` is set for:
 
 - an address outside the map,
-- a value outside a register's range (the register keeps its value),
+- a value outside a register's range, all 32 bits compared (the register
+  keeps its value),
 - a plan-window write while a swap is armed,
 - any access but `ID` and `STATUS` while `core_rst_n` is in effect (see
   Resets).
@@ -450,7 +455,7 @@ Writes to read-only registers are ignored without an error.
      - `IRQ_ENABLE`
      - RW
      - 0
-     - bits 7:0, as `IRQ_STATUS`
+     - bits 7:0, as `IRQ_STATUS`; bits 31:8 are ignored
    * - 0x01C
      - `SLOT`
      - RO
