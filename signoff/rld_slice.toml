@@ -20,6 +20,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The slice is tested where it stands, in the top's bench, which holds the plan SRAMs.
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 # Slice port budgets, derived from the top floorplan in the floorplan notes (Slice port budgets).
 # Test ports share them: shift runs at 40 ns, far inside.
 [[timing.port]]
