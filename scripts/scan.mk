@@ -3,8 +3,9 @@
 SCAN_STAGE ?= 3_place
 SCAN_BUILD := build/scan
 SCAN_TIMEOUT ?= 3600
+SCAN_THREADS ?= 3
 
-# Verilator is two-state and quick; Icarus shows unknown bits and takes half an hour at the top
+# Verilator is two-state and quick; Icarus shows unknown bits and takes 35 minutes at the top
 SCAN_SIMULATOR ?= verilator
 
 scan_database = build/flow/$(1)/results/ihp-sg13g2/$(1)/base/$(SCAN_STAGE).odb
@@ -27,12 +28,12 @@ $(call scan_netlist,rld_top): $(call scan_database,rld_top) scripts/scan_netlist
 .PHONY: scan-slice scan-top xcheck-netlist
 scan-slice: $(call scan_netlist,rld_slice) $(scan_tools)
 	set -o pipefail; python3 scripts/scan_shift.py rld_slice --netlist $< --simulator $(SCAN_SIMULATOR) \
-		--timeout $(SCAN_TIMEOUT) --out $(SCAN_BUILD)/rld_slice/$(SCAN_STAGE)-$(SCAN_SIMULATOR) \
+		--threads $(SCAN_THREADS) --timeout $(SCAN_TIMEOUT) --out $(SCAN_BUILD)/rld_slice/$(SCAN_STAGE)-$(SCAN_SIMULATOR) \
 		| tee $(SCAN_BUILD)/rld_slice/$(SCAN_STAGE)-$(SCAN_SIMULATOR).log
 
 scan-top: $(call scan_netlist,rld_top) $(call scan_netlist,rld_slice) $(scan_tools)
 	set -o pipefail; python3 scripts/scan_shift.py rld_top --netlist $< --netlist $(word 2,$^) \
-		--simulator $(SCAN_SIMULATOR) --timeout $(SCAN_TIMEOUT) \
+		--simulator $(SCAN_SIMULATOR) --threads $(SCAN_THREADS) --timeout $(SCAN_TIMEOUT) \
 		--out $(SCAN_BUILD)/rld_top/$(SCAN_STAGE)-$(SCAN_SIMULATOR) \
 		| tee $(SCAN_BUILD)/rld_top/$(SCAN_STAGE)-$(SCAN_SIMULATOR).log
 

@@ -610,7 +610,7 @@ def main():
     parser.add_argument("--seeds", type=int, nargs="+",
                         help="one run each; default 1 and 2 in Verilator, 1 in Icarus")
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds for the whole check")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for the whole check")
     args = parser.parse_args()
 
     # Verilator has no unknown value. Its flops start from random values instead, and a second run
