@@ -30,8 +30,9 @@ xcheck:
 cases:
 	python3 model/generate_cases.py tests/cases
 
+# Some checks read the placed slice, so they run after ci-flow.
 pytest:
 	python3 -m pytest -q tests
 
 # CONTINUOUS INTEGRATION
-test: lock pytest bench-slice bench-top ci-flow
+test: lock bench-slice bench-top ci-flow pytest
