@@ -50,8 +50,8 @@ Outline
 ~~~~~~~
 
 The specification asks for 52% utilization, counted as cells and SRAMs over
-the core. We size the core for the area after global route, which is within a
-point of the routed area:
+the core. We size the core for the area after global route, the last stage that adds
+cells before routing::
 
     core = (349,694 + 351,000) / 0.52 = 1.347 mm2
 
@@ -124,7 +124,7 @@ SRAM read path and clock
 At the slow corner a bank reads in 6.53 ns at its placed load, 6.85 ns with
 the 5% late derate. The read register at the macro needs 0.35 ns of setup, and
 the clock has 0.26 ns of uncertainty. With the SRAM clocked with the registers,
-that leaves
+that leaves::
 
     8.68 - 0.26 - 6.85 - 0.35 = 1.22 ns
 
@@ -156,25 +156,25 @@ alternately, and span 124.3 um. The 296 east-bound nets run along the band on
 the horizontal layers, Metal3 and Metal5 at 0.42 um pitch. After the
 global-route adjustments (0.5 on Metal3, 0.15 on Metal5) a band of height h
 offers 2.38 h x (0.5 + 0.85) = 3.21 h usable tracks, and the nets may take at
-most about 60% of them:
+most about 60% of them::
 
     h >= 296 / (0.6 x 3.21) = 154 um
 
-The band also carries the receive pipeline westward and its own framers, so we
-take 48 rows, 181.44 um, which puts the east-bound nets at 51% of the usable
-tracks.
+The band also carries the receive pipeline from the west pins and holds the
+framers, so we take 48 rows, 181.44 um, which puts the east-bound nets at 51%
+of the usable tracks.
 
 Strip and die
 ~~~~~~~~~~~~~
 
 With the band, two slice heights and a core margin of 11.34 um (three rows) on
-each side, the die is
+each side, the die is::
 
     height = 2 x 990.36 + 181.44 + 2 x 11.34 = 2184.84 um
 
 and the aspect ratio sets its width at 1.5 times that, 3277.44 um on the
 0.48 um site grid (ratio 1.50008). With a core margin of 10.08 um on each
-side, the strip between the west and east slices is
+side, the strip between the west and east slices is::
 
     strip = 3277.44 - 2 x 10.08 - 2 x 1389.60 = 478.08 um
 
@@ -214,10 +214,13 @@ The four orientations make the slices point-symmetric about the die centre,
 so every slice pin stands at the same distance from the centre as the same pin
 of the other three, and one set of slice budgets serves all four placements.
 
-- Plans A and B stand in the north half of the strip, next to the slot timer
-  that reads them: A flush with the north edge, B below it with a 60 um
-  channel between them. Both face south, and two rows below each are kept
-  free for the pins' escapes.
+- Plans A and B stand at the two ends of the strip, beyond the slices' pin
+  groups, whose sides of the strip carry the feed registers and the vertical
+  nets to the band (run top-03). A faces south, 60 um from the north edge, and
+  B faces north, 80 um from the south edge. The channels carry the nets of the
+  north and south pins. Two rows along each plan's pin edge are kept free for
+  its pins' escapes. The slot timer between them reads one plan a superframe,
+  and the register block at the south end writes the shadow one.
 - The registers that drive each slice's inputs (the last receive delay, the
   slot fan-out, the slice reset register and the crossbar's ready) are moved
   beside the pins that they drive after global placement, 8 um into the strip,
@@ -287,14 +290,14 @@ slice after its clock tree and global route (run slice-02).
      - 0.62
      - 0.95
 
-The top side of an input is the arrival at the slice pin; of an output, the
-delay from the slice pin to the top register plus its setup. The worst release
+The top side of an input is the arrival at the slice pin. The top side of an
+output is the delay from the slice pin to the top register plus its setup. The worst release
 output is `rel_valid`, which reaches the FIFO's write and entry-enable logic
 before its register. The top side gets a further 0.3 ns for its registers'
-spread about the mean arrival, which sign-off bounds at ports; the slice side
+spread about the mean arrival, which sign-off bounds at ports. The slice side
 was measured on its built tree and already holds its own.
 
-The budget splits what is left evenly between the two sides:
+The budget splits what is left evenly between the two sides::
 
     input  = (8.42 + 1.91 + 0.30 - 1.38) / 2 = 4.63, taken as 4.6 ns
     output = (8.42 + 3.89 + 0.30 - 1.48) / 2 = 5.57, taken as 5.6 ns

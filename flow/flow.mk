@@ -1,6 +1,4 @@
-# Physical flow of both levels on ORFS. Each stage keeps its database under build/flow/LEVEL/ and
-# runs again only when the content of its inputs changes (a hash of them in build/flow/LEVEL/STAGE.stamp).
-
+# FLOW SETTINGS
 FLOW_CORES := 8
 FLOW_PLATFORM := ihp-sg13g2
 FLOW_BUILD := build/flow
@@ -11,6 +9,8 @@ flow_results = $(FLOW_BUILD)/$(1)/results/$(FLOW_PLATFORM)/$(1)/base
 flow_reports = $(FLOW_BUILD)/$(1)/reports/$(FLOW_PLATFORM)/$(1)/base
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(call flow_work,$(1)) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(FLOW_CORES)
+# A stage runs again only when the content of its inputs changes: build/flow/LEVEL/STAGE.stamp holds
+# their hash, chained to the stage before.
 run_stage = python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,$(1))/$(2).stamp \
 	--output $(call flow_results,$(1))/$(3) --settings NUM_CORES=$(FLOW_CORES)
 

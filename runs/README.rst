@@ -1,9 +1,9 @@
 Runs
 ====
 
-One row a run that decided something; the record of each is beside this file.
+One row a run that decided something. The record of each is beside this file.
 Timing is the functional mode at the slow corner with 0.26 ns of uncertainty
-and 5% OCV, holds at the fast corner. Placement figures use ideal clocks;
+and 5% OCV, holds at the fast corner. Placement figures use ideal clocks, and
 global route figures use the built tree and global-route parasitics. Top
 figures rest on the slice's early views. Area is the design area (cells and
 macros) and its share of the core.

@@ -3,7 +3,7 @@ slice-01: first slice through global route
 
 The first slice RTL in an outline of 1323.36 x 945.00 um, taken from the
 plan's estimate and the first synthesis (9,438 logic cells without ABC
-buffers, 3,294 flops). The placed timing below is of that RTL; the run to
+buffers, 3,294 flops). The placed timing below is of that RTL, and the run to
 global route came a few RTL commits later, at 3,420 flops. Stock clock tree
 settings apart from the kit's fanout limit.
 

@@ -62,5 +62,5 @@ arrives 0.73 ns before the flops' because the gates sit near the root::
 
 Not checked here: the shift mode's timing, and the flow's own view of
 `scan_en` (free in the flow SDC), which leaves 29 clock-gate SCE endpoints a
-few ps short after global route; both modes hold `scan_en` by case analysis
+few ps short after global route. Both modes hold `scan_en` by case analysis
 at sign-off.

@@ -31,4 +31,4 @@ register at the other end, and two things were wrong::
 
 The floorplan check also found that the slices' pin groups stood 1.32 um
 further from the die centre in the north than in the south, because the core
-was 0.66 um off the die centre vertically; the next outline centres it.
+was 0.66 um off the die centre vertically. The next outline centres it.

@@ -30,7 +30,7 @@ their slices took three tries.
    FIFO 3 through four `buf_1` in series.
 3. The reset nets with more than 1000 loads are now held (do-not-touch) while
    the cells are placed and released before repair_design
-   (flow/rld_top/hold_nets.tcl); timing-driven placement runs again. Its
+   (flow/rld_top/hold_nets.tcl), and timing-driven placement runs again. Its
    resizer puts buffers in front of the slice pins, so feed_place.tcl moves
    each driver together with the buffers between it and the pin.
 

@@ -53,4 +53,5 @@ export HOLD_SLACK_MARGIN = 0.03
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_layers.tcl
+export ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl

@@ -46,7 +46,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/rld_top/floorplan.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/rld_top/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.45
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/rld_top/hold_nets.tcl
@@ -65,4 +65,5 @@ export HOLD_SLACK_MARGIN = 0.03
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_layers.tcl
+export ROUTE_ADJUSTMENTS = Metal2 0.5 Metal3 0.3 Metal4-TopMetal1 0.15
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
