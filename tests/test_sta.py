@@ -1,0 +1,176 @@
+import json
+import pathlib
+import re
+import subprocess
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+# SMALL TWO-LEVEL DESIGN
+# Written by the tests: rld_top with a feed register, a reset register and an output register for each
+# of four rld_slice instances, and a slice with a port buffer, pin registers and a one-buffer tree.
+# Every net gets a parasitic star of 2 fF a pin and 10 ohm a branch.
+SLICE_PORTS = {"clk_core": "I", "rst_n": "I", "rx_valid": "I", "rel_valid": "O"}
+
+
+def slice_netlist(flops):
+    cells = ["sg13g2_buf_8 clkbuf_0 (.A(clk_core), .X(clknet));",
+             "sg13g2_buf_1 input1 (.A(rx_valid), .X(rx_in));",
+             "sg13g2_buf_1 output1 (.A(stage_last), .X(rel_valid));"]
+    nets = {"clk_core": ["P clk_core I", "I clkbuf_0:A I"], "clknet": ["I clkbuf_0:X O"],
+            "rx_valid": ["P rx_valid I", "I input1:A I"], "rx_in": ["I input1:X O"],
+            "rst_n": ["P rst_n I"], "rel_valid": ["I output1:X O", "P rel_valid O"]}
+    previous = "rx_in"
+    for index in range(flops):
+        name = f"stage{index}"
+        output = "stage_last" if index == flops - 1 else name
+        cells.append(f"sg13g2_dfrbpq_1 {name}_reg (.CLK(clknet), .D({previous}), .RESET_B(rst_n), .Q({output}));")
+        nets["clknet"].append(f"I {name}_reg:CLK I")
+        nets["rst_n"].append(f"I {name}_reg:RESET_B I")
+        nets[previous].append(f"I {name}_reg:D I")
+        nets[output] = [f"I {name}_reg:Q O"]
+        previous = output
+    nets["stage_last"].append("I output1:A I")
+    wires = sorted(set(nets) - set(SLICE_PORTS))
+    text = ["module rld_slice (clk_core, rst_n, rx_valid, rel_valid);",
+            *(f" {'input' if way == 'I' else 'output'} {port};" for port, way in SLICE_PORTS.items()),
+            *(f" wire {wire};" for wire in wires), *(" " + cell for cell in cells), "endmodule", ""]
+    return "\n".join(text), nets
+
+
+def top_netlist():
+    cells = ["sg13g2_buf_8 clkbuf_top (.A(clk_core), .X(clk_top));",
+             "sg13g2_dfrbpq_1 reset_reg (.CLK(clk_top), .D(core_rst_n), .RESET_B(1'b1), .Q(rst_q));"]
+    nets = {"clk_core": ["P clk_core I", "I clkbuf_top:A I"], "clk_top": ["I clkbuf_top:X O", "I reset_reg:CLK I"],
+            "core_rst_n": ["P core_rst_n I", "I reset_reg:D I"], "rst_q": ["I reset_reg:Q O"],
+            "din": ["P din I"]}
+    for index in range(4):
+        cells += [f"sg13g2_dfrbpq_1 feed{index}_reg (.CLK(clk_top), .D(din), .RESET_B(1'b1), .Q(feed{index}));",
+                  f"rld_slice u_slice{index} (.clk_core(clk_top), .rst_n(rst_q), .rx_valid(feed{index}), "
+                  f".rel_valid(rel{index}));",
+                  f"sg13g2_dfrbpq_1 out{index}_reg (.CLK(clk_top), .D(rel{index}), .RESET_B(1'b1), .Q(dout[{index}]));"]
+        nets["clk_top"] += [f"I feed{index}_reg:CLK I", f"I u_slice{index}:clk_core I", f"I out{index}_reg:CLK I"]
+        nets["din"].append(f"I feed{index}_reg:D I")
+        nets["rst_q"].append(f"I u_slice{index}:rst_n I")
+        nets[f"feed{index}"] = [f"I feed{index}_reg:Q O", f"I u_slice{index}:rx_valid I"]
+        nets[f"rel{index}"] = [f"I u_slice{index}:rel_valid O", f"I out{index}_reg:D I"]
+        nets[f"dout[{index}]"] = [f"I out{index}_reg:Q O", f"P dout[{index}] O"]
+    wires = sorted(name for name in nets if name not in ("clk_core", "core_rst_n", "din") and not name.startswith("dout"))
+    text = ["module rld_top (clk_core, core_rst_n, din, dout);", " input clk_core;", " input core_rst_n;",
+            " input din;", " output [3:0] dout;", *(f" wire {wire};" for wire in wires),
+            *(" " + cell for cell in cells), "endmodule", ""]
+    return "\n".join(text), nets
+
+
+def spef(design, ports, nets, skip=()):
+    lines = [f'*SPEF "IEEE 1481-1998"', f'*DESIGN "{design}"', '*DATE "0"', '*VENDOR "test"', '*PROGRAM "test"',
+             '*VERSION "1"', '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"', "*DIVIDER /", "*DELIMITER :",
+             "*BUS_DELIMITER []", "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 KOHM", "*L_UNIT 1 HENRY", "", "*PORTS"]
+    lines += [f"{port} {way}" for port, way in ports] + [""]
+    for net, pins in nets.items():
+        if net in skip:
+            continue
+        nodes = [pin.split()[1] for pin in pins]
+        lines += [f"*D_NET {net} {0.002 * len(nodes):.3f}", "*CONN", *(f"*{pin}" for pin in pins), "*CAP"]
+        lines += [f"{number} {node} 0.002" for number, node in enumerate(nodes, 1)]
+        lines += ["*RES"] + [f"{number} {nodes[0]} {node} 0.01" for number, node in enumerate(nodes[1:], 1)]
+        lines += ["*END", ""]
+    return "\n".join(lines)
+
+
+def level(folder, name, netlist, parasitics):
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / f"{name}.v").write_text(netlist)
+    (folder / f"{name}.spef").write_text(parasitics)
+    inputs = {"level": name, "source": "test design", "netlist": str(folder / f"{name}.v"),
+              "spef": {corner: str(folder / f"{name}.spef") for corner in ("slow", "fast")},
+              "estimate": False, "tree": True}
+    (folder / "inputs.json").write_text(json.dumps(inputs))
+    return folder
+
+
+SLICE_SDC = """create_clock -name clk_core -period 8.68 [get_ports clk_core]
+set_clock_uncertainty -setup 0.26 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+set_input_delay -clock clk_core -max 4.6 [get_ports {rx_valid rst_n}]
+set_input_delay -clock clk_core -min 0.0 [get_ports {rx_valid rst_n}]
+set_output_delay -clock clk_core -max 5.6 [get_ports rel_valid]
+set_output_delay -clock clk_core -min 0.0 [get_ports rel_valid]
+"""
+
+TOP_SDC = """create_clock -name clk_core -period 8.68 [get_ports clk_core]
+set_clock_uncertainty -setup 0.26 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+set_input_delay -clock clk_core 1.0 [get_ports {din core_rst_n}]
+set_output_delay -clock clk_core 1.0 [get_ports dout*]
+"""
+
+
+@pytest.fixture
+def design(tmp_path):
+    def build(flops=2, skip=(), top_sdc=TOP_SDC, slice_sdc=SLICE_SDC):
+        slice_text, slice_nets = slice_netlist(flops)
+        top_text, top_nets = top_netlist()
+        top_ports = [("clk_core", "I"), ("core_rst_n", "I"), ("din", "I")] + [(f"dout[{i}]", "O") for i in range(4)]
+        slice_folder = level(tmp_path / "slice", "rld_slice", slice_text,
+                             spef("rld_slice", SLICE_PORTS.items(), slice_nets, skip))
+        top_folder = level(tmp_path / "top", "rld_top", top_text, spef("rld_top", top_ports, top_nets, skip))
+        (tmp_path / "top.sdc").write_text(top_sdc)
+        (tmp_path / "slice.sdc").write_text(slice_sdc)
+        return ["--top-inputs", str(top_folder), "--slice-inputs", str(slice_folder), "--modes", "func",
+                "--threads", "2", "--sdc", f"func={tmp_path / 'top.sdc'}"], tmp_path
+    return build
+
+
+def run(script, arguments, out, *extra):
+    return subprocess.run(["python3", f"scripts/{script}", *arguments, "--out", str(out), *extra],
+                          cwd=ROOT, capture_output=True, text=True, timeout=600)
+
+
+# FLAT TIMING
+def test_flat_timing_passes_on_a_clean_design(design):
+    arguments, folder = design()
+    result = run("flat_timing.py", arguments, folder / "flat")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert re.search(r"^func +slow +\+\d", result.stdout, re.M)
+    assert result.stdout.splitlines()[-1] == "FLAT PASS"
+
+
+def test_flat_timing_fails_on_a_missing_spef(design):
+    # Bad input: the slice's parasitics are gone.
+    arguments, folder = design()
+    (folder / "slice/rld_slice.spef").unlink()
+    result = run("flat_timing.py", arguments, folder / "flat")
+    assert result.returncode == 1
+    assert "rld_slice.spef is missing" in result.stdout
+    assert result.stdout.splitlines()[-1] == "FLAT FAIL"
+
+
+def test_flat_timing_fails_on_a_net_without_parasitics(design):
+    # Bad input: the SPEF leaves out one loaded net in every slice.
+    arguments, folder = design(skip=("rx_in",))
+    result = run("flat_timing.py", arguments, folder / "flat")
+    assert result.returncode == 1
+    assert "loaded nets have no parasitics" in result.stdout
+    assert result.stdout.splitlines()[-1] == "FLAT FAIL"
+
+
+def test_flat_timing_fails_on_an_unconstrained_path(design):
+    # Bad input: the outputs lose their output delay.
+    arguments, folder = design(top_sdc=TOP_SDC.replace("set_output_delay -clock clk_core 1.0 [get_ports dout*]\n", ""))
+    result = run("flat_timing.py", arguments, folder / "flat")
+    assert result.returncode == 1
+    assert "the constraints leave paths untimed" in result.stdout
+    assert result.stdout.splitlines()[-1] == "FLAT FAIL"
+
+
+def test_flat_timing_fails_when_the_timer_stops(design):
+    # Bad input: a slice netlist cut off in the middle, so the session ends on an error.
+    arguments, folder = design()
+    netlist = folder / "slice/rld_slice.v"
+    netlist.write_text(netlist.read_text()[:300])
+    result = run("flat_timing.py", arguments, folder / "flat")
+    assert result.returncode == 1
+    assert "Error" in result.stdout
+    assert result.stdout.splitlines()[-1] == "FLAT FAIL"
