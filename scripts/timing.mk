@@ -9,6 +9,20 @@ STA_THREADS ?= 3
 sta_inputs = --top $(STA_TOP_STAGE) --slice $(STA_SLICE_STAGE) --threads $(STA_THREADS)
 sta_out = build/sta/$(1)-top_$(STA_TOP_STAGE)-slice_$(STA_SLICE_STAGE)
 
-.PHONY: flat-timing
+.PHONY: flat-timing slice-budgets clock-report sta-reports
 flat-timing:
 	python3 scripts/flat_timing.py $(sta_inputs) --out $(call sta_out,flat)
+
+slice-budgets:
+	python3 scripts/slice_budgets.py $(sta_inputs) --out $(call sta_out,budgets)
+
+clock-report:
+	python3 scripts/clock_report.py $(sta_inputs) --out $(call sta_out,clocks)
+
+# All three, each to the end even when one fails.
+sta-reports:
+	status=0; \
+	for target in flat-timing slice-budgets clock-report; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status

@@ -174,3 +174,44 @@ def test_flat_timing_fails_when_the_timer_stops(design):
     assert result.returncode == 1
     assert "Error" in result.stdout
     assert result.stdout.splitlines()[-1] == "FLAT FAIL"
+
+
+# SLICE BUDGETS
+def test_slice_budgets_pass_on_a_clean_design(design):
+    arguments, folder = design()
+    result = run("slice_budgets.py", arguments, folder / "budgets", "--slice-sdc", f"func={folder / 'slice.sdc'}")
+    assert result.returncode == 0, result.stdout + result.stderr
+    for instance in range(4):
+        assert f"u_slice{instance}  +" in result.stdout
+    assert result.stdout.splitlines()[-1] == "BUDGETS PASS"
+
+
+def test_slice_budgets_fail_on_a_budget_tighter_than_the_arrival(design):
+    # Bad input: the slice allows its receive input 0.1 ns after its mean clock arrival, less than the
+    # feed register's clock to output.
+    arguments, folder = design(slice_sdc=SLICE_SDC.replace("-max 4.6", "-max 0.1"))
+    result = run("slice_budgets.py", arguments, folder / "budgets", "--slice-sdc", f"func={folder / 'slice.sdc'}")
+    assert result.returncode == 1
+    for instance in range(4):
+        assert f"fail: u_slice{instance}/rx_valid: setup margin -" in result.stdout
+    assert result.stdout.splitlines()[-1] == "BUDGETS FAIL"
+
+
+# CLOCK FIGURES
+def test_clock_report_measures_a_built_tree(design):
+    arguments, folder = design()
+    result = run("clock_report.py", arguments, folder / "clocks", "--levels", "rld_slice",
+                 "--slice-sdc", f"func={folder / 'slice.sdc'}")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "clk_core  registers" in result.stdout
+    assert result.stdout.splitlines()[-1] == "CLOCKS PASS"
+
+
+def test_clock_report_fails_without_a_tree(design):
+    # Bad input: 80 registers hang on one clock net, as in a placed database.
+    arguments, folder = design(flops=80)
+    result = run("clock_report.py", arguments, folder / "clocks", "--levels", "rld_slice",
+                 "--slice-sdc", f"func={folder / 'slice.sdc'}")
+    assert result.returncode == 1
+    assert "no clock tree: one clock net drives 80 register clock pins" in result.stdout
+    assert result.stdout.splitlines()[-1] == "CLOCKS FAIL"

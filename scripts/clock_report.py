@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import pathlib
+import re
+import sys
+import tomllib
+
+from flat_timing import (ROOT, SCRIPTS, TimingError, common_arguments, describe, level_inputs, liberty,
+                         mode_constraints, modes, need, session, table)
+
+
+def slice_view(corner):
+    # The views that the top's sign-off names for the slice.
+    config = tomllib.loads(need(ROOT / "signoff/rld_top.toml").read_text())
+    return need(ROOT / config["vars"]["slice_views"] / f"rld_slice_{corner}.lib")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock insertion delay and skew of both levels.")
+    common_arguments(parser, slice_constraints=True)
+    parser.add_argument("--levels", nargs="+", default=["rld_slice", "rld_top"], choices=["rld_slice", "rld_top"])
+    arguments = parser.parse_args()
+    out = pathlib.Path(arguments.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+
+    try:
+        if not 1 <= arguments.threads <= 3:
+            raise TimingError("use 1 to 3 threads")
+        levels = {}
+        for level in arguments.levels:
+            inputs = level_inputs(arguments, level, ROOT / "build/sta/inputs")
+            if not inputs["tree"]:
+                raise TimingError(f"{level} comes from a database without a clock tree")
+            mode = (arguments.modes or list(modes(level)))[0]
+            overrides = arguments.sdc if level == "rld_top" else arguments.slice_sdc
+            levels[level] = (inputs, mode_constraints(level, [mode], overrides)[mode])
+    except TimingError as error:
+        print(f"clock report: {error}")
+        print("CLOCKS FAIL")
+        return 1
+
+    jobs = {}
+    with concurrent.futures.ThreadPoolExecutor(arguments.threads) as pool:
+        for level, (inputs, sdc) in levels.items():
+            for corner in arguments.corners:
+                try:
+                    views = [str(path) for path in liberty(corner, [inputs["netlist"]])]
+                    if level == "rld_top":
+                        views.append(str(slice_view(corner)))
+                except TimingError as error:
+                    jobs[level, corner] = error
+                    continue
+                environment = {"CLOCK_LIBERTY": " ".join(views), "CLOCK_NETLIST": inputs["netlist"],
+                               "CLOCK_LEVEL": level, "CLOCK_SPEF": inputs["spef"][corner],
+                               "CLOCK_SDC": " ".join(sdc), "CLOCK_ROOT": str(ROOT), "CLOCK_CORNER": corner,
+                               "CLOCK_SOURCE": inputs["source"]}
+                jobs[level, corner] = pool.submit(session, SCRIPTS / "clock_report.tcl", environment,
+                                                  out / f"{level}-{corner}.log", arguments.timeout)
+
+    failures = []
+    rows = []
+    details = []
+    for (level, corner), job in jobs.items():
+        try:
+            if isinstance(job, TimingError):
+                raise job
+            lines = job.result()
+        except TimingError as error:
+            failures.append(f"{level} {corner}: {error}")
+            continue
+        found = 0
+        for line in lines:
+            if match := re.fullmatch(r"RESULT (\S+) (\S+) count (\d+) min (\S+) mean (\S+) max (\S+)", line):
+                low, mean, high = (float(value) for value in match.groups()[3:])
+                rows.append((level, corner, match[1], match[2].replace("_", " "), int(match[3]),
+                             f"{low:.3f}", f"{mean:.3f}", f"{high:.3f}", f"{high - low:.3f}"))
+                found += 1
+            elif line.startswith("RESULT"):
+                failures.append(f"{level} {corner}: unparsed line: {line}")
+            elif line.startswith(("clk_core: ", "pclk: ", "    ")):
+                details.append(f"{level} {corner} {line.strip()}")
+        if not found:
+            failures.append(f"{level} {corner}: no clock figures, see {out}/{level}-{corner}.log")
+
+    text = ["Clock insertion delay and spread of the sinks (ns), midway between early and late arrival",
+            *(describe(inputs) for inputs, _ in levels.values()), ""]
+    if any(inputs["estimate"] for inputs, _ in levels.values()):
+        text += ["Figures are estimates: parasitics of an unrouted database.", ""]
+    if "rld_top" in levels:
+        text += ["At the top each slice is its abstract, so the load at its clock pin is the view's estimate.", ""]
+    text += [table(["level", "corner", "clock", "sinks", "count", "min", "mean", "max", "spread"], sorted(rows)), ""]
+    text += details + [""]
+    text += [f"fail: {failure}" for failure in failures]
+    text.append("CLOCKS FAIL" if failures else "CLOCKS PASS")
+    (out / "summary.txt").write_text("\n".join(text) + "\n")
+    print("\n".join(text))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
