@@ -84,9 +84,7 @@ def main():
             failures.append(f"{level} {corner}: no clock figures, see {out}/{level}-{corner}.log")
 
     text = ["Clock insertion delay and spread of the sinks (ns), midway between early and late arrival",
-            *(describe(inputs) for inputs, _ in levels.values()), ""]
-    if any(inputs["estimate"] for inputs, _ in levels.values()):
-        text += ["Figures are estimates: parasitics of an unrouted database.", ""]
+            *describe(*(inputs for inputs, _ in levels.values()))]
     if "rld_top" in levels:
         text += ["At the top each slice is its abstract, so the load at its clock pin is the view's estimate.", ""]
     text += [table(["level", "corner", "clock", "sinks", "count", "min", "mean", "max", "spread"], sorted(rows)), ""]

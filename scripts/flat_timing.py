@@ -21,11 +21,12 @@ CORNERS = {
 }
 
 # FLOW STAGES
-# Each with its parasitics estimate and whether the clock tree is built.
+# Each with its parasitics and whether the clock tree is built.
 STAGES = {
     "3_place": ("placement", False),
     "4_cts": ("placement", True),
     "5_1_grt": ("global_routing", True),
+    "6_final": ("extracted", True),
 }
 
 
@@ -96,8 +97,21 @@ def normalize_spef(source, target, capacitance=1.0):
         raise TimingError(f"{source} holds no capacitance unit or no net")
 
 
+def cut_resistances(lef):
+    """Layer name and ohms a cut, for every cut layer of a technology LEF."""
+    found = []
+    text = re.sub(r"#.*", "", need(lef).read_text())
+    for name, body in re.findall(r"^\s*LAYER\s+(\w+)\s*\n(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+        ohms = re.search(r"^\s*RESISTANCE\s+([\d.eE+-]+)\s*;", body, re.M)
+        if re.search(r"^\s*TYPE\s+CUT\s*;", body, re.M) and ohms:
+            found += [name, ohms[1]]
+    if not found:
+        raise TimingError(f"{lef} gives no cut layer a resistance")
+    return found
+
+
 # INPUTS
-# A level's netlist and one SPEF a corner, from a flow database (estimates) or from a full sign-off run.
+# A level's netlist and one SPEF a corner, from a flow database or from a full sign-off run.
 def prepare(level, stage, folder):
     folder = pathlib.Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -132,10 +146,10 @@ def prepare(level, stage, folder):
             return inputs
 
     nominal = folder / f"{level}.spef"
+    platform = pathlib.Path(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2")
     environment = {**os.environ, "STA_DB": str(database), "STA_NETLIST": str(netlist), "STA_SPEF": str(nominal),
-                   "STA_PARASITICS": parasitics,
-                   "STA_LIBERTY": " ".join(str(path) for path in liberty("slow", [])),
-                   "PLATFORM_DIR": str(pathlib.Path(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2"))}
+                   "STA_PARASITICS": parasitics, "STA_CUTS": " ".join(cut_resistances(platform / "lef/sg13g2_tech.lef")),
+                   "STA_LIBERTY": " ".join(str(path) for path in liberty("slow", [])), "PLATFORM_DIR": str(platform)}
     log = folder / "inputs.log"
     with open(log, "w") as output:
         result = subprocess.run(["openroad", "-no_splash", "-exit", "-threads", "1", str(SCRIPTS / "sta_inputs.tcl")],
@@ -145,8 +159,10 @@ def prepare(level, stage, folder):
     for corner in CORNERS:
         normalize_spef(nominal, spefs[corner], CORNERS[corner]["capacitance"])
     nominal.unlink()
-    inputs = {"level": level, "source": f"{database} ({parasitics.replace('_', ' ')} estimate)",
-              "netlist": str(netlist), "spef": spefs, "estimate": True, "tree": tree, "stamp": stamp}
+    estimate = parasitics != "extracted"
+    method = f"{parasitics.replace('_', ' ')} estimate" if estimate else "extracted with the kit's rules"
+    inputs = {"level": level, "source": f"{database} ({method})", "netlist": str(netlist), "spef": spefs,
+              "estimate": estimate, "tree": tree, "stamp": stamp}
     record.write_text(json.dumps(inputs, indent=1))
     return inputs
 
@@ -231,8 +247,12 @@ def mode_constraints(level, chosen, overrides):
     return found
 
 
-def describe(inputs):
-    return f"{inputs['level']}: {inputs['source']}" + ("" if inputs["tree"] else ", no clock tree")
+def describe(*levels):
+    lines = [f"{inputs['level']}: {inputs['source']}" + ("" if inputs["tree"] else ", no clock tree") for inputs in levels]
+    estimated = [inputs["level"] for inputs in levels if inputs["estimate"]]
+    if estimated:
+        lines += ["", f"Figures are estimates: {' and '.join(estimated)} rest on the parasitics of an unrouted database."]
+    return lines + [""]
 
 
 # REPORT
@@ -303,9 +323,7 @@ def main():
             if figures[check][0] < 0:
                 failures.append(f"{mode} {corner}: {check} WNS {figures[check][0]:+.3f} ns")
 
-    lines = ["Flat timing of rld_top with four rld_slice instances", describe(top), describe(slice_), ""]
-    if top["estimate"] or slice_["estimate"]:
-        lines += ["Figures are estimates: parasitics of an unrouted database.", ""]
+    lines = ["Flat timing of rld_top with four rld_slice instances", *describe(top, slice_)]
     lines += [table(["mode", "corner", "setup WNS", "setup TNS", "failing", "hold WNS", "hold TNS", "failing"],
                     [(mode, corner, f"{a:+.3f}", f"{b:.3f}", c, f"{d:+.3f}", f"{e:.3f}", f)
                      for mode, corner, a, b, c, d, e, f in sorted(results)]), ""]

@@ -164,9 +164,7 @@ def main():
                 failures.append(f"{key[0]}/{key[1]}: {check} not timed in any mode and corner")
 
     # REPORT
-    lines = ["Slice port budgets in every placed instance of rld_slice", describe(top), describe(slice_), ""]
-    if top["estimate"] or slice_["estimate"]:
-        lines += ["Figures are estimates: parasitics of an unrouted database.", ""]
+    lines = ["Slice port budgets in every placed instance of rld_slice", *describe(top, slice_)]
     # One row for all modes where the tree gives the same arrival.
     rows = collections.defaultdict(list)
     for mode, corner, name, value, count in means:

@@ -1,6 +1,7 @@
 # FLAT TIMING, SLICE BUDGETS AND CLOCK FIGURES
 # Each level is read from a flow stage (3_place, 4_cts, 5_1_grt: netlist written from the database,
-# parasitics estimated) or from its full sign-off run (signoff: final netlist, extracted parasitics).
+# parasitics estimated; 6_final: parasitics extracted with the kit's rules) or from its full sign-off
+# run (signoff: its final netlist and parasitics).
 STA_STAGE ?= 5_1_grt
 STA_TOP_STAGE ?= $(STA_STAGE)
 STA_SLICE_STAGE ?= $(STA_STAGE)
