@@ -251,7 +251,8 @@ def describe(*levels):
     lines = [f"{inputs['level']}: {inputs['source']}" + ("" if inputs["tree"] else ", no clock tree") for inputs in levels]
     estimated = [inputs["level"] for inputs in levels if inputs["estimate"]]
     if estimated:
-        lines += ["", f"Figures are estimates: {' and '.join(estimated)} rest on the parasitics of an unrouted database."]
+        verb = "rests" if len(estimated) == 1 else "rest"
+        lines += ["", f"Figures are estimates: {' and '.join(estimated)} {verb} on the parasitics of an unrouted database."]
     return lines + [""]
 
 
