@@ -214,13 +214,15 @@ The four orientations make the slices point-symmetric about the die centre,
 so every slice pin stands at the same distance from the centre as the same pin
 of the other three, and one set of slice budgets serves all four placements.
 
-- Plans A and B stand at the two ends of the strip, beyond the slices' pin
-  groups, whose sides of the strip carry the feed registers and the vertical
-  nets to the band (run top-03). A faces south, 60 um from the north edge, and
-  B faces north, 80 um from the south edge. The channels carry the nets of the
-  north and south pins. Two rows along each plan's pin edge are kept free for
-  its pins' escapes. The slot timer between them reads one plan a superframe,
-  and the register block at the south end writes the shadow one.
+- Plans A and B stand turned (R90, pins facing east) in the middle of the
+  strip's north and south ends, 60 um from the edge. Turned, each blocks
+  191 um of the strip's 478, so the strip's sides stay free for the feed
+  registers beside the slice pins and for the vertical nets between the
+  slices and the band, and the channels to the edges carry the nets of the
+  north and south pins (runs top-03 and top-04). Four sites along each plan's
+  pin edge are kept free for its pins' escapes. The slot timer between them
+  reads one plan a superframe, and the register block at the south end writes
+  the shadow one.
 - The registers that drive each slice's inputs (the last receive delay, the
   slot fan-out, the slice reset register and the crossbar's ready) are moved
   beside the pins that they drive after global placement, 8 um into the strip,
@@ -239,10 +241,15 @@ Power grid
 
 Top signals use Metal2 to TopMetal1, and never cross a slice: the slice
 abstract obstructs Metal1 to TopMetal1 over its whole outline. The grid has
-Metal1 rails and TopMetal1 straps in the cross, TopMetal2 straps (4 um at
-60 um pitch) over the whole die, which are the top's supply pins, and Metal5
-straps across the plan SRAMs. The TopMetal2 straps drop onto the slices'
-TopMetal1 straps through a macro grid that has only that connection.
+Metal1 rails and TopMetal1 straps in the cross, and TopMetal2 straps (4 um at
+60 um pitch) over the whole die, which are the top's supply pins. Metal5 has
+no straps at the top: sparse Metal5 straps in the cross left the rails between
+the turned plans and the east slices without a connection (PDN-0179), and the
+plans no longer need them. The plans
+are turned, so their Metal4 supply pins run east-west and the TopMetal1 straps
+cross them directly, as in the slice's table. The TopMetal2 straps drop onto
+the slices' TopMetal1 straps through a macro grid that has only that
+connection.
 
 Slice port budgets
 ------------------

@@ -110,4 +110,5 @@ ci-flow: slice-check
 	python3 -m pytest -q tests/test_check_floorplan.py
 	signoff run signoff/rld_slice.toml -j $(FLOW_CORES) --early $(SLICE_PLACED) --out build/signoff/early-rld_slice
 	$(MAKE) --no-print-directory top-synth
-	signoff run signoff/rld_top.toml -j $(FLOW_CORES) --early $(TOP_NETLIST) --out build/signoff/early-rld_top
+	signoff run signoff/rld_top.toml -j $(FLOW_CORES) --early $(TOP_NETLIST) --out build/signoff/early-rld_top \
+		-D slice_views=$(SLICE_ABSTRACT)

@@ -43,3 +43,35 @@ macros) and its share of the core.
      - 0
      - not run
      - 700,660 (51.7%)
+   * - top-02
+     - placement
+     - +0.97
+     - 0
+     - -0.40 (no tree)
+     - not run
+     - not run
+     - 6,284,731 (89.2%)
+   * - top-03
+     - global route, stopped
+     - +0.97 (placed)
+     - 0
+     - not measured
+     - 28,419 (trial: 2,986)
+     - not run
+     - 6,284,731 (89.2%)
+   * - top-04
+     - global route, stopped
+     - +0.47 (placed), -0.23 (tree)
+     - -0.23
+     - +0.03
+     - 16,099 (trials: 5,720, 1,549)
+     - not run
+     - 6,354,752 (90.2%)
+   * - slice-03
+     - global route
+     - +0.62
+     - 0
+     - +0.03
+     - 0
+     - not run
+     - 698,862 (51.5%)

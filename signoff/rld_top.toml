@@ -1,8 +1,10 @@
 include = "signoff/rld_top.limits.toml"
 design = "designs/rld_top.json"
 
+# The routed slice's views; an early run before the slice is routed takes the views of the slice
+# after its clock tree (-D slice_views=build/flow/rld_slice/abstract).
 [vars]
-slice_views = "build/flow/rld_slice/abstract"
+slice_views = "build/flow/rld_slice/views"
 
 [files]
 synth = "build/flow/rld_top/results/ihp-sg13g2/rld_top/base/1_2_yosys.v"
@@ -29,7 +31,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "rld_slice"
 lef = "$slice_views/rld_slice.lef"
-gds = "build/flow/rld_slice/results/ihp-sg13g2/rld_slice/base/6_final.gds"
+gds = "build/flow/rld_slice/results/ihp-sg13g2/rld_slice/backend/6_final.gds"
 lib = { slow = "$slice_views/rld_slice_slow.lib", typical = "$slice_views/rld_slice_typ.lib", fast = "$slice_views/rld_slice_fast.lib" }
 
 # Ports that the specification gives no budget: clocks, resets, interrupt and test. The entry also

@@ -50,6 +50,9 @@ export SRAM_CLOCK_EARLY = 0.7
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
+# Timing repair cloned a hand-instantiated clock gate (clone_1_u_beam_counters/...u_count_gate), so
+# gates are never cloned; the gates are dont-use, so the resizer neither picks nor sizes them.
+export SKIP_GATE_CLONING = 1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_layers.tcl

@@ -50,36 +50,37 @@ puts [format "floorplan: band %.2f um high, strip %.2f um wide" \
     [expr {($band_high - $band_low) / double($dbu)}] [expr {($strip_high - $strip_low) / double($dbu)}]]
 
 # PLAN SRAMS
-# The plans stand at the two ends of the strip, beyond the slices' pin groups, which the strip's
-# sides must keep for the feed registers and the vertical traffic to the band. Plan A faces south
-# near the north edge, plan B faces north near the south edge; each leaves a channel to its edge for
-# the nets of the north and south pins. The slot timer between them reads one a superframe, and the
-# register block at the south end writes the shadow one.
+# The plans stand turned in the middle of the strip's two ends, A in the north and B in the south,
+# with their pins facing east. Turned they block 191 um of the strip's 478, so its sides stay free
+# for the feed registers beside the slice pins and for the vertical nets between the slices and the
+# band, and each leaves a channel to its edge for the nets of the north or south pins. The slot
+# timer between them reads one a superframe, and the register block at the south end writes the
+# shadow one.
 set plans [instances_of $block RM_IHPSG13_1P_512x32*]
 if {[llength $plans] != 2} {
     utl::error FLW 44 "the top holds [llength $plans] plan SRAMs, not 2"
 }
 lassign $plans plan_a plan_b
-set plan_width [[$plan_a getMaster] getWidth]
-set plan_height [[$plan_a getMaster] getHeight]
+set plan_width [[$plan_a getMaster] getHeight]
+set plan_height [[$plan_a getMaster] getWidth]
 set plan_x [expr {($strip_low + $strip_high - $plan_width) / 2}]
 set plan_x [expr {$plan_x - $plan_x % (48 * $dbu / 100)}]
-set north_channel [expr {16 * $row_height}]
-set south_channel [expr {21 * $row_height}]
-$plan_a setOrient R0
-$plan_a setLocation $plan_x [expr {[$core yMax] - $north_channel - $plan_height}]
-$plan_b setOrient MX
-$plan_b setLocation $plan_x [expr {[$core yMin] + $south_channel}]
+set end_channel [expr {16 * $row_height}]
+$plan_a setOrient R90
+$plan_a setLocation $plan_x [expr {[$core yMax] - $end_channel - $plan_height}]
+$plan_b setOrient R90
+$plan_b setLocation $plan_x [expr {[$core yMin] + $end_channel}]
 foreach plan $plans {
     $plan setPlacementStatus FIRM
 }
 
 # MACRO KEEP-OUTS
-# Two rows along each plan's pin edge stay free for its pins' Metal2 escapes.
-set box [$plan_a getBBox]
-odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - 2 * $row_height}] [$box xMax] [$box yMin]
-set box [$plan_b getBBox]
-odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + 2 * $row_height}]
+# Four sites along each plan's pin edge stay free for its pins' escapes.
+set site [expr {48 * $dbu / 100}]
+foreach plan $plans {
+    set box [$plan getBBox]
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + 4 * $site}] [$box yMax]
+}
 
 # PINS
 # West: the receive ports in the band, south slices' ports lowest. East: the output ports in the band,

@@ -5,8 +5,11 @@ load_design [file tail $::env(REPORT_DB)] [file tail $::env(REPORT_SDC)]
 if {[info exists ::env(REPORT_MODE_SDC)]} {
     read_sdc $::env(REPORT_MODE_SDC)
 }
-if {[string match 5_* [file tail $::env(REPORT_DB)]]} {
+set stage [string index [file tail $::env(REPORT_DB)] 0]
+if {$stage >= 4} {
     set_propagated_clock [all_clocks]
+}
+if {$stage >= 5} {
     source $::env(FASTROUTE_TCL)
     source $::env(PRE_GLOBAL_ROUTE_TCL)
     global_route -allow_congestion
