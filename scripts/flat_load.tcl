@@ -50,9 +50,7 @@ foreach sdc $::env(FLAT_SDC) {
     source $sdc
 }
 cd $here
-foreach pin $slice_clock_pins {
-    sta::unset_disable_pin $pin
-}
+unset_disable_timing $slice_clock_pins
 if {$::env(FLAT_TREE)} {
     foreach clock [all_clocks] {
         set_propagated_clock $clock
