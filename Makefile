@@ -18,10 +18,10 @@ lock:
 	signoff lock
 
 bench-slice:
-	signoff run signoff/rld_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-rld_slice
+	signoff run signoff/rld_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-rld_slice
 
 bench-top:
-	signoff run signoff/rld_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-rld_top
+	signoff run signoff/rld_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-rld_top
 
 xcheck:
 	scripts/xcheck.sh
