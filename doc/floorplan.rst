@@ -131,8 +131,8 @@ that leaves::
 less whatever the tree gives the SRAM late. The tree builder balances SRAMs on
 a macro tree of their own, and in run slice-01 it clocked the banks 0.15 ns
 after their read registers, for a read slack of 1.05 ns. The SRAM inputs need
-0.85 to 1.05 ns of hold at the slow corner, which costs delay cells on 195
-address, data and control pins.
+0.85 to 1.05 ns of hold at the slow corner on their 195 address, data and
+control pins, and hold repair added 331 buffers to the slice.
 
 So each SRAM takes its clock from a point of the tree 0.7 ns ahead of the
 registers' mean arrival at the slow corner, through a buffer of its own at the
@@ -140,9 +140,9 @@ clock pin (flow/scripts/post_cts.tcl, `SRAM_CLOCK_EARLY`). The script walks up
 the tree from the SRAM's clock pin and picks the net whose arrival, plus the
 new buffer, comes nearest that point. In run slice-02 the banks were clocked
 at 1.10 and 1.16 ns against a register mean of 1.81 ns, the read slack rose to
-1.76 and 1.90 ns (2.86 ns for the table), and the inputs met hold at the fast
-corner with 0.10 ns or more, while the address setup slack fell from 8.4 to
-7.7 ns.
+1.76 and 1.90 ns (2.86 ns for the table), hold repair put 69 buffers in the
+whole slice, the inputs met hold at the fast corner with 0.10 ns or more, and
+the address setup slack stayed above 7.2 ns.
 
 Top
 ---
@@ -150,19 +150,23 @@ Top
 Band
 ~~~~
 
-The band height is set by the east edge. Its 296 pins (four ports of 73
+The band height is set first by the east edge. Its 296 pins (four ports of 73
 outputs and a credit input) go on Metal3 and Metal5 at 0.42 um pitch,
 alternately, and span 124.3 um. The 296 east-bound nets run along the band on
 the horizontal layers, Metal3 and Metal5 at 0.42 um pitch. After the
-global-route adjustments (0.5 on Metal3, 0.15 on Metal5) a band of height h
-offers 2.38 h x (0.5 + 0.85) = 3.21 h usable tracks, and the nets may take at
+global-route adjustments (0.3 on Metal3, 0.15 on Metal5) a band of height h
+offers 2.38 h x (0.7 + 0.85) = 3.69 h usable tracks, and the nets may take at
 most about 60% of them::
 
-    h >= 296 / (0.6 x 3.21) = 154 um
+    h >= 296 / (0.6 x 3.69) = 134 um
 
-The band also carries the receive pipeline from the west pins and holds the
-framers, so we take 48 rows, 181.44 um, which puts the east-bound nets at 51%
-of the usable tracks.
+The first outline took 48 rows (181.44 um) for the band, as the plan had
+estimated. Its global route overflowed where the band meets the strip (runs
+top-03 and top-04): there the east-bound nets cross the event and beam
+counters and the crossbar, which the placer gathers at the centre of the die,
+and the strip was too narrow to take them. The band now has 59 rows
+(223.02 um), and through the die's aspect ratio the strip grows with it. The
+east-bound nets alone take 36% of its usable tracks.
 
 Strip and die
 ~~~~~~~~~~~~~
@@ -170,18 +174,17 @@ Strip and die
 With the band, two slice heights and a core margin of 11.34 um (three rows) on
 each side, the die is::
 
-    height = 2 x 990.36 + 181.44 + 2 x 11.34 = 2184.84 um
+    height = 2 x 990.36 + 223.02 + 2 x 11.34 = 2226.42 um
 
-and the aspect ratio sets its width at 1.5 times that, 3277.44 um on the
-0.48 um site grid (ratio 1.50008). With a core margin of 10.08 um on each
+and the aspect ratio sets its width at 1.5 times that, 3339.84 um on the
+0.48 um site grid (ratio 1.50009). With a core margin of 10.08 um on each
 side, the strip between the west and east slices is::
 
-    strip = 3277.44 - 2 x 10.08 - 2 x 1389.60 = 478.08 um
+    strip = 3339.84 - 2 x 10.08 - 2 x 1389.60 = 540.48 um
 
-It holds the plan SRAMs (416.64 um wide) with 30 um to spare on each side. The
-cross offers 1.54 mm2 for the top's own cells and the plan SRAMs (0.159 mm2).
-No gap between slices is left without top logic: the band and the strip are
-the only space between them.
+The cross offers 1.81 mm2 for the top's own cells (about 0.62 mm2 after
+placement) and the plan SRAMs (0.159 mm2). No gap between slices is left
+without top logic: the band and the strip are the only space between them.
 
 Slices, SRAMs and pins
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -215,11 +218,14 @@ so every slice pin stands at the same distance from the centre as the same pin
 of the other three, and one set of slice budgets serves all four placements.
 
 - Plans A and B stand turned (R90, pins facing east) in the middle of the
-  strip's north and south ends, 60 um from the edge. Turned, each blocks
-  191 um of the strip's 478, so the strip's sides stay free for the feed
-  registers beside the slice pins and for the vertical nets between the
-  slices and the band, and the channels to the edges carry the nets of the
-  north and south pins (runs top-03 and top-04). Four sites along each plan's
+  strip's north and south ends, A 60 um from the north edge and B 121 um from
+  the south edge. Turned, each blocks 191 um of the strip's 478, so the
+  strip's sides stay free for the feed registers beside the slice pins and
+  for the vertical nets between the slices and the band (runs top-03 to
+  top-05). The channels to the edges carry the nets of the north and south
+  pins, and the southern one also holds the APB side of the register block.
+  Each plan's pin edge lands on the site grid, so the rows beside it start
+  on a site. Four sites along each plan's
   pin edge are kept free for its pins' escapes. The slot timer between them
   reads one plan a superframe, and the register block at the south end writes
   the shadow one.
@@ -310,7 +316,10 @@ The budget splits what is left evenly between the two sides::
     output = (8.42 + 3.89 + 0.30 - 1.48) / 2 = 5.57, taken as 5.6 ns
 
 which leaves about 2.4 ns on each side of an input and 1.4 ns on each side of
-an output. The minimum delays are 0 ns: the slice's pin registers hold from
+an output. On the final outline (run top-06) the top side came to 1.95 ns for
+the inputs and 2.15 ns for the release outputs, so the output budget leaves
+the top 3.2 ns. We keep
+the budgets until the slice's routed views replace the early ones. The minimum delays are 0 ns: the slice's pin registers hold from
 the mean arrival, and the top checks its own hold against the slice views.
 Test ports take the same budgets. They are constrained in the functional
 mode too, and shift runs at 40 ns.
@@ -325,7 +334,15 @@ buffer by itself, which in run slice-01 gave 1,444 clock cells of 54,800 um2
 in the slice, five points of utilization. With `sg13g2_buf_2`, `_4` and `_8`
 allowed the tree has 1,366 cells of 27,500 um2. The SRAM clocks are then moved ahead as
 described above, and the port budgets are read again on the built tree before
-timing repair (`SKIP_CTS_REPAIR_TIMING`, `POST_CTS_TCL`).
+timing repair (`SKIP_CTS_REPAIR_TIMING`, `POST_CTS_TCL`). Timing repair never
+clones a gate (`SKIP_GATE_CLONING`), since it once cloned a hand-instantiated
+clock gate at the top (run top-04).
+
+The top's tree is balanced against the slices' views, which carry each
+slice's own insertion delay as its clock pin's clock-tree path (0.95 to
+1.77 ns at the slow corner). In run top-04 the top's registers had a mean
+arrival of 3.61 ns at the slow corner. Only flat timing shows how well the
+registers of the two levels line up.
 
 Scan
 ----

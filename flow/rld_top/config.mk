@@ -35,8 +35,8 @@ export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
 # Outline, band and strip derived in the floorplan notes.
-export DIE_AREA = 0 0 3277.44 2184.84
-export CORE_AREA = 10.08 11.34 3267.36 2173.51
+export DIE_AREA = 0 0 3339.84 2226.42
+export CORE_AREA = 10.08 11.34 3329.76 2215.09
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -47,6 +47,9 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/rld_top/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
+# The detailed placement improver stopped with "bad optional access" after its legalization found
+# cells off the site grid beside the turned plans; legalization alone serves.
+export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/rld_top/hold_nets.tcl

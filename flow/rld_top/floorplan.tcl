@@ -53,7 +53,8 @@ puts [format "floorplan: band %.2f um high, strip %.2f um wide" \
 # The plans stand turned in the middle of the strip's two ends, A in the north and B in the south,
 # with their pins facing east. Turned they block 191 um of the strip's 478, so its sides stay free
 # for the feed registers beside the slice pins and for the vertical nets between the slices and the
-# band, and each leaves a channel to its edge for the nets of the north or south pins. The slot
+# band. Each leaves a channel to its edge for the north or south pins, and the south one holds the
+# APB side of the register block too. The slot
 # timer between them reads one a superframe, and the register block at the south end writes the
 # shadow one.
 set plans [instances_of $block RM_IHPSG13_1P_512x32*]
@@ -63,20 +64,23 @@ if {[llength $plans] != 2} {
 lassign $plans plan_a plan_b
 set plan_width [[$plan_a getMaster] getHeight]
 set plan_height [[$plan_a getMaster] getWidth]
-set plan_x [expr {($strip_low + $strip_high - $plan_width) / 2}]
-set plan_x [expr {$plan_x - $plan_x % (48 * $dbu / 100)}]
-set end_channel [expr {16 * $row_height}]
+# The pin edge, with its keep-out, lands on the site grid, so the rows beside it start on a site.
+set site [expr {48 * $dbu / 100}]
+set plan_east [expr {($strip_low + $strip_high + $plan_width) / 2}]
+set plan_east [expr {$plan_east - ($plan_east - [$core xMin]) % $site}]
+set plan_x [expr {$plan_east - $plan_width}]
+set north_channel [expr {16 * $row_height}]
+set south_channel [expr {32 * $row_height}]
 $plan_a setOrient R90
-$plan_a setLocation $plan_x [expr {[$core yMax] - $end_channel - $plan_height}]
+$plan_a setLocation $plan_x [expr {[$core yMax] - $north_channel - $plan_height}]
 $plan_b setOrient R90
-$plan_b setLocation $plan_x [expr {[$core yMin] + $end_channel}]
+$plan_b setLocation $plan_x [expr {[$core yMin] + $south_channel}]
 foreach plan $plans {
     $plan setPlacementStatus FIRM
 }
 
 # MACRO KEEP-OUTS
 # Four sites along each plan's pin edge stay free for its pins' escapes.
-set site [expr {48 * $dbu / 100}]
 foreach plan $plans {
     set box [$plan getBBox]
     odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + 4 * $site}] [$box yMax]
