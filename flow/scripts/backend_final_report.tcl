@@ -1,12 +1,13 @@
 # PARASITICS BY CORNER
 # The flow's extraction rules are nominal. The slow and fast corners take the capacitance spread of
 # the kit's other rule sets (+12% and -12%), which is what sign-off applies, and each corner reads its
-# own file: one file for both would leave fast-corner hold a few ps off.
+# own file: one file for both would leave fast-corner hold a few ps off. Each adjust_rc scales the
+# extracted values, not the last adjusted ones.
 set spef_base $::env(RESULTS_DIR)/6_final
 write_spef ${spef_base}_typ.spef
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef ${spef_base}_slow.spef
-adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
 write_spef ${spef_base}_fast.spef
 read_spef -corner slow ${spef_base}_slow.spef
 read_spef -corner fast ${spef_base}_fast.spef

@@ -1,29 +1,43 @@
 # SUPPLY PINS
 global_connect
 
-# TIMING AT GLOBAL ROUTE
-# Repair only when a check fails with global-route parasitics: each round moves cells and reroutes
-# their nets, and the extracted figures come out better than these.
+# DESIGN RULES
+# Extraction adds about a tenth to the global route's capacitance at the slow corner, so slew and
+# capacitance are repaired to CAP_MARGIN and SLEW_MARGIN below their limits. The descriptor table's
+# read data pins (0.064 pF) are the first to need it.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-set slew_violations [sta::max_slew_violation_count]
-set capacitance_violations [sta::max_capacitance_violation_count]
 puts [format "global route before repair: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
-    [sta::worst_slack -max] [sta::worst_slack -min] $slew_violations $capacitance_violations]
+    [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
 
-if {$slew_violations || $capacitance_violations} {
-    repair_design_helper
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-    estimate_parasitics -global_routing
+# SRAM INPUT HOLD
+# An SRAM's hold time at the fast corner grows as its input slew sharpens, and global route takes the
+# short nets into it at about twice their routed capacitance: an input at +0.11 ns here read -0.011 ns
+# once extracted. Hold repair therefore sees SRAM_HOLD_UNCERTAINTY at the SRAM clock pins, in place of
+# the clock's 0.05 ns, and the pins get the clock's own value back before the constraints are written.
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_clock_pins [get_pins [$inst getName]/A_CLK]
+    }
 }
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
+
+# TIMING
+# Repaired only when a check fails: each round moves cells and reroutes their nets, and setup comes
+# out better once extracted. Hold is held to HOLD_SLACK_MARGIN.
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
     repair_timing_helper
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 }
+unset_clock_uncertainty -hold $sram_clock_pins
 
 # ANTENNAS
 # Repaired with a margin on the ratio, so that the detailed route, whose wires differ from the
