@@ -153,12 +153,12 @@ Band
 The band height is set first by the east edge. Its 296 pins (four ports of 73
 outputs and a credit input) go on Metal3 and Metal5 at 0.42 um pitch,
 alternately, and span 124.3 um. The 296 east-bound nets run along the band on
-the horizontal layers, Metal3 and Metal5 at 0.42 um pitch. After the
-global-route adjustments (0.3 on Metal3, 0.15 on Metal5) a band of height h
-offers 2.38 h x (0.7 + 0.85) = 3.69 h usable tracks, and the nets may take at
+the horizontal layers, Metal3 and Metal5 at 0.42 um pitch. After the top's
+global-route adjustments (0.1 on Metal3, 0.05 on Metal5) a band of height h
+offers 2.38 h x (0.9 + 0.95) = 4.40 h usable tracks, and the nets may take at
 most about 60% of them::
 
-    h >= 296 / (0.6 x 3.69) = 134 um
+    h >= 296 / (0.6 x 4.40) = 112 um
 
 The first outline took 48 rows (181.44 um) for the band, as the plan had
 estimated. Its global route overflowed where the band meets the strip (runs
@@ -166,7 +166,11 @@ top-03 and top-04): there the east-bound nets cross the event and beam
 counters and the crossbar, which the placer gathers at the centre of the die,
 and the strip was too narrow to take them. The band now has 59 rows
 (223.02 um), and through the die's aspect ratio the strip grows with it. The
-east-bound nets alone take 36% of its usable tracks.
+east-bound nets alone take 30% of its usable tracks. The top's adjustments are
+lower than the slice's (0.65, 0.5 and 0.15 on Metal2, Metal3 and above),
+because the crossbar's 16 buses of 73 bits meet where the strip joins the
+east band, and global route converged there only with 0.3, 0.1 and 0.05
+(run top-06).
 
 Strip and die
 ~~~~~~~~~~~~~

@@ -71,5 +71,10 @@ export SKIP_GATE_CLONING = 1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_layers.tcl
-export ROUTE_ADJUSTMENTS = Metal2 0.5 Metal3 0.3 Metal4-TopMetal1 0.15
+# The crossbar meets the east band at the centre of the die. With 0.65/0.5/0.15 and 0.5/0.3/0.15
+# global route did not converge there (runs top-03 to top-06); these leave 27% of it used.
+export ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.1 Metal4-TopMetal1 0.05
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
+# Repair after global route put wire buffers where detailed placement could not legalize them
+# (DPL-0036 on wire15280 and wire15281), so the top's global route is kept as routed.
+export SKIP_INCREMENTAL_REPAIR = 1
