@@ -75,3 +75,27 @@ macros) and its share of the core.
      - 0
      - not run
      - 698,862 (51.5%)
+   * - top-05
+     - floorplan, placement failed
+     - not measured
+     -
+     -
+     - not run
+     - not run
+     -
+   * - top-06
+     - global route, stopped
+     - +0.56 (placed), +0.75 (tree)
+     - 0
+     - +0.03 (tree)
+     - 1,411 after 20 iterations
+     - not run
+     - 6,288,416 (86.0%)
+   * - top-07
+     - global route
+     - +0.08
+     - 0
+     - -0.08
+     - 0 (27.3% usage)
+     - not run
+     - 6,368,284 (87.1%)
