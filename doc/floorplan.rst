@@ -170,7 +170,8 @@ east-bound nets alone take 30% of its usable tracks. The top's adjustments are
 lower than the slice's (0.65, 0.5 and 0.15 on Metal2, Metal3 and above),
 because the crossbar's 16 buses of 73 bits meet where the strip joins the
 east band, and global route converged there only with 0.3, 0.1 and 0.05
-(run top-06).
+(run top-06). With them the top routes globally with no overflow, using 27%
+of its resources (run top-07).
 
 Strip and die
 ~~~~~~~~~~~~~
@@ -223,16 +224,15 @@ of the other three, and one set of slice budgets serves all four placements.
 
 - Plans A and B stand turned (R90, pins facing east) in the middle of the
   strip's north and south ends, A 60 um from the north edge and B 121 um from
-  the south edge. Turned, each blocks 191 um of the strip's 478, so the
+  the south edge. Turned, each blocks 191 um of the strip's 540, so the
   strip's sides stay free for the feed registers beside the slice pins and
   for the vertical nets between the slices and the band (runs top-03 to
   top-05). The channels to the edges carry the nets of the north and south
   pins, and the southern one also holds the APB side of the register block.
   Each plan's pin edge lands on the site grid, so the rows beside it start
-  on a site. Four sites along each plan's
-  pin edge are kept free for its pins' escapes. The slot timer between them
-  reads one plan a superframe, and the register block at the south end writes
-  the shadow one.
+  on a site, and four sites along it are kept free for the pins' escapes. The
+  slot timer between them reads one plan a superframe, and the register block
+  at the south end writes the shadow one.
 - The registers that drive each slice's inputs (the last receive delay, the
   slot fan-out, the slice reset register and the crossbar's ready) are moved
   beside the pins that they drive after global placement, 8 um into the strip,
@@ -255,11 +255,10 @@ Metal1 rails and TopMetal1 straps in the cross, and TopMetal2 straps (4 um at
 60 um pitch) over the whole die, which are the top's supply pins. Metal5 has
 no straps at the top: sparse Metal5 straps in the cross left the rails between
 the turned plans and the east slices without a connection (PDN-0179), and the
-plans no longer need them. The plans
-are turned, so their Metal4 supply pins run east-west and the TopMetal1 straps
-cross them directly, as in the slice's table. The TopMetal2 straps drop onto
-the slices' TopMetal1 straps through a macro grid that has only that
-connection.
+plans no longer need them. The plans are turned, so their Metal4 supply pins
+run east-west and the TopMetal1 straps cross them directly, as in the slice's
+table. The TopMetal2 straps drop onto the slices' TopMetal1 straps through a
+macro grid that has only that connection.
 
 Slice port budgets
 ------------------
