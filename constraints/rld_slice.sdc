@@ -38,19 +38,26 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set slice_input_budget 4.6
 set slice_output_budget 5.6
+# The top's registers are clocked up to 0.3 ns after the slice's mean arrival and its feed registers
+# up to 0.05 ns before it, so the slice holds its outputs 0.4 ns past its mean and takes inputs that
+# change 0.2 ns before it.
+set slice_input_hold -0.2
+set slice_output_hold -0.4
+# Scan comes from the south pins (4 ns outside) and runs across the die between the slices.
+set slice_test_budget 6.0
 
 # Receive, slot and release interfaces
 set_input_delay {*}$outside -max $slice_input_budget [concat $receive_inputs $slot_inputs $release_inputs]
-set_input_delay {*}$outside -min 0.0 [concat $receive_inputs $slot_inputs $release_inputs]
+set_input_delay {*}$outside -min $slice_input_hold [concat $receive_inputs $slot_inputs $release_inputs]
 set_output_delay {*}$outside -max $slice_output_budget [concat $release_outputs $event_outputs]
-set_output_delay {*}$outside -min 0.0 [concat $release_outputs $event_outputs]
+set_output_delay {*}$outside -min $slice_output_hold [concat $release_outputs $event_outputs]
 
 # Reset from the register next to the slice in the top
 set_input_delay {*}$outside -max $slice_input_budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_input_delay {*}$outside -min $slice_input_hold [get_ports rst_n]
 
 # Test interface
-set_input_delay {*}$outside -max $slice_input_budget $test_inputs
-set_input_delay {*}$outside -min 0.0 $test_inputs
-set_output_delay {*}$outside -max $slice_output_budget $test_outputs
-set_output_delay {*}$outside -min 0.0 $test_outputs
+set_input_delay {*}$outside -max $slice_test_budget $test_inputs
+set_input_delay {*}$outside -min $slice_input_hold $test_inputs
+set_output_delay {*}$outside -max $slice_test_budget $test_outputs
+set_output_delay {*}$outside -min $slice_output_hold $test_outputs

@@ -321,11 +321,22 @@ The budget splits what is left evenly between the two sides::
 which leaves about 2.4 ns on each side of an input and 1.4 ns on each side of
 an output. On the final outline (run top-06) the top side came to 1.95 ns for
 the inputs and 2.15 ns for the release outputs, so the output budget leaves
-the top 3.2 ns. We keep
-the budgets until the slice's routed views replace the early ones. The minimum delays are 0 ns: the slice's pin registers hold from
-the mean arrival, and the top checks its own hold against the slice views.
-Test ports take the same budgets. They are constrained in the functional
-mode too, and shift runs at 40 ns.
+the top 3.2 ns. We keep the budgets until the slice's routed views replace
+the early ones.
+
+The minimum budgets come from flat timing of the placed top with the routed
+slice (run flat-01). At the slow corner the top's registers are clocked up to
+0.3 ns after the slice registers' mean arrival, so the crossbar registers hold
+their data that long, and at the fast corner the feed registers launch up to
+0.05 ns before it. The slice therefore holds its outputs 0.4 ns past its mean
+arrival (output minimum -0.4 ns) and takes inputs that change 0.2 ns before it
+(input minimum -0.2 ns).
+
+The test ports have a budget of their own, 6.0 ns both ways. Scan enters from
+the south pins with 4 ns outside, and the wire to `u_slice0` adds about
+1.1 ns, which the 4.6 ns input budget could not hold. At 8.68 ns in the flow's
+own view the budget leaves the slice 2.4 ns from `scan_in` to its first scan
+flop, and in shift mode the period is 40 ns.
 
 Clock tree
 ----------

@@ -67,7 +67,7 @@ macros) and its share of the core.
      - 16,099 (trials: 5,720, 1,549)
      - not run
      - 6,354,752 (90.2%)
-   * - slice-03
+   * - slice-02b
      - global route
      - +0.62
      - 0

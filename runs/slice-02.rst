@@ -64,3 +64,8 @@ Not checked here: the shift mode's timing, and the flow's own view of
 `scan_en` (free in the flow SDC), which leaves 29 clock-gate SCE endpoints a
 few ps short after global route. Both modes hold `scan_en` by case analysis
 at sign-off.
+
+Run slice-02b is the same slice with the budgets of the floorplan notes (inputs
+4.6 ns, outputs 5.6 ns, in place of 5.0 and 5.0): placed WNS +1.16 ns (a
+release output port), and after global route +0.62 ns, hold +0.03 ns, no
+overflow, 51.5% utilization.
