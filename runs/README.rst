@@ -75,6 +75,14 @@ macros) and its share of the core.
      - 0
      - not run
      - 698,862 (51.5%)
+   * - slice-02c
+     - global route
+     - +0.37
+     - 0
+     - +0.01
+     - 0
+     - not run
+     - 707,586 (52.2%)
    * - top-05
      - floorplan, placement failed
      - not measured

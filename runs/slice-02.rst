@@ -69,3 +69,8 @@ Run slice-02b is the same slice with the budgets of the floorplan notes (inputs
 4.6 ns, outputs 5.6 ns, in place of 5.0 and 5.0): placed WNS +1.16 ns (a
 release output port), and after global route +0.62 ns, hold +0.03 ns, no
 overflow, 51.5% utilization.
+
+Run slice-02c adds the minimum budgets from flat timing (inputs -0.2 ns,
+outputs -0.4 ns) and the 6 ns test budget. Hold repair after the tree put 50
+buffers in, and after global route setup is +0.37 ns on the same clock-gate
+enable path, hold +0.01 ns, with no overflow at 52.2% utilization.
