@@ -27,17 +27,17 @@ top parasitics, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | routed and extracted: setup +0.29 ns (slow), hold -0.014 ns (fast, SRAM data inputs) | slice-03 |
+| `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | full sign-off run: setup +0.36 ns (slow), hold +0.063 ns (fast), both modes | slice-05 |
 | `clk_core`, top | as above | global route, no repair: setup +0.08 ns, hold -0.08 ns (slow); on the slice's abstract, so an estimate | top-07 |
 | flat timing | both levels, both corners | top after its tree with the routed slice: setup -1.07 ns (a cloned clock gate, since removed), hold -0.08 ns (estimates) | flat-01 |
 | release latency | at most 8 cycles | 6 cycles, every uncontended burst (RTL) | bench `test=workload`, `test=shared` |
 | throughput | 14.7 Gb/s | 14.747 Gb/s (RTL) | bench `test=workload` |
-| slice utilization | 52% | 52% (routed slice, cells and SRAMs over the core) | slice-03 |
+| slice utilization | 52% | 52.2% (routed slice, cells and SRAMs over the core) | slice-05 |
 | outline | 1.5 : 1 rectangle | 3339.84 x 2226.42 um (1.500), trial | top-07 |
 | channels between slices | at most 30 um | no gap without top logic (band 223 um and strip 540 um hold the top) | top-07 |
-| slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified | slice-03 |
+| slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified, routing check passed | slice-05 |
 | top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1 at global route, grid as specified | top-07 |
-| static IR drop | 1.5% per level | not run | |
+| static IR drop | 1.5% per level | slice 0.07% on `VDD`, 0.05% on `VSS`; top not run | slice-05 |
 | size | about 15,000 cells a level, 14 SRAMs | slice 11,179 logic cells at 8 carriers, top 20,748 of its own; 14 SRAMs | slice-02, top-01 |
 
 The slice holds fewer cells than the plan estimated even at the largest
@@ -57,22 +57,25 @@ Closed:
 - constraints by level and mode, and the flow of both levels through
   placement on a designed floorplan, with the stage, floorplan and early
   sign-off checks in CI,
-- the slice routed to GDS (run slice-03), and the top through global route
-  with no overflow (run top-07),
+- the slice routed to GDS, whose full `signoff run` passed every check but
+  DRC (run slice-05), and the top through global route with no overflow (run
+  top-07),
 - the project's own scan shift simulation (every chain of both placed levels
   flushes), four-state reset check, flat timing, slice budget and clock
   scripts.
 
 Open:
 
+- the slice's DRC: 56 NW.b1 markers beside the descriptor table (run
+  slice-05, cause found, the keep-out fix not yet through sign-off), and the
+  slice routed again on the budgets of commit d6597b4,
 - the top's detailed route, fill and GDS, and the assembled GDS,
 - hold at the fast corner in the routed slice and in flat timing, and the
   slice budget misses that flat-01 lists,
 - flat timing on the routed top with extracted parasitics,
 - the top's own `clk_core` flops all stand in scan chain 4, nearly twice as
   long as chains 0 to 3 (scan-01),
-- full `signoff run` at both levels, IR drop, DRC and LVS, gate-level
-  simulation and equivalence,
+- the top's full `signoff run`,
 - RTL freeze is not declared.
 
 Listed weaknesses of the checks are in tb/README.rst (what the testbench does
