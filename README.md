@@ -19,10 +19,9 @@ runs of both levels are open.
 
 ## Targets and results
 
-The table is that of commit 9a7e377. Every figure in it comes from the RTL of
-commit 9809850, which has not changed since, and names the run that made it
-(runs/README.rst and the record beside it, with the flow settings of that
-run). Top figures rest on the slice's abstract, and flat figures on estimated
+Every figure in the table comes from the RTL of commit 9809850, which has not
+changed since, and names the run that made it (runs/README.rst and the record
+beside it, which gives the flow of that run). Misses stand in signoff/pending. Top figures rest on the slice's abstract, and flat figures on estimated
 top parasitics, so they are estimates.
 
 | target | specification | measured | run |
