@@ -48,6 +48,28 @@ foreach bterm [$block getBTerms] {
 }
 puts "edge diodes: $diodes beside the gates of $inputs inputs"
 
+# SRAM WELL CLEARANCE
+# An SRAM's NWell reaches 0.225 um past its east and west sides and a cell's 0.24 um past its own,
+# and NW.b1 wants 1.8 um of PWell between them, so no cell may start within 2.27 um of those sides,
+# in the rows beside the SRAM and in the row beyond each of its corners. The floorplan keeps four
+# sites free beside the table's pins. Five sites are blocked here before cells are legalized, so
+# that repair cells and fill stay clear too.
+set site [[lindex [$block getRows] 0] getSite]
+set clearance [expr {5 * [$site getWidth]}]
+set core [$block getCoreArea]
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    set box [$sram getBBox]
+    set low [expr {max([$box yMin] - [$site getHeight], [$core yMin])}]
+    set high [expr {min([$box yMax] + [$site getHeight], [$core yMax])}]
+    if {[$box xMin] - $clearance >= [$core xMin]} {
+        odb::dbBlockage_create $block [expr {[$box xMin] - $clearance}] $low [$box xMin] $high
+    }
+    if {[$box xMax] + $clearance <= [$core xMax]} {
+        odb::dbBlockage_create $block [$box xMax] $low [expr {[$box xMax] + $clearance}] $high
+    }
+}
+
 detailed_placement
 check_placement -verbose
 global_connect
