@@ -1,8 +1,13 @@
 # SUPPLY PINS
 global_connect
 
+# WIRE CAPACITANCE
+foreach {layer capacitance} $::env(GLOBAL_ROUTE_LAYER_CAPACITANCE) {
+    set_layer_rc -layer $layer -capacitance [expr {$capacitance * 1e-3}]
+}
+
 # DESIGN RULES
-# Extraction adds about a tenth to the global route's capacitance at the slow corner, so slew and
+# The fitted capacitance is a mean, and single nets scatter about it once extracted, so slew and
 # capacitance are repaired to CAP_MARGIN and SLEW_MARGIN below their limits. The descriptor table's
 # read data pins (0.064 pF) are the first to need it.
 set_propagated_clock [all_clocks]
@@ -29,14 +34,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
 
 # TIMING
-# Repaired only when a check fails: each round moves cells and reroutes their nets, and setup comes
-# out better once extracted. Hold is held to HOLD_SLACK_MARGIN.
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
+# Repaired only when a check falls inside its margin: each round moves cells and reroutes their nets.
+# scan_en and test_mode hold still in both modes, and the flow's SDC times their paths at 8.68 ns,
+# where the repair would spend itself on them. They are left out of setup repair while it runs, and
+# keep their hold checks.
+set test_controls [get_ports {scan_en test_mode}]
+set_false_path -setup -from $test_controls
+if {[sta::worst_slack -max] < $::env(SETUP_SLACK_MARGIN) || [sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
     repair_timing_helper
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 }
+unset_path_exceptions -setup -from $test_controls
 unset_clock_uncertainty -hold $sram_clock_pins
 
 # ANTENNAS

@@ -4,6 +4,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 read_sdc $::env(PROJECT_ROOT)/constraints/rld_slice_func.sdc
+foreach {layer capacitance} $::env(GLOBAL_ROUTE_LAYER_CAPACITANCE) {
+    set_layer_rc -layer $layer -capacitance [expr {$capacitance * 1e-3}]
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
