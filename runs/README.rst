@@ -107,3 +107,51 @@ macros) and its share of the core.
      - 0 (27.3% usage)
      - not run
      - 6,368,284 (87.1%)
+   * - slice-03
+     - GDS
+     - +0.29
+     - 0
+     - -0.014
+     - 0
+     - 0 (router), decks not run
+     - 699,620 (51.6%)
+   * - slice-04
+     - GDS
+     - +0.39
+     - 0
+     - -0.011
+     - 0
+     - 0 (router), decks not run
+     - 706,413 (52.1%)
+   * - slice-05
+     - sign-off, failed DRC
+     - +0.31
+     - 0
+     - +0.065
+     - 0
+     - 56 (NW.b1)
+     - 707,602 (52.2%)
+   * - slice-06
+     - GDS
+     - -0.057
+     - -0.156
+     - +0.055
+     - 0
+     - 0 (router), decks not run
+     - 716,287 (52.8%)
+   * - slice-07
+     - GDS
+     - -0.035
+     - -0.035
+     - +0.016
+     - 0
+     - 0 (router), decks not run
+     - 717,251 (52.9%)
+   * - slice-08
+     - sign-off, passed
+     - +0.14
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 715,041 (52.7%)
