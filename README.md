@@ -21,12 +21,12 @@ runs of both levels are open.
 
 Every figure in the table comes from the RTL of commit 9809850, which has not
 changed since, and names the run that made it (runs/README.rst and the record
-beside it, which gives the flow of that run). Misses stand in signoff/pending. Top figures rest on the slice's abstract, and flat figures on estimated
+beside it, which gives the flow of that run). Misses stand in signoff/pending, which is empty after run slice-08. Top figures rest on the slice's abstract, and flat figures on estimated
 top parasitics, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | full sign-off run: setup +0.36 ns (slow), hold +0.063 ns (fast), both modes | slice-05 |
+| `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | full sign-off run, SIGNOFF PASS: setup +0.14 ns (slow), hold +0.025 ns (fast), both modes | slice-08 |
 | `clk_core`, top | as above | global route, no repair: setup +0.08 ns, hold -0.08 ns (slow); on the slice's abstract, so an estimate | top-07 |
 | flat timing | both levels, both corners | top after its tree with the routed slice: setup -1.07 ns (a cloned clock gate, since removed), hold -0.08 ns (estimates) | flat-01 |
 | release latency | at most 8 cycles | 6 cycles, every uncontended burst (RTL) | bench `test=workload`, `test=shared` |
@@ -36,7 +36,7 @@ top parasitics, so they are estimates.
 | channels between slices | at most 30 um | no gap without top logic (band 223 um and strip 540 um hold the top) | top-07 |
 | slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified, routing check passed | slice-05 |
 | top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1 at global route, grid as specified | top-07 |
-| static IR drop | 1.5% per level | slice 0.07% on `VDD`, 0.05% on `VSS`; top not run | slice-05 |
+| static IR drop | 1.5% per level | slice 0.062% on `VDD`, 0.055% on `VSS`; top not run | slice-08 |
 | size | about 15,000 cells a level, 14 SRAMs | slice 11,179 logic cells at 8 carriers, top 20,748 of its own; 14 SRAMs | slice-02, top-01 |
 
 The slice holds fewer cells than the plan estimated even at the largest
@@ -56,8 +56,8 @@ Closed:
 - constraints by level and mode, and the flow of both levels through
   placement on a designed floorplan, with the stage, floorplan and early
   sign-off checks in CI,
-- the slice routed to GDS, whose full `signoff run` passed every check but
-  DRC (run slice-05), and the top through global route with no overflow (run
+- the slice routed to GDS, whose full `signoff run` gives SIGNOFF PASS (run
+  slice-08), and the top through global route with no overflow (run
   top-07),
 - the project's own scan shift simulation (every chain of both placed levels
   flushes), four-state reset check, flat timing, slice budget and clock
@@ -65,9 +65,9 @@ Closed:
 
 Open:
 
-- the slice's DRC: 56 NW.b1 markers beside the descriptor table (run
-  slice-05, cause found, the keep-out fix not yet through sign-off), and the
-  slice routed again on the budgets of commit d6597b4,
+- the slice back-end targets live in flow/backend.mk, which the project
+  Makefile does not include yet (run them with `make -f Makefile -f
+  flow/backend.mk`),
 - the top's detailed route, fill and GDS, and the assembled GDS,
 - hold at the fast corner in the routed slice and in flat timing, and the
   slice budget misses that flat-01 lists,
