@@ -6,8 +6,8 @@ import re
 import sys
 import tomllib
 
-from flat_timing import (ROOT, SCRIPTS, TimingError, common_arguments, describe, level_inputs, liberty,
-                         mode_constraints, modes, need, session, table)
+from flat_timing import (ROOT, SCRIPTS, TimingError, common_arguments, describe, flat_environment, level_inputs,
+                         liberty, mode_constraints, modes, need, session, table)
 
 
 def slice_view(corner):
@@ -19,7 +19,8 @@ def slice_view(corner):
 def main():
     parser = argparse.ArgumentParser(description="Clock insertion delay and skew of both levels.")
     common_arguments(parser, slice_constraints=True)
-    parser.add_argument("--levels", nargs="+", default=["rld_slice", "rld_top"], choices=["rld_slice", "rld_top"])
+    parser.add_argument("--levels", nargs="+", default=["rld_slice", "rld_top", "flat"],
+                        choices=["rld_slice", "rld_top", "flat"], help="flat: rld_top with its slices' netlists")
     arguments = parser.parse_args()
     out = pathlib.Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -28,13 +29,17 @@ def main():
         if not 1 <= arguments.threads <= 3:
             raise TimingError("use 1 to 3 threads")
         levels = {}
+        read = {}
         for level in arguments.levels:
-            inputs = level_inputs(arguments, level, ROOT / "build/sta/inputs")
-            if not inputs["tree"]:
-                raise TimingError(f"{level} comes from a database without a clock tree")
-            mode = (arguments.modes or list(modes(level)))[0]
-            overrides = arguments.sdc if level == "rld_top" else arguments.slice_sdc
-            levels[level] = (inputs, mode_constraints(level, [mode], overrides)[mode])
+            for name in ["rld_top", "rld_slice"] if level == "flat" else [level]:
+                if name not in read:
+                    read[name] = level_inputs(arguments, name)
+                if not read[name]["tree"]:
+                    raise TimingError(f"{name} comes from a database without a clock tree")
+            design = "rld_top" if level == "flat" else level
+            mode = (arguments.modes or list(modes(design)))[0]
+            overrides = arguments.sdc if design == "rld_top" else arguments.slice_sdc
+            levels[level] = (read[design], mode_constraints(design, [mode], overrides)[mode])
     except TimingError as error:
         print(f"clock report: {error}")
         print("CLOCKS FAIL")
@@ -48,13 +53,17 @@ def main():
                     views = [str(path) for path in liberty(corner, [inputs["netlist"]])]
                     if level == "rld_top":
                         views.append(str(slice_view(corner)))
+                    environment = {"CLOCK_LIBERTY": " ".join(views), "CLOCK_NETLIST": inputs["netlist"],
+                                   "CLOCK_SPEF": inputs["spef"][corner]}
+                    if level == "flat":
+                        environment = flat_environment(read["rld_top"], read["rld_slice"], corner, sdc)
                 except TimingError as error:
                     jobs[level, corner] = error
                     continue
-                environment = {"CLOCK_LIBERTY": " ".join(views), "CLOCK_NETLIST": inputs["netlist"],
-                               "CLOCK_LEVEL": level, "CLOCK_SPEF": inputs["spef"][corner],
-                               "CLOCK_SDC": " ".join(sdc), "CLOCK_ROOT": str(ROOT), "CLOCK_CORNER": corner,
-                               "CLOCK_SOURCE": inputs["source"]}
+                source = "; ".join(entry["source"] for entry in ([read["rld_top"], read["rld_slice"]]
+                                                                 if level == "flat" else [inputs]))
+                environment |= {"CLOCK_LEVEL": level, "CLOCK_SDC": " ".join(sdc), "CLOCK_ROOT": str(ROOT),
+                                "CLOCK_CORNER": corner, "CLOCK_SOURCE": source}
                 jobs[level, corner] = pool.submit(session, SCRIPTS / "clock_report.tcl", environment,
                                                   out / f"{level}-{corner}.log", arguments.timeout)
 
@@ -71,9 +80,9 @@ def main():
             continue
         found = 0
         for line in lines:
-            if match := re.fullmatch(r"RESULT (\S+) (\S+) count (\d+) min (\S+) mean (\S+) max (\S+)", line):
-                low, mean, high = (float(value) for value in match.groups()[3:])
-                rows.append((level, corner, match[1], match[2].replace("_", " "), int(match[3]),
+            if match := re.fullmatch(r"RESULT (\S+) count (\d+) min (\S+) mean (\S+) max (\S+) sinks (.+)", line):
+                low, mean, high = (float(value) for value in match.groups()[2:5])
+                rows.append((level, corner, match[1], match[6], int(match[2]),
                              f"{low:.3f}", f"{mean:.3f}", f"{high:.3f}", f"{high - low:.3f}"))
                 found += 1
             elif line.startswith("RESULT"):
@@ -84,9 +93,10 @@ def main():
             failures.append(f"{level} {corner}: no clock figures, see {out}/{level}-{corner}.log")
 
     text = ["Clock insertion delay and spread of the sinks (ns), midway between early and late arrival",
-            *describe(*(inputs for inputs, _ in levels.values()))]
+            *describe(*read.values())]
     if "rld_top" in levels:
-        text += ["At the top each slice is its abstract, so the load at its clock pin is the view's estimate.", ""]
+        text += ["At the top alone each slice is its abstract, so the load at its clock pin is the view's estimate.",
+                 "Flat, each slice is its netlist with its own parasitics.", ""]
     text += [table(["level", "corner", "clock", "sinks", "count", "min", "mean", "max", "spread"], sorted(rows)), ""]
     text += details + [""]
     text += [f"fail: {failure}" for failure in failures]

@@ -1,30 +1,35 @@
 # VIEWS AND PARASITICS
 # The level's netlist as written from its database, with the tree, and the corner's parasitics as the
-# flat run reads them. At the top each slice is its abstract.
-foreach liberty $::env(CLOCK_LIBERTY) {
-    read_liberty $liberty
-}
-read_verilog $::env(CLOCK_NETLIST)
-link_design $::env(CLOCK_LEVEL)
-read_spef $::env(CLOCK_SPEF)
-source [file join [file dirname [info script]] sta_checks.tcl]
+# flat run reads them. At the top each slice is its abstract, unless both levels are read flat.
+set flat [expr {$::env(CLOCK_LEVEL) eq "flat"}]
+if {$flat} {
+    source [file join [file dirname [info script]] flat_load.tcl]
+} else {
+    foreach liberty $::env(CLOCK_LIBERTY) {
+        read_liberty $liberty
+    }
+    read_verilog $::env(CLOCK_NETLIST)
+    link_design $::env(CLOCK_LEVEL)
+    read_spef $::env(CLOCK_SPEF)
+    source [file join [file dirname [info script]] sta_checks.tcl]
 
-# CONSTRAINTS
-set ::clock_tree_built 1
-set here [pwd]
-cd $::env(CLOCK_ROOT)
-foreach sdc $::env(CLOCK_SDC) {
-    source $sdc
-}
-cd $here
-foreach clock [all_clocks] {
-    set_propagated_clock $clock
-}
-set_operating_conditions -analysis_type on_chip_variation
+    # CONSTRAINTS
+    set ::clock_tree_built 1
+    set here [pwd]
+    cd $::env(CLOCK_ROOT)
+    foreach sdc $::env(CLOCK_SDC) {
+        source $sdc
+    }
+    cd $here
+    foreach clock [all_clocks] {
+        set_propagated_clock $clock
+    }
+    set_operating_conditions -analysis_type on_chip_variation
 
-set missing [unannotated_nets]
-if {[llength $missing]} {
-    error "[llength $missing] loaded nets have no parasitics, first [lrange $missing 0 9]"
+    set missing [unannotated_nets]
+    if {[llength $missing]} {
+        error "[llength $missing] loaded nets have no parasitics, first [lrange $missing 0 9]"
+    }
 }
 
 # SINKS
@@ -47,6 +52,14 @@ proc clock_of {pin} {
     return [get_name [lindex $clocks 0]]
 }
 
+# Read flat, each slice's sinks are kept apart from the top's.
+proc owner {name} {
+    if {$::flat && [regexp {^(u_slice\d+)/} $name -> instance]} {
+        return "$instance "
+    }
+    return ""
+}
+
 set sinks [dict create]
 set sinks_per_net [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -55,10 +68,11 @@ foreach pin [all_registers -clock_pins] {
     if {$clock eq "" || $time eq ""} continue
     set cell [get_lib_cells -of_objects [sta::Pin_instance $pin]]
     if {[get_name $cell] eq "rld_slice"} continue
+    set name [get_full_name $pin]
     if {[get_property $cell is_memory]} {
-        dict lappend sinks [list $clock "SRAM clock pins"] [list $time [get_full_name $pin]]
+        dict lappend sinks [list $clock "[owner $name]SRAM clock pins"] [list $time $name]
     } else {
-        dict lappend sinks [list $clock registers] [list $time [get_full_name $pin]]
+        dict lappend sinks [list $clock "[owner $name]registers"] [list $time $name]
         dict incr sinks_per_net [get_full_name [get_nets -of_objects $pin]]
     }
 }
@@ -85,7 +99,7 @@ if {$crowded > 64} {
 puts "Clock arrival at the sinks of $::env(CLOCK_LEVEL), $::env(CLOCK_SOURCE)"
 puts "corner $::env(CLOCK_CORNER), constraints [join $::env(CLOCK_SDC)]"
 puts ""
-puts [format "%-9s %-17s %6s %9s %9s %9s %9s" clock sinks count min mean max spread]
+puts [format "%-9s %-26s %6s %9s %9s %9s %9s" clock sinks count min mean max spread]
 set means [dict create]
 set listed [dict create]
 foreach key [lsort [dict keys $sinks]] {
@@ -99,13 +113,13 @@ foreach key [lsort [dict keys $sinks]] {
     dict set means $clock $kind $mean
     set first [lindex $values 0]
     set last [lindex $values end]
-    puts [format "%-9s %-17s %6d %9.3f %9.3f %9.3f %9.3f" $clock $kind [llength $values] $first $mean $last \
+    puts [format "%-9s %-26s %6d %9.3f %9.3f %9.3f %9.3f" $clock $kind [llength $values] $first $mean $last \
         [expr {$last - $first}]]
-    puts [format "RESULT %s %s count %d min %.4f mean %.4f max %.4f" $clock [string map {{ } _} $kind] [llength $values] \
-        $first $mean $last]
-    if {$kind in {"SRAM clock pins" "slice clock pins"}} {
+    puts [format "RESULT %s count %d min %.4f mean %.4f max %.4f sinks %s" $clock [llength $values] $first $mean $last \
+        $kind]
+    if {[regexp {clock pins$} $kind]} {
         foreach entry $times {
-            dict lappend listed $clock [format "    %-16s %8.3f  %s" $kind [lindex $entry 0] [lindex $entry 1]]
+            dict lappend listed $clock [format "    %-25s %8.3f  %s" $kind [lindex $entry 0] [lindex $entry 1]]
         }
     }
 }
@@ -114,11 +128,13 @@ dict for {clock kinds} $means {
     if {![dict exists $kinds registers]} {
         error "$clock reaches no register"
     }
-    set registers [dict get $kinds registers]
-    foreach kind {"SRAM clock pins" "slice clock pins"} {
-        if {[dict exists $kinds $kind]} {
-            puts [format "%s: %s lead the registers' mean by %.3f ns" $clock $kind \
-                [expr {$registers - [dict get $kinds $kind]}]]
+    foreach kind [lsort [dict keys $kinds]] {
+        if {[regexp {^(.*)(SRAM|slice) clock pins$} $kind -> prefix] && [dict exists $kinds ${prefix}registers]} {
+            puts [format "%s: %s lead the %sregisters' mean by %.3f ns" $clock $kind $prefix \
+                [expr {[dict get $kinds ${prefix}registers] - [dict get $kinds $kind]}]]
+        } elseif {[regexp {^(u_slice\d+) registers$} $kind -> instance]} {
+            puts [format "%s: %s registers lead the top's registers' mean by %.3f ns" $clock $instance \
+                [expr {[dict get $kinds registers] - [dict get $kinds $kind]}]]
         }
     }
     if {[dict exists $listed $clock]} {

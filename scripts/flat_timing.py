@@ -21,13 +21,17 @@ CORNERS = {
 }
 
 # FLOW STAGES
-# Each with its parasitics and whether the clock tree is built.
+# Each with its parasitics, whether the clock tree is built, and the flow variant that holds it unless
+# the stage names one (backend/5_1_grt). The final stage brings one SPEF a corner from the flow's final
+# report, already scaled, and is not extracted again.
 STAGES = {
-    "3_place": ("placement", False),
-    "4_cts": ("placement", True),
-    "5_1_grt": ("global_routing", True),
-    "6_final": ("extracted", True),
+    "3_place": ("placement", False, "base"),
+    "4_cts": ("placement", True, "base"),
+    "5_1_grt": ("global_routing", True, "base"),
+    "5_route": ("extracted", True, "backend"),
+    "6_final": ("final", True, "backend"),
 }
+VARIANTS = ("base", "backend")
 
 
 class TimingError(Exception):
@@ -112,39 +116,68 @@ def cut_resistances(lef):
 
 # INPUTS
 # A level's netlist and one SPEF a corner, from a flow database or from a full sign-off run.
-def prepare(level, stage, folder):
+def signoff_inputs(level, stage, spefs, runs):
+    run = pathlib.Path(runs) / (stage.partition("/")[2] or level)
+    report = need(run / "report.json")
+    top = json.loads(report.read_text()).get("top")
+    if top != level:
+        raise TimingError(f"{run} is a sign-off run of {top}, not of {level}")
+    netlist = need(run / "layout/final.v")
+    for corner in CORNERS:
+        found = sorted((run / "parasitics").glob(f"{corner}*.spef"))
+        if len(found) != 1:
+            raise TimingError(f"{run}/parasitics holds {len(found)} SPEF files of the {corner} corner, not 1")
+        normalize_spef(found[0], spefs[corner])
+    return {"level": level, "source": f"{run} (extracted)", "netlist": str(netlist), "spef": spefs,
+            "estimate": False, "tree": True}
+
+
+def final_spefs(database, spefs):
+    # Every corner's file must come from the database's own final report: one left from an earlier run,
+    # while the flow writes the stage again, fails.
+    for corner in CORNERS:
+        source = need(database.with_name(f"{database.stem}_{corner}.spef"))
+        if source.stat().st_mtime < database.stat().st_mtime:
+            raise TimingError(f"{source} is older than {database}")
+        normalize_spef(source, spefs[corner])
+
+
+def prepare(level, stage, folder, flow, runs):
     folder = pathlib.Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     record = folder / "inputs.json"
     spefs = {corner: str(folder / f"{level}.{corner}.spef") for corner in CORNERS}
 
-    if stage == "signoff":
-        run = ROOT / "build/signoff" / level
-        netlist = need(run / "layout/final.v")
-        for corner in CORNERS:
-            found = sorted((run / "parasitics").glob(f"{corner}*.spef"))
-            if len(found) != 1:
-                raise TimingError(f"{run}/parasitics holds {len(found)} SPEF files of the {corner} corner, not 1")
-            normalize_spef(found[0], spefs[corner])
-        inputs = {"level": level, "source": f"{run} (extracted)", "netlist": str(netlist), "spef": spefs,
-                  "estimate": False, "tree": True}
+    if stage == "signoff" or stage.startswith("signoff/"):
+        inputs = signoff_inputs(level, stage, spefs, runs)
         record.write_text(json.dumps(inputs, indent=1))
         return inputs
 
-    if stage not in STAGES:
-        raise TimingError(f"stage {stage} is none of {', '.join(STAGES)} or signoff")
-    parasitics, tree = STAGES[stage]
-    if not os.environ.get("FLOW_HOME"):
-        raise TimingError("FLOW_HOME is not set")
-    database = need(ROOT / f"build/flow/{level}/results/ihp-sg13g2/{level}/base/{stage}.odb")
+    variant, _, step = stage.rpartition("/")
+    if step not in STAGES:
+        raise TimingError(f"stage {stage} is none of {', '.join(STAGES)} (VARIANT/STAGE for another variant), "
+                          f"signoff or signoff/RUN")
+    parasitics, tree, variant = STAGES[step][0], STAGES[step][1], variant or STAGES[step][2]
+    if variant not in VARIANTS:
+        raise TimingError(f"stage {stage}: the flow has no variant {variant}")
+    database = need(pathlib.Path(flow) / f"{level}/results/ihp-sg13g2/{level}/{variant}/{step}.odb")
     netlist = folder / f"{level}.v"
-    stamp = [str(database), database.stat().st_mtime_ns, (SCRIPTS / "sta_inputs.tcl").stat().st_mtime_ns,
-             pathlib.Path(__file__).stat().st_mtime_ns]
+    read = [database]
+    if parasitics == "final":
+        read += [database.with_name(f"{step}_{corner}.spef") for corner in CORNERS]
+    stamp = [str(database), *(path.stat().st_mtime_ns if path.is_file() else 0 for path in read),
+             (SCRIPTS / "sta_inputs.tcl").stat().st_mtime_ns, pathlib.Path(__file__).stat().st_mtime_ns]
     if record.is_file():
         inputs = json.loads(record.read_text())
-        if inputs.get("stamp") == stamp and all(pathlib.Path(path).is_file() for path in [netlist, *spefs.values()]):
+        if inputs.get("stamp") == stamp and all(pathlib.Path(path).is_file() for path in [inputs["netlist"], *spefs.values()]):
             return inputs
 
+    # The flow's own 6_final.v leaves out the antenna diodes, through whose pins the extracted
+    # networks of some nets run, so the netlist is always written from the database.
+    if parasitics == "final":
+        final_spefs(database, spefs)
+    if not os.environ.get("FLOW_HOME"):
+        raise TimingError("FLOW_HOME is not set")
     nominal = folder / f"{level}.spef"
     platform = pathlib.Path(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2")
     environment = {**os.environ, "STA_DB": str(database), "STA_NETLIST": str(netlist), "STA_SPEF": str(nominal),
@@ -154,13 +187,15 @@ def prepare(level, stage, folder):
     with open(log, "w") as output:
         result = subprocess.run(["openroad", "-no_splash", "-exit", "-threads", "1", str(SCRIPTS / "sta_inputs.tcl")],
                                 env=environment, stdout=output, stderr=subprocess.STDOUT, timeout=1800)
-    if result.returncode or not netlist.is_file() or not nominal.is_file():
+    if result.returncode or not netlist.is_file() or (parasitics != "final" and not nominal.is_file()):
         raise TimingError(f"the {level} netlist and parasitics were not written from {database}, see {log}")
-    for corner in CORNERS:
-        normalize_spef(nominal, spefs[corner], CORNERS[corner]["capacitance"])
-    nominal.unlink()
-    estimate = parasitics != "extracted"
-    method = f"{parasitics.replace('_', ' ')} estimate" if estimate else "extracted with the kit's rules"
+    if parasitics != "final":
+        for corner in CORNERS:
+            normalize_spef(nominal, spefs[corner], CORNERS[corner]["capacitance"])
+        nominal.unlink()
+    estimate = parasitics not in ("extracted", "final")
+    method = {"extracted": "extracted with the kit's rules", "final": "extracted in its final report"}.get(
+        parasitics, f"{parasitics.replace('_', ' ')} estimate")
     inputs = {"level": level, "source": f"{database} ({method})", "netlist": str(netlist), "spef": spefs,
               "estimate": estimate, "tree": tree, "stamp": stamp}
     record.write_text(json.dumps(inputs, indent=1))
@@ -175,13 +210,14 @@ def load(folder):
     return inputs
 
 
-def level_inputs(arguments, level, build):
+def level_inputs(arguments, level):
     short = level.removeprefix("rld_")
     folder = getattr(arguments, f"{short}_inputs")
     if folder:
         return load(folder)
     stage = getattr(arguments, short)
-    return prepare(level, stage, build / f"{level}-{stage}")
+    return prepare(level, stage, pathlib.Path(arguments.work) / f"{level}-{stage.replace('/', '-')}", arguments.flow,
+                   arguments.signoff_runs)
 
 
 # SESSIONS
@@ -215,8 +251,11 @@ def flat_environment(top, slice_, corner, sdc):
 
 
 def common_arguments(parser, slice_constraints=False):
-    parser.add_argument("--top", default="4_cts", help="flow stage of rld_top, or signoff")
-    parser.add_argument("--slice", default="5_1_grt", help="flow stage of rld_slice, or signoff")
+    parser.add_argument("--top", default="4_cts", help="flow stage of rld_top, [VARIANT/]STAGE, signoff or signoff/RUN")
+    parser.add_argument("--slice", default="5_1_grt", help="flow stage of rld_slice, as --top")
+    parser.add_argument("--flow", default=str(ROOT / "build/flow"), help="the flow's work folder of both levels")
+    parser.add_argument("--signoff-runs", default=str(ROOT / "build/signoff"), help="the folder of sign-off runs")
+    parser.add_argument("--work", default=str(ROOT / "build/sta/inputs"), help="folder for the netlists and SPEF files read")
     parser.add_argument("--top-inputs", help="folder with inputs.json, in place of --top")
     parser.add_argument("--slice-inputs", help="folder with inputs.json, in place of --slice")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
@@ -270,14 +309,13 @@ def main():
     arguments = parser.parse_args()
     out = pathlib.Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    build = ROOT / "build/sta/inputs"
 
     try:
         if not 1 <= arguments.threads <= 3:
             raise TimingError("use 1 to 3 threads")
         constraints = mode_constraints("rld_top", arguments.modes, arguments.sdc)
-        top = level_inputs(arguments, "rld_top", build)
-        slice_ = level_inputs(arguments, "rld_slice", build)
+        top = level_inputs(arguments, "rld_top")
+        slice_ = level_inputs(arguments, "rld_slice")
     except (TimingError, subprocess.TimeoutExpired) as error:
         print(f"flat timing: {error}")
         print("FLAT FAIL")

@@ -77,8 +77,8 @@ def main():
             raise TimingError("use 1 to 3 threads")
         top_modes = mode_constraints("rld_top", arguments.modes, arguments.sdc)
         slice_modes = mode_constraints("rld_slice", list(top_modes), arguments.slice_sdc)
-        top = level_inputs(arguments, "rld_top", ROOT / "build/sta/inputs")
-        slice_ = level_inputs(arguments, "rld_slice", ROOT / "build/sta/inputs")
+        top = level_inputs(arguments, "rld_top")
+        slice_ = level_inputs(arguments, "rld_slice")
 
         limits = {}
         for mode, sdc in slice_modes.items():
@@ -106,6 +106,7 @@ def main():
     # uncertainty - max budget, and for hold no later than M - min budget + hold uncertainty.
     margins = collections.defaultdict(list)        # (instance, port) -> [(margin, check, mode, corner)]
     held = collections.defaultdict(set)            # (instance, port) -> sessions that hold it constant
+    slacks = collections.defaultdict(list)         # (instance, port) -> flat [(slack, check, mode, corner)]
     seen = collections.defaultdict(set)
     means = []
     for (mode, corner), job in jobs.items():
@@ -125,13 +126,16 @@ def main():
             elif match := re.fullmatch(r"PERIOD (\S+) (\S+)", line):
                 if match[1] == "clk_core" and not math.isclose(float(match[2]), period, abs_tol=1e-4):
                     failures.append(f"{mode}: clk_core is {match[2]} ns at the top and {period} ns in the slice")
-            elif match := re.fullmatch(r"PIN (\S+) (\S+) (input|output) (\S+) (\S+) (held|free)", line):
-                instance, port, direction, late, early, state = match.groups()
+            elif match := re.fullmatch(r"PIN (\S+) (\S+) (input|output) (\S+) (\S+) (held|free) (\S+) (\S+)", line):
+                instance, port, direction, late, early, state, setup, hold = match.groups()
                 key = (instance, port)
                 seen[key].add((mode, corner))
                 if state == "held":
                     held[key].add((mode, corner))
                     continue
+                for check, value in (("setup", setup), ("hold", hold)):
+                    if value != "none":
+                        slacks[key].append((float(value), check, mode, corner))
                 if instance not in mean:
                     failures.append(f"{mode} {corner}: no mean clock arrival for {instance}")
                     continue
@@ -200,13 +204,24 @@ def main():
                         worst_by_instance[instance] = (margin, port, check, mode, corner)
                 else:
                     row += ["-", "held constant" if constant else "not timed"]
+            for check in ("setup", "hold"):
+                found = [entry[0] for key in members for entry in slacks[key] if entry[1] == check]
+                row.append(f"{min(found):+.3f}" if found else "-")
             rows.append(row)
-        lines += [f"{instance}", "", table(["pins", "count", "setup margin", "worst", "hold margin", "worst"], rows), ""]
+        lines += [f"{instance}", "", table(["pins", "count", "setup margin", "worst", "hold margin", "worst",
+                                            "flat setup", "flat hold"], rows), ""]
 
-    lines += ["Worst margin per instance", ""]
-    lines += [table(["instance", "margin", "pin", "check", "at"],
-                    [(instance, f"{margin:+.3f}", port, check, f"{mode} {corner}")
-                     for instance, (margin, port, check, mode, corner) in sorted(worst_by_instance.items())]), ""]
+    # Beside each instance's worst margin, the worst flat slack through its pins.
+    rows = []
+    for instance, (margin, port, check, mode, corner) in sorted(worst_by_instance.items()):
+        row = [instance, f"{margin:+.3f}", port, check, f"{mode} {corner}"]
+        for flat_check in ("setup", "hold"):
+            found = [(entry[0], key[1]) for key in ports if key[0] == instance for entry in slacks[key]
+                     if entry[1] == flat_check]
+            row += [f"{min(found)[0]:+.3f} {min(found)[1]}" if found else "-"]
+        rows.append(row)
+    lines += ["Worst margin per instance, and the worst flat slack through its pins (all modes and corners)", ""]
+    lines += [table(["instance", "margin", "pin", "check", "at", "flat setup", "flat hold"], rows), ""]
     constant = sorted({port for (instance, port) in ports if held[instance, port] == sessions})
     if constant:
         lines += [f"Held constant by case analysis in every mode: {', '.join(constant)}", ""]

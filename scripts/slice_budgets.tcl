@@ -62,6 +62,8 @@ foreach slice $slices {
         }
         set late {}
         set early {}
+        set setup_slacks {}
+        set hold_slacks {}
         set held 1
         foreach end $inside {
             if {[sta::pin_sim_logic_value $end] ni {0 1}} {
@@ -70,12 +72,14 @@ foreach slice $slices {
             foreach edge {rise fall} {
                 set max [value $end arrival_max_$edge]
                 set min [value $end arrival_min_$edge]
+                set setup [value $end slack_max_$edge]
+                set hold [value $end slack_min_$edge]
+                if {$setup ne "none"} { lappend setup_slacks $setup }
+                if {$hold ne "none"} { lappend hold_slacks $hold }
                 if {$direction eq "input"} {
                     if {$max ne "none"} { lappend late $max }
                     if {$min ne "none"} { lappend early $min }
                 } else {
-                    set setup [value $end slack_max_$edge]
-                    set hold [value $end slack_min_$edge]
                     if {$max ne "none" && $setup ne "none"} { lappend late [expr {$max + $setup}] }
                     if {$min ne "none" && $hold ne "none"} { lappend early [expr {$min - $hold}] }
                 }
@@ -88,7 +92,10 @@ foreach slice $slices {
             set late [expr {[llength $late] ? [format %.4f [tcl::mathfunc::min {*}$late]] : "none"}]
             set early [expr {[llength $early] ? [format %.4f [tcl::mathfunc::max {*}$early]] : "none"}]
         }
-        puts "PIN $slice $port $direction $late $early [expr {$held ? {held} : {free}}]"
+        # Flat slack through the pin
+        set setup [expr {[llength $setup_slacks] ? [format %.4f [tcl::mathfunc::min {*}$setup_slacks]] : "none"}]
+        set hold [expr {[llength $hold_slacks] ? [format %.4f [tcl::mathfunc::min {*}$hold_slacks]] : "none"}]
+        puts "PIN $slice $port $direction $late $early [expr {$held ? {held} : {free}}] $setup $hold"
     }
 }
 

@@ -1,4 +1,5 @@
 import json
+import os
 import pathlib
 import re
 import subprocess
@@ -128,6 +129,105 @@ def run(script, arguments, out, *extra):
                           cwd=ROOT, capture_output=True, text=True, timeout=600)
 
 
+# ROUTED AND SIGN-OFF INPUTS
+# The slice as the flow's final stage leaves it (a database, written here from the netlist, and one
+# SPEF a corner), or as a sign-off run leaves it (its final netlist and one SPEF a corner).
+def final_stage(folder, netlist, parasitics):
+    results = folder / "flow/rld_slice/results/ihp-sg13g2/rld_slice/backend"
+    results.mkdir(parents=True)
+    (folder / "slice.v").write_text(netlist)
+    platform = pathlib.Path(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef")
+    script = folder / "write_db.tcl"
+    script.write_text(f"read_lef {platform}/sg13g2_tech.lef\nread_lef {platform}/sg13g2_stdcell.lef\n"
+                      f"read_verilog {folder}/slice.v\nlink_design rld_slice\nwrite_db {results}/6_final.odb\n")
+    subprocess.run(["openroad", "-no_splash", "-exit", str(script)], capture_output=True, check=True, timeout=120)
+    for corner in ("slow", "fast"):
+        (results / f"6_final_{corner}.spef").write_text(parasitics)
+    return results
+
+
+def signoff_run(folder, level, netlist, parasitics):
+    run = folder / "signoff/run"
+    (run / "layout").mkdir(parents=True)
+    (run / "parasitics").mkdir()
+    (run / "report.json").write_text(json.dumps({"top": level, "verdict": "PASS"}))
+    (run / "layout/final.v").write_text(netlist)
+    for corner in ("slow_1p08V_125C", "fast_1p32V_m40C"):
+        (run / f"parasitics/{corner}.spef").write_text(parasitics)
+    return run
+
+
+def slice_as(stage, arguments, folder):
+    # The slice read from a stage in place of the test's own inputs.
+    index = arguments.index("--slice-inputs")
+    return arguments[:index] + ["--slice", stage] + arguments[index + 2:] + \
+        ["--flow", str(folder / "flow"), "--work", str(folder / "work"), "--signoff-runs", str(folder / "signoff")]
+
+
+def test_flat_timing_reads_the_final_stage(design):
+    arguments, folder = design()
+    netlist, nets = slice_netlist(2)
+    final_stage(folder, netlist, spef("rld_slice", SLICE_PORTS.items(), nets))
+    result = run("flat_timing.py", slice_as("6_final", arguments, folder), folder / "flat")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "backend/6_final.odb (extracted in its final report)" in result.stdout
+    assert result.stdout.splitlines()[-1] == "FLAT PASS"
+
+
+def test_final_stage_fails_without_a_corner_file(design):
+    # Bad input: the final report has not written the fast corner's file.
+    arguments, folder = design()
+    netlist, nets = slice_netlist(2)
+    results = final_stage(folder, netlist, spef("rld_slice", SLICE_PORTS.items(), nets))
+    (results / "6_final_fast.spef").unlink()
+    result = run("flat_timing.py", slice_as("6_final", arguments, folder), folder / "flat")
+    assert result.returncode == 1
+    assert "6_final_fast.spef is missing" in result.stdout
+    assert result.stdout.splitlines()[-1] == "FLAT FAIL"
+
+
+def test_final_stage_fails_on_parasitics_older_than_the_database(design):
+    # Bad input: the slow corner's file is left from an earlier run of the stage.
+    arguments, folder = design()
+    netlist, nets = slice_netlist(2)
+    results = final_stage(folder, netlist, spef("rld_slice", SLICE_PORTS.items(), nets))
+    earlier = (results / "6_final.odb").stat().st_mtime - 600
+    os.utime(results / "6_final_slow.spef", (earlier, earlier))
+    result = run("flat_timing.py", slice_as("6_final", arguments, folder), folder / "flat")
+    assert result.returncode == 1
+    assert "6_final_slow.spef is older than" in result.stdout
+    assert result.stdout.splitlines()[-1] == "FLAT FAIL"
+
+
+def test_stage_of_an_unknown_variant_fails(design):
+    # Bad input: a variant that the flow does not have.
+    arguments, folder = design()
+    result = run("flat_timing.py", slice_as("trial/6_final", arguments, folder), folder / "flat")
+    assert result.returncode == 1
+    assert "the flow has no variant trial" in result.stdout
+
+
+def test_flat_timing_reads_a_signoff_run(design):
+    arguments, folder = design()
+    netlist, nets = slice_netlist(2)
+    signoff_run(folder, "rld_slice", netlist, spef("rld_slice", SLICE_PORTS.items(), nets))
+    result = run("flat_timing.py", slice_as("signoff/run", arguments, folder), folder / "flat")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "signoff/run (extracted)" in result.stdout
+    assert result.stdout.splitlines()[-1] == "FLAT PASS"
+
+
+def test_signoff_run_of_the_other_level_fails(design):
+    # Bad input: the run named for the slice is a run of the top.
+    arguments, folder = design()
+    netlist, nets = slice_netlist(2)
+    signoff_run(folder, "rld_top", netlist, spef("rld_slice", SLICE_PORTS.items(), nets))
+    result = run("flat_timing.py", slice_as("signoff/run", arguments, folder), folder / "flat")
+    assert result.returncode == 1
+    assert "is a sign-off run of rld_top, not of rld_slice" in result.stdout
+    assert result.stdout.splitlines()[-1] == "FLAT FAIL"
+
+
 # FLAT TIMING
 def test_flat_timing_passes_on_a_clean_design(design):
     arguments, folder = design()
@@ -212,6 +312,25 @@ def test_clock_report_fails_without_a_tree(design):
     arguments, folder = design(flops=80)
     result = run("clock_report.py", arguments, folder / "clocks", "--levels", "rld_slice",
                  "--slice-sdc", f"func={folder / 'slice.sdc'}")
+    assert result.returncode == 1
+    assert "no clock tree: one clock net drives 80 register clock pins" in result.stdout
+    assert result.stdout.splitlines()[-1] == "CLOCKS FAIL"
+
+
+def test_clock_report_reads_both_levels_flat(design):
+    arguments, folder = design()
+    result = run("clock_report.py", arguments, folder / "clocks", "--levels", "flat")
+    assert result.returncode == 0, result.stdout + result.stderr
+    for instance in range(4):
+        assert re.search(rf"^flat +slow +clk_core +u_slice{instance} registers +2 ", result.stdout, re.M)
+        assert f"clk_core: u_slice{instance} registers lead the top's registers' mean by" in result.stdout
+    assert result.stdout.splitlines()[-1] == "CLOCKS PASS"
+
+
+def test_flat_clock_report_fails_without_a_tree(design):
+    # Bad input: in every slice 80 registers hang on one clock net.
+    arguments, folder = design(flops=80)
+    result = run("clock_report.py", arguments, folder / "clocks", "--levels", "flat")
     assert result.returncode == 1
     assert "no clock tree: one clock net drives 80 register clock pins" in result.stdout
     assert result.stdout.splitlines()[-1] == "CLOCKS FAIL"
