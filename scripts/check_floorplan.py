@@ -3,6 +3,7 @@
 Run in OpenROAD's Python: openroad -python -exit scripts/check_floorplan.py LEVEL ODB CONFIG
 Prints one line per failed rule and FLOORPLAN PASS or FLOORPLAN FAIL last; the exit code is 1 on a failure.
 """
+import os
 import re
 import sys
 
@@ -351,14 +352,26 @@ def check_top(block):
     band_high = min(b.yMin() for b in boxes if b.yMax() == core.yMax())
     strip_low = max(b.xMax() for b in boxes if b.xMin() == core.xMin())
     strip_high = min(b.xMin() for b in boxes if b.xMax() == core.xMax())
-    print(f"floorplan: band {um(block, band_high - band_low):.2f} um, strip {um(block, strip_high - strip_low):.2f} um")
-    for gap, low, high, along in (("band", band_low, band_high, "y"), ("strip", strip_low, strip_high, "x")):
-        width = um(block, high - low)
-        if width > EMPTY_GAP_UM:
-            cells = [i for i in block.getInsts() if not i.getMaster().isBlock() and i.isPlaced() and
-                     low <= (i.getBBox().yMin() if along == "y" else i.getBBox().xMin()) < high]
-            if not cells:
-                fail("keep-outs", f"the {gap} is {width:.2f} um wide and holds no logic")
+
+    # Channels between neighbouring slices, each the rectangle between their facing edges. One wider
+    # than the cap must hold top logic.
+    logic = [i.getBBox() for i in block.getInsts() if not i.getMaster().isBlock() and i.isPlaced() and
+             not i.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap"))]
+    for first, second, across in (("u_slice1", "u_slice0", "north"), ("u_slice3", "u_slice2", "north"),
+                                  ("u_slice0", "u_slice2", "east"), ("u_slice1", "u_slice3", "east")):
+        a, b = slices[first].getBBox(), slices[second].getBBox()
+        if across == "north":
+            x_low, y_low, x_high, y_high = max(a.xMin(), b.xMin()), a.yMax(), min(a.xMax(), b.xMax()), b.yMin()
+            width = y_high - y_low
+        else:
+            x_low, y_low, x_high, y_high = a.xMax(), max(a.yMin(), b.yMin()), b.xMin(), min(a.yMax(), b.yMax())
+            width = x_high - x_low
+        inside = sum(1 for box in logic if box.xMin() >= x_low and box.xMax() <= x_high and
+                     box.yMin() >= y_low and box.yMax() <= y_high)
+        print(f"channels: {first} to {second} ({across}) {um(block, width):.2f} um, {inside} top cells")
+        if um(block, width) > EMPTY_GAP_UM and not inside:
+            fail("channels", f"{first} to {second} is {um(block, width):.2f} um wide and holds no top logic")
+
     middle = ((die.xMin() + die.xMax()) / 2, (die.yMin() + die.yMax()) / 2)
     reach = []
     for name in sorted(SLICE_ORIENT):
@@ -386,6 +399,10 @@ def main():
     level, database, config = sys.argv[1:]
     if level not in ROUTING:
         sys.exit(f"unknown level {level}")
+    if not os.path.isfile(database) or not os.path.isfile(config):
+        print(f"design: {database if not os.path.isfile(database) else config} is missing")
+        print("FLOORPLAN FAIL")
+        sys.exit(1)
     settings = read_config(config)
     db = odb.dbDatabase.create()
     db = odb.read_db(db, database)
@@ -398,6 +415,9 @@ def main():
     if unplaced:
         fail("placement", f"{len(unplaced)} instances are not placed, as {unplaced[0]}")
 
+    die = block.getDieArea()
+    print(f"outline: die {um(block, die.dx()):.2f} x {um(block, die.dy()):.2f} um, "
+          f"width {die.dx() / die.dy():.5f} times the height")
     check_utilization(block, level)
     check_layers(block, level, settings)
     check_keepouts(block)
