@@ -8,11 +8,25 @@ SCAN_THREADS ?= 3
 # Verilator is two-state and quick; Icarus shows unknown bits and takes 35 minutes at the top
 SCAN_SIMULATOR ?= verilator
 
-scan_database = build/flow/$(1)/results/ihp-sg13g2/$(1)/base/$(SCAN_STAGE).odb
-scan_netlist = $(SCAN_BUILD)/$(1)/$(SCAN_STAGE).v
+# FLOW STAGES
+# A stage is read from the flow variant that holds it (the back end's for 5_route and 6_final) unless
+# it names one, as in backend/5_1_grt.
+stage_step = $(notdir $(1))
+stage_variant = $(if $(findstring /,$(1)),$(patsubst %/,%,$(dir $(1))),$(if $(filter 5_route 6_final,$(1)),backend,base))
+stage_database = $(FLOW_BUILD)/$(1)/results/$(FLOW_PLATFORM)/$(1)/$(call stage_variant,$(2))/$(call stage_step,$(2)).odb
+stage_name = $(subst /,-,$(1))
+
+# Without this a missing database would stop make with a message that names no stage.
+$(FLOW_BUILD)/%.odb:
+	@echo "$@ is missing: the flow has not built it"; exit 1
+
+scan_database = $(call stage_database,$(1),$(SCAN_STAGE))
+scan_netlist = $(SCAN_BUILD)/$(1)/$(call stage_name,$(SCAN_STAGE)).v
+scan_run = $(SCAN_BUILD)/$(1)/$(call stage_name,$(SCAN_STAGE))-$(SCAN_SIMULATOR)
 scan_tools = scripts/scan_shift.py scripts/scan_cells.v
 
 # NETLISTS
+# Written from the database with every cell. The flow's own 6_final.v leaves out the antenna diodes.
 $(call scan_netlist,rld_slice): $(call scan_database,rld_slice) scripts/scan_netlist.tcl
 	mkdir -p $(@D)
 	SCAN_DB=$< SCAN_NETLIST=$@ openroad -no_splash -exit -threads 1 scripts/scan_netlist.tcl >$@.log 2>&1 \
@@ -28,15 +42,14 @@ $(call scan_netlist,rld_top): $(call scan_database,rld_top) scripts/scan_netlist
 .PHONY: scan-slice scan-top xcheck-netlist
 scan-slice: $(call scan_netlist,rld_slice) $(scan_tools)
 	set -o pipefail; python3 scripts/scan_shift.py rld_slice --netlist $< --simulator $(SCAN_SIMULATOR) \
-		--threads $(SCAN_THREADS) --timeout $(SCAN_TIMEOUT) --out $(SCAN_BUILD)/rld_slice/$(SCAN_STAGE)-$(SCAN_SIMULATOR) \
-		| tee $(SCAN_BUILD)/rld_slice/$(SCAN_STAGE)-$(SCAN_SIMULATOR).log
+		--threads $(SCAN_THREADS) --timeout $(SCAN_TIMEOUT) --out $(call scan_run,rld_slice) \
+		| tee $(call scan_run,rld_slice).log
 
 scan-top: $(call scan_netlist,rld_top) $(call scan_netlist,rld_slice) $(scan_tools)
 	set -o pipefail; python3 scripts/scan_shift.py rld_top --netlist $< --netlist $(word 2,$^) \
 		--simulator $(SCAN_SIMULATOR) --threads $(SCAN_THREADS) --timeout $(SCAN_TIMEOUT) \
-		--out $(SCAN_BUILD)/rld_top/$(SCAN_STAGE)-$(SCAN_SIMULATOR) \
-		| tee $(SCAN_BUILD)/rld_top/$(SCAN_STAGE)-$(SCAN_SIMULATOR).log
+		--out $(call scan_run,rld_top) | tee $(call scan_run,rld_top).log
 
 # FOUR-STATE RESET CHECK
 xcheck-netlist: $(call scan_netlist,rld_top) $(call scan_netlist,rld_slice)
-	scripts/xcheck.sh --netlist $< --netlist $(word 2,$^) --out $(SCAN_BUILD)/xcheck-$(SCAN_STAGE)
+	scripts/xcheck.sh --netlist $< --netlist $(word 2,$^) --out $(SCAN_BUILD)/xcheck-$(call stage_name,$(SCAN_STAGE))

@@ -1,14 +1,15 @@
 # FLAT TIMING, SLICE BUDGETS AND CLOCK FIGURES
 # Each level is read from a flow stage (3_place, 4_cts, 5_1_grt: netlist written from the database,
-# parasitics estimated; 6_final: parasitics extracted with the kit's rules) or from its full sign-off
-# run (signoff: its final netlist and parasitics).
+# parasitics estimated; 5_route: extracted with the kit's rules; 6_final: the per-corner SPEF of the
+# back end's final report), from another variant's stage (backend/5_1_grt), or from a full sign-off
+# run (signoff, or signoff/RUN for build/signoff/RUN: its final netlist and parasitics).
 STA_STAGE ?= 5_1_grt
 STA_TOP_STAGE ?= $(STA_STAGE)
 STA_SLICE_STAGE ?= $(STA_STAGE)
 STA_THREADS ?= 3
 
-sta_inputs = --top $(STA_TOP_STAGE) --slice $(STA_SLICE_STAGE) --threads $(STA_THREADS)
-sta_out = build/sta/$(1)-top_$(STA_TOP_STAGE)-slice_$(STA_SLICE_STAGE)
+sta_inputs = --top $(STA_TOP_STAGE) --slice $(STA_SLICE_STAGE) --threads $(STA_THREADS) --flow $(FLOW_BUILD)
+sta_out = build/sta/$(1)-top_$(subst /,-,$(STA_TOP_STAGE))-slice_$(subst /,-,$(STA_SLICE_STAGE))
 
 .PHONY: flat-timing slice-budgets clock-report sta-reports
 flat-timing:
@@ -27,3 +28,32 @@ sta-reports:
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# FLOORPLAN FIGURES
+# Utilization, channels between the slices and the die outline of a level, with the rest of the
+# floorplan check, on any stage (the flow's own check reads the placed database).
+FLOORPLAN_STAGE ?= 6_final
+
+.PHONY: floorplan-slice floorplan-top
+floorplan-slice floorplan-top: floorplan-%:
+	mkdir -p build/sta
+	set -o pipefail; openroad -python -no_splash -exit scripts/check_floorplan.py rld_$* \
+		$(call stage_database,rld_$*,$(FLOORPLAN_STAGE)) flow/rld_$*/config.mk \
+		| tee build/sta/floorplan-rld_$*-$(subst /,-,$(FLOORPLAN_STAGE)).log
+
+# OWN CHECKS
+# What sign-off does not check, on the routed databases of both levels. Every part runs to its end
+# when another fails, and the target fails when any part does.
+OWN_STAGE ?= 6_final
+OWN_PARTS = flat-timing slice-budgets clock-report floorplan-slice floorplan-top scan-slice scan-top xcheck-netlist
+
+.PHONY: own-checks
+own-checks:
+	@failed=""; \
+	for part in $(OWN_PARTS); do \
+		echo "== $$part"; \
+		$(MAKE) --no-print-directory $$part STA_STAGE=$(OWN_STAGE) STA_TOP_STAGE=$(OWN_STAGE) \
+			STA_SLICE_STAGE=$(OWN_STAGE) SCAN_STAGE=$(OWN_STAGE) FLOORPLAN_STAGE=$(OWN_STAGE) || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"

@@ -74,3 +74,11 @@ def test_fails_on_a_scan_input_tied_high(placed):
     assert result.returncode == 1
     assert f"chain breaks after {before}" in result.stdout
     assert result.stdout.splitlines()[-1] == "SCAN FAIL"
+
+
+def test_fails_on_a_missing_final_database(tmp_path):
+    # Bad input: the flow has not routed the slice, so its final database does not exist.
+    result = subprocess.run(["make", "--no-print-directory", "scan-slice", "SCAN_STAGE=6_final", f"FLOW_BUILD={tmp_path}"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=300)
+    assert result.returncode != 0
+    assert f"{tmp_path}/rld_slice/results/ihp-sg13g2/rld_slice/backend/6_final.odb is missing" in result.stdout
