@@ -10,6 +10,7 @@ all: test
 
 # FLOW STAGES AND OWN CHECKS
 include flow/flow.mk
+include flow/backend.mk
 -include scripts/scan.mk
 -include scripts/timing.mk
 
@@ -33,6 +34,17 @@ cases:
 # Some checks read the placed slice, so they run after ci-flow.
 pytest:
 	python3 -m pytest -q tests
+
+# SIGN-OFF
+# Both levels from their RTL to GDS, the sign-off command on each, and the project's own checks on the
+# routed databases. Every part runs to its end, and the target fails if any part fails.
+SIGNOFF_OUT := build/signoff
+signoff: slice-backend top-backend
+	status=0; \
+	signoff run signoff/rld_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rld_slice || status=1; \
+	signoff run signoff/rld_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rld_top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 test: lock bench-slice bench-top ci-flow pytest

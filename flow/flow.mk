@@ -18,7 +18,7 @@ run_stage = python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,$(1))/$(2)
 SLICE_RTL = $(shell python3 $(FLOW_SCRIPTS)/rtl_files.py rld_slice rtl)
 TOP_RTL = $(shell python3 $(FLOW_SCRIPTS)/rtl_files.py rld_top rtl)
 SLICE_ABSTRACT = $(call flow_work,rld_slice)/abstract
-SLICE_VIEWS = $(SLICE_ABSTRACT)/rld_slice.lef $(foreach corner,slow typ fast,$(SLICE_ABSTRACT)/rld_slice_$(corner).lib)
+SLICE_VIEW_FILES = $(foreach view,rld_slice.lef $(foreach corner,slow typ fast,rld_slice_$(corner).lib),$(call flow_work,rld_slice)/views/$(view))
 
 synth_inputs = $(2) constraints/$(1).sdc flow/$(1)/config.mk $(FLOW_SCRIPTS)/synth.tcl $(FLOW_SCRIPTS)/rtl_files.py
 floorplan_inputs = flow/$(1)/config.mk flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(FLOW_SCRIPTS)/make_tracks.tcl \
@@ -53,10 +53,12 @@ $(2)-grt: $(2)-cts
 endef
 
 $(eval $(call flow_level,rld_slice,slice,$$(SLICE_RTL),))
-$(eval $(call flow_level,rld_top,top,$$(TOP_RTL),$$(SLICE_VIEWS)))
+$(eval $(call flow_level,rld_top,top,$$(TOP_RTL),$$(SLICE_VIEW_FILES)))
 
-# The top reads the slice's views from synthesis on.
-top-synth: slice-abstract
+# The top is synthesised with the slice as a black box, and placed on the views of the routed slice
+# (flow/backend.mk). TOP_SLICE_VIEWS names the target that makes them.
+TOP_SLICE_VIEWS ?= slice-views
+top-floorplan: $(TOP_SLICE_VIEWS)
 
 # SLICE ABSTRACT
 # From the slice with its clock tree, so the views carry its insertion delay and the top sees the
@@ -109,6 +111,6 @@ top-check: top-place
 ci-flow: slice-check
 	python3 -m pytest -q tests/test_check_floorplan.py
 	signoff run signoff/rld_slice.toml -j $(FLOW_CORES) --early $(SLICE_PLACED) --out build/signoff/early-rld_slice
-	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-synth slice-abstract
 	signoff run signoff/rld_top.toml -j $(FLOW_CORES) --early $(TOP_NETLIST) --out build/signoff/early-rld_top \
 		-D slice_views=$(SLICE_ABSTRACT)

@@ -5,11 +5,12 @@ design = "designs/rld_top.json"
 # after its clock tree (-D slice_views=build/flow/rld_slice/abstract).
 [vars]
 slice_views = "build/flow/rld_slice/views"
+top_final = "build/flow/rld_top/results/ihp-sg13g2/rld_top/backend/6_final"
 
 [files]
 synth = "build/flow/rld_top/results/ihp-sg13g2/rld_top/base/1_2_yosys.v"
-odb = "build/flow/rld_top/results/ihp-sg13g2/rld_top/base/6_final.odb"
-gds = "build/flow/rld_top/results/ihp-sg13g2/rld_top/base/6_final.gds"
+odb = "$top_final.odb"
+gds = "$top_final.gds"
 
 [[mode]]
 name = "func"
@@ -54,3 +55,29 @@ scheme = "reset"
 from = ["core_rst_n", "presetn"]
 modes = ["func"]
 reason = "outside pins, asserted at any time and released through reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset also resets the pclk-side core-state synchronizer, so APB accesses see the core as not ready from its assertion until two pclk edges after its release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_request", "core_ack"]
+reason = "APB request and core acknowledge of the four-phase register handshake, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["active_plan", "plan_valid", "slots_running", "swap_armed", "core_irq"]
+reason = "core status levels and the interrupt level, read on pclk bit by bit; a status read may mix old and new bits of different flags, each of which is valid alone"
+
+[[crossing]]
+scheme = "qualified"
+from = ["hold_address", "hold_write_data", "hold_write"]
+reason = "held by the APB side from before the request rises until the acknowledge falls, and taken in once by the core through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_read_data", "core_error"]
+reason = "held by the core from before the acknowledge rises until the request falls, and taken in by the APB side when the synchronized acknowledge is seen"

@@ -5,14 +5,15 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/rld_top.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # CORNERS AND MACROS
-# The slice is a hardened block, read from the views of its own run.
+# The slice is a hardened block, read from the views and the GDS of its routed run.
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SLICE_VIEWS = $(PROJECT_ROOT)/build/flow/rld_slice/abstract
+SLICE_VIEWS = $(PROJECT_ROOT)/build/flow/rld_slice/views
+SLICE_GDS = $(PROJECT_ROOT)/build/flow/rld_slice/results/ihp-sg13g2/rld_slice/backend/6_final.gds
 TOP_SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist
 export CORNERS = slow fast
 export SYNTH_BLACKBOXES = rld_slice
 export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(SLICE_VIEWS)/rld_slice.lef
-export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(SLICE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
 	$(SLICE_VIEWS)/rld_slice_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \

@@ -13,7 +13,7 @@ read_spef -corner slow ${spef_base}_slow.spef
 read_spef -corner fast ${spef_base}_fast.spef
 
 # FUNCTIONAL MODE
-read_sdc $::env(PROJECT_ROOT)/constraints/rld_slice_func.sdc
+read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
 
 # TIMING
 foreach corner {slow fast} {

@@ -16,7 +16,7 @@ puts [format "global route before repair: setup %.3f ns, hold %.3f ns, %d slew a
     [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 repair_design_helper
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
 
@@ -27,7 +27,7 @@ estimate_parasitics -global_routing
 # the clock's 0.05 ns, and the pins get the clock's own value back before the constraints are written.
 set sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
         lappend sram_clock_pins [get_pins [$inst getName]/A_CLK]
     }
 }
@@ -43,7 +43,7 @@ set_false_path -setup -from $test_controls
 if {[sta::worst_slack -max] < $::env(SETUP_SLACK_MARGIN) || [sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
     repair_timing_helper
     global_route -start_incremental
-    detailed_placement
+    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 }
 unset_path_exceptions -setup -from $test_controls

@@ -1,23 +1,33 @@
 # SIGNAL LAYERS
-# Metal1 holds the cells' pins and rails, TopMetal1 the grid that the top drops onto.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# The level's own range and adjustments (MIN_ROUTING_LAYER to MAX_ROUTING_LAYER, ROUTE_ADJUSTMENTS).
+# At the slice, Metal1 holds the cells' pins and rails, and TopMetal1 the grid that the top drops onto.
+# At the top, TopMetal1 carries signals too, and the slices' views block every layer over them.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # GLOBAL ROUTE ADJUSTMENTS
-# Metal2 takes the pin escapes of the cells and of the SRAMs, so the router leaves most of it free,
-# which halves the detailed route's time against a flat adjustment.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# Metal2 takes the pin escapes of the cells and of the SRAMs, so the router leaves most of it free.
+foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $share
+}
 
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+
+proc is_sram {inst} {
+    return [string match RM_IHPSG13_* [[$inst getMaster] getName]]
+}
+
+proc is_partition {inst} {
+    return [expr {[[$inst getMaster] isBlock] && ![is_sram $inst]}]
+}
 
 # SRAM INPUTS
 # The kit's SRAM views give every input pin its gate area, so check_antennas and repair_antennas
 # count the nets into the SRAMs. Stop if a view ever comes without it.
 foreach sram [$block getInsts] {
+    if {![is_sram $sram]} continue
     set master [$sram getMaster]
-    if {![$master isBlock]} continue
     foreach mterm [$master getMTerms] {
         if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && ![$mterm hasDefaultAntennaModel]} {
             utl::error FLW 40 "[$master getName]/[$mterm getName] has no antenna gate area"
@@ -25,11 +35,19 @@ foreach sram [$block getInsts] {
     }
 }
 
-# SLICE INPUTS
-# The top's wire on a slice input joins the gates inside the slice, and neither level's check sees
-# both halves, because the slice's views carry no antenna figures. A diode beside every gate on an
-# input net protects it against whatever length the top adds.
-set diodes 0
+proc add_diode {block master net x y} {
+    set diode [odb::dbInst_create $block $master "edge_diode_$::edge_diodes"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr ::edge_diodes
+}
+
+# LEVEL INPUTS
+# The wire that the level above puts on an input joins the gates inside this level, and neither level's
+# check sees both halves, because a hardened level's views carry no antenna figures. A diode beside
+# every gate on an input net protects it against whatever length the level above adds.
+set ::edge_diodes 0
 set inputs 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
@@ -37,31 +55,67 @@ foreach bterm [$block getBTerms] {
     incr inputs
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set gate [$iterm getInst]
-        set diode [odb::dbInst_create $block $diode_master "edge_diode_$diodes"]
-        [$diode findITerm A] connect $net
-        lassign [$gate getLocation] x y
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        incr diodes
+        lassign [[$iterm getInst] getLocation] x y
+        add_diode $block $diode_master $net $x $y
     }
 }
-puts "edge diodes: $diodes beside the gates of $inputs inputs"
+puts "edge diodes: $::edge_diodes beside the gates of $inputs inputs"
+
+# PARTITION EDGES
+# The same holds across a hardened partition's edge, seen from this level: each partition input gets
+# a diode beside its pin, for the gates inside that this level's wire reaches, and each gate here that
+# a partition output drives gets one beside it, for the partition's driver is no diode in its view.
+set before $::edge_diodes
+set partition_pins 0
+foreach partition [$block getInsts] {
+    if {![is_partition $partition]} continue
+    foreach iterm [$partition getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        incr partition_pins
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            add_diode $block $diode_master $net $x $y
+        } elseif {[$iterm isOutputSignal]} {
+            foreach sink [$net getITerms] {
+                if {![$sink isInputSignal] || [[$sink getInst] getMaster] isBlock} continue
+                lassign [[$sink getInst] getLocation] x y
+                add_diode $block $diode_master $net $x $y
+            }
+        }
+    }
+}
+if {$partition_pins} {
+    puts "edge diodes: [expr {$::edge_diodes - $before}] at the edges of hardened partitions ($partition_pins pins)"
+}
 
 # SRAM WELL CLEARANCE
-# An SRAM's NWell reaches 0.225 um past its east and west sides and a cell's 0.24 um past its own,
+# An SRAM's NWell reaches 0.225 um past its own east and west sides and a cell's 0.24 um past its own,
 # and NW.b1 wants 1.8 um of PWell between them, so no cell may start within 2.27 um of those sides,
-# in the rows beside the SRAM and in the row beyond each of its corners. The floorplan keeps four
-# sites free beside the table's pins. Five sites are blocked here before cells are legalized, so
-# that repair cells and fill stay clear too.
+# in the rows beside the SRAM and in the row beyond each of its corners. Five sites are blocked here
+# before cells are legalized, so that repair cells and fill stay clear too. An SRAM turned a quarter
+# has those sides to the north and south: there two rows along each side are blocked, with the five
+# sites' overhang at either end.
 set site [[lindex [$block getRows] 0] getSite]
 set clearance [expr {5 * [$site getWidth]}]
+set row_height [$site getHeight]
 set core [$block getCoreArea]
 foreach sram [$block getInsts] {
-    if {![[$sram getMaster] isBlock]} continue
+    if {![is_sram $sram]} continue
     set box [$sram getBBox]
-    set low [expr {max([$box yMin] - [$site getHeight], [$core yMin])}]
-    set high [expr {min([$box yMax] + [$site getHeight], [$core yMax])}]
+    if {[$sram getOrient] in {R90 R270 MXR90 MYR90}} {
+        set low [expr {max([$box xMin] - $clearance, [$core xMin])}]
+        set high [expr {min([$box xMax] + $clearance, [$core xMax])}]
+        if {[$box yMin] - 2 * $row_height >= [$core yMin]} {
+            odb::dbBlockage_create $block $low [expr {[$box yMin] - 2 * $row_height}] $high [$box yMin]
+        }
+        if {[$box yMax] + 2 * $row_height <= [$core yMax]} {
+            odb::dbBlockage_create $block $low [$box yMax] $high [expr {[$box yMax] + 2 * $row_height}]
+        }
+        continue
+    }
+    set low [expr {max([$box yMin] - $row_height, [$core yMin])}]
+    set high [expr {min([$box yMax] + $row_height, [$core yMax])}]
     if {[$box xMin] - $clearance >= [$core xMin]} {
         odb::dbBlockage_create $block [expr {[$box xMin] - $clearance}] $low [$box xMin] $high
     }
@@ -70,6 +124,6 @@ foreach sram [$block getInsts] {
     }
 }
 
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 global_connect

@@ -3,7 +3,7 @@
 # paths. This session adds the functional mode's case analysis and uses the stored global routes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
-read_sdc $::env(PROJECT_ROOT)/constraints/rld_slice_func.sdc
+read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
 foreach {layer capacitance} $::env(GLOBAL_ROUTE_LAYER_CAPACITANCE) {
     set_layer_rc -layer $layer -capacitance [expr {$capacitance * 1e-3}]
 }

@@ -1,0 +1,33 @@
+include $(PROJECT_ROOT)/flow/rld_top/config.mk
+
+# GLOBAL ROUTE
+# The hooks that the slice's back end uses: diodes at the level's inputs and at the slices' edges,
+# NW.b1 clearance beside the plans, and a repair after global route of only what fails.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/backend_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/backend_global_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+# Wire capacitance (fF/um) on Metal2 to Metal5 as fitted to the routed slice's extraction; TopMetal1
+# keeps the platform's figure.
+export GLOBAL_ROUTE_LAYER_CAPACITANCE = Metal2 0.170 Metal3 0.155 Metal4 0.131 Metal5 0.183
+export SKIP_ANTENNA_REPAIR = 1
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 20
+# The stock repair after global route left two wire buffers over a slice, where legalization, which
+# searches 500 um at most, found no site (DPL-0036 in run top-07). A slice is 1390 x 990 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 1000}
+# As at the slice: long nets come out slower once routed and extracted than global route reads them.
+export SETUP_SLACK_MARGIN = 0.40
+export HOLD_SLACK_MARGIN = 0.10
+export SRAM_HOLD_UNCERTAINTY = 0.15
+export CAP_MARGIN = 25
+export SLEW_MARGIN = 20
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FILL
+# Plain fill cells only: the kit's decap cells break M1.b once placed after routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/backend_final_report.tcl
