@@ -62,8 +62,19 @@ def modes(level):
     return found
 
 
+def platform_file(*parts):
+    if not os.environ.get("FLOW_HOME"):
+        raise TimingError("FLOW_HOME is not set")
+    path = pathlib.Path(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2", *parts)
+    if not path.is_file():
+        raise TimingError(f"{path} is missing")
+    return path
+
+
+# The cells are timed with the flow's copy of their Liberty, which sign-off reads too. The kit's own
+# files are a later revision whose delays and pin capacitances differ by a few percent.
 def liberty(corner, netlists):
-    files = [kit_file("sg13g2_stdcell/lib", CORNERS[corner]["stdcell"])]
+    files = [platform_file("lib", CORNERS[corner]["stdcell"])]
     macros = set()
     for netlist in netlists:
         macros |= set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", need(netlist).read_text(), re.M))
