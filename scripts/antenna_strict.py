@@ -230,8 +230,10 @@ def summary(rules, level):
 
 # KLAYOUT RUN
 def run_klayout(deck, gds, top_cell, report, log, threads, timeout):
-    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={top_cell}",
-               "-rd", f"report={report}", "-rd", f"threads={threads}", "-rd", "run_mode=deep"]
+    # klayout takes a relative report path from the GDS's folder, and exits 0 when it cannot write it
+    command = ["klayout", "-b", "-r", str(deck.resolve()), "-rd", f"input={gds.resolve()}", "-rd",
+               f"topcell={top_cell}", "-rd", f"report={report.resolve()}", "-rd", f"threads={threads}",
+               "-rd", "run_mode=deep"]
     with open(log, "w") as output:
         output.write(" ".join(command) + "\n")
         output.flush()

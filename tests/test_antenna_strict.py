@@ -173,3 +173,10 @@ def test_klayout_time_out_fails(tmp_path):
     result = run_with_klayout(tmp_path, "sleep 30")
     assert result.returncode == 1
     assert "timed out after 2 s" in result.stdout
+
+
+def test_klayout_error_with_exit_code_0_fails(tmp_path):
+    # klayout exits 0 when the report cannot be saved
+    result = run_with_klayout(tmp_path, "echo 'ERROR: RuntimeError: Unable to open file: antenna.lyrdb'; exit 0")
+    assert result.returncode == 1
+    assert "klayout reported an error: ERROR: RuntimeError" in result.stdout
