@@ -1,5 +1,7 @@
 include = "signoff/rld_top.limits.toml"
 design = "designs/rld_top.json"
+# The top's decks read the four slices and the die flat, about five times the slice's area.
+patience = 4
 
 # The routed slice's views; an early run before the slice is routed takes the views of the slice
 # after its clock tree (-D slice_views=build/flow/rld_slice/abstract).

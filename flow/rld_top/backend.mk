@@ -12,9 +12,6 @@ export GLOBAL_ROUTE_LAYER_CAPACITANCE = Metal2 0.170 Metal3 0.155 Metal4 0.131 M
 export SKIP_ANTENNA_REPAIR = 1
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 20
-# The stock repair after global route left two wire buffers over a slice, where legalization, which
-# searches 500 um at most, found no site (DPL-0036 in run top-07). A slice is 1390 x 990 um.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 1000}
 # As at the slice: long nets come out slower once routed and extracted than global route reads them.
 export SETUP_SLACK_MARGIN = 0.40
 export HOLD_SLACK_MARGIN = 0.10

@@ -78,7 +78,7 @@ foreach partition [$block getInsts] {
             add_diode $block $diode_master $net $x $y
         } elseif {[$iterm isOutputSignal]} {
             foreach sink [$net getITerms] {
-                if {![$sink isInputSignal] || [[$sink getInst] getMaster] isBlock} continue
+                if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
                 lassign [[$sink getInst] getLocation] x y
                 add_diode $block $diode_master $net $x $y
             }
@@ -90,12 +90,12 @@ if {$partition_pins} {
 }
 
 # SRAM WELL CLEARANCE
-# An SRAM's NWell reaches 0.225 um past its own east and west sides and a cell's 0.24 um past its own,
-# and NW.b1 wants 1.8 um of PWell between them, so no cell may start within 2.27 um of those sides,
-# in the rows beside the SRAM and in the row beyond each of its corners. Five sites are blocked here
-# before cells are legalized, so that repair cells and fill stay clear too. An SRAM turned a quarter
-# has those sides to the north and south: there two rows along each side are blocked, with the five
-# sites' overhang at either end.
+# An SRAM's NWell reaches 0.225 um past its sides and a cell's 0.24 um past its own, and NW.b1 wants
+# 1.8 um of PWell between them, so no cell may start within 2.27 um of the SRAM's east and west sides,
+# in the rows beside it and in the row beyond each of its corners. Five sites are blocked there before
+# cells are legalized, so that repair cells and fill stay clear too. Without them, 56 markers stood
+# beside the turned descriptor table's pin side. A turned SRAM also gets two rows blocked along its
+# north and south sides, which are its own east and west.
 set site [[lindex [$block getRows] 0] getSite]
 set clearance [expr {5 * [$site getWidth]}]
 set row_height [$site getHeight]
@@ -103,17 +103,6 @@ set core [$block getCoreArea]
 foreach sram [$block getInsts] {
     if {![is_sram $sram]} continue
     set box [$sram getBBox]
-    if {[$sram getOrient] in {R90 R270 MXR90 MYR90}} {
-        set low [expr {max([$box xMin] - $clearance, [$core xMin])}]
-        set high [expr {min([$box xMax] + $clearance, [$core xMax])}]
-        if {[$box yMin] - 2 * $row_height >= [$core yMin]} {
-            odb::dbBlockage_create $block $low [expr {[$box yMin] - 2 * $row_height}] $high [$box yMin]
-        }
-        if {[$box yMax] + 2 * $row_height <= [$core yMax]} {
-            odb::dbBlockage_create $block $low [$box yMax] $high [expr {[$box yMax] + 2 * $row_height}]
-        }
-        continue
-    }
     set low [expr {max([$box yMin] - $row_height, [$core yMin])}]
     set high [expr {min([$box yMax] + $row_height, [$core yMax])}]
     if {[$box xMin] - $clearance >= [$core xMin]} {
@@ -121,6 +110,15 @@ foreach sram [$block getInsts] {
     }
     if {[$box xMax] + $clearance <= [$core xMax]} {
         odb::dbBlockage_create $block [$box xMax] $low [expr {[$box xMax] + $clearance}] $high
+    }
+    if {[$sram getOrient] ni {R90 R270 MXR90 MYR90}} continue
+    set low [expr {max([$box xMin] - $clearance, [$core xMin])}]
+    set high [expr {min([$box xMax] + $clearance, [$core xMax])}]
+    if {[$box yMin] - 2 * $row_height >= [$core yMin]} {
+        odb::dbBlockage_create $block $low [expr {[$box yMin] - 2 * $row_height}] $high [$box yMin]
+    }
+    if {[$box yMax] + 2 * $row_height <= [$core yMax]} {
+        odb::dbBlockage_create $block $low [$box yMax] $high [expr {[$box yMax] + 2 * $row_height}]
     }
 }
 
