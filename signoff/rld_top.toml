@@ -46,6 +46,11 @@ output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words at byte addresses, and the interface specification ignores the two low address bits (Registers)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -10,8 +10,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # keeps the platform's figure.
 export GLOBAL_ROUTE_LAYER_CAPACITANCE = Metal2 0.170 Metal3 0.155 Metal4 0.131 Metal5 0.183
 export SKIP_ANTENNA_REPAIR = 1
+# Repair after global route can put wire buffers where legalization, which searches 500 sites and 100
+# rows at most, finds no site (DPL-0036 on five wire buffers in run top-10, two in run top-07). The
+# search is widened to the size of a slice (1390 x 990 um). The flow erases the placement stage's
+# settings in later stages unless KEEP_VARS is set.
+export KEEP_VARS = 1
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 1000}
 export ANTENNA_CELL = sg13g2_antennanp
-export ANTENNA_RATIO_MARGIN = 20
+# The top's long nets change layers between global and detailed route: with a margin of 20, run top-09
+# found 121 antenna violations after its first detailed route and needed three more rounds.
+export ANTENNA_RATIO_MARGIN = 50
 # As at the slice: long nets come out slower once routed and extracted than global route reads them.
 export SETUP_SLACK_MARGIN = 0.40
 export HOLD_SLACK_MARGIN = 0.10
@@ -28,3 +36,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/backend_final_report.tcl
+
+# TIMING ECO
+# Repairs on the extracted database, whose estimates for the new nets stand within a few tens of ps.
+export ECO_SETUP_MARGIN = 0.10
+export ECO_HOLD_MARGIN = 0.05

@@ -1,0 +1,114 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# Reads the back end's 6_final with its extracted parasitics of both corners, repairs what fails, and
+# routes only the nets whose pins were added, resized or moved. It leaves 5_route.odb and .sdc in the
+# eco variant (the SDC is the back end's, copied), from which the flow's own fill, final report and GDS
+# steps run.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
+}
+set_propagated_clock [all_clocks]
+
+# FUNCTIONAL MODE FOR SETUP
+# The flow's SDC leaves scan_en and test_mode free and times their paths at 8.68 ns, which shift mode
+# never needs. Setup is judged with the functional mode's case analysis; hold keeps every path.
+proc report_slack {label} {
+    puts [format "eco %s: setup slow %.3f ns, hold fast %.3f ns, hold slow %.3f ns" $label \
+        [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+}
+set test_controls [get_ports {scan_en test_mode}]
+set_false_path -setup -from $test_controls
+report_slack before
+
+# CELLS BEFORE
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# REPAIR
+# The session routes with the level's own layers and adjustments, as its global route did.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $share
+}
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# CLOCK LEAVES
+# Sign-off holds clock pins to 150 ps at the typical corner, about 0.23 ns at the slow one. The tree
+# builder left some gated leaves of the crossbar FIFOs spread over 700 um, so a leaf buffer whose
+# sinks see more than 0.2 ns at the slow corner is swapped for the next size.
+set clock_slew 0.20
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set upsized {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $clock_slew} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set buffer [get_cells -of_objects $driver]
+    set size [lsearch $clock_buffers [get_property $buffer ref_name]]
+    if {$size < 0 || $size == [llength $clock_buffers] - 1 || [get_full_name $buffer] in $upsized} continue
+    replace_cell $buffer [lindex $clock_buffers [expr {$size + 1}]]
+    lappend upsized [get_full_name $buffer]
+}
+puts "eco: [llength $upsized] clock leaf buffers upsized"
+report_slack repaired
+detailed_placement
+check_placement -verbose
+global_connect
+
+# NETS TO REROUTE
+# Every net on a cell that is new, resized or moved loses its wires, and the incremental global
+# route gives it new guides.
+set changed 0
+set rerouted [dict create]
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set rerouted [$net getName] $net
+    }
+}
+dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $changed cells added, resized or moved, [dict size $rerouted] nets rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# DETAILED ROUTE
+# Rerouted nets can break the antenna rule again, so diodes and a route follow as in the back end.
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_arguments
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_arguments
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    utl::error FLW 60 "the ECO left unrouted nets"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+unset_path_exceptions -setup -from $test_controls
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
