@@ -4,9 +4,16 @@ Runs
 One row a run that decided something. The record of each is beside this file.
 Timing is the functional mode at the slow corner with 0.26 ns of uncertainty
 and 5% OCV, holds at the fast corner. Placement figures use ideal clocks, and
-global route figures use the built tree and global-route parasitics. Top
-figures rest on the slice's early views. Area is the design area (cells and
-macros) and its share of the core.
+global route figures use the built tree and global-route parasitics, and
+routed ones extracted parasitics. Top figures up to run top-07 rest on the
+slice's early views (after its clock tree), later ones on the views of the
+routed slice. Area is the design area (cells and macros) and its share of the
+core.
+
+The project's own checks on routed databases have records of their own:
+flat-02 (flat timing, slice budgets, clocks), scan-02 (scan shift),
+checks-02 (every part of `make own-checks`) and antenna-01 (the stricter
+antenna deck).
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +162,27 @@ macros) and its share of the core.
      - 0
      - 0
      - 715,041 (52.7%)
+   * - slice-09
+     - sign-off, failed DRC
+     - +0.15
+     - 0
+     - +0.025
+     - 0
+     - 56 (NW.b1)
+     - 715,041 (52.7%)
+   * - slice-10
+     - sign-off, passed
+     - +0.14
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 715,041 (52.7%)
+   * - top-09
+     - routed, sign-off without bench
+     - -0.189
+     - -0.791
+     - +0.032
+     - 0
+     - 0 (router), decks run
+     - 6,401,551 (88%)

@@ -9,8 +9,8 @@ measured both clock trees, with::
 
 which runs, among its other parts, `make sta-reports` with
 `STA_STAGE=6_final`. The databases were the back-end variant's
-`6_final.odb` of the slice (written at 22:15) and of the top (written at
-23:55, placed at 22:25), and the scripts were at commit fbfa8be. Each level
+`6_final.odb` of the slice (run slice-09, written at 22:15) and of the top
+(run top-09, written at 23:55, placed at 22:25), and the scripts were at commit fbfa8be. Each level
 brings the per-corner SPEF files of its own final report, the nominal
 extraction with capacitance scaled by 1.12 for the slow corner and 0.88 for
 the fast one. Each slice instance reads the slice's file under its instance

@@ -1,0 +1,66 @@
+top-09: first routed top
+========================
+
+The top placed on run slice-09's views and taken through the new back end
+(`make top-final`): global route with the shared hooks, repair, detailed
+route, fill and the final report. The global-route hook put 252 diodes beside
+the gates of the top's inputs and 2,619 at the slices' edges (768 slice pins),
+and the route converged with no overflow after six extra iterations::
+
+    Total          1954376        525249           26.88%             0 /  0 /  0
+    global route slow: setup 0.319 ns (TNS 0.000), hold 0.287 ns (TNS 0.000)
+    global route fast: setup 3.029 ns (TNS 0.000), hold 0.099 ns (TNS 0.000)
+
+The repair after global route added 58 buffers for slew and capacitance, 14
+for setup and 897 for hold, and antenna repair 323 jumpers and 57 diodes.
+The detailed route took 76 minutes on eight threads. Its first pass left 121
+antenna violations, and three more rounds of diodes and routing followed
+before the router reported no marker. Extracted, setup lost 0.5 ns on a beam
+counter::
+
+    final slow: setup -0.189 ns (TNS -0.791), hold 0.095 ns (TNS 0.000)
+    final fast: setup 3.176 ns (TNS 0.000), hold 0.032 ns (TNS 0.000)
+    final router markers: 0
+
+The worst path is the 16-level ripple of a beam counter's four-way add, whose
+gates are the smallest of their kind, with slews up to 0.7 ns::
+
+    Startpoint: u_beam_counters/increment[9]$_DFF_PN0_
+    Endpoint: u_beam_counters/g_beam[28].value[30]$_DFF_PN0_
+         2    0.038    0.716    0.685    6.071 v u_beam_counters/_10940_/Y (sg13g2_nand4_1)
+                                    -0.189   slack (VIOLATED)
+
+Sign-off of this database
+-------------------------
+
+The GDS was merged by hand into a variant of its own, and the sign-off
+command ran on it without its bench, coverage and mutant checks (CI runs
+those on every commit). It found these classes of miss, each taken up in run
+top-10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - miss
+     - taken up by
+   * - slack
+     - setup -0.189 ns at the slow corner, 8 endpoints, TNS -0.79 ns
+     - timing ECO on the routed database
+   * - electrical
+     - 8 pins over the slew limit (2.95 ns on a crossbar FIFO's entry-gate enable), 2 over capacitance (`output3218`, plan `A_DOUT[11]`)
+     - timing ECO (repair_design)
+   * - clocks
+     - 159 ps (limit 150 ps, typical) on a FIFO entry register's clock pin, whose leaf net spans 677 um
+     - timing ECO (leaf buffer upsized)
+   * - antenna
+     - 2 nets, ratios 333 and 585 on Metal4 (limit 200)
+     - antenna margin 50 at global route, ECO's antenna rounds
+   * - structure
+     - `paddr[1:0]` unread
+     - listed under [[allow]]: the interface ignores them
+
+Passed: lock, design, size, placement, crossings (with the APB handshake
+entries), grid, equiv, parasitics, corners, macros, power, constrained,
+exceptions, sdc, routing, IR drop. The remaining checks of that run are in
+its log; figures from this run are not carried to the README.
