@@ -35,8 +35,7 @@ Sign-off of this database
 
 The GDS was merged by hand into a variant of its own, and the sign-off
 command ran on it without its bench, coverage and mutant checks (CI runs
-those on every commit). It found these classes of miss, each taken up in run
-top-10:
+those on every commit). It found these classes of miss:
 
 .. list-table::
    :header-rows: 1
@@ -46,21 +45,41 @@ top-10:
      - taken up by
    * - slack
      - setup -0.189 ns at the slow corner, 8 endpoints, TNS -0.79 ns
-     - timing ECO on the routed database
+     - timing ECO (tried, see below)
    * - electrical
      - 8 pins over the slew limit (2.95 ns on a crossbar FIFO's entry-gate enable), 2 over capacitance (`output3218`, plan `A_DOUT[11]`)
-     - timing ECO (repair_design)
+     - timing ECO (repair_design, tried)
    * - clocks
      - 159 ps (limit 150 ps, typical) on a FIFO entry register's clock pin, whose leaf net spans 677 um
-     - timing ECO (leaf buffer upsized)
+     - timing ECO (leaf buffer upsized, tried)
    * - antenna
      - 2 nets, ratios 333 and 585 on Metal4 (limit 200)
-     - antenna margin 50 at global route, ECO's antenna rounds
+     - antenna margin 50 at global route from run top-10
    * - structure
      - `paddr[1:0]` unread
      - listed under [[allow]]: the interface ignores them
 
 Passed: lock, design, size, placement, crossings (with the APB handshake
 entries), grid, equiv, parasitics, corners, macros, power, constrained,
-exceptions, sdc, routing, IR drop. The remaining checks of that run are in
-its log; figures from this run are not carried to the README.
+exceptions, sdc, routing, IR drop, LVS (the four slices' layouts merged) and
+the gate-level simulation.
+
+Timing ECO
+----------
+
+`flow/scripts/eco.tcl` ran on a copy of this database: repair_design, setup
+repair to 0.1 ns and hold repair to 0.05 ns on the extracted parasitics,
+three clock leaf buffers swapped from `sg13g2_buf_8` to `sg13g2_buf_16`, and
+the nets of changed cells routed again::
+
+    eco before: setup slow -0.189 ns, hold fast 0.032 ns, hold slow 0.095 ns
+    eco repaired: setup slow 0.090 ns, hold fast 0.049 ns, hold slow 0.110 ns
+    eco: 111 cells added, resized or moved, 189 nets rerouted
+
+The figures after repair are estimates (new nets are not extracted). The
+detailed route that followed began with 3,877 markers and stood at 54 after
+five iterations, 42 of them Metal1 spacing and 12 shorts, at the pins of the
+upsized clock buffers. It was stopped after 20 minutes. A first try without
+the clock buffers stalled at 50 markers in its stubborn-tile iterations. The
+ECO is therefore not part of `make signoff` yet; its route and the clock
+leaves (better built short by the tree builder) are open.
