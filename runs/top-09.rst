@@ -61,8 +61,14 @@ those on every commit). It found these classes of miss:
 
 Passed: lock, design, size, placement, crossings (with the APB handshake
 entries), grid, equiv, parasitics, corners, macros, power, constrained,
-exceptions, sdc, routing, IR drop, LVS (the four slices' layouts merged) and
-the gate-level simulation.
+exceptions, sdc, routing, IR drop, LVS (the four slices' layouts merged),
+DRC of the whole die (density not checked), the gate-level simulation, rtl
+and levels. The run took 55 minutes on three jobs and ended::
+
+    SIGNOFF FAIL rld_top (not signed off): 21 passed; failed: structure, antenna, slack, clocks, electrical; not run: bench, coverage, mutants, frozen, rebuilt, goals, faults, record
+
+Power on the workload came to 103.9 mW, the four slices counted with 15.46 mW
+each from their own run.
 
 Timing ECO
 ----------
