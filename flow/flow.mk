@@ -55,10 +55,12 @@ endef
 $(eval $(call flow_level,rld_slice,slice,$$(SLICE_RTL),))
 $(eval $(call flow_level,rld_top,top,$$(TOP_RTL),$$(SLICE_VIEW_FILES)))
 
-# The top is synthesised with the slice as a black box, and placed on the views of the routed slice
-# (flow/backend.mk). TOP_SLICE_VIEWS names the target that makes them.
+# The top is synthesised with the slice as a black box, though the flow reads the slice's Liberty
+# from synthesis on, and placed on the views of the routed slice (flow/backend.mk). TOP_SLICE_VIEWS
+# names the target that makes them. CI synthesises the top on the views after the slice's clock tree
+# for its early sign-off run (SLICE_VIEWS is then passed down to the flow's configuration).
 TOP_SLICE_VIEWS ?= slice-views
-top-floorplan: $(TOP_SLICE_VIEWS)
+top-synth: $(TOP_SLICE_VIEWS)
 
 # SLICE ABSTRACT
 # From the slice with its clock tree, so the views carry its insertion delay and the top sees the
@@ -111,6 +113,6 @@ top-check: top-place
 ci-flow: slice-check
 	python3 -m pytest -q tests/test_check_floorplan.py
 	signoff run signoff/rld_slice.toml -j $(FLOW_CORES) --early $(SLICE_PLACED) --out build/signoff/early-rld_slice
-	$(MAKE) --no-print-directory top-synth slice-abstract
+	$(MAKE) --no-print-directory top-synth TOP_SLICE_VIEWS=slice-abstract SLICE_VIEWS=$(CURDIR)/$(SLICE_ABSTRACT)
 	signoff run signoff/rld_top.toml -j $(FLOW_CORES) --early $(TOP_NETLIST) --out build/signoff/early-rld_top \
 		-D slice_views=$(SLICE_ABSTRACT)
