@@ -7,9 +7,10 @@ own logic fills the cross between them: a horizontal band between the north
 and south slices and a vertical strip between the west and east ones. These
 notes derive the slice and die outlines, the band and strip, the SRAM clock and
 the slice port budgets from trial synthesis and placement. The runs that give
-each figure are in the run table (runs/README.rst). Figures from the top rest
-on an early slice abstract (the slice's views after its clock tree) and are
-estimates until the slice is routed.
+each figure are in the run table (runs/README.rst). Top figures up to run
+top-07 rest on an early slice abstract (the slice's views after its clock
+tree) and are estimates. From run top-09 on, the top is placed on the views of
+the routed slice.
 
 Slice
 -----
@@ -357,6 +358,32 @@ slice's own insertion delay as its clock pin's clock-tree path (0.95 to
 1.77 ns at the slow corner). In run top-04 the top's registers had a mean
 arrival of 3.61 ns at the slow corner. Only flat timing shows how well the
 registers of the two levels line up.
+
+Back end
+--------
+
+Both levels go from the clock tree to GDS in the same flow variant
+(flow/backend.mk), on the same global-route hooks. Before global route, a
+diode is placed beside every gate on an input net of the level, and at the
+top also beside every slice input pin and every top gate that a slice output
+drives. The slice's views carry no antenna figures, so neither level's check
+sees a net that crosses the slice edge, and the diodes protect it whatever
+the other level adds. The strict antenna deck (scripts/antenna_strict.py)
+checks the merged GDS for them.
+
+NW.b1 wants 1.8 um of PWell between an SRAM's NWell and a cell's. Five sites
+are blocked beside the east and west sides of every SRAM, and two rows along
+the north and south sides of a turned one, before cells are legalized after
+global route. Without the five sites, 56 markers stood beside the descriptor
+table's pin side (runs slice-05 and slice-09).
+
+Repair after global route works on wire capacitance fitted to the routed
+slice's extraction, with a 0.4 ns setup margin, because long nets come out
+slower once extracted. At the top that was not enough: run top-09 lost 0.5 ns
+on a beam counter between global route and extraction. Its worst path is the
+ripple of the counter's four-way add, and the gates on it are the smallest of
+their kind. The repair's buffers at the top may land over a slice, so
+legalization there searches as far as a slice is large.
 
 Scan
 ----
