@@ -22,6 +22,13 @@ counter::
     final fast: setup 3.176 ns (TNS 0.000), hold 0.032 ns (TNS 0.000)
     final router markers: 0
 
+.. figure:: top-09.png
+
+   Routed top: the four slices (their TopMetal1 straps) in the corners, the
+   top's routing in the band and the strip around the turned plans. The
+   flow's final report image (`final_routing`), scaled with
+   `convert final_routing.webp.png -resize 900x900 -colors 64 top-09.png`.
+
 The worst path is the 16-level ripple of a beam counter's four-way add, whose
 gates are the smallest of their kind, with slews up to 0.7 ns::
 
