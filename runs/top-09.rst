@@ -3,7 +3,10 @@ top-09: first routed top
 
 The top placed on run slice-09's views and taken through the new back end
 (`make top-final`): global route with the shared hooks, repair, detailed
-route, fill and the final report. The global-route hook put 252 diodes beside
+route, fill and the final report. The flow was that of commit 45490ec with the
+diode condition fixed as in commit 0631935; that commit's SRAM clearance
+(five sites beside the turned plans' east and west sides) came after this
+run, whose plans had only the two rows along their north and south sides. The global-route hook put 252 diodes beside
 the gates of the top's inputs and 2,619 at the slices' edges (768 slice pins),
 and the route converged with no overflow after six extra iterations::
 

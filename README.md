@@ -10,72 +10,109 @@ edge. The top (`rld_top`) owns the hopping plans, the slot timing, the
 crossbar, the framers with their credit counts, the per-beam counters and the
 APB register block.
 
-![Top level after global route, run top-07](runs/top-07.png)
+![Routed top level, run top-09](runs/top-09.png)
 
-The design is **not signed off**. The trial netlist has been placed at both
-levels, the slice has been routed to GDS, and the top has been taken through
-global route with no overflow. The top's detailed route and the full sign-off
-runs of both levels are open.
+The design is **not signed off**. The slice is signed off: its full
+`signoff run` gives SIGNOFF PASS (run slice-10). The top has been routed to
+GDS on the routed slice (run top-09), and its sign-off run passes DRC and LVS
+of the whole die but misses setup by 0.189 ns, a few slew and capacitance
+limits, one clock pin's slew and two antenna nets. Those misses stand in
+signoff/pending with their figures.
 
 ## Targets and results
 
-Every figure in the table comes from the RTL of commit 9809850, which has not
-changed since, and names the run that made it (runs/README.rst and the record
-beside it, which gives the flow of that run). Misses stand in signoff/pending, which is empty after run slice-08. Top figures rest on the slice's abstract, and flat figures on estimated
-top parasitics, so they are estimates.
+Every figure comes from the RTL of commit 9809850 (frozen, see below) and
+names the run that made it (runs/README.rst and the record beside it, which
+gives the commit of its flow). Flat figures read both routed levels with
+extracted parasitics. Top figures are judged through the slice's Liberty
+views, as sign-off does.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | full sign-off run, SIGNOFF PASS: setup +0.14 ns (slow), hold +0.025 ns (fast), both modes | slice-08 |
-| `clk_core`, top | as above | global route, no repair: setup +0.08 ns, hold -0.08 ns (slow); on the slice's abstract, so an estimate | top-07 |
-| flat timing | both levels, both corners | top after its tree with the routed slice: setup -1.07 ns (a cloned clock gate, since removed), hold -0.08 ns (estimates) | flat-01 |
+| `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | SIGNOFF PASS, both modes, every corner: setup +0.140 ns (slow), hold +0.025 ns (fast) | slice-10 |
+| `clk_core`, top | as above | setup -0.189 ns (slow, 8 endpoints, beam counters and crossbar), hold +0.032 ns (fast) | top-09 |
+| flat timing | both levels, both corners and modes | func setup -0.189 ns (slow) in the top's own logic, hold +0.032 ns (fast); shift passes; no path inside or across a slice fails | flat-02 (slice-09, top-09) |
+| slice budgets | every placed instance | worst margin +0.182 ns (`u_slice0`) | flat-02 |
 | release latency | at most 8 cycles | 6 cycles, every uncontended burst (RTL) | bench `test=workload`, `test=shared` |
 | throughput | 14.7 Gb/s | 14.747 Gb/s (RTL) | bench `test=workload` |
-| slice utilization | 52% | 52.2% (routed slice, cells and SRAMs over the core) | slice-05 |
-| outline | 1.5 : 1 rectangle | 3339.84 x 2226.42 um (1.500), trial | top-07 |
-| channels between slices | at most 30 um | no gap without top logic (band 223 um and strip 540 um hold the top) | top-07 |
-| slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified, routing check passed | slice-05 |
-| top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1 at global route, grid as specified | top-07 |
-| static IR drop | 1.5% per level | slice 0.062% on `VDD`, 0.055% on `VSS`; top not run | slice-08 |
-| size | about 15,000 cells a level, 14 SRAMs | slice 11,179 logic cells at 8 carriers, top 20,748 of its own; 14 SRAMs | slice-02, top-01 |
+| coverage | 90% of lines and branches | slice 100% and 98.6%, top 99.8% and 98.5% | slice-10, CI |
+| slice utilization | 52% | 52.7% (cells and SRAMs over the core) | slice-10 |
+| outline | 1.5 : 1 rectangle | 3339.84 x 2226.42 um (1.500) | top-09 |
+| channels between slices | at most 30 um | 223.0 um (band) and 540.5 um (strip), both holding the top's logic | checks-02 |
+| slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified, routing check passed | slice-10 |
+| top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1, routing and grid checks passed; no Metal5 straps in the cross | top-09 |
+| static IR drop | 1.5% per level | slice 0.062%, top 0.245% | slice-10, top-09 |
+| power on the workload | | slice 15.46 mW, top 103.9 mW with its four slices | slice-10, top-09 |
+| clock insertion, skew (slow) | | slice 1.85 ns, 0.357 ns; top 3.72 ns, 0.870 ns | slice-10, top-09 |
+| DRC, LVS | clean | slice clean; top clean over the whole die (density rules not checked) | slice-10, top-09 |
+| scan | every chain shifts | every chain of both routed levels flushes | scan-02 |
+| size | about 15,000 cells a level, 75,000 in all, 14 SRAMs | slice 11,166 logic cells at 8 carriers, top 21,351 of its own, 66,015 over both levels; 14 SRAMs | slice-10, top-09 |
 
 The slice holds fewer cells than the plan estimated even at the largest
 `CARRIERS` (8), and the top more, mostly in its 32 four-way beam counters.
 Neither was padded or cut.
+
+## RTL freeze
+
+The RTL is frozen at commit 9809850, the last commit that changed rtl/. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. The first such candidate is the beam counters'
+four-way add, a 16-level ripple that misses setup after routing (runs top-09
+and flat-02).
 
 ## Status
 
 Closed:
 
 - the specification (doc/plan.rst, doc/interface.rst, doc/floorplan.rst) and
-  the design review table (doc/design_review.rst), with the second reading's
-  cases S1 to S4,
+  the design review table (doc/design_review.rst),
 - the full-size RTL of both levels, the reference model with its cases, and
-  the testbench: eleven runs pass, 99.8% of lines and 98.5% of branches are
-  covered, and the mutant bars are met at both levels,
-- constraints by level and mode, and the flow of both levels through
-  placement on a designed floorplan, with the stage, floorplan and early
-  sign-off checks in CI,
-- the slice routed to GDS, whose full `signoff run` gives SIGNOFF PASS (run
-  slice-08), and the top through global route with no overflow (run
-  top-07),
-- the project's own scan shift simulation (every chain of both placed levels
-  flushes), four-state reset check, flat timing, slice budget and clock
-  scripts.
+  the testbench: eleven runs pass, coverage (over 90% of lines and branches
+  at both levels) and the mutant bars run in CI,
+- constraints by level and mode, with the top's APB handshake crossings
+  listed,
+- the slice from RTL to GDS and views, whose full sign-off run passes (run
+  slice-10),
+- the top from RTL to GDS on the routed slice's views, with diodes at the
+  slices' edges (run top-09), and its sign-off run: DRC, LVS, crossings,
+  equivalence, gate-level simulation, power and IR drop pass, five checks
+  fail (run top-09); bench, coverage and mutants pass in CI,
+- `make signoff`, which builds both levels from a clean checkout, runs the
+  sign-off command on each and then the project's own checks,
+- the own checks on the routed levels: flat timing at both corners and modes,
+  the slice budgets in all four placements, clock figures, utilization,
+  channels and outline, scan shift through every chain and the four-state
+  reset check on the final netlists, and the strict antenna deck (records
+  flat-02, scan-02, checks-02, antenna-01).
 
 Open:
 
-- the slice back-end targets live in flow/backend.mk, which the project
-  Makefile does not include yet (run them with `make -f Makefile -f
-  flow/backend.mk`),
-- the top's detailed route, fill and GDS, and the assembled GDS,
-- hold at the fast corner in the routed slice and in flat timing, and the
-  slice budget misses that flat-01 lists,
-- flat timing on the routed top with extracted parasitics,
-- the top's own `clk_core` flops all stand in scan chain 4, nearly twice as
-  long as chains 0 to 3 (scan-01),
-- the top's full `signoff run`,
-- RTL freeze is not declared.
+- the top's misses in signoff/pending: setup -0.189 ns on the beam counters'
+  ripple add and the crossbar FIFO head request, eight slew and two
+  capacitance limits, one clock pin at 159 ps of 150 ps, two antenna nets
+  (run top-09),
+- the timing ECO on the routed top (`make top-eco-gds`): its repair reaches
+  +0.09 ns (estimated), but its detailed route stalled on markers at upsized
+  clock buffers (run top-09), so it is not part of `make signoff`,
+- the top that `make signoff` builds from this commit (run top-11, on run
+  slice-10's views, footprint matching off in the repair after global route)
+  was being routed when this README was written; run top-10, the same flow
+  with footprint matching on, came out at setup -0.430 ns and hold -0.004 ns,
+- top-09 was placed on the views of run slice-09, which differ from the final
+  slice's in timing only; its sign-off reads the final slice's views and GDS,
+  and its GDS was merged in a variant of its own, outside `make`,
+- the GDS decks' density rules are not checked by the sign-off command,
+- the netlist the flow writes (6_final.v) leaves out the antenna diodes that
+  its SPEF files name, so the hand-off pair reads two partly unannotated
+  drivers (checks-02),
+- the top's own `clk_core` flops all stand in scan chain 4 (6,702 flops
+  against 3,420 in chains 0 to 3),
+- the top's back end keeps every flow setting in every stage (`KEEP_VARS`,
+  for the placement search after global route); footprint matching, which it
+  also kept, is now overridden, and no other kept setting is known to act in
+  those stages,
+- antenna repair at global route does not foresee the detailed route: both
+  routed tops needed three more rounds of diodes, about 40 minutes each run.
 
 Listed weaknesses of the checks are in tb/README.rst (what the testbench does
 not check, and the surviving mutants) and in the run records.
@@ -89,14 +126,18 @@ SG13G2 PDK with its SRAMs in `$PDK_ROOT`, and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: lock check, pytest (model, check scripts), bench and mutants at both levels, the slice flow through global placement with its stage checks, early sign-off of both levels, floorplan check |
-| `make slice-place`, `make top-place` | synthesis, floorplan and placement of a level, in build/flow/ |
+| `make test` | the test command: lock check, pytest (model, check scripts), bench and mutants at both levels, the slice flow through placement with its stage checks, early sign-off of both levels, floorplan check |
+| `make signoff` | both levels from RTL to GDS (`slice-backend`, `top-backend`), `signoff run` on each, and `make own-checks` |
+| `make slice-backend`, `make top-backend` | one level to GDS; the slice also writes its views for the top |
+| `make own-checks` | the project's own checks on the routed levels (scripts/) |
+| `make top-eco-gds` | the timing ECO on the routed top, by hand (open) |
 | `make xcheck` | four-state reset simulation of the RTL in Icarus |
 | `make cases` | regenerates the reference cases in tests/cases/ from the model |
 
 build/ is a link to a folder under /var/cache on the development machines, so
 that long results survive a fresh checkout. Every stage is redone when the
-content of its inputs changes.
+content of its inputs changes. A clean `make signoff` takes about four hours
+on 15 cores, most of it in the top's detailed route and sign-off.
 
 ## Layout of the repository
 
@@ -108,7 +149,7 @@ content of its inputs changes.
 | tests/ | reference cases (tests/cases/) and pytest checks |
 | constraints/ | SDC by level and mode |
 | flow/ | ORFS configuration and hooks of both levels, flow make targets |
-| signoff/ | sign-off configuration and the specification's limits |
+| signoff/ | sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification (plan, interface, floorplan) and design review |
 | runs/ | run table, run records and layout pictures |
 | scripts/ | the project's own checks |
