@@ -186,3 +186,11 @@ antenna deck).
      - 0
      - 0 (router), decks run
      - 6,401,551 (88%)
+   * - top-10
+     - routed, sign-off running
+     - -0.430
+     - -1.470
+     - -0.004
+     - 0
+     - 0 (router)
+     - 6,398,608 (87%)
