@@ -20,8 +20,8 @@ minutes on eight threads, with other runs beside it.
 
 `KEEP_VARS` also kept the platform's `MATCH_CELL_FOOTPRINT`, so the repair
 after global route could only swap cells of the same footprint. Hold repair
-then took 25 minutes in place of two, and the routed top came out worse than
-run top-09::
+took 25 minutes in place of two (one buffer an iteration, where run top-09
+placed 897 in one pass), and the routed top came out worse than run top-09::
 
     final slow: setup -0.430 ns (TNS -1.470), hold 0.079 ns (TNS 0.000)
     final fast: setup 3.150 ns (TNS 0.000), hold -0.004 ns (TNS -0.004)
@@ -37,7 +37,16 @@ beat data through a `sg13g2_buf_2` that drives 1.0 pF, with a slew of
                                     -0.430   slack (VIOLATED)
 
 Twenty-one pins exceed the slew limit, the worst four at 3.85 ns of 2.51 on
-the arbiters. Run top-11 takes the same flow with footprint matching off.
+the arbiters.
+
+A further run with footprint matching off (overridden in the top's back-end
+settings) was stopped in its repair after global route. Its design repair
+inserted the same 64 buffers in 68 nets, its setup repair made the same five
+insertions and swaps, and its hold repair again went one buffer an iteration.
+So footprint matching is not what sets run top-10 apart from run top-09. What
+does is not known: the slice views (runs slice-09 and slice-10) differ in
+timing only, and the placement differs with them. The slow hold repair and
+the 1 pF net are open.
 
 .. list-table::
    :header-rows: 1

@@ -14,9 +14,9 @@ export SKIP_ANTENNA_REPAIR = 1
 # rows at most, finds no site (DPL-0036 on five wire buffers in run top-10, two in run top-07). The
 # search is widened to the size of a slice (1390 x 990 um). The flow erases the placement stage's
 # settings in later stages unless KEEP_VARS is set.
-# KEEP_VARS also kept the platform's MATCH_CELL_FOOTPRINT, which held the repair after global route to
-# cells of the same footprint: run top-10 came out with a 1 pF net on a sg13g2_buf_2 and setup -0.43 ns.
-# The platform sets it after this file is read, so it is overridden.
+# KEEP_VARS also keeps the platform's MATCH_CELL_FOOTPRINT, which the flow otherwise drops in these
+# stages and which would hold the repair after global route to cells of the same footprint. The
+# platform sets it after this file is read, so it is overridden.
 export KEEP_VARS = 1
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 1000}
 override export MATCH_CELL_FOOTPRINT = 0

@@ -94,10 +94,12 @@ Open:
 - the timing ECO on the routed top (`make top-eco-gds`): its repair reaches
   +0.09 ns (estimated), but its detailed route stalled on markers at upsized
   clock buffers (run top-09), so it is not part of `make signoff`,
-- the top that `make signoff` builds from this commit (run top-11, on run
-  slice-10's views, footprint matching off in the repair after global route)
-  was being routed when this README was written; run top-10, the same flow
-  with footprint matching on, came out at setup -0.430 ns and hold -0.004 ns,
+- run top-10, the top that `make signoff` builds (on run slice-10's views),
+  came out worse than run top-09: setup -0.430 ns through a 1 pF net on a
+  `sg13g2_buf_2`, hold -0.004 ns, and a hold repair after global route that
+  adds one buffer an iteration; the cause is not found (footprint matching
+  was ruled out), and footprint matching is now overridden off in the top's
+  back end, which has not been routed since,
 - top-09 was placed on the views of run slice-09, which differ from the final
   slice's in timing only; its sign-off reads the final slice's views and GDS,
   and its GDS was merged in a variant of its own, outside `make`,
@@ -109,7 +111,7 @@ Open:
   against 3,420 in chains 0 to 3),
 - the top's back end keeps every flow setting in every stage (`KEEP_VARS`,
   for the placement search after global route); footprint matching, which it
-  also kept, is now overridden, and no other kept setting is known to act in
+  also kept, is overridden, and no other kept setting is known to act in
   those stages,
 - antenna repair at global route does not foresee the detailed route: both
   routed tops needed three more rounds of diodes, about 40 minutes each run.
