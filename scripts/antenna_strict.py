@@ -212,9 +212,15 @@ def summary(rules, level):
             names = ", ".join(marker["rule"] for marker in group)
             lines.append(f"  standing {worst['ratio']:.2f} at {place(worst)} ({names})")
         lines.append("")
-    for marker, reason in failures:
-        ratio = f"{marker['ratio']:.2f}" if marker["ratio"] is not None else "-"
-        lines.append(f"  fail {marker['rule']} {ratio} at {place(marker)}: {reason}")
+    if failures:
+        lines.append("Failing")
+        reasons = {id(marker): reason for marker, reason in failures}
+        for group in by_place([marker for marker, reason in failures]):
+            worst = max(group, key=lambda marker: marker["ratio"] or 0)
+            ratio = f"{worst['ratio']:.2f}" if worst["ratio"] is not None else "-"
+            names = ", ".join(marker["rule"] for marker in group)
+            lines.append(f"  fail {ratio} at {place(worst)} ({names}): {reasons[id(worst)]}")
+        lines.append("")
 
     count = sum(row["count"] for row in rows)
     rated = [row for row in rows if row["worst"]["ratio"] is not None and row["limit"]]

@@ -85,7 +85,7 @@ def test_ratio_of_230_fails(tmp_path):
     result = judge(tmp_path, report_text([gate_marker("Ant.b_Metal3", "sum_m1_m3", 204.0, y=50.0),
                                           gate_marker("Ant.b_TopMetal1", "sum_m1_tm1", 230.0)]))
     assert result.returncode == 1, result.stdout
-    assert "fail Ant.b_TopMetal1 230.00 at 100.25, 200.10 in rld_top: above 220" in result.stdout
+    assert "fail 230.00 at 100.25, 200.10 in rld_top (Ant.b_TopMetal1): above 220" in result.stdout
     assert "ANTENNA FAIL rld_top: 1 of 2 markers fail" in result.stdout
 
 
