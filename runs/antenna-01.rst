@@ -54,3 +54,89 @@ Each net is counted on the two gate shapes of its input, and again on every
 layer above the one where it first crosses 200, which gives the 18 markers.
 Both stand, because they are under 220. A tie cell placed beside the SRAM's
 pins, or a diode on these two inputs, would clear them.
+
+Top
+---
+
+The check ran on the top GDS of run top-10 (written 02:48 UTC, repository at
+0cb47d9, with the slice of run slice-10 merged four times) in 1,420 s and
+failed. The kit's own deck finds nothing in the same GDS (22 minutes)::
+
+    Ant.b_Metal2             2    201.01     200  1786.99, 1543.41 in rld_top
+    Ant.b_Metal3             6    204.65     200  116.20, 290.28 in rld_slice
+    Ant.b_Metal4            10    581.02     200  1427.05, 1872.06 in rld_top
+      fail 581.02 at 1427.05, 1872.06 in rld_top (Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2): above 220
+    ANTENNA FAIL rld_top: 8 of 48 markers fail, worst Ant.b_Metal4 581.02 of 200
+
+The report gives places, not nets. The nets below were named from the top's
+6_final database, by the cell under each marker and the pin under its gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - net and cause
+     - ratio
+     - verdict
+   * - `D` of `g_feed[0].u_feed/rx_data[21]`
+     - `net14512` from `wire14514` (`sg13g2_buf_8`), 750 um west and 650 um
+       south. The route rises to Metal5 at the buffer and drops into 652 um of
+       Metal4 that runs north to the flop, so the Metal4 reaches its driver
+       only through Metal5.
+     - 581.02
+     - fails
+   * - clock pin of `g_fifo[2].u_fifo/g_entry[6].entry[71]`
+     - leaf net of the entry's clock gate, with 309 um of Metal2
+     - 201.01
+     - stands
+   * - `SCD` of `g_port[3].u_framer/delivered`
+     - scan net from `u_beam_counters/g_beam[12].value[25]`, 323 um of Metal3
+       joined to its driver by a Metal4 jog
+     - 200.13
+     - stands
+   * - the slice's two descriptor-SRAM inputs
+     - as in the slice run, counted once for the cell `rld_slice` although it
+       is placed four times
+     - 205.74, 204.65
+     - stand
+
+No net across a slice edge has a marker. The top's global-route hook put 2,618
+diodes at the 768 partition pins. The failing net is the one that the flow's
+own check also left after the last round of routing (`6_antennas.log`,
+cumulative 579.69 on Metal4). A diode beside the flop's `D` pin, or the Metal4
+run broken by a jumper to Metal5 near the gate, would clear it. Both are a
+change to the top's back end, which this run did not make.
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - GDS
+     - kit deck
+     - strict copy
+     - worst ratio
+     - verdict
+   * - rld_slice
+     - slice-10
+     - 0 markers
+     - 18 markers on 2 nets
+     - 205.74
+     - pass, 2 nets standing
+   * - rld_top
+     - top-10
+     - 0 markers
+     - 48 markers on 5 nets
+     - 581.02
+     - fail on 1 net, 4 standing
+
+Not run or not checked:
+
+- The top of a later back-end run. The top GDS was checked as top-10 left it,
+  and any run after it needs `make antenna-top` again.
+- The markers inside `rld_slice` are judged once for the cell. The four
+  placements share its layout, so their ratios are the same.
+- Earlier layouts were not judged, except the slice GDS of run slice-09
+  (22:17 UTC), which gave the same 18 markers.
