@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Antenna check of a GDS with a stricter run-time copy of the kit's antenna deck."""
 import argparse
 import datetime
 import os
