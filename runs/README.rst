@@ -187,7 +187,7 @@ antenna deck).
      - 0 (router), decks run
      - 6,401,551 (88%)
    * - top-10
-     - routed, sign-off running
+     - sign-off, failed slack
      - -0.430
      - -1.470
      - -0.004

@@ -70,5 +70,44 @@ the 1 pF net are open.
      - 6,401,551, 88%
      - 6,398,608, 87%
 
-The sign-off command and the own checks ran on a copy of this database; their
-results are added below when they end.
+.. figure:: top-10.png
+
+   Routed top. Unlike run top-09, a wire runs along the north and east edges
+   of the north-east slice, in the gap between the slice and the die edge.
+   The flow's final report image (`final_routing`), scaled with
+   `convert final_routing.webp.png -resize 900x900 -colors 64 top-10.png`.
+
+Global route needed 23 extra iterations here against six in run top-09, and
+the picture shows a wire that went round a slice by the die edge. Whether it
+is the 1 pF net was not checked. A routing blockage in the gap between the
+slices and the die edge is the next thing to try.
+
+Sign-off
+--------
+
+The full `signoff run signoff/rld_top.toml` ran on a copy of this database
+(with `-D top_final`, since the back end was being run again) on four jobs in
+56 minutes::
+
+    SIGNOFF FAIL rld_top (not signed off): 26 passed; failed: slack, record; open: antenna, clocks, electrical; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -0.430 ns (slow, 10 endpoints), hold -0.004 ns (fast, both modes, one crossbar FIFO scan input)
+   * - electrical (open)
+     - 30 pins over the slew limit at the slow corner (3.853 ns of 2.507 on the port arbiters), one over capacitance (1001 of 600 fF on `place10999`)
+   * - clocks (open)
+     - 5 clock pins of crossbar FIFO entry registers over 150 ps at the typical corner, worst 165 ps
+   * - antenna (open)
+     - `net14512` into `g_feed[0].u_feed/rx_data[21]` at 580 of 200 on Metal4
+   * - record
+     - runs/signoff.csv had no row for the top; a later run with `--record` writes it
+   * - passed
+     - lock, design, size, structure, placement, crossings, equiv, rtl, bench, coverage, mutants, gatesim, grid, routing, parasitics, corners, power (104.4 mW), IR drop (0.167%), DRC (density not checked), LVS, macros, exceptions, constrained, sdc, levels, goals
+
+LVS takes the slice as a black box whose own run passed (run slice-10). The
+own checks on this database are in record checks-03.

@@ -10,14 +10,15 @@ edge. The top (`rld_top`) owns the hopping plans, the slot timing, the
 crossbar, the framers with their credit counts, the per-beam counters and the
 APB register block.
 
-![Routed top level, run top-09](runs/top-09.png)
+![Routed top level, run top-10](runs/top-10.png)
 
 The design is **not signed off**. The slice is signed off: its full
-`signoff run` gives SIGNOFF PASS (run slice-10). The top has been routed to
-GDS on the routed slice (run top-09), and its sign-off run passes DRC and LVS
-of the whole die but misses setup by 0.189 ns, a few slew and capacitance
-limits, one clock pin's slew and two antenna nets. Those misses stand in
-signoff/pending with their figures.
+`signoff run` gives SIGNOFF PASS (run slice-10). The top is routed to GDS on
+the routed slice, and its full sign-off run (run top-10) passes 26 checks,
+DRC and LVS of the whole die among them, but misses setup by 0.430 ns and
+hold by 0.004 ns, and slew, capacitance, clock-pin slew and one antenna net
+are open. Those misses stand in signoff/pending with their figures. An
+earlier top (run top-09) missed setup by 0.189 ns and met hold.
 
 ## Targets and results
 
@@ -30,23 +31,24 @@ views, as sign-off does.
 | target | specification | measured | run |
 |---|---|---|---|
 | `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | SIGNOFF PASS, both modes, every corner: setup +0.140 ns (slow), hold +0.025 ns (fast) | slice-10 |
-| `clk_core`, top | as above | setup -0.189 ns (slow, 8 endpoints, beam counters and crossbar), hold +0.032 ns (fast) | top-09 |
-| flat timing | both levels, both corners and modes | func setup -0.189 ns (slow) in the top's own logic, hold +0.032 ns (fast); shift passes; no path inside or across a slice fails | flat-02 (slice-09, top-09) |
-| slice budgets | every placed instance | worst margin +0.182 ns (`u_slice0`) | flat-02 |
+| `clk_core`, top | as above | full sign-off run: setup -0.430 ns (slow, 10 endpoints, a crossbar FIFO read pointer to the port arbiters), hold -0.004 ns (fast, one FIFO scan input); run top-09: -0.189 ns and +0.032 ns | top-10, top-09 |
+| flat timing | both levels, both corners and modes | func setup -0.430 ns (slow), hold -0.001 ns (fast), both in the top's own logic; shift setup passes; no path inside or across a slice fails (worst +0.132 ns setup, +0.059 ns hold) | checks-03 (slice-10, top-10) |
+| slice budgets | every placed instance | worst margin +0.251 ns (`u_slice0`) | checks-03 |
 | release latency | at most 8 cycles | 6 cycles, every uncontended burst (RTL) | bench `test=workload`, `test=shared` |
 | throughput | 14.7 Gb/s | 14.747 Gb/s (RTL) | bench `test=workload` |
-| coverage | 90% of lines and branches | slice 100% and 98.6%, top 99.8% and 98.5% | slice-10, CI |
+| coverage | 90% of lines and branches | slice 100% and 98.6%, top 99.8% and 98.5% | slice-10, top-10 |
 | slice utilization | 52% | 52.7% (cells and SRAMs over the core) | slice-10 |
-| outline | 1.5 : 1 rectangle | 3339.84 x 2226.42 um (1.500) | top-09 |
+| outline | 1.5 : 1 rectangle | 3339.84 x 2226.42 um (1.500) | top-10 |
 | channels between slices | at most 30 um | 223.0 um (band) and 540.5 um (strip), both holding the top's logic | checks-02 |
 | slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified, routing check passed | slice-10 |
-| top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1, routing and grid checks passed; no Metal5 straps in the cross | top-09 |
-| static IR drop | 1.5% per level | slice 0.062%, top 0.245% | slice-10, top-09 |
-| power on the workload | | slice 15.46 mW, top 103.9 mW with its four slices | slice-10, top-09 |
-| clock insertion, skew (slow) | | slice 1.85 ns, 0.357 ns; top 3.72 ns, 0.870 ns | slice-10, top-09 |
-| DRC, LVS | clean | slice clean; top clean over the whole die (density rules not checked) | slice-10, top-09 |
-| scan | every chain shifts | every chain of both routed levels flushes | scan-02 |
-| size | about 15,000 cells a level, 75,000 in all, 14 SRAMs | slice 11,166 logic cells at 8 carriers, top 21,351 of its own, 66,015 over both levels; 14 SRAMs | slice-10, top-09 |
+| top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1, routing and grid checks passed; no Metal5 straps in the cross | top-10 |
+| static IR drop | 1.5% per level | slice 0.062%, top 0.167% | slice-10, top-10 |
+| power on the workload | | slice 15.46 mW, top 104.4 mW with its four slices | slice-10, top-10 |
+| clock insertion, skew (slow) | | slice 1.85 ns, 0.357 ns; top 3.73 ns, 0.745 ns | slice-10, top-10 |
+| DRC, LVS | clean | slice clean; top clean over the whole die, the slices checked in their own run (density rules not checked) | slice-10, top-10 |
+| antennas | kit rules | slice clean; top one net at 580 of 200 | slice-10, top-10, antenna-01 |
+| scan | every chain shifts | every chain of both routed levels flushes | checks-03 |
+| size | about 15,000 cells a level, 75,000 in all, 14 SRAMs | slice 11,166 logic cells at 8 carriers, top 21,351 of its own, 66,015 over both levels; 14 SRAMs | slice-10, top-10 |
 
 The slice holds fewer cells than the plan estimated even at the largest
 `CARRIERS` (8), and the top more, mostly in its 32 four-way beam counters.
@@ -74,23 +76,24 @@ Closed:
 - the slice from RTL to GDS and views, whose full sign-off run passes (run
   slice-10),
 - the top from RTL to GDS on the routed slice's views, with diodes at the
-  slices' edges (run top-09), and its sign-off run: DRC, LVS, crossings,
-  equivalence, gate-level simulation, power and IR drop pass, five checks
-  fail (run top-09); bench, coverage and mutants pass in CI,
+  slices' edges, and its full sign-off run (run top-10): DRC and LVS of the
+  whole die, crossings, equivalence, rtl, gate-level simulation, bench,
+  coverage, mutants, power, IR drop and levels pass; slack fails, and
+  antenna, clocks and electrical are open in signoff/pending,
 - `make signoff`, which builds both levels from a clean checkout, runs the
   sign-off command on each and then the project's own checks,
 - the own checks on the routed levels: flat timing at both corners and modes,
   the slice budgets in all four placements, clock figures, utilization,
   channels and outline, scan shift through every chain and the four-state
   reset check on the final netlists, and the strict antenna deck (records
-  flat-02, scan-02, checks-02, antenna-01).
+  flat-02, scan-02, checks-02 on runs slice-09 and top-09, checks-03 and
+  antenna-01 on runs slice-10 and top-10).
 
 Open:
 
-- the top's misses in signoff/pending: setup -0.189 ns on the beam counters'
-  ripple add and the crossbar FIFO head request, eight slew and two
-  capacitance limits, one clock pin at 159 ps of 150 ps, two antenna nets
-  (run top-09),
+- the top's misses in signoff/pending (run top-10): setup -0.430 ns and
+  hold -0.004 ns, 30 pins over the slew limit and one over capacitance, five
+  clock pins over 150 ps at the typical corner, one antenna net at 580,
 - the timing ECO on the routed top (`make top-eco-gds`): its repair reaches
   +0.09 ns (estimated), but its detailed route stalled on markers at upsized
   clock buffers (run top-09), so it is not part of `make signoff`,
