@@ -105,7 +105,7 @@ The full `signoff run signoff/rld_top.toml` ran on a copy of this database
    * - antenna (open)
      - `net14512` into `g_feed[0].u_feed/rx_data[21]` at 580 of 200 on Metal4
    * - record
-     - runs/signoff.csv had no row for the top; a later run with `--record` writes it
+     - runs/signoff.csv had no row for the top; a second run of the figure checks on the same copy with `--record` wrote its eleven figures there
    * - passed
      - lock, design, size, structure, placement, crossings, equiv, rtl, bench, coverage, mutants, gatesim, grid, routing, parasitics, corners, power (104.4 mW), IR drop (0.167%), DRC (density not checked), LVS, macros, exceptions, constrained, sdc, levels, goals
 
