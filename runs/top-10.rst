@@ -78,9 +78,12 @@ the 1 pF net are open.
    `convert final_routing.webp.png -resize 900x900 -colors 64 top-10.png`.
 
 Global route needed 23 extra iterations here against six in run top-09, and
-the picture shows a wire that went round a slice by the die edge. Whether it
-is the 1 pF net was not checked. A routing blockage in the gap between the
-slices and the die edge is the next thing to try.
+the picture shows a wire that went round a slice by the die edge. It is the
+1 pF net (`net10997`): its driver stands in the strip at (1935, 726) um and
+its four loads in the east band near (2710, 1130) um, 1.2 mm apart, yet it
+has 3.89 mm of wire. A routing blockage in the gap between the slices and the
+die edge, so that overflow is settled inside the cross, is the next thing to
+try.
 
 Sign-off
 --------

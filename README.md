@@ -98,11 +98,12 @@ Open:
   +0.09 ns (estimated), but its detailed route stalled on markers at upsized
   clock buffers (run top-09), so it is not part of `make signoff`,
 - run top-10, the top that `make signoff` builds (on run slice-10's views),
-  came out worse than run top-09: setup -0.430 ns through a 1 pF net on a
-  `sg13g2_buf_2`, hold -0.004 ns, and a hold repair after global route that
-  adds one buffer an iteration; the cause is not found (footprint matching
-  was ruled out), and footprint matching is now overridden off in the top's
-  back end, which has not been routed since,
+  came out worse than run top-09: setup -0.430 ns through a 1 pF net that
+  global route took round the north-east slice by the die edge (3.89 mm of
+  wire for a 1.2 mm span), hold -0.004 ns, and a hold repair after global
+  route that adds one buffer an iteration; footprint matching was ruled out
+  as the cause and is now overridden off in the top's back end, which has not
+  been routed since,
 - top-09 was placed on the views of run slice-09, which differ from the final
   slice's in timing only; its sign-off reads the final slice's views and GDS,
   and its GDS was merged in a variant of its own, outside `make`,
