@@ -81,9 +81,33 @@ Global route needed 23 extra iterations here against six in run top-09, and
 the picture shows a wire that went round a slice by the die edge. It is the
 1 pF net (`net10997`): its driver stands in the strip at (1935, 726) um and
 its four loads in the east band near (2710, 1130) um, 1.2 mm apart, yet it
-has 3.89 mm of wire. A routing blockage in the gap between the slices and the
-die edge, so that overflow is settled inside the cross, is the next thing to
-try.
+has 3.89 mm of wire.
+
+Two global routes of this run's clock-tree database, in a scratch session
+with the back end's hook, judged a routing blockage in the gap between the
+slices and the die edge. The measure is the sum of the net's guide lengths
+(all layers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - extra iterations
+     - overflow
+     - `net10997` guides
+   * - as run
+     - 23
+     - 0
+     - 1,714 um
+   * - gap blocked on Metal2 to TopMetal1
+     - 24, then 6 more
+     - 0
+     - 4,129 um
+
+The first global route does not take the net round the slice, so the detour
+comes from a later reroute (after repair or in a round of antenna diodes).
+Blocking the gap makes the net longer, not shorter, and was not taken. The
+congestion where the band meets the strip is the cause to work on.
 
 Sign-off
 --------

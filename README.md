@@ -99,8 +99,9 @@ Open:
   clock buffers (run top-09), so it is not part of `make signoff`,
 - run top-10, the top that `make signoff` builds (on run slice-10's views),
   came out worse than run top-09: setup -0.430 ns through a 1 pF net that
-  global route took round the north-east slice by the die edge (3.89 mm of
-  wire for a 1.2 mm span), hold -0.004 ns, and a hold repair after global
+  a reroute took round the north-east slice by the die edge (3.89 mm of
+  wire for a 1.2 mm span; blocking that gap made it longer, run top-10),
+  hold -0.004 ns, and a hold repair after global
   route that adds one buffer an iteration; footprint matching was ruled out
   as the cause and is now overridden off in the top's back end, which has not
   been routed since,
