@@ -80,8 +80,10 @@ Closed:
   whole die, crossings, equivalence, rtl, gate-level simulation, bench,
   coverage, mutants, power, IR drop and levels pass; slack fails, and
   antenna, clocks and electrical are open in signoff/pending,
-- `make signoff`, which builds both levels from a clean checkout, runs the
-  sign-off command on each and then the project's own checks,
+- `make signoff`, which chains every stage of both levels from RTL to GDS,
+  runs the sign-off command on each and then the project's own checks; its
+  stages ran as make targets for runs slice-10 and top-10, but the whole
+  target has not yet run from a clean checkout in one go,
 - the own checks on the routed levels: flat timing at both corners and modes,
   the slice budgets in all four placements, clock figures, utilization,
   channels and outline, scan shift through every chain and the four-state
