@@ -61,7 +61,10 @@ Clocks and modes
 
 The two clocks are asynchronous. In the `shift` mode both run at 40 ns from the
 tester with `scan_en` and `test_mode` at 1. They stay asynchronous, so every
-scan chain holds the flops of one domain.
+scan chain holds the flops of one domain. Chains 0 to 3 run through the
+slices, chains 4 and 6 through the top's own `clk_core` flops, split in two
+of about equal length so that no chain sets the shift time alone, and chain 5
+through the `pclk` flops.
 
 Clock gates (`rld_clock_gate`, the kit's `sg13g2_slgcp_1` with its test enable
 on `scan_en`) gate every register group that has a common enable: carrier
@@ -191,15 +194,19 @@ Release latency
      - header in the crossbar FIFO (top, centre strip), first payload beat in
        the slice output register
    * - 4
-     - port arbiter and crossbar output register
+     - port arbiter and crossbar output register (crossbar region)
    * - 5
-     - framer register
+     - transit register, on the way from the crossbar region to the east band
    * - 6
+     - framer register
+   * - 7
      - east output register at the pins
 
-The bound is 8 cycles, so two stages are left for floorplanning. A stage
-added on the slice-to-FIFO path also lengthens the ready loop (Crossbar), and
-the FIFO gets two more entries for it.
+The bound is 8 cycles. The transit register takes one of the two spare
+stages, so that no path from the crossbar's FIFO read and arbitration runs
+the length of the band in the same cycle (Crossbar). One stage is left. A
+stage added on the slice-to-FIFO path also lengthens the ready loop, and the
+FIFO gets two more entries for it.
 
 Port sharing
 ------------
@@ -248,12 +255,30 @@ streaming. Each port picks, beat by beat and round-robin over slice index,
 among the FIFO heads that are for it, whenever its credit count is above 0.
 The arbiter replaces tag bits 7:6 (the port) with the source slice.
 
+The four FIFOs, the four port arbiters and the credit counts stand together
+in one placement region where the centre strip meets the east band, because
+the loop from a FIFO head through the arbiters' grant to the FIFO's pop and
+next head request closes in one cycle and cannot be pipelined without idle
+beats. Each port's crossbar output register is followed by a transit
+register, and the beat then reaches the framer in the east band. The
+credit count of a port stands with its arbiter, and only the credit pin
+register stands at the east edge.
+
 Framers. One register stage for each port that counts credits, tracks the
 beam of each source slice's open burst from its header, and signals a
 delivered burst at a last beat that is not truncated.
 
 Beam counters. 32 counters of 32 bits in the centre strip. Each takes the sum
-of up to four increments a cycle, one from each port.
+of up to four increments a cycle, one from each port. The add is split in two
+registered halves: the low 16 bits take the increment and register their
+carry, and the high 16 bits take that carry in the next cycle. A counter read
+folds a pending carry into the value that it samples, so a read returns
+exactly the count of bursts delivered up to its sample cycle, as before.
+
+Clock-gate enables from the register block. A clear or a read sample that the
+register block asks of a counter group is registered once beside the clock
+gates that it drives, with the index that goes with it, and acts one cycle
+later. The register block allows for that cycle before it answers the access.
 
 Register block. The APB side holds `ID` and `STATUS` and the handshake. Every
 other register lives in the `clk_core` domain. An access raises a level
