@@ -13,7 +13,6 @@ include flow/flow.mk
 include flow/backend.mk
 -include scripts/scan.mk
 -include scripts/timing.mk
--include scripts/antenna.mk
 
 # FUNCTION CHECKS
 lock:

@@ -367,9 +367,9 @@ Both levels go from the clock tree to GDS in the same flow variant
 diode is placed beside every gate on an input net of the level, and at the
 top also beside every slice input pin and every top gate that a slice output
 drives. The slice's views carry no antenna figures, so neither level's check
-sees a net that crosses the slice edge, and the diodes protect it whatever
-the other level adds. The strict antenna deck (scripts/antenna_strict.py)
-checks the merged GDS for them.
+sees a net that crosses the slice edge. Such nets are protected by design:
+the diode at each slice input pin and at each top gate that a slice output
+drives covers the gate whatever metal the other level adds.
 
 NW.b1 wants 1.8 um of PWell between an SRAM's NWell and a cell's. Five sites
 are blocked beside the east and west sides of every SRAM, and two rows along

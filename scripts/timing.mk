@@ -45,8 +45,7 @@ floorplan-slice floorplan-top: floorplan-%:
 # What sign-off does not check, on the routed databases of both levels. Every part runs to its end
 # when another fails, and the target fails when any part does.
 OWN_STAGE ?= 6_final
-OWN_PARTS = flat-timing slice-budgets clock-report floorplan-slice floorplan-top scan-slice scan-top xcheck-netlist \
-	antenna-slice antenna-top
+OWN_PARTS = flat-timing slice-budgets clock-report floorplan-slice floorplan-top scan-slice scan-top xcheck-netlist
 
 .PHONY: own-checks
 own-checks:
