@@ -112,7 +112,7 @@ Top ports
      - south
      - (static)
      - 0 in functional mode, 1 during scan shift
-   * - `scan_in[5:0]`, `scan_out[5:0]`
+   * - `scan_in[6:0]`, `scan_out[6:0]`
      - in, out
      - south
      - (shift)
@@ -270,13 +270,13 @@ the start of its header beat.
 Timing, when credits are available:
 
 - The release decision of the first burst of slot s is in cycle B + 19 + r.
-  Its header beat is on the east pins in cycle B + 25 + r.
+  Its header beat is on the east pins in cycle B + 26 + r.
 - The decision of each later burst is in the first beat slot after the one in
   which the previous burst's last beat started.
-- Every beat is on the east pins six cycles after it starts, so the payload
+- Every beat is on the east pins seven cycles after it starts, so the payload
   beats of a burst follow its header in the slice's next beat slots.
 - Release latency is the count of cycles from a burst's decision to its
-  header beat at the east pins. It is 6 when no credit wait and no release of
+  header beat at the east pins. It is 7 when no credit wait and no release of
   another slot on the same port delays the beat. The specification's bound is
   8.
 - A slot whose release is not finished goes on into the next window, and
@@ -611,8 +611,9 @@ Scan
 In shift mode (`scan_en` = 1, `test_mode` = 1, both clocks at 25 MHz) the
 chains shift one bit a cycle from `scan_in[c]` to `scan_out[c]`. Chains 0 to
 3 hold `clk_core` flops and run through `u_slice0` to `u_slice3` in turn,
-each slice contributing its own chain c. Chain 4 holds the top's other
-`clk_core` flops and chain 5 the `pclk` flops. In test mode every reset is
-taken from its pin after the last register of the reset path, so a shift never
-resets a flop. With `scan_en` = 0 and `test_mode` = 0 the scan ports have no
-effect, and `scan_out` is 0 in the RTL, before the chains are stitched.
+each slice contributing its own chain c. Chains 4 and 6 hold the top's other
+`clk_core` flops, split in two, and chain 5 the `pclk` flops. In test mode
+every reset is taken from its pin after the last register of the reset path,
+so a shift never resets a flop. With `scan_en` = 0 and `test_mode` = 0 the
+scan ports have no effect, and `scan_out` is 0 in the RTL, before the chains
+are stitched.

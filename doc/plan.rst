@@ -219,7 +219,7 @@ the latency of all but the first burst grows far past 8 cycles. The top
 therefore gives each slice, with its dwell, the count `n` of active slices on
 its port and its rank `r`, and the slice starts beats only in cycles where its
 slot cycle count mod `n` is `r`. Two slices then alternate cycle by cycle, no
-queue forms, every beat keeps its six-cycle latency, and 2 x 8 x 33 beats fit
+queue forms, every beat keeps its seven-cycle latency, and 2 x 8 x 33 beats fit
 the slot exactly. With three or four slices the same slots give each a third
 or a quarter of the port, and the cut rule removes what does not fit.
 
@@ -272,13 +272,21 @@ Beam counters. 32 counters of 32 bits in the centre strip. Each takes the sum
 of up to four increments a cycle, one from each port. The add is split in two
 registered halves: the low 16 bits take the increment and register their
 carry, and the high 16 bits take that carry in the next cycle. A counter read
-folds a pending carry into the value that it samples, so a read returns
-exactly the count of bursts delivered up to its sample cycle, as before.
+samples both halves and the pending carry on one edge and adds the carry to
+the high half in a second register, so a read returns exactly the count of
+bursts delivered up to its sample cycle. A clear wins over an increment in
+its cycle and drops a pending carry.
 
 Clock-gate enables from the register block. A clear or a read sample that the
 register block asks of a counter group is registered once beside the clock
 gates that it drives, with the index that goes with it, and acts one cycle
-later. The register block allows for that cycle before it answers the access.
+later. The configuration writes (`SLOT_CYCLES`, `SLOTS_PER_SF`, `IRQ_ENABLE`)
+and the plan-window request at the plan store, whose write data register is
+gated, are registered in the same way. The register block allows for that
+cycle before it answers the access. After the decode cycle it issues writes
+in one cycle and waits two more, in which the registered requests act and the
+beam counter read settles, and then answers. A plan-window access is answered
+on its grant, which comes at least one cycle after the request.
 
 Register block. The APB side holds `ID` and `STATUS` and the handshake. Every
 other register lives in the `clk_core` domain. An access raises a level

@@ -11,7 +11,7 @@ MAX_LENGTH = 64
 SLOT_MINIMUM = 66 * CARRIERS
 SLICE_DELAY = 7          # a boundary at the pins reaches the slice seven cycles later
 FIRST_DECISION = 19      # first release decision of a window, after the window's pin boundary
-PIN_LATENCY = 6          # release decision to east pins
+PIN_LATENCY = 7          # release decision to east pins
 ID_VALUE = 0x524C4401
 
 EVENT_NAMES = ["HDR_ERR", "LEN_ERR", "CRC_ERR", "INACTIVE", "LATE_DROP", "OVERRUN"]

@@ -64,8 +64,8 @@ module rld_top (
     // SOUTH TEST
     input  logic        scan_en,
     input  logic        test_mode,
-    input  logic [5:0]  scan_in,
-    output logic [5:0]  scan_out
+    input  logic [6:0]  scan_in,
+    output logic [6:0]  scan_out
 );
 
     // RESETS
@@ -427,8 +427,9 @@ module rld_top (
     );
 
     // SCAN
-    // Chains 4 and 5 are stitched by the flow through the top's own flops.
-    assign scan_out = {2'b00, slice_scan_out[3]};
+    // Chains 4 and 6 run through the top's own clk_core flops and chain 5 through its pclk flops.
+    // The flow stitches them, so their outputs stay low here.
+    assign scan_out = {3'b000, slice_scan_out[3]};
 
     // CROSSBAR FIFOS
     logic [3:0]  head_request [4]; // by slice, one bit a port
@@ -462,6 +463,9 @@ module rld_top (
     logic [3:0]  xbar_valid;
     logic [7:0]  xbar_tag       [4];
     logic [63:0] xbar_data      [4];
+    logic [3:0]  transit_valid;
+    logic [7:0]  transit_tag    [4];
+    logic [63:0] transit_data   [4];
     logic [3:0]  framer_valid;
     logic [7:0]  framer_tag     [4];
     logic [63:0] framer_data    [4];
@@ -499,12 +503,23 @@ module rld_top (
             .beat_data    (xbar_data[p])
         );
 
+        rld_top_transit_register u_transit (
+            .clk       (clk_core),
+            .rst_n     (core_rst_sync_n),
+            .in_valid  (xbar_valid[p]),
+            .in_tag    (xbar_tag[p]),
+            .in_data   (xbar_data[p]),
+            .out_valid (transit_valid[p]),
+            .out_tag   (transit_tag[p]),
+            .out_data  (transit_data[p])
+        );
+
         rld_top_framer u_framer (
             .clk            (clk_core),
             .rst_n          (core_rst_sync_n),
-            .in_valid       (xbar_valid[p]),
-            .in_tag         (xbar_tag[p]),
-            .in_data        (xbar_data[p]),
+            .in_valid       (transit_valid[p]),
+            .in_tag         (transit_tag[p]),
+            .in_data        (transit_data[p]),
             .out_valid      (framer_valid[p]),
             .out_tag        (framer_tag[p]),
             .out_data       (framer_data[p]),

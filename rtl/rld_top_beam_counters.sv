@@ -13,16 +13,47 @@ module rld_top_beam_counters (
     input  logic [4:0]  clear_index,
     input  logic        read_sample,
     input  logic [4:0]  read_index,
-    output logic [31:0] read_value
+    output logic [31:0] read_value   // three edges after the sample request
 );
 
     localparam int BEAMS = 32;
 
     logic [2:0]       increment_next [BEAMS];
     logic [2:0]       increment      [BEAMS];
-    logic [31:0]      count          [BEAMS];
-    logic [BEAMS-1:0] count_clk;
-    logic             read_clk;
+    logic [15:0]      count_low      [BEAMS];
+    logic [15:0]      count_high     [BEAMS];
+    logic [BEAMS-1:0] carry;
+    logic [BEAMS-1:0] low_clk;
+    logic [BEAMS-1:0] high_clk;
+
+    logic             clear_request;
+    logic [4:0]       clear_request_index;
+    logic             sample_request;
+    logic [4:0]       sample_request_index;
+    logic             fold_request;
+    logic             sample_clk;
+    logic             fold_clk;
+    logic [15:0]      sample_low;
+    logic [15:0]      sample_high;
+    logic             sample_carry;
+
+    // REQUESTS FROM THE REGISTER BLOCK
+    // Registered here, beside the gates that they enable, and acted on one cycle later.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_request        <= 1'b0;
+            clear_request_index  <= '0;
+            sample_request       <= 1'b0;
+            sample_request_index <= '0;
+            fold_request         <= 1'b0;
+        end else begin
+            clear_request        <= clear;
+            clear_request_index  <= clear_index;
+            sample_request       <= read_sample;
+            sample_request_index <= read_index;
+            fold_request         <= sample_request;
+        end
+    end
 
     // INCREMENT PER BEAM
     always_comb begin
@@ -49,46 +80,103 @@ module rld_top_beam_counters (
     end
 
     // COUNTERS
-    // A clear in the same cycle as an increment wins.
+    // The count of beam b is {high, low} plus a pending carry into the high half, so the high
+    // half's add starts from a register. A clear wins over an increment in the same cycle and
+    // drops a pending carry.
     for (genvar b = 0; b < BEAMS; b++) begin : g_beam
         logic        cleared;
-        logic [31:0] value;
+        logic [16:0] low_sum;
+        logic [15:0] low;
+        logic [15:0] high;
+        logic        low_carry;
 
-        assign cleared = clear && clear_index == 5'(b);
+        assign cleared = clear_request && clear_request_index == 5'(b);
+        assign low_sum = {1'b0, low} + 17'(increment[b]);
 
-        rld_clock_gate u_count_gate (
+        // Low half
+        rld_clock_gate u_low_gate (
             .clk         (clk),
             .enable      (cleared || increment[b] != 3'd0),
             .test_enable (scan_en),
-            .gated_clk   (count_clk[b])
+            .gated_clk   (low_clk[b])
         );
 
-        always_ff @(posedge count_clk[b] or negedge rst_n) begin
+        always_ff @(posedge low_clk[b] or negedge rst_n) begin
             if (!rst_n) begin
-                value <= '0;
+                low <= '0;
             end else if (cleared) begin
-                value <= '0;
+                low <= '0;
             end else begin
-                value <= value + 32'(increment[b]);
+                low <= low_sum[15:0];
             end
         end
 
-        assign count[b] = value;
+        // Carry
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                low_carry <= 1'b0;
+            end else begin
+                low_carry <= low_sum[16] && !cleared;
+            end
+        end
+
+        // High half
+        rld_clock_gate u_high_gate (
+            .clk         (clk),
+            .enable      (cleared || low_carry),
+            .test_enable (scan_en),
+            .gated_clk   (high_clk[b])
+        );
+
+        always_ff @(posedge high_clk[b] or negedge rst_n) begin
+            if (!rst_n) begin
+                high <= '0;
+            end else if (cleared) begin
+                high <= '0;
+            end else begin
+                high <= high + 16'(low_carry);
+            end
+        end
+
+        assign count_low[b]  = low;
+        assign count_high[b] = high;
+        assign carry[b]      = low_carry;
+    end
+
+    // READ SAMPLE
+    // Both halves and the pending carry are taken on one edge, which gives the exact count.
+    rld_clock_gate u_sample_gate (
+        .clk         (clk),
+        .enable      (sample_request),
+        .test_enable (scan_en),
+        .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_low   <= '0;
+            sample_high  <= '0;
+            sample_carry <= 1'b0;
+        end else begin
+            sample_low   <= count_low[sample_request_index];
+            sample_high  <= count_high[sample_request_index];
+            sample_carry <= carry[sample_request_index];
+        end
     end
 
     // READ REGISTER
-    rld_clock_gate u_read_gate (
+    rld_clock_gate u_fold_gate (
         .clk         (clk),
-        .enable      (read_sample),
+        .enable      (fold_request),
         .test_enable (scan_en),
-        .gated_clk   (read_clk)
+        .gated_clk   (fold_clk)
     );
 
-    always_ff @(posedge read_clk or negedge rst_n) begin
+    always_ff @(posedge fold_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_value <= '0;
         end else begin
-            read_value <= count[read_index];
+            read_value <= {sample_high + 16'(sample_carry), sample_low};
         end
     end
 

@@ -13,7 +13,7 @@ module rld_top_event_counters (
     input  logic [4:0]  clear_index, // {slice, event}
     input  logic        read_sample,
     input  logic [4:0]  read_index,
-    output logic [15:0] read_value
+    output logic [15:0] read_value   // two edges after the sample request
 );
 
     localparam int COUNTERS = 24;
@@ -23,6 +23,26 @@ module rld_top_event_counters (
     logic [COUNTERS-1:0] count_clk;
     logic                read_clk;
     logic [15:0]         read_next;
+    logic                clear_request;
+    logic [4:0]          clear_request_index;
+    logic                sample_request;
+    logic [4:0]          sample_request_index;
+
+    // REQUESTS FROM THE REGISTER BLOCK
+    // Registered here, beside the gates that they enable, and acted on one cycle later.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_request        <= 1'b0;
+            clear_request_index  <= '0;
+            sample_request       <= 1'b0;
+            sample_request_index <= '0;
+        end else begin
+            clear_request        <= clear;
+            clear_request_index  <= clear_index;
+            sample_request       <= read_sample;
+            sample_request_index <= read_index;
+        end
+    end
 
     // EVENT REGISTER
     always_ff @(posedge clk or negedge rst_n) begin
@@ -45,7 +65,7 @@ module rld_top_event_counters (
         logic        cleared;
         logic [15:0] value;
 
-        assign cleared = clear && clear_index == 5'((i / 6) * 8 + i % 6);
+        assign cleared = clear_request && clear_request_index == 5'((i / 6) * 8 + i % 6);
 
         rld_clock_gate u_count_gate (
             .clk         (clk),
@@ -70,7 +90,7 @@ module rld_top_event_counters (
     // READ REGISTER
     rld_clock_gate u_read_gate (
         .clk         (clk),
-        .enable      (read_sample),
+        .enable      (sample_request),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
     );
@@ -78,7 +98,7 @@ module rld_top_event_counters (
     always_comb begin
         read_next = '0;
         for (int i = 0; i < COUNTERS; i++) begin
-            if (read_index == 5'((i / 6) * 8 + i % 6)) begin
+            if (sample_request_index == 5'((i / 6) * 8 + i % 6)) begin
                 read_next = count[i];
             end
         end

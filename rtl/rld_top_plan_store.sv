@@ -22,6 +22,8 @@ module rld_top_plan_store (
     output logic [31:0] read_data
 );
 
+    logic        access_pending;
+    logic        access_pending_write;
     logic        select_a;
     logic        select_b;
     logic        write;
@@ -35,9 +37,23 @@ module rld_top_plan_store (
     logic [31:0] read_data_a;
     logic [31:0] read_data_b;
 
+    // REGISTER ACCESS REQUEST
+    // Registered here, beside the write data gate, so that the gate's enable starts from a local
+    // flop. The request is dropped in its grant cycle, and the register block leaves its plan state
+    // on that grant.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            access_pending       <= 1'b0;
+            access_pending_write <= 1'b0;
+        end else begin
+            access_pending       <= access_request && !access_grant;
+            access_pending_write <= access_write;
+        end
+    end
+
     // PORT ARBITRATION
     // The slot read wins, and a register access waits for the next cycle.
-    assign access_grant = access_request && !slot_request;
+    assign access_grant = access_pending && !slot_request;
     assign plan_next    = slot_request ? slot_plan : shadow_plan;
 
     // SRAM INPUT REGISTERS
@@ -51,15 +67,15 @@ module rld_top_plan_store (
         end else begin
             select_a <= (slot_request || access_grant) && !plan_next;
             select_b <= (slot_request || access_grant) && plan_next;
-            write    <= access_grant && access_write;
-            read     <= slot_request || (access_grant && !access_write);
+            write    <= access_grant && access_pending_write;
+            read     <= slot_request || (access_grant && !access_pending_write);
             address  <= slot_request ? slot_index : access_index;
         end
     end
 
     rld_clock_gate u_write_data_gate (
         .clk         (clk),
-        .enable      (access_grant && access_write),
+        .enable      (access_grant && access_pending_write),
         .test_enable (scan_en),
         .gated_clk   (write_data_clk)
     );
@@ -100,7 +116,7 @@ module rld_top_plan_store (
             access_read_pipe <= '0;
         end else begin
             plan_pipe        <= {plan_pipe[1:0], plan_next};
-            access_read_pipe <= {access_read_pipe[1:0], access_grant && !access_write};
+            access_read_pipe <= {access_read_pipe[1:0], access_grant && !access_pending_write};
         end
     end
 

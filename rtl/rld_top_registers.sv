@@ -57,6 +57,8 @@ module rld_top_registers #(
         IDLE,
         DECODE,
         EXECUTE,
+        SETTLE,
+        ANSWER,
         PLAN,
         PLAN_READ
     } state_t;
@@ -94,6 +96,9 @@ module rld_top_registers #(
     logic        is_error;
 
     logic        write_now;
+    logic        slot_cycles_write;
+    logic        slots_per_sf_write;
+    logic        irq_enable_write;
     logic        slot_cycles_clk;
     logic        slots_per_sf_clk;
     logic        irq_enable_clk;
@@ -189,6 +194,8 @@ module rld_top_registers #(
     end
 
     // SEQUENCER
+    // A counter read is sampled from DECODE and its value is ready in ANSWER. A write whose
+    // request is registered beside its clock gate lands at the end of SETTLE, before the answer.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state     <= IDLE;
@@ -213,6 +220,12 @@ module rld_top_registers #(
                     end
                 end
                 EXECUTE: begin
+                    state <= SETTLE;
+                end
+                SETTLE: begin
+                    state <= ANSWER;
+                end
+                ANSWER: begin
                     state     <= IDLE;
                     ack       <= 1'b1;
                     error     <= is_error;
@@ -289,9 +302,23 @@ module rld_top_registers #(
     assign plan_data    = command_data;
 
     // CONFIGURATION
+    // Write requests are registered beside the gates and act one cycle later, while the held
+    // command data is still stable.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_cycles_write  <= 1'b0;
+            slots_per_sf_write <= 1'b0;
+            irq_enable_write   <= 1'b0;
+        end else begin
+            slot_cycles_write  <= write_now && is_slot_cycles;
+            slots_per_sf_write <= write_now && is_slots_per_sf;
+            irq_enable_write   <= write_now && is_irq_enable;
+        end
+    end
+
     rld_clock_gate u_slot_cycles_gate (
         .clk         (clk),
-        .enable      (write_now && is_slot_cycles),
+        .enable      (slot_cycles_write),
         .test_enable (scan_en),
         .gated_clk   (slot_cycles_clk)
     );
@@ -306,7 +333,7 @@ module rld_top_registers #(
 
     rld_clock_gate u_slots_per_sf_gate (
         .clk         (clk),
-        .enable      (write_now && is_slots_per_sf),
+        .enable      (slots_per_sf_write),
         .test_enable (scan_en),
         .gated_clk   (slots_per_sf_clk)
     );
@@ -321,7 +348,7 @@ module rld_top_registers #(
 
     rld_clock_gate u_irq_enable_gate (
         .clk         (clk),
-        .enable      (write_now && is_irq_enable),
+        .enable      (irq_enable_write),
         .test_enable (scan_en),
         .gated_clk   (irq_enable_clk)
     );

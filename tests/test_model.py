@@ -64,6 +64,7 @@ def test_first_decision_two_slots_later():
     assert release.port == 2 and release.share == 1
     assert release.decision == 1000 + 2 * 528 + rld.FIRST_DECISION
     assert release.beat_cycles == list(range(release.decision, release.decision + 9))
+    assert release.beat_cycles[0] + rld.PIN_LATENCY == 1000 + 2 * 528 + 26
 
 
 def test_shared_port_alternates():
