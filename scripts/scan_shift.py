@@ -12,7 +12,7 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 HAND_MODELS = ROOT / "scripts/scan_cells.v"
-CHAINS = {"rld_slice": 4, "rld_top": 6}
+CHAINS = {"rld_slice": 4, "rld_top": 7}
 
 # SHIFT MODE
 # Both clocks at 40 ns. pclk is offset so that the two domains never share an edge, as nothing
