@@ -6,7 +6,15 @@ with only the requirements and the plan. Each finding below is a failing case
 worked through the plan, its severity, the fix taken into the specification,
 and the testbench run or script that covers it. A second reading of the plan
 added the S cases, and writing the specification added the D cases, which
-change the architecture and were worked through the same way.
+change the architecture and were worked through the same way. The C cases
+come from the review of the closure change after runs top-09 and top-10
+(crossbar region, transit register, beam counters in two halves, registered
+clock-gate requests, a second top scan chain), read by one reviewer with only
+the requirements and the plan. The reviewer also worked the uncontended
+latency, two slices on a port, the credit loop with the beat one cycle later
+at the pins, the ready loop, a core reset mid-traffic, counter reads across
+the carry, an access meeting a clear one cycle later and the scan domains,
+and found no fault there.
 
 Bench runs are named by their plusargs (tb/README.rst lists them).
 
@@ -121,7 +129,7 @@ Bench runs are named by their plusargs (tb/README.rst lists them).
      - high
      - The top sends each slice the count `n` of slices on its port and its
        rank `r`, and a slice starts beats only in cycles whose slot count mod
-       `n` is `r`. No queue forms and every header keeps its latency of 6.
+       `n` is `r`. No queue forms and every header keeps its latency of 7.
      - `test=shared` (latency of every burst of both slices)
    * - S3
      - `SLOT_CYCLES` of 520 with 252-byte bursts on all carriers needs 528
@@ -161,3 +169,39 @@ Bench runs are named by their plusargs (tb/README.rst lists them).
      - The first decision is offset by the rank `r`, and 12 is a multiple of
        every `n`, so each slice starts in its own beat slot.
      - `test=shared`
+   * - C1
+     - The uncontended release latency rose to 7, but the interface still put
+       the first header on the pins at B + 25 + r and every beat six cycles
+       after its start, so a bench or a switch aligned to it sees every
+       header one cycle late.
+     - medium
+     - The interface and the plan give B + 26 + r and seven cycles
+       throughout, and the model's pin latency is 7.
+     - `test=shared` and `test=contention` (pin cycle of every timed burst),
+       `FIGURE release_latency_cycles`
+   * - C2
+     - The plan has seven scan chains but the interface listed
+       `scan_in[5:0]`, so a top built to it has no pins for chain 6 and a
+       shift simulation written from it never shifts that chain.
+     - medium
+     - The interface lists `scan_in[6:0]` and `scan_out[6:0]` with chains 4
+       and 6 on `clk_core` and 5 on `pclk`.
+     - Scan shift simulation through chains 0 to 6, chain check of the
+       floorplan script
+   * - C3
+     - The framer paragraph still said that the framer counts credits while
+       the crossbar paragraph puts the count with the arbiter. Two counts
+       would either never bind or bring back the long loop that the change
+       removes.
+     - low
+     - Only the arbiter's credit count gates beats. The framer tracks beams
+       and delivered bursts.
+     - `test=credits`
+   * - C4
+     - A clear that acts in the cycle in which the low half of a counter at
+       0x0000FFFF wraps leaves the carry pending, and the next read returns
+       0x00010000 in place of 0.
+     - low
+     - A clear zeroes both halves and drops a pending carry.
+     - Beam counter reads after clears in `test=beams`; the wrap itself needs
+       65,536 bursts of one beam and is not reached by any bench run

@@ -264,9 +264,9 @@ register, and the beat then reaches the framer in the east band. The
 credit count of a port stands with its arbiter, and only the credit pin
 register stands at the east edge.
 
-Framers. One register stage for each port that counts credits, tracks the
-beam of each source slice's open burst from its header, and signals a
-delivered burst at a last beat that is not truncated.
+Framers. One register stage for each port that tracks the beam of each
+source slice's open burst from its header and signals a delivered burst at a
+last beat that is not truncated. Only the arbiter's credit count gates beats.
 
 Beam counters. 32 counters of 32 bits in the centre strip. Each takes the sum
 of up to four increments a cycle, one from each port. The add is split in two
