@@ -493,7 +493,12 @@ Where requests meet
 - Bank read against bank write: reads win, and writes wait in a queue of 8
   words per bank. A release reads the two banks alternately, so each bank is
   free at least every other cycle. A full queue drops the burst whose word
-  could not be queued (`OVERRUN`).
+  could not be queued (`OVERRUN`). No west sequence can fill a queue,
+  conforming or not: a bank word takes two beats of one carrier, so in any
+  W cycles at most (W + `CARRIERS`) / 2 words arrive, and each bank is free
+  for writes in at least W / 2 of them. A queue therefore never holds more
+  than `CARRIERS` / 2 waiting words, and `OVERRUN` is never raised. The
+  event and its counter stay as a guard.
 - Descriptor read against descriptor write: reads win, and the descriptor
   write of a burst waits in a queue. The write lands before the release
   window of its slot opens.
