@@ -247,6 +247,113 @@ of the other three, and one set of slice budgets serves all four placements.
   APB, `pclk`, `presetn`, `clk_core` in the middle, `core_rst_n`, `irq` and
   the test ports. North and south pins are on Metal2 and Metal4 at 0.96 um.
 
+Crossbar region
+~~~~~~~~~~~~~~~
+
+A top path that carries the crossbar's logic can cross only part of the die
+in one `clk_core` cycle at the slow corner. We derive that length and place
+the crossbar to stay inside it. Measured figures come from the routed top of
+run top-10 and are read without derate. The clock row is the exception, since
+it measures the derate. The estimates of repeated wire were timed in OpenSTA
+on a chain of equal buffers with distributed wire at the best spacing, with
+the slow Liberty and the platform's wire RC. Their capacitance is scaled by
+1.12, as the flow scales it for the slow-corner extraction. A measured stage
+is a buffer and the wire it drives, with one or two sinks and a span over
+0.8 mm. It is timed from the buffer's input to its farthest sink and divided
+by the Manhattan span.
+
+.. list-table:: Wire reach at the slow corner
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - repeated wire, `sg13g2_buf_4` every 1.0 mm
+     - 0.63 ns/mm
+     - estimate, platform signal RC
+   * - repeated wire, `sg13g2_buf_8` every 0.7 to 1.0 mm
+     - 0.46 ns/mm (0.38 on Metal3 every 1.1 mm, 0.33 on Metal5 every
+       1.6 mm)
+     - estimate, platform signal RC, and for the layers their resistance with
+       the fitted capacitance
+   * - `sg13g2_buf_8` stages, median of 113
+     - 0.40 ns/mm
+     - top-10
+   * - `sg13g2_buf_2` stages, median of 243
+     - 0.73 ns/mm
+     - top-10
+   * - `net10997` and the `sg13g2_buf_2` ahead of it, 3.21 ns over a 1.99 mm
+       span (4.69 mm of wire)
+     - 1.61 ns/mm
+     - top-10
+   * - `sg13g2_sdfrbpq_1` clock to Q at 10 fF, setup at 0.3 ns data slew
+     - 0.32 ns, 0.44 ns
+     - slow Liberty
+   * - skew and clock derate less reconvergence, worst of the 256 crossbar
+       endpoints
+     - 0.47 ns
+     - top-10
+   * - crossbar logic, gates from `read_pointer` to `beat_data` on the worst
+       path
+     - 3.85 ns
+     - top-10
+
+We take the derate as the constraints set it: 5% late on the launch clock and
+the data path, 5% early on the capture clock, with the credit for their common
+tree. The clock row holds that and the skew together. With the 0.26 ns setup
+uncertainty, the wire budget of a register-to-register path is::
+
+    no logic         8.68 - 0.26 - 0.47 - 1.05 x 0.32 - 0.44 = 7.17 ns
+    crossbar logic   7.17 - 1.05 x 3.85 = 3.13 ns
+
+The longest wire is the budget over 1.05 times the delay per mm. Repeated with
+`sg13g2_buf_8` at the best spacing, one cycle carries 14.8 mm of span without
+logic and 6.5 mm with the crossbar's logic (estimates). The repair after
+global route does not repeat that well. At the rate of the worst repeated net
+of top-10 the same budgets carry 4.2 mm and 1.85 mm. We design to that rate,
+so a single-cycle path with the crossbar's logic must span at most about
+1.8 mm. A path without logic reaches farther than from the strip to the west
+or east edge.
+
+The logic figure is the worst FIFO read path of top-10 (`g_fifo[1].u_fifo` to
+`g_port[3].u_arbiter`) without its clock to Q, repeaters and wire. It holds
+the read pointer's fanout, the 8:1 read mux and the 4:1 AND-OR at the
+arbiter's output. Its gates drive the loads of a spread placement, so the
+figure errs high. With no wire load at all, the worst of these paths has
+2.4 ns of logic. In top-10 the FIFOs stood in the strip and the arbiters in
+the east band (cells centred at x = 1560 to 2130 um and 2510 to 2570 um), and
+this path spanned about 2 mm. It missed setup by 0.430 ns.
+
+The four FIFOs, the four port arbiters and the credit counts therefore stand
+in one placement region across the strip where it meets the band
+(flow/rld_top/floorplan.tcl, CROSSBAR REGION). The script finds the members by
+instance name and leaves out each FIFO's ready register and each credit pin
+register, which stand at the slice pins and at the east edge. The region spans
+the strip less a 40 um channel beside each slice for the feed registers and
+the vertical nets. It is centred on the band and sized so that its members
+fill 60% of it. In a trial placement it came to 460.48 x 835.38 um at
+(1439.68, 695.52) um and held 9,320 cells of 229,821 um2. Any two of its cells
+are then at most 1.30 mm apart, inside the 1.8 mm limit.
+
+Each port's transit register follows its crossbar output register and takes
+the run east to the framer. The 1.4 mm from the region's east side to the east
+pins is therefore covered by paths that carry at most the framer's own logic,
+and no path that reads a FIFO and arbitrates also runs down the band. The
+credit pin register reaches its count, and each FIFO its ready register beside
+the slice pin, through a small count or compare only. The FIFOs' write side
+crosses the slice edge and is held by the release output budget (Slice port
+budgets). No routed run has placed the crossbar in the region yet, so the
+limit is not yet confirmed there.
+
+The transit registers, framers, east output registers and credit pin
+registers stand in a second region, the east half of the band from 40 um
+past the strip to 40 um short of the east pins (EAST BAND). Each is a
+register stage with only wire ahead of it, so wirelength gives it no place of
+its own along its path, and in a placement without the region they spread
+from 800 to 3,260 um east, into the west band. The region stops short of the
+pins because the placer's port buffers stand there: with the region up to
+the core edge, buffering a port net stopped with RSZ-2008.
+
 Power grid
 ~~~~~~~~~~
 

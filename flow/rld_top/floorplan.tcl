@@ -86,6 +86,75 @@ foreach plan $plans {
     odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + 4 * $site}] [$box yMax]
 }
 
+# CROSSBAR REGION
+# The FIFO heads, the port arbiters' grant and the FIFOs' pop close a loop in one cycle, so the four
+# FIFOs, the four arbiters and the credit counts stand in one region across the strip where it meets
+# the band. The slice-facing registers stay out of it: each FIFO's ready register goes beside its slice
+# pin (feed_place.tcl) and each credit pin register to the east edge. The region leaves a channel
+# beside each slice for the feed registers and the vertical nets, and is sized for the members at
+# 60% of its area.
+set crossbar_channel [expr {40 * $dbu}]
+set crossbar_fill 0.60
+set crossbar_members {}
+set crossbar_area 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^(g_fifo\[\d\]\.u_fifo|g_port\[\d\]\.u_arbiter|g_port\[\d\]\.u_credit)/} $name]} continue
+    if {[regexp {/(ready|credit_q)(\$|$)} $name]} continue
+    lappend crossbar_members $inst
+    set master [$inst getMaster]
+    set crossbar_area [expr {$crossbar_area + double([$master getWidth]) * [$master getHeight]}]
+}
+if {![llength $crossbar_members]} {
+    utl::error FLW 45 "no crossbar FIFO or arbiter cells found"
+}
+set crossbar_west [expr {$strip_low + $crossbar_channel}]
+set crossbar_east [expr {$strip_high - $crossbar_channel}]
+set crossbar_height [expr {round($crossbar_area / $crossbar_fill / ($crossbar_east - $crossbar_west))}]
+set crossbar_height [expr {$crossbar_height - $crossbar_height % $row_height + $row_height}]
+set crossbar_south [expr {($band_low + $band_high - $crossbar_height) / 2}]
+set crossbar_south [expr {$crossbar_south - ($crossbar_south - [$core yMin]) % $row_height}]
+set crossbar_north [expr {$crossbar_south + $crossbar_height}]
+set crossbar_region [odb::dbRegion_create $block crossbar]
+$crossbar_region setRegionType INCLUSIVE
+odb::dbBox_create $crossbar_region $crossbar_west $crossbar_south $crossbar_east $crossbar_north
+set crossbar_group [odb::dbGroup_create $crossbar_region crossbar]
+foreach inst $crossbar_members {
+    $crossbar_group addInst $inst
+}
+puts [format "floorplan: crossbar region %.2f x %.2f um at (%.2f, %.2f) holds %d cells of %.0f um2" \
+    [expr {($crossbar_east - $crossbar_west) / double($dbu)}] [expr {$crossbar_height / double($dbu)}] \
+    [expr {$crossbar_west / double($dbu)}] [expr {$crossbar_south / double($dbu)}] \
+    [llength $crossbar_members] [expr {$crossbar_area / double($dbu) / $dbu}]]
+
+# EAST BAND
+# The transit registers, the framers, the east output registers and the credit pin registers stand in
+# the east half of the band, between the crossbar region and the east pins. Each is a register stage
+# with only wire before it, so wirelength alone gives it no place along its path, and in a trial
+# placement they spread from 800 to 3,260 um east, into the west band. The region stops short of the
+# pins, where the placer's port buffers must stand: with the region up to the core edge, buffering a
+# port net stopped with RSZ-2008 (wire step options empty).
+set east_members {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^g_port\[\d\]\.u_(transit|framer|east)/} $name] ||
+        [regexp {^g_port\[\d\]\.u_credit/credit_q(\$|$)} $name]} {
+        lappend east_members $inst
+    }
+}
+if {![llength $east_members]} {
+    utl::error FLW 46 "no east-band register found"
+}
+set east_region [odb::dbRegion_create $block east_band]
+$east_region setRegionType INCLUSIVE
+odb::dbBox_create $east_region [expr {$strip_high + $crossbar_channel}] $band_low \
+    [expr {[$core xMax] - $crossbar_channel}] $band_high
+set east_group [odb::dbGroup_create $east_region east_band]
+foreach inst $east_members {
+    $east_group addInst $inst
+}
+puts "floorplan: east band region holds [llength $east_members] cells"
+
 # PINS
 # West: the receive ports in the band, south slices' ports lowest. East: the output ports in the band,
 # each port's credit beside its data. North: superframe timing on the strip. South: clock, resets,
