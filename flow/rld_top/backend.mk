@@ -12,15 +12,12 @@ export GLOBAL_ROUTE_LAYER_CAPACITANCE = Metal2 0.170 Metal3 0.155 Metal4 0.131 M
 export SKIP_ANTENNA_REPAIR = 1
 # Repair after global route can put wire buffers where legalization, which searches 500 sites and 100
 # rows at most, finds no site (DPL-0036 on five wire buffers in run top-10, two in run top-07). The
-# search is widened to the size of a slice (1390 x 990 um). The flow erases the placement stage's
-# settings in later stages unless KEEP_VARS is set.
-# KEEP_VARS also keeps the platform's MATCH_CELL_FOOTPRINT, which the flow otherwise drops in these
-# stages and which would hold the repair after global route to cells of the same footprint. The
-# platform sets it after this file is read, so it is overridden.
-export KEEP_VARS = 1
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 1000}
-override export MATCH_CELL_FOOTPRINT = 0
+# global-route hooks widen the search to the size of a slice (1390 x 990 um).
+export BACKEND_LEGALIZE_ARGS = -max_displacement {1500 1000}
 export ANTENNA_CELL = sg13g2_antennanp
+# A sg13g2_sdfrbpq_1 data pin (0.226 um2 of gate) meets the cumulative ratio of 200 with about 220 um of
+# minimum-width wire, so a net that spans 400 um is at risk on any layer assignment.
+export LONG_NET_DIODE_SPAN = 400
 # The top's long nets change layers between global and detailed route: with a margin of 20, run top-09
 # found 121 antenna violations after its first detailed route and needed three more rounds.
 export ANTENNA_RATIO_MARGIN = 50

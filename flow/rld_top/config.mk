@@ -55,7 +55,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/rld_top/hold_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/rld_top/feed_place.tcl
-export SCAN_CHAINS = clk_core:4 pclk:5
+export SCAN_CHAINS = clk_core:4,6 pclk:5
 export SCAN_ORDER_TCL = $(PROJECT_ROOT)/flow/rld_top/feed_place.tcl
 
 # CLOCK TREE
@@ -65,6 +65,7 @@ export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export SRAM_CLOCK_EARLY = 0.7
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
+export REPAIR_SKIP_TEST_SETUP = 1
 export HOLD_SLACK_MARGIN = 0.03
 # Timing repair cloned a hand-instantiated clock gate (clone_1_u_beam_counters/...u_count_gate), so
 # gates are never cloned; the gates are dont-use, so the resizer neither picks nor sizes them.

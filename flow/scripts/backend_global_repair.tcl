@@ -16,7 +16,7 @@ puts [format "global route before repair: setup %.3f ns, hold %.3f ns, %d slew a
     [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 repair_design_helper
 global_route -start_incremental
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+detailed_placement {*}[env_var_or_empty BACKEND_LEGALIZE_ARGS]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
 
@@ -43,7 +43,7 @@ set_false_path -setup -from $test_controls
 if {[sta::worst_slack -max] < $::env(SETUP_SLACK_MARGIN) || [sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
     repair_timing_helper
     global_route -start_incremental
-    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+    detailed_placement {*}[env_var_or_empty BACKEND_LEGALIZE_ARGS]
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 }
 unset_path_exceptions -setup -from $test_controls

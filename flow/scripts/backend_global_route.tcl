@@ -37,6 +37,7 @@ foreach sram [$block getInsts] {
 
 proc add_diode {block master net x y} {
     set diode [odb::dbInst_create $block $master "edge_diode_$::edge_diodes"]
+    dict set ::diode_at [$net getName] $x,$y 1
     [$diode findITerm A] connect $net
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
@@ -48,6 +49,7 @@ proc add_diode {block master net x y} {
 # check sees both halves, because a hardened level's views carry no antenna figures. A diode beside
 # every gate on an input net protects it against whatever length the level above adds.
 set ::edge_diodes 0
+set ::diode_at {}
 set inputs 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
@@ -89,6 +91,45 @@ if {$partition_pins} {
     puts "edge diodes: [expr {$::edge_diodes - $before}] at the edges of hardened partitions ($partition_pins pins)"
 }
 
+# LONG NETS
+# A gate at the end of a long net of this level breaks the antenna rule once the detailed router takes
+# the net on other layers than global route foresaw, and each round of diodes after detailed routing
+# reruns the router (three rounds, about 40 minutes each, on run top-10). Each gate on a net whose pins
+# span more than LONG_NET_DIODE_SPAN um gets a diode beside it now. Unset, as at the slice, none do.
+if {[env_var_exists_and_non_empty LONG_NET_DIODE_SPAN]} {
+    set before $::edge_diodes
+    set long_nets 0
+    set span_limit [expr {$::env(LONG_NET_DIODE_SPAN) * [$block getDbUnitsPerMicron]}]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        if {[llength $xs] < 2} continue
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span <= $span_limit} continue
+        incr long_nets
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            if {[dict exists $::diode_at [$net getName] $x,$y]} continue
+            add_diode $block $diode_master $net $x $y
+        }
+    }
+    puts "edge diodes: [expr {$::edge_diodes - $before}] beside the gates of $long_nets nets longer than $::env(LONG_NET_DIODE_SPAN) um"
+}
+
 # SRAM WELL CLEARANCE
 # An SRAM's NWell reaches 0.225 um past its sides and a cell's 0.24 um past its own, and NW.b1 wants
 # 1.8 um of PWell between them, so no cell may start within 2.27 um of the SRAM's east and west sides,
@@ -122,6 +163,6 @@ foreach sram [$block getInsts] {
     }
 }
 
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+detailed_placement {*}[env_var_or_empty BACKEND_LEGALIZE_ARGS]
 check_placement -verbose
 global_connect

@@ -60,7 +60,24 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 puts "eco: [llength $upsized] clock leaf buffers upsized"
 report_slack repaired
-detailed_placement
+
+# LEGALIZATION
+# Only new and resized cells may move: every other cell is locked while they are legalized, so that
+# no routed neighbour is pushed onto wires that stay (run top-09's reroute stalled at 54 markers beside
+# upsized clock buffers whose neighbours had moved).
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement {*}[env_var_or_empty BACKEND_LEGALIZE_ARGS]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] cells held in place while the others were legalized"
 check_placement -verbose
 global_connect
 

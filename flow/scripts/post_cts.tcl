@@ -59,7 +59,17 @@ global_connect
 estimate_parasitics -placement
 
 # REPAIR
+# Where REPAIR_SKIP_TEST_SETUP is 1 (the top), setup from scan_en and test_mode is left out while the
+# repair runs: the flow's SDC times those pins at 8.68 ns, which neither mode needs, and the top's
+# test_mode paths to the APB read data held the repair at -2.4 ns for thousands of iterations.
+set skip_test_setup [expr {[info exists ::env(REPAIR_SKIP_TEST_SETUP)] && $::env(REPAIR_SKIP_TEST_SETUP)}]
+if {$skip_test_setup} {
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
 repair_timing_helper
+if {$skip_test_setup} {
+    unset_path_exceptions -setup -from [get_ports {scan_en test_mode}]
+}
 detailed_placement
 check_placement -verbose
 
