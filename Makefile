@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/backend.mk
 -include scripts/scan.mk
 -include scripts/timing.mk
+-include flow/handoff.mk
 
 # FUNCTION CHECKS
 lock:

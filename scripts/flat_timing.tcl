@@ -24,6 +24,12 @@ proc worst_path {label args} {
         [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
 
+# PARASITIC ANNOTATION
+# The timer lists every driver without parasitics, those without a net or a load among them (clock-tree
+# dummy loads, unused SRAM outputs). flat_load.tcl has already stopped on any other.
+report_parasitic_annotation -report_unannotated > $report
+note "Loaded nets without parasitics: [llength [unannotated_nets]]"
+
 # WHOLE DESIGN
 foreach {check side} {setup max hold min} {
     set failing 0
@@ -38,7 +44,7 @@ foreach {check side} {setup max hold min} {
 }
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $report
+    -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay max -group_path_count 30 -format end -digits 3 >> $report
