@@ -97,6 +97,9 @@ def main():
     if "rld_top" in levels:
         text += ["At the top alone each slice is its abstract, so the load at its clock pin is the view's estimate.",
                  "Flat, each slice is its netlist with its own parasitics.", ""]
+    if "flat" in levels:
+        text += ["Port registers face a slice's data and control pins through logic only, inside the slice or at the top.",
+                 ""]
     text += [table(["level", "corner", "clock", "sinks", "count", "min", "mean", "max", "spread"], sorted(rows)), ""]
     text += details + [""]
     text += [f"fail: {failure}" for failure in failures]

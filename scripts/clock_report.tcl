@@ -62,6 +62,7 @@ proc owner {name} {
 
 set sinks [dict create]
 set sinks_per_net [dict create]
+set register_clocks [dict create]
 foreach pin [all_registers -clock_pins] {
     set clock [clock_of $pin]
     set time [arrival $pin]
@@ -74,6 +75,7 @@ foreach pin [all_registers -clock_pins] {
     } else {
         dict lappend sinks [list $clock "[owner $name]registers"] [list $time $name]
         dict incr sinks_per_net [get_full_name [get_nets -of_objects $pin]]
+        dict set register_clocks [get_full_name [sta::Pin_instance $pin]] [list $clock $time $name]
     }
 }
 foreach instance [get_cells -quiet -filter "ref_name == rld_slice" *] {
@@ -95,11 +97,67 @@ if {$crowded > 64} {
     error "no clock tree: one clock net drives $crowded register clock pins"
 }
 
+# SLICE PORT REGISTERS
+# Read flat, the registers on each side of a slice's data and control pins, found by tracing from the
+# pin through logic only. The clock, reset and test pins are left out, as the slice registers none of them.
+# The slice port budgets see the difference between the two sides' mean arrival.
+set unregistered_ports {^(clk_core|rst_n|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\])$}
+
+proc registers_of {pins pattern} {
+    set found {}
+    foreach pin $pins {
+        set instance [get_full_name [sta::Pin_instance $pin]]
+        if {[string match $pattern $instance] && [dict exists $::register_clocks $instance]} {
+            dict set found $instance 1
+        }
+    }
+    return [dict keys $found]
+}
+
+set traced_pins [dict create]
+if {$flat} {
+    foreach slice $slices {
+        set traced 0
+        set inner {}
+        set outer {}
+        foreach pin [get_pins $slice/*] {
+            if {[regexp $unregistered_ports [get_name $pin]]} continue
+            incr traced
+            set ahead [get_fanout -from $pin -flat -endpoints_only -trace_arcs all]
+            set behind [get_fanin -to $pin -flat -startpoints_only -trace_arcs all]
+            if {[get_property $pin direction] eq "input"} {
+                lappend inner {*}[registers_of $ahead $slice/*]
+                lappend outer {*}[registers_of $behind *]
+            } else {
+                lappend inner {*}[registers_of $behind $slice/*]
+                lappend outer {*}[registers_of $ahead *]
+            }
+        }
+
+        # Registers of another slice met through a pin are not the top's.
+        set outer [lsearch -all -inline -not -regexp [lsort -unique $outer] {^u_slice\d+/}]
+        set inner [lsort -unique $inner]
+        dict set traced_pins $slice $traced
+        if {![llength $inner]} {
+            error "$slice: no port register found inside from its $traced data and control pins"
+        }
+        if {![llength $outer]} {
+            error "$slice: no top register drives or receives its $traced data and control pins"
+        }
+        foreach {side instances} [list "$slice port registers" $inner "$slice top port registers" $outer] {
+            foreach instance $instances {
+                lassign [dict get $register_clocks $instance] clock time name
+                dict lappend sinks [list $clock $side] [list $time $name]
+            }
+        }
+    }
+}
+
 # REPORT
 puts "Clock arrival at the sinks of $::env(CLOCK_LEVEL), $::env(CLOCK_SOURCE)"
 puts "corner $::env(CLOCK_CORNER), constraints [join $::env(CLOCK_SDC)]"
 puts ""
-puts [format "%-9s %-26s %6s %9s %9s %9s %9s" clock sinks count min mean max spread]
+puts [format "%-9s %-28s %6s %9s %9s %9s %9s" clock sinks count min mean max spread]
 set means [dict create]
 set listed [dict create]
 foreach key [lsort [dict keys $sinks]] {
@@ -113,7 +171,7 @@ foreach key [lsort [dict keys $sinks]] {
     dict set means $clock $kind $mean
     set first [lindex $values 0]
     set last [lindex $values end]
-    puts [format "%-9s %-26s %6d %9.3f %9.3f %9.3f %9.3f" $clock $kind [llength $values] $first $mean $last \
+    puts [format "%-9s %-28s %6d %9.3f %9.3f %9.3f %9.3f" $clock $kind [llength $values] $first $mean $last \
         [expr {$last - $first}]]
     puts [format "RESULT %s count %d min %.4f mean %.4f max %.4f sinks %s" $clock [llength $values] $first $mean $last \
         $kind]
@@ -135,6 +193,11 @@ dict for {clock kinds} $means {
         } elseif {[regexp {^(u_slice\d+) registers$} $kind -> instance]} {
             puts [format "%s: %s registers lead the top's registers' mean by %.3f ns" $clock $instance \
                 [expr {[dict get $kinds registers] - [dict get $kinds $kind]}]]
+        } elseif {[regexp {^(u_slice\d+) port registers$} $kind -> instance] \
+                      && [dict exists $kinds "$instance top port registers"]} {
+            puts [format "%s: %s port registers lead the top registers at its %d data and control pins by %.3f ns" \
+                $clock $instance [dict get $traced_pins $instance] \
+                [expr {[dict get $kinds "$instance top port registers"] - [dict get $kinds $kind]}]]
         }
     }
     if {[dict exists $listed $clock]} {

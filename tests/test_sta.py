@@ -15,14 +15,17 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 SLICE_PORTS = {"clk_core": "I", "rst_n": "I", "rx_valid": "I", "rel_valid": "O"}
 
 
-def slice_netlist(flops):
+def slice_netlist(flops, registered=True):
+    # Unregistered, the receive input passes through the slice to its release output, and the flops
+    # shift the reset instead.
+    released = "stage_last" if registered else "rx_in"
     cells = ["sg13g2_buf_8 clkbuf_0 (.A(clk_core), .X(clknet));",
              "sg13g2_buf_1 input1 (.A(rx_valid), .X(rx_in));",
-             "sg13g2_buf_1 output1 (.A(stage_last), .X(rel_valid));"]
+             f"sg13g2_buf_1 output1 (.A({released}), .X(rel_valid));"]
     nets = {"clk_core": ["P clk_core I", "I clkbuf_0:A I"], "clknet": ["I clkbuf_0:X O"],
             "rx_valid": ["P rx_valid I", "I input1:A I"], "rx_in": ["I input1:X O"],
             "rst_n": ["P rst_n I"], "rel_valid": ["I output1:X O", "P rel_valid O"]}
-    previous = "rx_in"
+    previous = "rx_in" if registered else "rst_n"
     for index in range(flops):
         name = f"stage{index}"
         output = "stage_last" if index == flops - 1 else name
@@ -32,7 +35,7 @@ def slice_netlist(flops):
         nets[previous].append(f"I {name}_reg:D I")
         nets[output] = [f"I {name}_reg:Q O"]
         previous = output
-    nets["stage_last"].append("I output1:A I")
+    nets[released].append("I output1:A I")
     wires = sorted(set(nets) - set(SLICE_PORTS))
     text = ["module rld_slice (clk_core, rst_n, rx_valid, rel_valid);",
             *(f" {'input' if way == 'I' else 'output'} {port};" for port, way in SLICE_PORTS.items()),
@@ -40,23 +43,33 @@ def slice_netlist(flops):
     return "\n".join(text), nets
 
 
-def top_netlist():
+def top_netlist(registered=True):
     cells = ["sg13g2_buf_8 clkbuf_top (.A(clk_core), .X(clk_top));",
              "sg13g2_dfrbpq_1 reset_reg (.CLK(clk_top), .D(core_rst_n), .RESET_B(1'b1), .Q(rst_q));"]
     nets = {"clk_core": ["P clk_core I", "I clkbuf_top:A I"], "clk_top": ["I clkbuf_top:X O", "I reset_reg:CLK I"],
             "core_rst_n": ["P core_rst_n I", "I reset_reg:D I"], "rst_q": ["I reset_reg:Q O"],
             "din": ["P din I"]}
     for index in range(4):
-        cells += [f"sg13g2_dfrbpq_1 feed{index}_reg (.CLK(clk_top), .D(din), .RESET_B(1'b1), .Q(feed{index}));",
-                  f"rld_slice u_slice{index} (.clk_core(clk_top), .rst_n(rst_q), .rx_valid(feed{index}), "
-                  f".rel_valid(rel{index}));",
-                  f"sg13g2_dfrbpq_1 out{index}_reg (.CLK(clk_top), .D(rel{index}), .RESET_B(1'b1), .Q(dout[{index}]));"]
-        nets["clk_top"] += [f"I feed{index}_reg:CLK I", f"I u_slice{index}:clk_core I", f"I out{index}_reg:CLK I"]
-        nets["din"].append(f"I feed{index}_reg:D I")
+        cells.append(f"rld_slice u_slice{index} (.clk_core(clk_top), .rst_n(rst_q), .rx_valid(feed{index}), "
+                     f".rel_valid(rel{index}));")
+        nets["clk_top"].append(f"I u_slice{index}:clk_core I")
         nets["rst_q"].append(f"I u_slice{index}:rst_n I")
-        nets[f"feed{index}"] = [f"I feed{index}_reg:Q O", f"I u_slice{index}:rx_valid I"]
-        nets[f"rel{index}"] = [f"I u_slice{index}:rel_valid O", f"I out{index}_reg:D I"]
-        nets[f"dout[{index}]"] = [f"I out{index}_reg:Q O", f"P dout[{index}] O"]
+
+        # Unregistered, buffers stand in for the feed and output registers.
+        if registered:
+            cells += [f"sg13g2_dfrbpq_1 feed{index}_reg (.CLK(clk_top), .D(din), .RESET_B(1'b1), .Q(feed{index}));",
+                      f"sg13g2_dfrbpq_1 out{index}_reg (.CLK(clk_top), .D(rel{index}), .RESET_B(1'b1), "
+                      f".Q(dout[{index}]));"]
+            nets["clk_top"] += [f"I feed{index}_reg:CLK I", f"I out{index}_reg:CLK I"]
+            feed, out = (f"feed{index}_reg:D", f"feed{index}_reg:Q"), (f"out{index}_reg:D", f"out{index}_reg:Q")
+        else:
+            cells += [f"sg13g2_buf_1 feed{index}_buf (.A(din), .X(feed{index}));",
+                      f"sg13g2_buf_1 out{index}_buf (.A(rel{index}), .X(dout[{index}]));"]
+            feed, out = (f"feed{index}_buf:A", f"feed{index}_buf:X"), (f"out{index}_buf:A", f"out{index}_buf:X")
+        nets["din"].append(f"I {feed[0]} I")
+        nets[f"feed{index}"] = [f"I {feed[1]} O", f"I u_slice{index}:rx_valid I"]
+        nets[f"rel{index}"] = [f"I u_slice{index}:rel_valid O", f"I {out[0]} I"]
+        nets[f"dout[{index}]"] = [f"I {out[1]} O", f"P dout[{index}] O"]
     wires = sorted(name for name in nets if name not in ("clk_core", "core_rst_n", "din") and not name.startswith("dout"))
     text = ["module rld_top (clk_core, core_rst_n, din, dout);", " input clk_core;", " input core_rst_n;",
             " input din;", " output [3:0] dout;", *(f" wire {wire};" for wire in wires),
@@ -110,9 +123,9 @@ set_output_delay -clock clk_core 1.0 [get_ports dout*]
 
 @pytest.fixture
 def design(tmp_path):
-    def build(flops=2, skip=(), top_sdc=TOP_SDC, slice_sdc=SLICE_SDC):
-        slice_text, slice_nets = slice_netlist(flops)
-        top_text, top_nets = top_netlist()
+    def build(flops=2, skip=(), top_sdc=TOP_SDC, slice_sdc=SLICE_SDC, slice_registered=True, top_registered=True):
+        slice_text, slice_nets = slice_netlist(flops, slice_registered)
+        top_text, top_nets = top_netlist(top_registered)
         top_ports = [("clk_core", "I"), ("core_rst_n", "I"), ("din", "I")] + [(f"dout[{i}]", "O") for i in range(4)]
         slice_folder = level(tmp_path / "slice", "rld_slice", slice_text,
                              spef("rld_slice", SLICE_PORTS.items(), slice_nets, skip))
@@ -325,6 +338,37 @@ def test_clock_report_reads_both_levels_flat(design):
         assert re.search(rf"^flat +slow +clk_core +u_slice{instance} registers +2 ", result.stdout, re.M)
         assert f"clk_core: u_slice{instance} registers lead the top's registers' mean by" in result.stdout
     assert result.stdout.splitlines()[-1] == "CLOCKS PASS"
+
+
+def test_flat_clock_report_gives_both_sides_of_the_slice_pins(design):
+    arguments, folder = design(flops=3)
+    result = run("clock_report.py", arguments, folder / "clocks", "--levels", "flat")
+    assert result.returncode == 0, result.stdout + result.stderr
+    for instance in range(4):
+        # stage0 takes rx_valid and stage2 drives rel_valid. The feed and output registers face them.
+        assert re.search(rf"^flat +slow +clk_core +u_slice{instance} port registers +2 ", result.stdout, re.M)
+        assert re.search(rf"^flat +slow +clk_core +u_slice{instance} top port registers +2 ", result.stdout, re.M)
+        assert re.search(rf"clk_core: u_slice{instance} port registers lead the top registers at its 2 data and "
+                         rf"control pins by -?\d+\.\d+ ns", result.stdout)
+    assert result.stdout.splitlines()[-1] == "CLOCKS PASS"
+
+
+def test_flat_clock_report_fails_without_slice_port_registers(design):
+    # Bad input: every slice passes rx_valid straight to rel_valid, so no register inside faces a pin.
+    arguments, folder = design(slice_registered=False)
+    result = run("clock_report.py", arguments, folder / "clocks", "--levels", "flat")
+    assert result.returncode == 1
+    assert "u_slice0: no port register found inside from its 2 data and control pins" in result.stdout
+    assert result.stdout.splitlines()[-1] == "CLOCKS FAIL"
+
+
+def test_flat_clock_report_fails_without_top_registers_at_the_slice_pins(design):
+    # Bad input: the top buffers din into every slice and its release output onto dout.
+    arguments, folder = design(top_registered=False)
+    result = run("clock_report.py", arguments, folder / "clocks", "--levels", "flat")
+    assert result.returncode == 1
+    assert "u_slice0: no top register drives or receives its 2 data and control pins" in result.stdout
+    assert result.stdout.splitlines()[-1] == "CLOCKS FAIL"
 
 
 def test_flat_clock_report_fails_without_a_tree(design):
