@@ -37,10 +37,11 @@ pytest:
 	python3 -m pytest -q tests
 
 # SIGN-OFF
-# Both levels from their RTL to GDS, the sign-off command on each, and the project's own checks on the
-# routed databases. Every part runs to its end, and the target fails if any part fails.
+# Both levels from their RTL to GDS, the top through its timing ECO, the sign-off command on each, and
+# the project's own checks on the final databases. Every part runs to its end, and the target fails if
+# any part fails.
 SIGNOFF_OUT := build/signoff
-signoff: slice-backend top-backend
+signoff: slice-backend top-eco-gds
 	status=0; \
 	signoff run signoff/rld_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rld_slice || status=1; \
 	signoff run signoff/rld_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rld_top || status=1; \

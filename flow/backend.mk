@@ -85,8 +85,7 @@ top-eco-gds: top-eco-final slice-gds
 	$(call backend_stage,rld_top,eco_gds,eco_final,$(TOP_ECO)/6_final.gds) --inputs flow/rld_top/backend.mk -- \
 		$(call eco_orfs,rld_top) do-gds
 
-# The ECO stage runs by hand for now (make top-eco-gds): on run top-09 its detailed route took as long
-# as the first one. Sign-off reads the top's back end as routed.
+# make signoff runs the ECO, and sign-off and the own checks read the top from the eco variant.
 
 # SLICE VIEWS
 # LEF and one Liberty file a corner from the routed slice, each corner in a session of its own, into a

@@ -20,9 +20,12 @@ stage_name = $(subst /,-,$(1))
 $(FLOW_BUILD)/%.odb:
 	@echo "$@ is missing: the flow has not built it"; exit 1
 
-scan_database = $(call stage_database,$(1),$(SCAN_STAGE))
-scan_netlist = $(SCAN_BUILD)/$(1)/$(call stage_name,$(SCAN_STAGE)).v
-scan_run = $(SCAN_BUILD)/$(1)/$(call stage_name,$(SCAN_STAGE))-$(SCAN_SIMULATOR)
+# Each level can be read from a stage of its own (the top's ECO variant against the slice's back end).
+SCAN_STAGE_rld_slice ?= $(SCAN_STAGE)
+SCAN_STAGE_rld_top ?= $(SCAN_STAGE)
+scan_database = $(call stage_database,$(1),$(SCAN_STAGE_$(1)))
+scan_netlist = $(SCAN_BUILD)/$(1)/$(call stage_name,$(SCAN_STAGE_$(1))).v
+scan_run = $(SCAN_BUILD)/$(1)/$(call stage_name,$(SCAN_STAGE_$(1)))-$(SCAN_SIMULATOR)
 scan_tools = scripts/scan_shift.py scripts/scan_cells.v
 
 # NETLISTS
@@ -52,4 +55,4 @@ scan-top: $(call scan_netlist,rld_top) $(call scan_netlist,rld_slice) $(scan_too
 
 # FOUR-STATE RESET CHECK
 xcheck-netlist: $(call scan_netlist,rld_top) $(call scan_netlist,rld_slice)
-	scripts/xcheck.sh --netlist $< --netlist $(word 2,$^) --out $(SCAN_BUILD)/xcheck-$(call stage_name,$(SCAN_STAGE))
+	scripts/xcheck.sh --netlist $< --netlist $(word 2,$^) --out $(SCAN_BUILD)/xcheck-$(call stage_name,$(SCAN_STAGE_rld_top))

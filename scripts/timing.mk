@@ -33,18 +33,23 @@ sta-reports:
 # Utilization, channels between the slices and the die outline of a level, with the rest of the
 # floorplan check, on any stage (the flow's own check reads the placed database).
 FLOORPLAN_STAGE ?= 6_final
+FLOORPLAN_STAGE_rld_slice ?= $(FLOORPLAN_STAGE)
+FLOORPLAN_STAGE_rld_top ?= $(FLOORPLAN_STAGE)
 
 .PHONY: floorplan-slice floorplan-top
 floorplan-slice floorplan-top: floorplan-%:
 	mkdir -p build/sta
 	set -o pipefail; openroad -python -no_splash -exit scripts/check_floorplan.py rld_$* \
-		$(call stage_database,rld_$*,$(FLOORPLAN_STAGE)) flow/rld_$*/config.mk \
-		| tee build/sta/floorplan-rld_$*-$(subst /,-,$(FLOORPLAN_STAGE)).log
+		$(call stage_database,rld_$*,$(FLOORPLAN_STAGE_rld_$*)) flow/rld_$*/config.mk \
+		| tee build/sta/floorplan-rld_$*-$(subst /,-,$(FLOORPLAN_STAGE_rld_$*)).log
 
 # OWN CHECKS
 # What sign-off does not check, on the routed databases of both levels. Every part runs to its end
 # when another fails, and the target fails when any part does.
 OWN_STAGE ?= 6_final
+# The top is read after its ECO, the slice from its back end.
+OWN_TOP_STAGE ?= eco/6_final
+OWN_SLICE_STAGE ?= $(OWN_STAGE)
 OWN_PARTS = flat-timing slice-budgets clock-report floorplan-slice floorplan-top scan-slice scan-top xcheck-netlist
 
 .PHONY: own-checks
@@ -52,8 +57,9 @@ own-checks:
 	@failed=""; \
 	for part in $(OWN_PARTS); do \
 		echo "== $$part"; \
-		$(MAKE) --no-print-directory $$part STA_STAGE=$(OWN_STAGE) STA_TOP_STAGE=$(OWN_STAGE) \
-			STA_SLICE_STAGE=$(OWN_STAGE) SCAN_STAGE=$(OWN_STAGE) FLOORPLAN_STAGE=$(OWN_STAGE) || failed="$$failed $$part"; \
+		$(MAKE) --no-print-directory $$part STA_TOP_STAGE=$(OWN_TOP_STAGE) STA_SLICE_STAGE=$(OWN_SLICE_STAGE) \
+			SCAN_STAGE_rld_top=$(OWN_TOP_STAGE) SCAN_STAGE_rld_slice=$(OWN_SLICE_STAGE) \
+			FLOORPLAN_STAGE_rld_top=$(OWN_TOP_STAGE) FLOORPLAN_STAGE_rld_slice=$(OWN_SLICE_STAGE) || failed="$$failed $$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"

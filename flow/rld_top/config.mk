@@ -55,6 +55,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/rld_top/hold_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/rld_top/feed_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/rld_top/release_regions.tcl
 export SCAN_CHAINS = clk_core:4,6 pclk:5
 export SCAN_ORDER_TCL = $(PROJECT_ROOT)/flow/rld_top/feed_place.tcl
 
