@@ -351,8 +351,15 @@ past the strip to 40 um short of the east pins (EAST BAND). Each is a
 register stage with only wire ahead of it, so wirelength gives it no place of
 its own along its path, and in a placement without the region they spread
 from 800 to 3,260 um east, into the west band. The region stops short of the
-pins because the placer's port buffers stand there: with the region up to
-the core edge, buffering a port net stopped with RSZ-2008.
+pins because the placer's port buffers stand there.
+
+Both regions steer global placement only. Legalization keeps every cell that
+is not a member out of a region, and the buffers that repair puts on
+`scan_en` and the resets after placement fall inside them, so the regions are
+released before the first legalization (flow/rld_top/release_regions.tcl) and
+the members then move only locally. The buffered `scan_en` net (7,322 pins)
+is held with the resets while the cells are placed, because buffering it
+across the regions stopped the placer with RSZ-2008.
 
 Power grid
 ~~~~~~~~~~
