@@ -178,6 +178,14 @@ antenna deck).
      - 0
      - 0
      - 715,041 (52.7%)
+   * - slice-11
+     - sign-off, passed (rebuilt on changed hooks, same views)
+     - +0.14
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 715,041 (52.7%)
    * - top-09
      - routed, sign-off without bench
      - -0.189

@@ -1,5 +1,5 @@
 name,figure,value
-rld_slice,bench_release_latency_cycles,6
+rld_slice,bench_release_latency_cycles,7
 rld_slice,bench_rx_gbps,14.747
 rld_slice,cell_area_um2,365348
 rld_slice,core_area_um2,1.35626e+06
