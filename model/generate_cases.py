@@ -389,6 +389,10 @@ def case_errors():
             case.burst(slice_index, bit % 8, begin(27 + 2 * (bit // 8)) + 10 * (bit % 8) + slice_index, 2,
                        reserved=1 << bit)
 
+    # no slot in progress yet on the other slices, so that every INACTIVE counter has a count to clear
+    for slice_index in (0, 1, 3):
+        case.burst(slice_index, 4 + slice_index, first - 190 + 20 * slice_index, 3)
+
     # counters and interrupts
     quiet = begin(32)
     case.apb.append(ApbAction(quiet, "irq"))
@@ -406,6 +410,11 @@ def case_errors():
     case.write(quiet, rld.events_address(0, rld.CRC_ERR), 0xFFFF)
     case.read(quiet, rld.events_address(0, rld.CRC_ERR))
     case.read(quiet, rld.events_address(2, rld.CRC_ERR))
+    for slice_index in range(rld.SLICES):
+        for event in (rld.LEN_ERR, rld.CRC_ERR, rld.INACTIVE):
+            if (slice_index, event) != (0, rld.CRC_ERR):
+                case.write(quiet, rld.events_address(slice_index, event), 0x100 * slice_index + event)
+                case.read(quiet, rld.events_address(slice_index, event))
     case.frames(first, slots, 0x1000)
     case.end(case.finish() + 20)
     return case
@@ -775,6 +784,8 @@ def case_contention():
         case.full_slot(slice_index, restart(11), lengths=[64, 0, 0, 64, 0, 64, 0, 30])
     done = restart(16)
     closing_reads(case, done, beams=range(1, 9))
+    case.write(done, rld.events_address(1, rld.LATE_DROP), 0)
+    case.read(done, rld.events_address(1, rld.LATE_DROP))
     case.frames(restart(12), slots, 21)
     case.end(case.finish() + 20)
     return case
