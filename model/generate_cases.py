@@ -470,8 +470,21 @@ def case_idle():
     for index in range(2, 6):
         case.burst(2, index, final(index) + 30, 30)
     case.burst(0, 3, final(5) + 40, 33)
-    done = final(10)
-    closing_reads(case, done, slices=(0, 1), events=(rld.CRC_ERR, rld.LATE_DROP), beams=range(0, 32, 3))
+
+    # sequences 308 to 325 in slots of two cycles, then one cycle from 326 but three for 346 (row 26),
+    # which takes a one-word burst on every slice. The release falls behind by half a slot a cycle and
+    # fetches row 26 of 346 about 24 slots late, before the start of 378 clears it, so every slice
+    # must count the burst as LATE_DROP once.
+    cycle = final(8)
+    for number in range(80):
+        case.strobe(cycle, 0x600 + number)
+        if number == 38:
+            for slice_index in range(rld.SLICES):
+                case.burst(slice_index, 6, cycle, 1)
+        cycle += 2 if number < 18 else 3 if number == 38 else 1
+    case.strobe(cycle + 200, 0x700)
+    done = cycle + 200 + 528 * 3
+    closing_reads(case, done, events=(rld.CRC_ERR, rld.LATE_DROP), beams=range(0, 32, 3))
     case.end(case.finish() + 20)
     return case
 
