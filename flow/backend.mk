@@ -13,9 +13,6 @@ backend_results = $(call flow_work,$(1))/results/$(FLOW_PLATFORM)/$(1)/$(BACKEND
 backend_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call backend_config,$(1)) \
 	WORK_HOME=$(CURDIR)/$(call flow_work,$(1)) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(BACKEND_CORES_$(1)) \
 	FLOW_VARIANT=$(BACKEND_VARIANT)
-eco_results = $(call flow_work,$(1))/results/$(FLOW_PLATFORM)/$(1)/eco
-eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call backend_config,$(1)) \
-	WORK_HOME=$(CURDIR)/$(call flow_work,$(1)) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(BACKEND_CORES_$(1)) FLOW_VARIANT=eco
 # $(1) level, $(2) stamp, $(3) stamp of the stage before, $(4) database or file the stage leaves
 backend_stage = python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,$(1))/$(2).stamp \
 	--previous $(call flow_work,$(1))/$(3).stamp --output $(4) --settings NUM_CORES=$(BACKEND_CORES_$(1))
@@ -65,27 +62,40 @@ top-gds: slice-gds
 # TOP TIMING ECO
 # The routed top's last setup, hold, slew and capacitance misses are repaired on its extracted
 # database, and only the nets of changed cells are routed again (flow/scripts/eco.tcl). Fill, the
-# final report and the GDS then run as the flow's own steps in the eco variant.
-TOP_ECO = $(call eco_results,rld_top)
+# final report and the GDS then run as the flow's own steps in the round's variant. The rerouted nets
+# move timing again once extracted (run top-11: +0.121 ns of setup estimated, -0.162 ns extracted), so a
+# second round repairs the first round's result.
 TOP_BACKEND = $(call backend_results,rld_top)
-.PHONY: top-eco top-eco-final top-eco-gds
-top-eco: top-final
-	$(call backend_stage,rld_top,eco,final,$(TOP_ECO)/5_route.odb) --inputs flow/rld_top/backend.mk $(FLOW_SCRIPTS)/eco.tcl -- \
-		sh -c 'mkdir -p $(TOP_ECO) && \
-			cp $(TOP_BACKEND)/6_final.odb $(TOP_BACKEND)/6_final_slow.spef $(TOP_BACKEND)/6_final_fast.spef $(TOP_ECO)/ && \
-			cp $(TOP_BACKEND)/6_final.sdc $(TOP_ECO)/6_final.sdc && cp $(TOP_BACKEND)/6_final.sdc $(TOP_ECO)/5_route.sdc && \
-			$(call eco_orfs,rld_top) run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
+eco_round_results = $(call flow_work,rld_top)/results/$(FLOW_PLATFORM)/rld_top/$(1)
+eco_round_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call backend_config,rld_top) \
+	WORK_HOME=$(CURDIR)/$(call flow_work,rld_top) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(BACKEND_CORES_rld_top) FLOW_VARIANT=$(1)
 
-top-eco-final: top-eco
-	$(call backend_stage,rld_top,eco_final,eco,$(TOP_ECO)/6_final.odb) \
-		--inputs $(FLOW_SCRIPTS)/backend_final_report.tcl constraints/rld_top_func.sdc -- \
-		$(call eco_orfs,rld_top) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# $(1) target and variant (eco, eco2), $(2) target before, $(3) its stamp, $(4) its results
+define eco_round
+.PHONY: top-$(1) top-$(1)-final top-$(1)-gds
+top-$(1): $(2)
+	$$(call backend_stage,rld_top,$(1),$(3),$$(call eco_round_results,$(1))/5_route.odb) \
+		--inputs flow/rld_top/backend.mk $$(FLOW_SCRIPTS)/eco.tcl -- \
+		sh -c 'mkdir -p $$(call eco_round_results,$(1)) && \
+			cp $(4)/6_final.odb $(4)/6_final_slow.spef $(4)/6_final_fast.spef $$(call eco_round_results,$(1))/ && \
+			cp $(4)/6_final.sdc $$(call eco_round_results,$(1))/6_final.sdc && \
+			cp $(4)/6_final.sdc $$(call eco_round_results,$(1))/5_route.sdc && \
+			$$(call eco_round_orfs,$(1)) run RUN_SCRIPT=$$(CURDIR)/$$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
 
-top-eco-gds: top-eco-final slice-gds
-	$(call backend_stage,rld_top,eco_gds,eco_final,$(TOP_ECO)/6_final.gds) --inputs flow/rld_top/backend.mk -- \
-		$(call eco_orfs,rld_top) do-gds
+top-$(1)-final: top-$(1)
+	$$(call backend_stage,rld_top,$(1)_final,$(1),$$(call eco_round_results,$(1))/6_final.odb) \
+		--inputs $$(FLOW_SCRIPTS)/backend_final_report.tcl constraints/rld_top_func.sdc -- \
+		$$(call eco_round_orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-# make signoff runs the ECO, and sign-off and the own checks read the top from the eco variant.
+top-$(1)-gds: top-$(1)-final slice-gds
+	$$(call backend_stage,rld_top,$(1)_gds,$(1)_final,$$(call eco_round_results,$(1))/6_final.gds) \
+		--inputs flow/rld_top/backend.mk -- $$(call eco_round_orfs,$(1)) do-gds
+endef
+
+$(eval $(call eco_round,eco,top-final,final,$(TOP_BACKEND)))
+$(eval $(call eco_round,eco2,top-eco-final,eco_final,$(call eco_round_results,eco)))
+
+# make signoff runs both ECO rounds, and sign-off and the own checks read the top from the eco2 variant.
 
 # SLICE VIEWS
 # LEF and one Liberty file a corner from the routed slice, each corner in a session of its own, into a
