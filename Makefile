@@ -41,7 +41,7 @@ pytest:
 # the project's own checks on the final databases. Every part runs to its end, and the target fails if
 # any part fails.
 SIGNOFF_OUT := build/signoff
-signoff: slice-backend top-eco2-gds
+signoff: slice-backend top-eco-gds
 	status=0; \
 	signoff run signoff/rld_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rld_slice || status=1; \
 	signoff run signoff/rld_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rld_top || status=1; \
