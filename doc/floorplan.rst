@@ -342,8 +342,9 @@ and no path that reads a FIFO and arbitrates also runs down the band. The
 credit pin register reaches its count, and each FIFO its ready register beside
 the slice pin, through a small count or compare only. The FIFOs' write side
 crosses the slice edge and is held by the release output budget (Slice port
-budgets). No routed run has placed the crossbar in the region yet, so the
-limit is not yet confirmed there.
+budgets). In run top-11, routed with the region and its ECO, no crossbar
+path is among the 30 worst setup endpoints of flat timing at the slow corner,
+the 30th of which has +0.25 ns (record checks-04).
 
 The transit registers, framers, east output registers and credit pin
 registers stand in a second region, the east half of the band from 40 um

@@ -12,8 +12,8 @@ core.
 
 The project's own checks on routed databases have records of their own:
 flat-02 (flat timing, slice budgets, clocks), scan-02 (scan shift),
-checks-02 (every part of `make own-checks`) and antenna-01 (the stricter
-antenna deck).
+checks-02 to checks-04 (every part of `make own-checks`) and antenna-01
+(the stricter antenna deck, no longer a part).
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,19 @@ antenna deck).
      - 0
      - 0 (router)
      - 6,398,608 (87%)
+   * - top-11
+     - sign-off before the ECO, failed (open slack, clocks, electrical)
+     - -0.469
+     - -4.059
+     - -0.023
+     - 0
+     - 0 (router)
+     - 6,442,393 (88%)
+   * - top-11 ECO
+     - sign-off after the ECO, failed (slack, clocks, electrical)
+     - -0.162
+     - -0.189
+     - -0.087
+     - 0
+     - 0 (router)
+     - 6,443,823 (88%)
