@@ -508,6 +508,10 @@ stitched by location after a first global placement. The slice has four chains
 of `clk_core` flops, each covering a quarter of the core along the pin edge and
 snaking away from the pins and back in eight stripes, so both of its ends are
 near the pins. In the top, chains 0 to 3 run from the south pins through the
-four slices as the RTL wires them, chain 4 holds the top's own `clk_core`
-flops and chain 5 its `pclk` flops. No chain ends on a synchronizer's first
-stage. scripts/check_floorplan.py traces every chain on the placed database.
+four slices as the RTL wires them (3,420 flops each), chains 4 and 6 split
+the top's own `clk_core` flops in two bands across the die (3,546 and 3,545
+in run top-11), and chain 5 holds its `pclk` flops (95). In one chain the
+top's 7,091 `clk_core` flops would set the shift time alone. No chain ends on
+a synchronizer's first stage. scripts/check_floorplan.py traces every chain on
+the placed database and fails when two chains of one domain differ by more
+than 5%.

@@ -6,35 +6,49 @@ slice `rld_slice` is routed once and placed four times in `rld_top`, which
 holds the hopping plans, the slot timer, the crossbar, the framers and the
 register block, and routes to the die edge.
 
-The slice is signed off (run slice-10). The top is routed to GDS on the
-routed slice but is not signed off: run top-10 misses setup by 0.430 ns at
-the slow corner and hold by 0.004 ns at the fast corner, and slew,
-capacitance, clock-pin slew and one antenna net are open. The views below are
-of runs slice-10 and top-10. The top of run top-10 predates the transit
-register after the crossbar and the seventh scan chain of Kyushu-RLD design
-plan (Release latency, Clocks and modes), so its views are replaced when the
-top is built again.
+The slice is signed off (run slice-11, whose views are byte for byte those of
+run slice-10). The top is run top-11. Against run top-10 it adds the transit
+register after the crossbar, which sets the release latency at 7 cycles, and
+a seventh scan chain (Kyushu-RLD design plan, Release latency and Clocks and
+modes). Its crossbar and east-band registers stand in placement regions of
+their own (Kyushu-RLD floorplan, Crossbar region).
 
-Figures that rest on an abstract are marked as estimates.
+After the detailed route a timing ECO repairs the routed database and routes
+again only the nets of the cells it changed (`make top-eco-gds`). Sign-off,
+the own checks and the hand-off read the ECO'd top. A second round (`make
+top-eco2-gds`) repairs the first round's extracted result. It is run by hand
+only, because its detailed route in run top-11 still stood at 22 to 36
+markers beside the west slices' pins after seven iterations and was stopped.
+
+The top is not signed off. The full sign-off run of run top-11 after its ECO
+passes 26 checks, DRC and LVS of the whole die among them, and finds no net
+over an antenna rule. It misses setup by 0.162 ns at the slow corner (2
+endpoints, the beam counters' read sample) and hold by 0.087 ns at the fast
+corner (3 endpoints in the beam counters), and slew, capacitance and
+clock-pin slew are open. Before its ECO the top missed setup by 0.469 ns and
+hold by 0.023 ns.
+
+Figures that rest on an abstract are marked as estimates. Top figures of run
+top-11 are those of the top after its ECO unless marked otherwise.
 
 Views
 -----
 
 `make handoff` writes every view into build/handoff from the final
-databases that `make signoff` leaves. It builds no database, and it fails on
-a missing input, on one older than its database, and on a constraint that
-finds nothing in the database, because the constraints then belong to
-another build. The top's constraints already name `scan_in[6]` of the
-seven-chain top, so the top of run top-10 fails that step, and its other
-views are still written. The top's input is named
-by `HANDOFF_TOP_FINAL`, which defaults to the ECO'd top. Until the ECO stage
-is part of `make signoff` we pass the back end's top::
+databases that `make signoff` leaves, the slice's back end and the ECO'd top.
+It builds no database, and it fails on a missing input, on one older than its
+database, and on a constraint that finds nothing in the database, because the
+constraints then belong to another build. The top's input is named by
+`HANDOFF_TOP_FINAL`, which defaults to
+build/flow/rld_top/results/ihp-sg13g2/rld_top/eco/6_final. Another top is
+named by its path without the suffix, for example the top before its ECO::
 
     make handoff HANDOFF_TOP_FINAL=build/flow/rld_top/results/ihp-sg13g2/rld_top/backend/6_final
 
 The three parts (`handoff-slice`, `handoff-top`, `handoff-flat`) can also run
 alone. Each level's folder holds a sources.txt with the commit and the input
-files it was written from.
+files it was written from. The hand-off has not yet been written from the
+databases of run top-11.
 
 .. list-table::
    :header-rows: 1
@@ -48,73 +62,73 @@ files it was written from.
      - LEF abstract
      - rld_slice/rld_slice.lef
      - `make slice-views`
-     - slice-10
+     - slice-11
    * - rld_slice
      - Liberty, slow, typical and fast
      - rld_slice/rld_slice_slow.lib, _typ.lib, _fast.lib
      - `make slice-views`
-     - slice-10
+     - slice-11
    * - rld_slice
      - GDS
      - rld_slice/rld_slice.gds
      - `make slice-gds`
-     - slice-10
+     - slice-11
    * - rld_slice
      - netlist
      - rld_slice/rld_slice.v
      - `make handoff`
-     - slice-10
+     - slice-11
    * - rld_slice
      - SPEF, slow, typical and fast
      - rld_slice/rld_slice_slow.spef, _typ.spef, _fast.spef
      - `make slice-final`
-     - slice-10
+     - slice-11
    * - rld_slice
      - SDC, functional and shift
      - rld_slice/rld_slice_func.sdc, _shift.sdc
      - `make handoff`
-     - slice-10
+     - slice-11
    * - rld_top
      - GDS with the four slices merged
      - rld_top/rld_top.gds
-     - `make top-gds`
-     - top-10 on slice-10
+     - `make top-eco-gds`
+     - top-11 after its ECO, on slice-11
    * - rld_top
      - LEF abstract of the die
      - rld_top/rld_top.lef
      - `make handoff`
-     - top-10
+     - top-11 after its ECO
    * - rld_top
      - Liberty timing model, slow, typical and fast
      - rld_top/rld_top_slow.lib, _typ.lib, _fast.lib
      - `make handoff`
-     - top-10 on slice-10's Liberty (estimate)
+     - top-11 after its ECO, on slice-11's Liberty (estimate)
    * - rld_top
      - netlist
      - rld_top/rld_top.v
      - `make handoff`
-     - top-10
+     - top-11 after its ECO
    * - rld_top
      - SPEF, slow, typical and fast
      - rld_top/rld_top_slow.spef, _typ.spef, _fast.spef
-     - `make top-final`
-     - top-10
+     - `make top-eco-final`
+     - top-11 after its ECO
    * - rld_top
      - SDC, functional and shift
      - rld_top/rld_top_func.sdc, _shift.sdc
      - `make handoff`
-     - top-10
+     - top-11 after its ECO
    * - flat
      - timing of both levels together, each mode at each corner, with the
        five worst paths of every path group and the worst 30 endpoints
      - flat/timing/MODE-CORNER.rpt, flat/timing/summary.txt
      - `make handoff`
-     - slice-10 and top-10
+     - slice-11 and top-11 after its ECO
    * - flat
      - slice port budgets in the four placements
      - flat/budgets/summary.txt
      - `make handoff`
-     - slice-10 and top-10
+     - slice-11 and top-11 after its ECO
 
 Notes on the views:
 
@@ -124,7 +138,7 @@ Notes on the views:
   The top's SDC drives every input, its clocks too, with `sg13g2_buf_4`, and
   that driver would add 0.08 ns to every arc of the top's fast model.
 - The netlists are written from the final databases. They hold every cell of
-  the layout: the antenna diodes (125 in the slice, 3,139 in the top), which
+  the layout: the antenna diodes (125 in the slice, 7,204 in the top), which
   some nets of the SPEF files run through, fill and tie cells. The flow's own
   6_final.v leaves the diodes out. Neither netlist has supply pins.
 - Each SDC is the sign-off constraints of its mode, read on the final
@@ -132,16 +146,16 @@ Notes on the views:
   plain SDC. A port budget then counts from the clock pin of the register
   nearest the mean clock arrival, which the file names, so each SDC belongs
   with the netlist of its own level. Read back with that netlist and the
-  slow SPEF, each functional SDC gives the slow-corner slack of its level's
-  sign-off run.
+  slow SPEF, each functional SDC gave the slow-corner slack of its level's
+  sign-off run in the hand-off of runs slice-10 and top-10.
 - The SPEF names of both levels are flat names that hold slashes, and the
   files use the slash as their divider. Read under an instance path (the
   slice's file once for each of the four slices), every slash in a name must
   be escaped first, as the flat timing scripts do for their own copies.
 - The flat reports begin with the timer's annotation report. Only drivers
   without a net or without a load are unannotated (clock-tree dummy loads,
-  unused SRAM outputs, `paddr[1:0]`), and the session stops on any loaded net
-  without parasitics.
+  unused SRAM outputs, `paddr[1:0]` in the hand-off of run top-10), and the
+  session stops on any loaded net without parasitics.
 
 Slice pins
 ----------
@@ -231,7 +245,7 @@ pin group nearest the band, 361.62 um from it.
      - 640.08 to 548.10
      - 420.84 to 372.96
 
-The top's own pins, from its abstract:
+The top's own pins in run top-11:
 
 .. list-table::
    :header-rows: 1
@@ -254,9 +268,9 @@ The top's own pins, from its abstract:
      - Metal2 and Metal4, 0.96 um
      - x 1654.08 to 1684.80
    * - south
-     - APB, `pclk`, `presetn`, `clk_core`, `core_rst_n`, `irq`, scan, 100
+     - APB, `pclk`, `presetn`, `clk_core`, `core_rst_n`, `irq`, scan, 102
      - Metal2 and Metal4, 0.96 um
-     - x 1622.40 to 1717.44
+     - x 1621.44 to 1718.40
 
 Slice port budgets
 ------------------
@@ -293,10 +307,13 @@ by far.
 
 We measured the margin against these budgets in each placement on both
 routed levels with their extracted parasitics, in both modes at the slow and
-fast corners (run checks-03, on runs slice-10 and top-10). Every pin holds its
-budget.
+fast corners, on run slice-11 and the ECO'd top of run top-11 (make
+own-checks). Every pin holds its budget but one. `u_slice1/rel_data[9]` is
+short of its output hold budget by 0.004 ns at the slow corner, while the
+flat hold of every path through that slice's output pins is +0.332 ns or
+more.
 
-.. list-table:: Worst margin in each placement (ns), run checks-03
+.. list-table:: Worst margin in each placement (ns), runs slice-11 and top-11
    :header-rows: 1
 
    * - instance
@@ -305,30 +322,32 @@ budget.
      - test setup
      - test hold
    * - `u_slice0`
-     - +2.918 (`rel_valid`)
-     - +0.251 (`slot_index[3]`)
-     - +0.948 (`scan_in[0]`)
-     - +0.353 (`scan_in[3]`)
+     - +2.543 (`rel_valid`)
+     - +0.160 (`slot_index[3]`)
+     - +1.149 (`scan_in[3]`)
+     - +0.300 (`scan_in[0]`)
    * - `u_slice1`
-     - +2.280 (`rel_valid`)
-     - +0.255 (`slot_index[6]`)
-     - +2.948 (`scan_in[0]`)
-     - +0.862 (`scan_in[2]`)
+     - +2.593 (`rel_valid`)
+     - -0.004 (`rel_data[9]`)
+     - +2.256 (`scan_in[1]`)
+     - +1.021 (`scan_in[3]`)
    * - `u_slice2`
-     - +0.534 (`rel_valid`)
-     - +0.283 (`ev_inactive`)
-     - +2.423 (`scan_in[1]`)
-     - +0.936 (`scan_in[3]`)
+     - +2.468 (`rel_valid`)
+     - +0.292 (`sf_number[11]`)
+     - +2.433 (`scan_in[1]`)
+     - +0.911 (`scan_in[3]`)
    * - `u_slice3`
-     - +0.508 (`rel_valid`)
-     - +0.253 (`sf_number[3]`)
-     - +1.900 (`scan_out[3]`)
-     - +0.563 (`scan_out[1]`)
+     - +2.496 (`rel_valid`)
+     - +0.291 (`slot_index[3]`)
+     - +1.955 (`scan_out[0]`)
+     - +0.509 (`scan_out[1]`)
 
-The east slices' `rel_valid` has the least setup margin, because its path
-runs the farthest into the crossbar FIFOs. No path inside or across a slice
-fails flat (worst +0.132 ns setup and +0.059 ns hold inside a slice, +0.893 ns
-and +0.312 ns across its pins, run checks-03).
+With the crossbar FIFOs in their region at the band, the east slices'
+`rel_valid` holds about 2.5 ns of setup margin, against 0.51 and 0.53 ns in
+run top-10, where the FIFOs stood in the strip (run checks-03). No path
+inside or across a slice fails flat. The worst inside a slice is +0.153 ns
+setup and +0.070 ns hold, across its pins +1.507 ns setup (`scan_in[2]` into
+`u_slice0`) and +0.246 ns hold.
 
 Clocks
 ------
@@ -350,47 +369,62 @@ path of that pin.
      - 1.847
      - 1.146
      - 0.756
-     - slice-10
+     - slice-11
    * - slice alone: spread of its registers
      - 0.357
      - not measured
      - 0.149
-     - checks-03
+     - slice-11
    * - slice alone: skew at its 189 port registers
      - 0.216
      - 0.136
      - 0.085
-     - slice-10
+     - slice-11
    * - top: arrival at the four slice clock pins (estimate)
-     - 1.782 to 1.842
+     - 1.912 to 2.242
      - not measured
-     - 0.752 to 0.789
-     - checks-03
+     - 0.822 to 0.954
+     - top-11
    * - flat: mean arrival at each slice's registers
-     - 3.510 to 3.607
+     - 3.616 to 3.940
      - not measured
-     - 1.466 to 1.520
-     - checks-03
+     - 1.531 to 1.662
+     - top-11
+   * - flat: mean arrival at each slice's 181 port registers
+     - 3.563 to 3.887
+     - not measured
+     - 1.512 to 1.642
+     - top-11
+   * - flat: mean arrival at the 695 top registers at each slice's pins
+     - 3.830 to 4.065
+     - not measured
+     - 1.624 to 1.712
+     - top-11
    * - top: mean arrival at its own `clk_core` registers
-     - 3.729
-     - 2.306
-     - 1.532
-     - top-10
+     - 3.880
+     - 2.426
+     - 1.632
+     - top-11
    * - top: skew at its 487 `clk_core` port registers
-     - 0.251
-     - 0.174
-     - 0.125
-     - top-10
+     - 0.326
+     - 0.219
+     - 0.143
+     - top-11
    * - top: mean arrival at its `pclk` registers
-     - 0.733
-     - 0.458
-     - 0.307
-     - top-10
+     - 0.706
+     - 0.443
+     - 0.298
+     - top-11
 
-The arrival at the slice clock pins is measured at the top with each slice as
-its abstract, whose pin load is the view's. Flat, the slices' registers run
-0.12 to 0.22 ns ahead of the top's mean at the slow corner and up to 0.07 ns
-at the fast corner.
+The slice's spread, the arrival at the slice clock pins and the flat figures
+come from make own-checks on the two runs, the others from their sign-off
+runs. The arrival at the slice clock pins is measured at the top with each
+slice as its abstract, whose pin load is the view's. Flat, the slices'
+registers run from 0.06 ns behind to 0.26 ns ahead of the top's mean at the
+slow corner, and from 0.03 ns behind to 0.10 ns ahead at the fast corner. The port budgets see the two sides of each slice's pins. There the
+top's registers are clocked after the slice's port registers by 0.178 to
+0.401 ns at the slow corner and by 0.070 to 0.156 ns at the fast corner, the
+most at `u_slice1`.
 
 The SRAM clocks are taken early on purpose. Each SRAM takes its clock from a
 point of the tree about 0.7 ns ahead of the registers' mean at the slow
@@ -399,9 +433,9 @@ to 6.6 ns at the slow corner against the 8.68 ns period, and their inputs
 need 0.85 to 1.05 ns of hold, so the early clock adds margin to the read path
 and saves most of the hold buffers at the inputs (Kyushu-RLD floorplan, SRAM
 read path and clock). Measured leads on the register mean are 0.688 ns slow
-and 0.292 ns fast in the slice, 0.910 ns and 0.347 ns for the top's plans
-(run checks-03). A chip-level tree or skew repair must leave these leads in
-place.
+and 0.292 ns fast in the slice (run slice-11), 0.960 ns and 0.378 ns for the
+top's plans (run top-11 after its ECO). A chip-level tree or skew repair must
+leave these leads in place.
 
 Power
 -----
@@ -441,17 +475,17 @@ supplies at its own pins.
    * - rld_slice
      - 0.74 mV (0.062%, VDD)
      - 1.5%
-     - slice-10
+     - slice-11
    * - rld_top (estimate)
-     - 2.01 mV (0.167%, VSS)
+     - 1.62 mV (0.135%, VSS)
      - 1.5%
-     - top-10
+     - top-11
 
 The top's figure rests on the slices' abstracts, which carry no power, and the
 record does not show whether the slices' current was drawn through the top's
-straps. The sum of the two, 0.23%, stands well inside 3% either way. On the
-workload at the typical corner the slice draws 15.46 mW (run slice-10) and
-the top 104.4 mW with its four slices (run top-10).
+straps. The sum of the two, 0.20%, stands well inside 3% either way. On the
+workload at the typical corner the slice draws 15.46 mW (run slice-11) and
+the top 106.2 mW with its four slices (run top-11).
 
 Layers and obstructions
 -----------------------
@@ -477,21 +511,22 @@ behind the top's pins. Diodes protect these nets by construction. They are
 placed before global route by the back end's hook at each level:
 
 - in the slice, a diode beside every gate on each input net, 111 for its 110
-  inputs (run slice-10),
+  inputs (run slice-11, as in run slice-10),
 - in the top, a diode beside every slice input pin and beside every top gate
-  that a slice output drives, 2,618 at the 768 slice pins (run top-10,
-  record antenna-01),
+  that a slice output drives, 2,806 at the 768 slice pins (run top-11),
 - in the top, a diode beside every gate on each of the top's own input nets,
-  so wire that the chip adds on a top input is covered too.
+  254 for its 253 inputs (run top-11), so wire that the chip adds on a top
+  input is covered too.
 
-The top's hook now also puts a diode beside every gate on a net that spans
-more than 400 um (`LONG_NET_DIODE_SPAN`). The top of run top-10 was built
-before that.
+The top's hook also puts a diode beside every gate on a net that spans more
+than 400 um (`LONG_NET_DIODE_SPAN`), 4,081 on 2,189 nets in run top-11.
+Antenna repair then added 2 diodes at global route, 49 after the first
+detailed route and 12 in the ECO's route.
 
-No net across a slice edge has an antenna marker in the top of run top-10
-(record antenna-01).
-One net inside the top (`net14512` into `g_feed[0].u_feed/rx_data[21]`)
-stands at 580 of 200 on Metal4 and is open.
+No net of the top breaks an antenna rule in sign-off's check of run top-11,
+before or after its ECO. That check reads the slices as abstracts, and no
+check has judged the nets across a slice edge in the GDS of run top-11. In
+run top-10 none of them had an antenna marker (record antenna-01).
 
 Scan and test
 -------------
@@ -502,11 +537,12 @@ from the tester, and the chains shift one bit a cycle from `scan_in[c]` to
 run through `u_slice0`, `u_slice1`, `u_slice2` and `u_slice3` in turn, each
 slice contributing its own chain c. Inside a slice each chain covers a
 quarter of the core along the pin edge and snakes away from the pins and
-back, so both of its ends are near the pins. The bit order of every chain is
-the one in the netlists handed over, where the flow stitched the flops by
-location.
+back, so both of its ends are near the pins. Chains 4 and 6 split the top's
+own `clk_core` flops in two, and chain 5 holds its `pclk` flops (Kyushu-RLD
+interface, Scan). The bit order of every chain is the one in the netlists
+handed over, where the flow stitched the flops by location.
 
-.. list-table:: Chains (run checks-03, on runs slice-10 and top-10)
+.. list-table:: Chains (run top-11, on run slice-11)
    :header-rows: 1
 
    * - chain
@@ -520,17 +556,18 @@ location.
    * - 4
      - `scan_in[4]`, `scan_out[4]`
      - `clk_core`
-     - 6,702, every `clk_core` flop of the top's own
+     - 3,546
    * - 5
      - `scan_in[5]`, `scan_out[5]`
      - `pclk`
      - 95
+   * - 6
+     - `scan_in[6]`, `scan_out[6]`
+     - `clk_core`
+     - 3,545
 
-The specification now splits the top's own `clk_core` flops between chains
-4 and 6, of about equal length, and the RTL has `scan_in[6:0]` and
-`scan_out[6:0]` (Kyushu-RLD interface, Scan). The top of run top-10 was built
-before that and has six chains. The lengths of a seven-chain top are not
-measured yet.
+Every chain of the ECO'd top of run top-11, with run slice-11's netlist in
+each slice, passes the scan shift simulation (make own-checks, Verilator).
 
 At the top's pins the scan ports have 4.0 ns outside the block on their
 clock (`pclk` for chain 5). In test mode every reset is taken straight from
@@ -559,9 +596,12 @@ Left to the integrator
 - The top's supply straps on TopMetal2 must be joined to the chip's supply,
   and its `clk_core` and `pclk` pins driven by the chip's clock trees with
   the insertion delays above in mind.
-- The top is not signed off. Its misses (setup -0.430 ns at the slow corner,
-  hold -0.004 ns at the fast corner, 30 pins over the slew limit, one over
-  capacitance, five clock pins over 150 ps of slew at the typical corner and
-  the antenna net above, run top-10) stand in the sign-off pending list until
-  a later top closes them. Flat timing of the same databases fails in the
-  top's own logic only (func setup -0.430 ns, hold -0.001 ns, run checks-03).
+- The top is not signed off. Its misses in the sign-off run of run top-11
+  are open: setup -0.162 ns at the slow corner, hold -0.087 ns at the fast
+  corner (-0.066 ns typical, -0.002 ns slow), 9 pins over the slew limit at
+  the slow corner (worst 3.157 ns of 2.507 on a receive pipeline's scan
+  input) and 6 over the capacitance limit (worst 482 fF of 300), and 2 clock
+  pins over 150 ps of slew at the typical corner. Flat timing of the same
+  databases fails in the top's beam counters only (func setup -0.162 ns,
+  hold -0.087 ns, make own-checks), and `u_slice1/rel_data[9]` is 0.004 ns
+  short of its hold budget.

@@ -23,8 +23,9 @@ figures. The crossbar path and the congestion of run top-10 are gone.
 ## Targets and results
 
 Every figure names the run that made it (runs/README.rst and the record beside
-it, which gives the commit of its flow). The figures of runs slice-11 and top-11 come from commit f55af25 (RTL of
-commit 48f864a) and were checked again at the commit that records them. Flat figures read both
+it, which gives the commit of its flow). The figures of runs slice-11 and top-11 come from the RTL of commit 48f864a
+and the flow of commit 69b037d, whose stages have not changed since, and
+their sign-off runs ran at commits 69b037d (slice) and f55af25 (top). Flat figures read both
 routed levels with extracted parasitics. Top figures are judged through the
 slice's Liberty views, as sign-off does.
 
@@ -43,8 +44,8 @@ slice's Liberty views, as sign-off does.
 | slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified, routing check passed | slice-11 |
 | top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1, routing and grid checks passed; no Metal5 straps in the cross | top-11 |
 | static IR drop | 1.5% per level | slice 0.062%, top 0.135% | slice-11, top-11 |
-| power on the workload | | slice 15.46 mW, top 106.1 mW with its four slices | slice-11, top-11 |
-| clock insertion, skew (slow) | | slice 1.85 ns, 0.357 ns; top 3.87 ns, 0.91 ns | slice-11, top-11 |
+| power on the workload | | slice 15.46 mW, top 106.2 mW with its four slices | slice-11, top-11 |
+| clock insertion, skew (slow) | | slice 1.85 ns, 0.357 ns; top 3.88 ns, 0.99 ns (port skew 0.326 ns of 0.5) | slice-11, top-11 |
 | DRC, LVS | clean | slice clean; top clean over the whole die, the slices checked in their own run (density rules not checked) | slice-11, top-11 |
 | antennas | kit rules | both levels clean | slice-11, top-11 |
 | scan | every chain shifts | every chain of both routed levels flushes; the top's own `clk_core` flops in two chains of 3,546 and 3,545 | top-11 |
@@ -105,7 +106,7 @@ Open:
   (+0.121 ns estimated, -0.162 ns read), and a second round (`make
   top-eco2-gds`, by hand) stalled at 22 to 36 markers beside the west
   slices' pins,
-- the top's clock skew (0.91 ns at the slow corner) comes from the tree
+- the top's clock skew (0.99 ns at the slow corner) comes from the tree
   splitting at the `clk_core` port into gated and ungated branches, so OCV
   acts on nearly the whole insertion delay of paths between them,
 - hold repair after global route goes one buffer an iteration, 1.2 s a buffer
