@@ -47,8 +47,10 @@ named by its path without the suffix, for example the top before its ECO::
 
 The three parts (`handoff-slice`, `handoff-top`, `handoff-flat`) can also run
 alone. Each level's folder holds a sources.txt with the commit and the input
-files it was written from. The hand-off has not yet been written from the
-databases of run top-11.
+files it was written from. On runs slice-11 and top-11 after its ECO, `make
+handoff` wrote every view in 9 minutes and ended `HANDOFF FAIL:
+handoff-flat`, because the flat timing and budget reports carry the top's
+misses (signoff/pending).
 
 .. list-table::
    :header-rows: 1

@@ -23,24 +23,26 @@ figures. The crossbar path and the congestion of run top-10 are gone.
 ## Targets and results
 
 Every figure names the run that made it (runs/README.rst and the record beside
-it, which gives the commit of its flow). The figures of runs slice-11 and top-11 come from the RTL of commit 48f864a
-and the flow of commit 69b037d, whose stages have not changed since, and
-their sign-off runs ran at commits 69b037d (slice) and f55af25 (top). Flat figures read both
-routed levels with extracted parasitics. Top figures are judged through the
+it, which gives the commit of its flow). The figures of runs slice-11 and
+top-11 come from the RTL of commit 48f864a and the flow of commit 69b037d,
+whose stages have not changed since; their sign-off runs ran at commits
+69b037d (slice) and f55af25 (top), and the own checks (record checks-04) at
+commit f55af25. Flat figures read both routed levels with extracted
+parasitics. Top figures are judged through the
 slice's Liberty views, as sign-off does.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | SIGNOFF PASS, both modes, every corner: setup +0.140 ns (slow), hold +0.025 ns (fast) | slice-11 |
 | `clk_core`, top | as above | full sign-off run after the ECO: setup -0.162 ns (slow, 2 endpoints, the beam counters' read sample), hold -0.087 ns (fast, one scan input of a gated beam counter register); before the ECO -0.469 ns and -0.023 ns | top-11 |
-| flat timing | both levels, both corners and modes | func setup -0.162 ns (slow), hold -0.087 ns (fast), both in the top's own logic; no path inside or across a slice fails (worst +0.153 ns setup, +0.070 ns hold) | top-11 with slice-11 |
-| slice budgets | every placed instance | u_slice0, 2, 3 met (worst +0.160 ns); u_slice1 `rel_data[9]` 0.004 ns short of its hold budget (flat hold through its pins +0.332 ns) | top-11 with slice-11 |
+| flat timing | both levels, both corners and modes | func setup -0.162 ns (slow), hold -0.087 ns (fast), both in the top's own logic; no path inside or across a slice fails (worst +0.153 ns setup, +0.070 ns hold) | checks-04 |
+| slice budgets | every placed instance | u_slice0, 2, 3 met (worst +0.160 ns); u_slice1 `rel_data[9]` 0.004 ns short of its hold budget (flat hold through its pins +0.332 ns) | checks-04 |
 | release latency | at most 8 cycles | 7 cycles, every uncontended burst (RTL) | bench `test=workload`, `test=shared` |
 | throughput | 14.7 Gb/s | 14.747 Gb/s (RTL) | bench `test=workload` |
 | coverage | 90% of lines and branches | slice 100% and 99.3%, top 99.6% and 99.1% | slice-11, top-11 |
 | slice utilization | 52% | 52.7% (cells and SRAMs over the core) | slice-11 |
 | outline | 1.5 : 1 rectangle, frozen | 3339.84 x 2226.42 um (1.500), 7,435,887 um2 of 7,435,900; slice 1,376,214 of 1,376,300 | top-11, slice-11 |
-| channels between slices | at most 30 um | 223.0 um (band) and 540.5 um (strip), both holding the top's logic | checks-02 |
+| channels between slices | at most 30 um | 223.0 um (band) and 540.5 um (strip), both holding the top's logic | checks-04 |
 | slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified, routing check passed | slice-11 |
 | top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1, routing and grid checks passed; no Metal5 straps in the cross | top-11 |
 | static IR drop | 1.5% per level | slice 0.062%, top 0.135% | slice-11, top-11 |
@@ -48,7 +50,7 @@ slice's Liberty views, as sign-off does.
 | clock insertion, skew (slow) | | slice 1.85 ns, 0.357 ns; top 3.88 ns, 0.99 ns (port skew 0.326 ns of 0.5) | slice-11, top-11 |
 | DRC, LVS | clean | slice clean; top clean over the whole die, the slices checked in their own run (density rules not checked) | slice-11, top-11 |
 | antennas | kit rules | both levels clean | slice-11, top-11 |
-| scan | every chain shifts | every chain of both routed levels flushes; the top's own `clk_core` flops in two chains of 3,546 and 3,545 | top-11 |
+| scan | every chain shifts | every chain of both routed levels flushes; the top's own `clk_core` flops in two chains of 3,546 and 3,545 | checks-04 |
 | size | about 15,000 cells a level, 75,000 in all, 14 SRAMs | slice 11,899 cells at 8 carriers, top 23,155 of its own, 66,473 over both levels; 14 SRAMs | slice-11, top-11 |
 
 The slice holds fewer cells than the plan estimated even at the largest
@@ -86,7 +88,9 @@ Closed:
   iterations, the first detailed route leaves 34 antenna violations and one
   round of diodes clears them, and the ECO's reroute converges (run top-11),
 - `make signoff` chains both levels, the ECO, the sign-off command on each
-  and the own checks; `make handoff` writes every hand-off view,
+  and the own checks; `make handoff` writes every hand-off view (on runs
+  slice-11 and top-11 every view was written and its flat part failed with
+  the top's misses),
 - the own checks on the final databases: flat timing at both corners and
   modes, the slice budgets in all four placements, clock figures (with the
   arrival at each slice's port registers), utilization, channels and outline,
