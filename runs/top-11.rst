@@ -168,7 +168,10 @@ two of them (`wire13100`, `wire13110`) are the worst capacitance misses that
 sign-off finds after the ECO (482 and 433 fF of 300); one hold delay cell
 (`hold13181`) stands 607 um from the nearest pin of its nets. The repair
 chose the smallest buffer because it timed those new wires with wire-load
-models.
+models. A scratch round with `set_dont_use` on `sg13g2_buf_1` added after
+`remove_fillers` repaired exactly as the first (the same estimates, 128 cells
+and 263 nets), so the setting did not reach the repair there; it was stopped
+before its route.
 
 Sign-off
 --------
