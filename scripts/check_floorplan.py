@@ -366,9 +366,17 @@ def check_top(block):
         else:
             x_low, y_low, x_high, y_high = a.xMax(), max(a.yMin(), b.yMin()), b.xMin(), min(a.yMax(), b.yMax())
             width = x_high - x_low
-        inside = sum(1 for box in logic if box.xMin() >= x_low and box.xMax() <= x_high and
-                     box.yMin() >= y_low and box.yMax() <= y_high)
-        print(f"channels: {first} to {second} ({across}) {um(block, width):.2f} um, {inside} top cells")
+        held = [box for box in logic if box.xMin() >= x_low and box.xMax() <= x_high and
+                box.yMin() >= y_low and box.yMax() <= y_high]
+        inside = len(held)
+        # Share of the channel's free area (less the top's own SRAMs in it) that the top's cells fill.
+        free = (x_high - x_low) * (y_high - y_low) - sum(
+            m.getBBox().getDX() * m.getBBox().getDY() for m in block.getInsts() if m.getMaster().isBlock() and
+            m.getBBox().xMin() >= x_low and m.getBBox().xMax() <= x_high and
+            m.getBBox().yMin() >= y_low and m.getBBox().yMax() <= y_high)
+        share = 100.0 * sum(box.getDX() * box.getDY() for box in held) / free if free > 0 else 0.0
+        print(f"channels: {first} to {second} ({across}) {um(block, width):.2f} um, {inside} top cells "
+              f"filling {share:.1f}% of its free area")
         if um(block, width) > EMPTY_GAP_UM and not inside:
             fail("channels", f"{first} to {second} is {um(block, width):.2f} um wide and holds no top logic")
 

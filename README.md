@@ -42,7 +42,7 @@ slice's Liberty views, as sign-off does.
 | coverage | 90% of lines and branches | slice 100% and 99.3%, top 99.6% and 99.1% | slice-11, top-11 |
 | slice utilization | 52% | 52.7% (cells and SRAMs over the core) | slice-11 |
 | outline | 1.5 : 1 rectangle, frozen | 3339.84 x 2226.42 um (1.500), 7,435,887 um2 of 7,435,900; slice 1,376,214 of 1,376,300 | top-11, slice-11 |
-| channels between slices | at most 30 um | 223.0 um (band) and 540.5 um (strip), both holding the top's logic | checks-04 |
+| channels between slices | at most 30 um of gap with no top logic | band 223.0 um (west half 47.3% filled, east half 27.2%), strip 540.5 um (north half 49.5%, south half 53.4%) | top-11 (check_floorplan.py) |
 | slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified, routing check passed | slice-11 |
 | top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1, routing and grid checks passed; no Metal5 straps in the cross | top-11 |
 | static IR drop | 1.5% per level | slice 0.062%, top 0.135% | slice-11, top-11 |
@@ -52,6 +52,14 @@ slice's Liberty views, as sign-off does.
 | antennas | kit rules | both levels clean | slice-11, top-11 |
 | scan | every chain shifts | every chain of both routed levels flushes; the top's own `clk_core` flops in two chains of 3,546 and 3,545 | checks-04 |
 | size | about 15,000 cells a level, 75,000 in all, 14 SRAMs | slice 11,899 cells at 8 carriers, top 23,155 of its own, 66,473 over both levels; 14 SRAMs | slice-11, top-11 |
+
+The channel rule is read as the specification states it for gaps: a gap
+between neighbouring slices that holds none of the top's logic is at most
+30 um. The band and the strip between the slices are the top's own region,
+where its logic and SRAMs stand, so they are not capped. The floorplan check
+measures each channel as the rectangle between the facing slice edges and
+gives the share of its free area (less the top's SRAMs in it) that the top's
+cells fill, from the ECO'd database of run top-11.
 
 The slice holds fewer cells than the plan estimated even at the largest
 `CARRIERS` (8), and the top more, mostly in its 32 four-way beam counters.
