@@ -279,8 +279,12 @@ its cycle and drops a pending carry.
 
 Clock-gate enables from the register block. A clear or a read sample that the
 register block asks of a counter group is registered once beside the clock
-gates that it drives, with the index that goes with it, and acts one cycle
-later. The configuration writes (`SLOT_CYCLES`, `SLOTS_PER_SF`, `IRQ_ENABLE`)
+gates that it drives, and acts one cycle later. For the beam counters the
+index is decoded before that register, into one clear select and one sample
+select for each counter, so the sample is an AND-OR of the counters behind
+their selects and no index fans out to all 32 counters in the sampling
+cycle (in run top-11 that fan-out took 5.5 of the 8.6 ns of the read-sample
+path). The configuration writes (`SLOT_CYCLES`, `SLOTS_PER_SF`, `IRQ_ENABLE`)
 and the plan-window request at the plan store, whose write data register is
 gated, are registered in the same way. The register block allows for that
 cycle before it answers the access. After the decode cycle it issues writes

@@ -26,32 +26,37 @@ module rld_top_beam_counters (
     logic [BEAMS-1:0] low_clk;
     logic [BEAMS-1:0] high_clk;
 
-    logic             clear_request;
-    logic [4:0]       clear_request_index;
+    logic [BEAMS-1:0] clear_select;
     logic             sample_request;
-    logic [4:0]       sample_request_index;
+    logic [BEAMS-1:0] sample_select;
     logic             fold_request;
     logic             sample_clk;
     logic             fold_clk;
+    logic [15:0]      selected_low;
+    logic [15:0]      selected_high;
+    logic             selected_carry;
     logic [15:0]      sample_low;
     logic [15:0]      sample_high;
     logic             sample_carry;
 
     // REQUESTS FROM THE REGISTER BLOCK
-    // Registered here, beside the gates that they enable, and acted on one cycle later.
+    // Registered here, beside the gates that they enable, and acted on one cycle later. The index is
+    // decoded before the register, so each counter has its own clear and sample select: the sample
+    // is an AND-OR of the counters behind one-hot selects, and no index fans out to all 32 counters
+    // in the cycle that samples them.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            clear_request        <= 1'b0;
-            clear_request_index  <= '0;
-            sample_request       <= 1'b0;
-            sample_request_index <= '0;
-            fold_request         <= 1'b0;
+            clear_select   <= '0;
+            sample_request <= 1'b0;
+            sample_select  <= '0;
+            fold_request   <= 1'b0;
         end else begin
-            clear_request        <= clear;
-            clear_request_index  <= clear_index;
-            sample_request       <= read_sample;
-            sample_request_index <= read_index;
-            fold_request         <= sample_request;
+            for (int b = 0; b < BEAMS; b++) begin
+                clear_select[b]  <= clear && clear_index == 5'(b);
+                sample_select[b] <= read_sample && read_index == 5'(b);
+            end
+            sample_request <= read_sample;
+            fold_request   <= sample_request;
         end
     end
 
@@ -90,7 +95,7 @@ module rld_top_beam_counters (
         logic [15:0] high;
         logic        low_carry;
 
-        assign cleared = clear_request && clear_request_index == 5'(b);
+        assign cleared = clear_select[b];
         assign low_sum = {1'b0, low} + 17'(increment[b]);
 
         // Low half
@@ -152,15 +157,26 @@ module rld_top_beam_counters (
         .gated_clk   (sample_clk)
     );
 
+    always_comb begin
+        selected_low   = '0;
+        selected_high  = '0;
+        selected_carry = 1'b0;
+        for (int b = 0; b < BEAMS; b++) begin
+            selected_low   = selected_low | ({16{sample_select[b]}} & count_low[b]);
+            selected_high  = selected_high | ({16{sample_select[b]}} & count_high[b]);
+            selected_carry = selected_carry | (sample_select[b] & carry[b]);
+        end
+    end
+
     always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_low   <= '0;
             sample_high  <= '0;
             sample_carry <= 1'b0;
         end else begin
-            sample_low   <= count_low[sample_request_index];
-            sample_high  <= count_high[sample_request_index];
-            sample_carry <= carry[sample_request_index];
+            sample_low   <= selected_low;
+            sample_high  <= selected_high;
+            sample_carry <= selected_carry;
         end
     end
 
