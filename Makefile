@@ -38,14 +38,32 @@ pytest:
 
 # SIGN-OFF
 # Both levels from their RTL to GDS, the top through its timing ECO, the sign-off command on each, and
-# the project's own checks on the final databases. Every part runs to its end, and the target fails if
-# any part fails.
+# the project's own checks on the final databases. Each part records its exit status and the target
+# fails if any part failed, so every part runs to its end. With make -j2 the slice's sign-off runs
+# beside the top's back end.
 SIGNOFF_OUT := build/signoff
-signoff: slice-backend top-eco-gds
-	status=0; \
-	signoff run signoff/rld_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rld_slice || status=1; \
-	signoff run signoff/rld_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rld_top || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+.PHONY: signoff-slice signoff-top signoff-own
+signoff-slice: slice-backend
+	mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/rld_slice.status
+	signoff run signoff/rld_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rld_slice; \
+		echo $$? > $(SIGNOFF_OUT)/rld_slice.status
+
+signoff-top: top-eco-gds
+	mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/rld_top.status
+	signoff run signoff/rld_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rld_top; \
+		echo $$? > $(SIGNOFF_OUT)/rld_top.status
+
+signoff-own: signoff-slice signoff-top
+	rm -f $(SIGNOFF_OUT)/own-checks.status
+	$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_OUT)/own-checks.status
+
+signoff: signoff-slice signoff-top signoff-own
+	@status=0; \
+	for part in rld_slice rld_top own-checks; do \
+		code=$$(cat $(SIGNOFF_OUT)/$$part.status 2>/dev/null || echo missing); \
+		echo "sign-off part $$part: exit $$code"; \
+		[ "$$code" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -346,15 +346,22 @@ budgets). In run top-11, routed with the region and its ECO, no crossbar
 path is among the 30 worst setup endpoints of flat timing at the slow corner,
 the 30th of which has +0.25 ns (record checks-04).
 
-The transit registers, framers, east output registers and credit pin
-registers stand in a second region, the east half of the band from 40 um
-past the strip to 40 um short of the east pins (EAST BAND). Each is a
-register stage with only wire ahead of it, so wirelength gives it no place of
-its own along its path, and in a placement without the region they spread
-from 800 to 3,260 um east, into the west band. The region stops short of the
-pins because the placer's port buffers stand there.
+The transit registers and framers stand in a second region, the east half of
+the band from 40 um past the strip to the east edge region (EAST BAND). Each
+is a register stage with only wire ahead of it, so wirelength gives it no
+place of its own along its path, and in a placement without the region they
+spread from 800 to 3,260 um east, into the west band.
 
-Both regions steer global placement only. Legalization keeps every cell that
+The east output registers and the credit pin registers stand in a third
+region at the east pins, 40 um short of the core edge, sized for its members
+at 60% of its area (EAST EDGE). In run top-11 they shared the east band
+region with the framers and stood 900 to 1,150 um from the pins, so each
+output port was a 1.1 mm wire on a port buffer, and five of those buffers
+were over their capacitance limit at sign-off. The region stops short of the
+pins because the placer's port buffers stand there: with a region up to the
+core edge, buffering a port net stopped the placer with RSZ-2008.
+
+The regions steer global placement only. Legalization keeps every cell that
 is not a member out of a region, and the buffers that repair puts on
 `scan_en` and the resets after placement fall inside them, so the regions are
 released before the first legalization (flow/rld_top/release_regions.tcl) and

@@ -17,6 +17,7 @@ backend_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURD
 backend_stage = python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,$(1))/$(2).stamp \
 	--previous $(call flow_work,$(1))/$(3).stamp --output $(4) --settings NUM_CORES=$(BACKEND_CORES_$(1))
 BACKEND_SCRIPTS = $(FLOW_SCRIPTS)/backend_global_route.tcl $(FLOW_SCRIPTS)/backend_global_repair.tcl
+BACKEND_SCRIPTS_rld_top = flow/rld_top/global_route.tcl
 
 # STAGES
 # $(1) level, $(2) target prefix, $(3) extra inputs of the final stage
@@ -24,7 +25,7 @@ define backend_level
 .PHONY: $(2)-groute $(2)-groute-timing $(2)-route $(2)-fill $(2)-final $(2)-gds $(2)-backend
 $(2)-groute: $(2)-cts
 	$$(call backend_stage,$(1),groute,cts,$$(call backend_results,$(1))/5_1_grt.odb) \
-		--inputs $$(call backend_config,$(1)) $$(BACKEND_SCRIPTS) -- \
+		--inputs $$(call backend_config,$(1)) $$(BACKEND_SCRIPTS) $$(BACKEND_SCRIPTS_$(1)) -- \
 		sh -c 'mkdir -p $$(call backend_results,$(1)) && \
 			cp $$(call flow_results,$(1))/4_cts.odb $$(call flow_results,$(1))/4_cts.sdc $$(call backend_results,$(1))/ && \
 			$$(call backend_orfs,$(1)) do-5_1_grt'

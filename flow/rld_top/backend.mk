@@ -3,7 +3,10 @@ include $(PROJECT_ROOT)/flow/rld_top/config.mk
 # GLOBAL ROUTE
 # The hooks that the slice's back end uses: diodes at the level's inputs and at the slices' edges,
 # NW.b1 clearance beside the plans, and a repair after global route of only what fails.
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/backend_global_route.tcl
+# The top's hook splits long clock leaves first (flow/rld_top/global_route.tcl), then sources the
+# shared one.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/rld_top/global_route.tcl
+export CLOCK_LEAF_SPAN = 300
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/backend_global_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # Wire capacitance (fF/um) on Metal2 to Metal5 as fitted to the routed slice's extraction; TopMetal1
@@ -39,6 +42,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/backend_final_report.tcl
 
 # TIMING ECO
-# Repairs on the extracted database, whose estimates for the new nets stand within a few tens of ps.
+# Repairs on the extracted database. In run top-11 the repaired estimate (+0.121 ns of setup) read
+# -0.162 ns once rerouted and extracted, with new nets timed by wire-load models (fixed in eco.tcl).
+# Slew and capacitance margins in percent of the limits, as the flow's are.
 export ECO_SETUP_MARGIN = 0.10
 export ECO_HOLD_MARGIN = 0.05
+export ECO_SLEW_MARGIN = 5
+export ECO_CAP_MARGIN = 5

@@ -25,6 +25,13 @@ SLICE_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(TOP_SRAMS) $(SLICE_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 
+# CELLS
+# The platform adds its own dont-use cells to this list. The top's nets are long: in run top-11
+# sg13g2_buf_1 drove them at 0.3 to 0.9 ns of slew, eight in series on the worst setup path, and was
+# the cell of every capacitance miss (port buffers 1.1 mm from their east pins, wire buffers of the
+# ECO). The top's buffers start at sg13g2_buf_2.
+export DONT_USE_CELLS = sg13g2_buf_1
+
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth.tcl

@@ -128,27 +128,50 @@ puts [format "floorplan: crossbar region %.2f x %.2f um at (%.2f, %.2f) holds %d
     [llength $crossbar_members] [expr {$crossbar_area / double($dbu) / $dbu}]]
 
 # EAST BAND
-# The transit registers, the framers, the east output registers and the credit pin registers stand in
-# the east half of the band, between the crossbar region and the east pins. Each is a register stage
-# with only wire before it, so wirelength alone gives it no place along its path, and in a trial
-# placement they spread from 800 to 3,260 um east, into the west band. The region stops short of the
-# pins, where the placer's port buffers must stand: with the region up to the core edge, buffering a
-# port net stopped with RSZ-2008 (wire step options empty).
+# The transit registers and the framers stand in the band between the crossbar region and the east
+# edge region. Each is a register stage with only wire before it, so wirelength alone gives it no place
+# along its path, and in a trial placement they spread from 800 to 3,260 um east, into the west band.
 set east_members {}
+set edge_members {}
+set edge_area 0
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^g_port\[\d\]\.u_(transit|framer|east)/} $name] ||
-        [regexp {^g_port\[\d\]\.u_credit/credit_q(\$|$)} $name]} {
+    if {[regexp {^g_port\[\d\]\.u_(transit|framer)/} $name]} {
         lappend east_members $inst
+    } elseif {[regexp {^g_port\[\d\]\.u_east/} $name] || [regexp {^g_port\[\d\]\.u_credit/credit_q(\$|$)} $name]} {
+        lappend edge_members $inst
+        set master [$inst getMaster]
+        set edge_area [expr {$edge_area + double([$master getWidth]) * [$master getHeight]}]
     }
 }
-if {![llength $east_members]} {
+if {![llength $east_members] || ![llength $edge_members]} {
     utl::error FLW 46 "no east-band register found"
 }
+
+# EAST EDGE
+# The east output registers and the credit pin registers stand at the east pins, so that each output
+# port is one short wire from its register. In run top-11 they stood with the framers 900 to 1,150 um
+# from the pins, and the port buffers driving that wire were the level's worst capacitance misses.
+# The region stops short of the pins, where the placer's port buffers must stand: with a region up to
+# the core edge, buffering a port net stopped with RSZ-2008 (wire step options empty). It is sized for
+# its members at 60% of its area.
+set edge_east [expr {[$core xMax] - $crossbar_channel}]
+set edge_width [expr {round($edge_area / 0.60 / ($band_high - $band_low))}]
+set edge_width [expr {$edge_width - $edge_width % $site + $site}]
+set edge_west [expr {$edge_east - $edge_width}]
+set edge_region [odb::dbRegion_create $block east_edge]
+$edge_region setRegionType INCLUSIVE
+odb::dbBox_create $edge_region $edge_west $band_low $edge_east $band_high
+set edge_group [odb::dbGroup_create $edge_region east_edge]
+foreach inst $edge_members {
+    $edge_group addInst $inst
+}
+puts [format "floorplan: east edge region %.2f um wide holds %d cells of %.0f um2" \
+    [expr {$edge_width / double($dbu)}] [llength $edge_members] [expr {$edge_area / double($dbu) / $dbu}]]
+
 set east_region [odb::dbRegion_create $block east_band]
 $east_region setRegionType INCLUSIVE
-odb::dbBox_create $east_region [expr {$strip_high + $crossbar_channel}] $band_low \
-    [expr {[$core xMax] - $crossbar_channel}] $band_high
+odb::dbBox_create $east_region [expr {$strip_high + $crossbar_channel}] $band_low $edge_west $band_high
 set east_group [odb::dbGroup_create $east_region east_band]
 foreach inst $east_members {
     $east_group addInst $inst

@@ -1,5 +1,5 @@
 # PLACEMENT REGIONS
-# The crossbar and east-band regions steer global placement only. Legalization keeps every cell that is
+# The placement regions steer global placement only. Legalization keeps every cell that is
 # not a member out of a region, and repair_design put its buffers on scan_en and the resets inside
 # them: 465 could not be legalized (DPL-0034). The regions are removed once the cells are spread, and
 # legalization then moves the members only locally.

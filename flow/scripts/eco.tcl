@@ -6,6 +6,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
+# Placement estimates first, then the extraction over them: every net that the SPEF names keeps its
+# extracted parasitics, and a net that the repair creates or changes is estimated from placement. Read
+# the other way round, the resizer found no estimate and timed new nets with wire-load models
+# (EST-0027), and in run top-11 put wire buffers 200 to 290 um from their pins.
+estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
 }
@@ -37,7 +42,10 @@ foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
 }
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# The back end's slew and capacitance margins stand for the change from global route to extraction,
+# which an extracted database no longer has: with them, the repair of run top-11 found 148 capacitance
+# violations where sign-off found 6, and inserted 62 buffers. The ECO keeps a small margin of its own.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
