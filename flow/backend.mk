@@ -10,7 +10,7 @@ BACKEND_CORES_rld_top := 8
 BACKEND_VARIANT = backend
 backend_config = flow/$(1)/backend.mk
 backend_results = $(call flow_work,$(1))/results/$(FLOW_PLATFORM)/$(1)/$(BACKEND_VARIANT)
-backend_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call backend_config,$(1)) \
+backend_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call backend_config,$(1)) \
 	WORK_HOME=$(CURDIR)/$(call flow_work,$(1)) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(BACKEND_CORES_$(1)) \
 	FLOW_VARIANT=$(BACKEND_VARIANT)
 # $(1) level, $(2) stamp, $(3) stamp of the stage before, $(4) database or file the stage leaves
@@ -69,7 +69,7 @@ top-gds: slice-gds
 # at 22 to 36 markers beside the west slices' pins after seven iterations and was stopped.
 TOP_BACKEND = $(call backend_results,rld_top)
 eco_round_results = $(call flow_work,rld_top)/results/$(FLOW_PLATFORM)/rld_top/$(1)
-eco_round_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call backend_config,rld_top) \
+eco_round_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call backend_config,rld_top) \
 	WORK_HOME=$(CURDIR)/$(call flow_work,rld_top) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(BACKEND_CORES_rld_top) FLOW_VARIANT=$(1)
 
 # $(1) target and variant (eco, eco2), $(2) target before, $(3) its stamp, $(4) its results

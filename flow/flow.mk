@@ -7,7 +7,7 @@ FLOW_SCRIPTS := flow/scripts
 flow_work = $(FLOW_BUILD)/$(1)
 flow_results = $(FLOW_BUILD)/$(1)/results/$(FLOW_PLATFORM)/$(1)/base
 flow_reports = $(FLOW_BUILD)/$(1)/reports/$(FLOW_PLATFORM)/$(1)/base
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(call flow_work,$(1)) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(FLOW_CORES)
 # A stage runs again only when the content of its inputs changes: build/flow/LEVEL/STAGE.stamp holds
 # their hash, chained to the stage before.

@@ -23,7 +23,7 @@ handoff_check = status=0; \
 handoff_sources = { git describe --always --dirty; stat -c '%y %n' $(1); } >$(HANDOFF_DIR)/$(2)/sources.txt
 
 # $(1) level, $(2) final database; the flow's own settings of the level, its logs under build/handoff
-handoff_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call backend_config,$(1)) \
+handoff_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call backend_config,$(1)) \
 	WORK_HOME=$(abspath $(HANDOFF_WORK)/$(1)) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(HANDOFF_THREADS) \
 	FLOW_VARIANT=handoff RESULTS_DIR=$(abspath $(dir $(2)))
 

@@ -6,14 +6,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
-# Placement estimates first, then the extraction over them: every net that the SPEF names keeps its
-# extracted parasitics, and a net that the repair creates or changes is estimated from placement. Read
-# the other way round, the resizer found no estimate and timed new nets with wire-load models
-# (EST-0027), and in run top-11 put wire buffers 200 to 290 um from their pins.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
-}
 set_propagated_clock [all_clocks]
 
 # FUNCTIONAL MODE FOR SETUP
@@ -25,7 +17,6 @@ proc report_slack {label} {
 }
 set test_controls [get_ports {scan_en test_mode}]
 set_false_path -setup -from $test_controls
-report_slack before
 
 # CELLS BEFORE
 set before [dict create]
@@ -33,7 +24,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# REPAIR
+# INCREMENTAL GLOBAL ROUTE
 # The session routes with the level's own layers and adjustments, as its global route did.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -42,6 +33,20 @@ foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
 }
 remove_fillers
 global_route -start_incremental
+
+# PARASITICS
+# Placement estimates first, then the extraction over them: every net that the SPEF names keeps its
+# extracted parasitics, and a net that the repair creates or changes is estimated from placement. With
+# the SPEF alone the resizer timed new nets with wire-load models (EST-0027), and in run top-11 put wire
+# buffers 200 to 290 um from their pins. Estimated before the incremental global route starts, the
+# repair stopped with EST-0104.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
+}
+report_slack before
+
+# REPAIR
 # The back end's slew and capacitance margins stand for the change from global route to extraction,
 # which an extracted database no longer has: with them, the repair of run top-11 found 148 capacitance
 # violations where sign-off found 6, and inserted 62 buffers. The ECO keeps a small margin of its own.
