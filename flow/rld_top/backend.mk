@@ -42,10 +42,12 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/backend_final_report.tcl
 
 # TIMING ECO
-# Repairs on the extracted database. In run top-11 the repaired estimate (+0.121 ns of setup) read
-# -0.162 ns once rerouted and extracted, with new nets timed by wire-load models (fixed in eco.tcl).
-# Slew and capacitance margins in percent of the limits, as the flow's are.
-export ECO_SETUP_MARGIN = 0.10
+# Repairs on the extracted database. A net that the repair touches is timed from placement until it
+# is routed and extracted again, which reads optimistic on long nets: on run top-11's database the
+# repaired estimate of +0.155 ns read -0.244 ns after the reroute (+0.121 and -0.162 ns in its own
+# ECO), so setup is repaired to a margin of 0.3 ns. Slew and capacitance margins are in percent of
+# the limits, as the flow's are.
+export ECO_SETUP_MARGIN = 0.30
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5
