@@ -186,6 +186,14 @@ checks-02 to checks-04 (every part of `make own-checks`) and antenna-01
      - 0
      - 0
      - 715,041 (52.7%)
+   * - slice-12
+     - sign-off, passed (clean build of the release run, same views)
+     - +0.14
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 715,041 (52.7%)
    * - top-09
      - routed, sign-off without bench
      - -0.189

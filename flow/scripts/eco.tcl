@@ -39,7 +39,9 @@ global_route -start_incremental
 # extracted parasitics, and a net that the repair creates or changes is estimated from placement. With
 # the SPEF alone the resizer timed new nets with wire-load models (EST-0027), and in run top-11 put wire
 # buffers 200 to 290 um from their pins. Estimated before the incremental global route starts, the
-# repair stopped with EST-0104.
+# repair stopped with EST-0104. Touched nets take the top's fitted wire capacitance
+# (ECO_WIRE_CAPACITANCE) with the platform's signal resistance.
+set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {$::env(ECO_WIRE_CAPACITANCE) * 1e-3}]
 estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
