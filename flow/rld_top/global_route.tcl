@@ -6,10 +6,29 @@
 # The tree builder gives each gated register group a small tree of its own, and a leaf of four sinks
 # can span 700 um where a group's registers are spread (run top-11: the low halves of two beam
 # counters, 697 and 701 um of sink box, 168 ps of clock slew at the typical corner against 150). The
-# slew then comes from the leaf's wire, not from its buffer, so a larger buffer does not help. A leaf
-# whose sink box is wider and higher than CLOCK_LEAF_SPAN um in sum is split in two along its longer
-# side, and each half gets a buffer of the leaf buffer's size at its centre, both driven by the leaf
-# buffer. Both halves then take one more buffer's delay, and the repair after global route sees it.
+# slew then comes from the leaf's wire, not from its buffer, so a larger buffer does not help. The
+# sinks of a leaf whose sink box is wider and higher than CLOCK_LEAF_SPAN um in sum are cut in halves
+# along the longer side until every group fits, and each group gets a buffer of the leaf buffer's size
+# at its centre, driven by the leaf buffer. Every sink of a split leaf then takes one more buffer's
+# delay, which the repair after global route sees. Cut only once, a group of two sinks of run top-12
+# still stood 965 um apart (236 ps).
+proc sink_box {group} {
+    set xs [lsort -integer [lmap item $group {lindex $item 1}]]
+    set ys [lsort -integer [lmap item $group {lindex $item 2}]]
+    return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+proc sink_groups {group span} {
+    lassign [sink_box $group] dx dy
+    if {[llength $group] < 2 || $dx + $dy <= $span} {
+        return [list $group]
+    }
+    set group [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $group]
+    set half [expr {[llength $group] / 2}]
+    return [concat [sink_groups [lrange $group 0 [expr {$half - 1}]] $span] \
+        [sink_groups [lrange $group $half end] $span]]
+}
+
 set leaf_block [ord::get_db_block]
 set leaf_dbu [$leaf_block getDbUnitsPerMicron]
 set leaf_span [expr {$::env(CLOCK_LEAF_SPAN) * $leaf_dbu}]
@@ -22,39 +41,26 @@ foreach net [$leaf_block getNets] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
         } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-            lappend sinks $iterm
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
         }
     }
     if {$driver eq "" || [llength $sinks] < 2} continue
     if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    set xs {}
-    set ys {}
-    foreach sink $sinks {
-        lassign [$sink getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
+    set groups [sink_groups $sinks $leaf_span]
+    if {[llength $groups] > 1} {
+        lappend leaf_nets [list $net $driver $groups]
     }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
-    set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {$dx + $dy <= $leaf_span} continue
-    lappend leaf_nets [list $net $driver $sinks [expr {$dx >= $dy ? 0 : 1}]]
 }
 
 set leaf_count 0
+set leaf_buffers 0
 foreach entry $leaf_nets {
-    lassign $entry net driver sinks axis
+    lassign $entry net driver groups
     set master [[$driver getInst] getMaster]
-    set placed {}
-    foreach sink $sinks {
-        lassign [$sink getAvgXY] found x y
-        lappend placed [list $sink $x $y]
-    }
-    set placed [lsort -integer -index [expr {$axis + 1}] $placed]
-    set half [expr {[llength $placed] / 2}]
-    foreach group [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] side {a b} {
-        set name "clock_leaf_${leaf_count}_$side"
+    set part 0
+    foreach group $groups {
+        set name "clock_leaf_${leaf_count}_$part"
         set buffer [odb::dbInst_create $leaf_block $master $name]
         set leaf_net [odb::dbNet_create $leaf_block "${name}_net"]
         $leaf_net setSigType CLOCK
@@ -71,11 +77,13 @@ foreach entry $leaf_nets {
         [$buffer findITerm A] connect $net
         $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
+        incr part
+        incr leaf_buffers
     }
-    puts [format "clock leaves: %s split, %d sinks" [$net getName] [llength $sinks]]
+    puts [format "clock leaves: %s split into %d groups" [$net getName] [llength $groups]]
     incr leaf_count
 }
-puts "clock leaves: $leaf_count leaves over [expr {$leaf_span / $leaf_dbu}] um split"
+puts "clock leaves: $leaf_count leaves over [expr {$leaf_span / $leaf_dbu}] um split, $leaf_buffers buffers"
 global_connect
 
 source $::env(PROJECT_ROOT)/flow/scripts/backend_global_route.tcl
