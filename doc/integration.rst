@@ -6,30 +6,77 @@ slice `rld_slice` is routed once and placed four times in `rld_top`, which
 holds the hopping plans, the slot timer, the crossbar, the framers and the
 register block, and routes to the die edge.
 
-The slice is signed off (run slice-11, whose views are byte for byte those of
-run slice-10). The top is run top-11. Against run top-10 it adds the transit
-register after the crossbar, which sets the release latency at 7 cycles, and
-a seventh scan chain (Kyushu-RLD design plan, Release latency and Clocks and
-modes). Its crossbar and east-band registers stand in placement regions of
-their own (Kyushu-RLD floorplan, Crossbar region).
+The slice is signed off. Run slice-12, the slice part of the release run,
+built it again from its RTL and gave SIGNOFF PASS, and its LEF and Liberty
+views are byte for byte those of run slice-11. The top is run top-12, the
+release run, which `make -j2 signoff SIGNOFF_FLAGS=--record` built from a
+clean clone of commit 59eb075. Against run top-11 the top changes in four
+ways:
+
+- the beam counters decode their clear and read-sample index ahead of the
+  request register into one select per counter (Kyushu-RLD design plan,
+  Top),
+- the east output and credit pin registers stand in a placement region at
+  the east pins (Kyushu-RLD floorplan, Crossbar region),
+- `sg13g2_buf_1` is not used at the top,
+- a clock leaf whose sinks span more than 300 um is split in two before
+  global route (61 leaves in run top-12).
+
+The transit register after the crossbar sets the release latency at 7
+cycles, and the top has seven scan chains (Kyushu-RLD design plan, Release
+latency and Clocks and modes).
 
 After the detailed route a timing ECO repairs the routed database and routes
-again only the nets of the cells it changed (`make top-eco-gds`). Sign-off,
-the own checks and the hand-off read the ECO'd top. A second round (`make
-top-eco2-gds`) repairs the first round's extracted result. It is run by hand
-only, because its detailed route in run top-11 still stood at 22 to 36
-markers beside the west slices' pins after seven iterations and was stopped.
+again only the nets of the cells it changed (`make top-eco-gds`). `make
+signoff` runs one round. Nets that the repair touches are timed from
+placement and all others from the extracted SPEF. Slew and capacitance are
+repaired to 5% margins and setup to a 0.3 ns margin, because touched nets
+read optimistic until they are extracted again. Sign-off, the own checks and
+the hand-off read the ECO'd top
+(build/flow/rld_top/results/ihp-sg13g2/rld_top/eco/6_final). A second round
+(`make top-eco2-gds`) repairs the first round's extracted result. It is run
+by hand only, because its detailed route in run top-11 still stood at 22 to
+36 markers beside the west slices' pins after seven iterations and was
+stopped.
 
-The top is not signed off. The full sign-off run of run top-11 after its ECO
-passes 26 checks, DRC and LVS of the whole die among them, and finds no net
-over an antenna rule. It misses setup by 0.162 ns at the slow corner (2
-endpoints, the beam counters' read sample) and hold by 0.087 ns at the fast
-corner (3 endpoints in the beam counters), and slew, capacitance and
-clock-pin slew are open. Before its ECO the top missed setup by 0.469 ns and
-hold by 0.023 ns.
+The top is not signed off in run top-12. Its ECO added, resized or moved 42
+cells and rerouted 78 nets, and its route ended with no marker. The repair
+stopped short of its setup margin, and once extracted the top misses setup
+at the slow corner on one endpoint, a beam counter's low-half carry
+(`u_beam_counters/g_beam[13].low_carry`), and hold at the fast corner on
+three beam counter registers. The figures before and after the ECO are the
+flow's own extraction in its final report, and the estimate is the ECO's
+own, with placement parasitics on the nets it touched.
 
-Figures that rest on an abstract are marked as estimates. Top figures of run
-top-11 are those of the top after its ECO unless marked otherwise.
+.. list-table:: Top timing of run top-12, functional mode (ns)
+   :header-rows: 1
+
+   * - figure
+     - before the ECO
+     - ECO estimate
+     - after the ECO
+   * - setup, slow corner
+     - -1.972 (TNS -3.202)
+     - +0.006
+     - -0.171 (1 endpoint)
+   * - hold, fast corner
+     - -0.015 (TNS -0.029)
+     - +0.051
+     - -0.032 (TNS -0.054, 3 endpoints)
+
+The flow times each slice through its Liberty view. Both misses lie in the
+top's own logic, and flat timing with the slices' netlists fails on the same
+endpoints (setup -0.171 ns, hold -0.028 ns, record checks-05).
+
+The full sign-off run of run top-12 after its ECO gives SIGNOFF FAIL. It
+passes 27 checks, DRC and LVS of the whole die among them, and finds no net
+over an antenna rule. It misses setup by 0.171 ns and hold by 0.032 ns on the
+endpoints above, two pins are over their capacitance limit and one clock pin
+is at 235.6 ps of 150 at the typical corner (signoff/pending). Run top-11
+after its ECO missed setup by 0.162 ns and hold by 0.087 ns.
+
+Figures that rest on an abstract are marked as estimates. Top figures are
+those of the top after its ECO unless marked otherwise.
 
 Views
 -----
@@ -50,7 +97,10 @@ alone. Each level's folder holds a sources.txt with the commit and the input
 files it was written from. On runs slice-11 and top-11 after its ECO, `make
 handoff` wrote every view in 9 minutes and ended `HANDOFF FAIL:
 handoff-flat`, because the flat timing and budget reports carry the top's
-misses (signoff/pending).
+misses (signoff/pending). In the release run `make handoff` follows the
+sign-off of run top-12 and had not yet run when these notes were written, so
+the table names the databases of that earlier hand-off. The slice's LEF and
+Liberty views of run slice-12 are byte for byte the same.
 
 .. list-table::
    :header-rows: 1
@@ -140,9 +190,11 @@ Notes on the views:
   The top's SDC drives every input, its clocks too, with `sg13g2_buf_4`, and
   that driver would add 0.08 ns to every arc of the top's fast model.
 - The netlists are written from the final databases. They hold every cell of
-  the layout: the antenna diodes (125 in the slice, 7,204 in the top), which
-  some nets of the SPEF files run through, fill and tie cells. The flow's own
-  6_final.v leaves the diodes out. Neither netlist has supply pins.
+  the layout: the antenna diodes (125 in the slice of runs slice-11 and
+  slice-12, 7,204 in the top of run top-11 and 8,742 in that of run top-12),
+  which some nets of the SPEF files run through, fill and tie cells. The
+  flow's own 6_final.v leaves the diodes out. Neither netlist has supply
+  pins.
 - Each SDC is the sign-off constraints of its mode, read on the final
   database with its parasitics at the three corners and written back as
   plain SDC. A port budget then counts from the clock pin of the register
@@ -247,7 +299,7 @@ pin group nearest the band, 361.62 um from it.
      - 640.08 to 548.10
      - 420.84 to 372.96
 
-The top's own pins in run top-11:
+The top's own pins, placed the same in runs top-11 and top-12:
 
 .. list-table::
    :header-rows: 1
@@ -309,13 +361,14 @@ by far.
 
 We measured the margin against these budgets in each placement on both
 routed levels with their extracted parasitics, in both modes at the slow and
-fast corners, on run slice-11 and the ECO'd top of run top-11 (make
-own-checks). Every pin holds its budget but one. `u_slice1/rel_data[9]` is
-short of its output hold budget by 0.004 ns at the slow corner, while the
-flat hold of every path through that slice's output pins is +0.332 ns or
-more.
+fast corners, on run slice-12 and the ECO'd top of run top-12 (make
+own-checks, record checks-05). Every pin of every placement holds its
+budget. The least margin is +0.107 ns, on the hold side of
+`u_slice0/ev_crc_err` at the slow corner. In run top-11
+`u_slice1/rel_data[9]` was 0.004 ns short of its output hold budget (record
+checks-04).
 
-.. list-table:: Worst margin in each placement (ns), runs slice-11 and top-11
+.. list-table:: Worst margin in each placement (ns), runs slice-12 and top-12
    :header-rows: 1
 
    * - instance
@@ -324,32 +377,33 @@ more.
      - test setup
      - test hold
    * - `u_slice0`
-     - +2.543 (`rel_valid`)
-     - +0.160 (`slot_index[3]`)
-     - +1.149 (`scan_in[3]`)
-     - +0.300 (`scan_in[0]`)
+     - +2.300 (`rel_valid`)
+     - +0.107 (`ev_crc_err`)
+     - +1.024 (`scan_in[1]`)
+     - +0.407 (`scan_in[3]`)
    * - `u_slice1`
-     - +2.593 (`rel_valid`)
-     - -0.004 (`rel_data[9]`)
-     - +2.256 (`scan_in[1]`)
-     - +1.021 (`scan_in[3]`)
+     - +2.419 (`rel_valid`)
+     - +0.166 (`rel_data[23]`)
+     - +2.904 (`scan_in[1]`)
+     - +0.838 (`scan_in[3]`)
    * - `u_slice2`
-     - +2.468 (`rel_valid`)
-     - +0.292 (`sf_number[11]`)
-     - +2.433 (`scan_in[1]`)
-     - +0.911 (`scan_in[3]`)
+     - +2.335 (`rel_valid`)
+     - +0.259 (`slot_index[7]`)
+     - +2.317 (`scan_in[1]`)
+     - +0.938 (`scan_in[3]`)
    * - `u_slice3`
-     - +2.496 (`rel_valid`)
-     - +0.291 (`slot_index[3]`)
-     - +1.955 (`scan_out[0]`)
-     - +0.509 (`scan_out[1]`)
+     - +1.812 (`rel_valid`)
+     - +0.268 (`rx_data[24]`)
+     - +1.975 (`scan_out[3]`)
+     - +0.506 (`scan_out[1]`)
 
 With the crossbar FIFOs in their region at the band, the east slices'
-`rel_valid` holds about 2.5 ns of setup margin, against 0.51 and 0.53 ns in
-run top-10, where the FIFOs stood in the strip (run checks-03). No path
-inside or across a slice fails flat. The worst inside a slice is +0.153 ns
-setup and +0.070 ns hold, across its pins +1.507 ns setup (`scan_in[2]` into
-`u_slice0`) and +0.246 ns hold.
+`rel_valid` holds 1.8 to 2.3 ns of setup margin in run top-12 (about 2.5 ns
+in run top-11), against 0.51 and 0.53 ns in run top-10, where the FIFOs
+stood in the strip (run checks-03). No path inside or across a slice fails
+flat in run top-12. The worst inside a slice is +0.152 ns setup and
++0.069 ns hold. Across its pins the worst is +1.351 ns setup (`scan_in[2]`
+into `u_slice0`) and +0.286 ns hold (`rel_data[7]` out of `u_slice1`).
 
 Clocks
 ------
@@ -371,62 +425,68 @@ path of that pin.
      - 1.847
      - 1.146
      - 0.756
-     - slice-11
+     - slice-11, slice-12
    * - slice alone: spread of its registers
      - 0.357
      - not measured
      - 0.149
-     - slice-11
+     - slice-11, slice-12
    * - slice alone: skew at its 189 port registers
      - 0.216
      - 0.136
      - 0.085
-     - slice-11
+     - slice-11, slice-12
    * - top: arrival at the four slice clock pins (estimate)
-     - 1.912 to 2.242
+     - 1.863 to 2.073
      - not measured
-     - 0.822 to 0.954
-     - top-11
+     - 0.806 to 0.878
+     - top-12
    * - flat: mean arrival at each slice's registers
-     - 3.616 to 3.940
+     - 3.568 to 3.774
      - not measured
-     - 1.531 to 1.662
-     - top-11
+     - 1.518 to 1.587
+     - top-12
    * - flat: mean arrival at each slice's 181 port registers
-     - 3.563 to 3.887
+     - 3.515 to 3.721
      - not measured
-     - 1.512 to 1.642
-     - top-11
+     - 1.498 to 1.567
+     - top-12
    * - flat: mean arrival at the 695 top registers at each slice's pins
-     - 3.830 to 4.065
+     - 3.755 to 4.232
      - not measured
-     - 1.624 to 1.712
-     - top-11
-   * - top: mean arrival at its own `clk_core` registers
-     - 3.880
-     - 2.426
-     - 1.632
-     - top-11
-   * - top: skew at its 487 `clk_core` port registers
-     - 0.326
-     - 0.219
-     - 0.143
-     - top-11
-   * - top: mean arrival at its `pclk` registers
-     - 0.706
-     - 0.443
-     - 0.298
-     - top-11
+     - 1.615 to 1.771
+     - top-12
+   * - top: mean arrival at its 7,144 `clk_core` registers
+     - 3.864
+     - 2.417
+     - 1.626
+     - top-12
+   * - top: skew at its `clk_core` port registers
+     - 0.233
+     - 0.167
+     - 0.120
+     - top-12
+   * - top: mean arrival at its 95 `pclk` registers
+     - 0.773
+     - 0.485
+     - 0.327
+     - top-12
 
-The slice's spread, the arrival at the slice clock pins and the flat figures
-come from make own-checks on the two runs, the others from their sign-off
-runs. The arrival at the slice clock pins is measured at the top with each
-slice as its abstract, whose pin load is the view's. Flat, the slices'
-registers run from 0.06 ns behind to 0.26 ns ahead of the top's mean at the
-slow corner, and from 0.03 ns behind to 0.10 ns ahead at the fast corner. The port budgets see the two sides of each slice's pins. There the
-top's registers are clocked after the slice's port registers by 0.178 to
-0.401 ns at the slow corner and by 0.070 to 0.156 ns at the fast corner, the
-most at `u_slice1`.
+The slow and fast arrivals of run top-12 and the slice's spread come from
+make own-checks (record checks-05). The slice's other figures come from its
+sign-off runs, and runs slice-11 and slice-12 give the same values. The
+top's typical arrivals and its port skew come from the sign-off run of run
+top-12. The arrival at the
+slice clock pins is measured at the top with each slice as its abstract,
+whose pin load is the view's.
+
+Flat, the slices' registers run 0.09 to 0.30 ns ahead of the top's mean at
+the slow corner and 0.04 to 0.11 ns ahead at the fast corner (run top-12).
+The port budgets see the two sides of each slice's pins. There the top's
+registers are clocked after the slice's port registers by 0.152 to 0.511 ns
+at the slow corner and by 0.085 to 0.204 ns at the fast corner, the most at
+`u_slice1`. In run top-11 the same figures were 0.178 to 0.401 ns and 0.070
+to 0.156 ns.
 
 The SRAM clocks are taken early on purpose. Each SRAM takes its clock from a
 point of the tree about 0.7 ns ahead of the registers' mean at the slow
@@ -435,9 +495,10 @@ to 6.6 ns at the slow corner against the 8.68 ns period, and their inputs
 need 0.85 to 1.05 ns of hold, so the early clock adds margin to the read path
 and saves most of the hold buffers at the inputs (Kyushu-RLD floorplan, SRAM
 read path and clock). Measured leads on the register mean are 0.688 ns slow
-and 0.292 ns fast in the slice (run slice-11), 0.960 ns and 0.378 ns for the
-top's plans (run top-11 after its ECO). A chip-level tree or skew repair must
-leave these leads in place.
+and 0.292 ns fast in the slice (runs slice-11 and slice-12), 0.895 ns and
+0.365 ns for the top's plans (run top-12 after its ECO, 0.960 ns and
+0.378 ns in run top-11). A chip-level tree or skew repair must leave these
+leads in place.
 
 Power
 -----
@@ -477,17 +538,17 @@ supplies at its own pins.
    * - rld_slice
      - 0.74 mV (0.062%, VDD)
      - 1.5%
-     - slice-11
+     - slice-11, slice-12
    * - rld_top (estimate)
-     - 1.62 mV (0.135%, VSS)
+     - 1.79 mV (0.149%, VDD)
      - 1.5%
-     - top-11
+     - top-12
 
 The top's figure rests on the slices' abstracts, which carry no power, and the
 record does not show whether the slices' current was drawn through the top's
-straps. The sum of the two, 0.20%, stands well inside 3% either way. On the
-workload at the typical corner the slice draws 15.46 mW (run slice-11) and
-the top 106.2 mW with its four slices (run top-11).
+straps. The sum of the two, 0.21%, stands well inside 3% either way. On the
+workload at the typical corner the slice draws 15.46 mW (runs slice-11 and
+slice-12) and the top 106.8 mW with its four slices (run top-12).
 
 Layers and obstructions
 -----------------------
@@ -513,22 +574,26 @@ behind the top's pins. Diodes protect these nets by construction. They are
 placed before global route by the back end's hook at each level:
 
 - in the slice, a diode beside every gate on each input net, 111 for its 110
-  inputs (run slice-11, as in run slice-10),
+  inputs (runs slice-11 and slice-12),
 - in the top, a diode beside every slice input pin and beside every top gate
-  that a slice output drives, 2,806 at the 768 slice pins (run top-11),
+  that a slice output drives, 2,805 at the 768 slice pins (run top-12, 2,806
+  in run top-11),
 - in the top, a diode beside every gate on each of the top's own input nets,
-  254 for its 253 inputs (run top-11), so wire that the chip adds on a top
-  input is covered too.
+  254 for its 253 inputs (runs top-11 and top-12), so wire that the chip adds
+  on a top input is covered too.
 
 The top's hook also puts a diode beside every gate on a net that spans more
-than 400 um (`LONG_NET_DIODE_SPAN`), 4,081 on 2,189 nets in run top-11.
-Antenna repair then added 2 diodes at global route, 49 after the first
-detailed route and 12 in the ECO's route.
+than 400 um (`LONG_NET_DIODE_SPAN`), 5,642 on 2,241 nets in run top-12
+(4,081 on 2,189 nets in run top-11). In run top-12 antenna repair then added
+60 jumpers on 50 nets and 8 diodes at global route, 31 diodes after the first
+detailed route and 2 in a second round, and none in the ECO's route.
 
-No net of the top breaks an antenna rule in sign-off's check of run top-11,
-before or after its ECO. That check reads the slices as abstracts, and no
-check has judged the nets across a slice edge in the GDS of run top-11. In
-run top-10 none of them had an antenna marker (record antenna-01).
+No net of the top breaks an antenna rule in the flow's own check of run
+top-12 after its ECO, nor in sign-off's checks of runs top-11 and top-12
+after their ECOs. These checks read
+the slices as abstracts, and no check has judged the nets across a slice
+edge in the GDS of run top-11 or top-12. In run top-10 none of them had an
+antenna marker (record antenna-01).
 
 Scan and test
 -------------
@@ -544,7 +609,7 @@ own `clk_core` flops in two, and chain 5 holds its `pclk` flops (Kyushu-RLD
 interface, Scan). The bit order of every chain is the one in the netlists
 handed over, where the flow stitched the flops by location.
 
-.. list-table:: Chains (run top-11, on run slice-11)
+.. list-table:: Chains (run top-12, on run slice-12)
    :header-rows: 1
 
    * - chain
@@ -558,7 +623,7 @@ handed over, where the flow stitched the flops by location.
    * - 4
      - `scan_in[4]`, `scan_out[4]`
      - `clk_core`
-     - 3,546
+     - 3,572 (3,546 in run top-11)
    * - 5
      - `scan_in[5]`, `scan_out[5]`
      - `pclk`
@@ -566,10 +631,14 @@ handed over, where the flow stitched the flops by location.
    * - 6
      - `scan_in[6]`, `scan_out[6]`
      - `clk_core`
-     - 3,545
+     - 3,572 (3,545 in run top-11)
 
-Every chain of the ECO'd top of run top-11, with run slice-11's netlist in
-each slice, passes the scan shift simulation (make own-checks, Verilator).
+Every chain of the ECO'd top of run top-12, with run slice-12's netlist in
+each slice, passes the scan shift simulation (make own-checks, Verilator,
+record checks-05), as in run top-11. The top's own `clk_core` flops went
+from 7,091 to 7,144 with the change to the beam counters. The netlists of
+the last hand-off are those of run top-11, so their chains 4 and 6 hold
+3,546 and 3,545 flops.
 
 At the top's pins the scan ports have 4.0 ns outside the block on their
 clock (`pclk` for chain 5). In test mode every reset is taken straight from
@@ -598,12 +667,13 @@ Left to the integrator
 - The top's supply straps on TopMetal2 must be joined to the chip's supply,
   and its `clk_core` and `pclk` pins driven by the chip's clock trees with
   the insertion delays above in mind.
-- The top is not signed off. Its misses in the sign-off run of run top-11
-  are open: setup -0.162 ns at the slow corner, hold -0.087 ns at the fast
-  corner (-0.066 ns typical, -0.002 ns slow), 9 pins over the slew limit at
-  the slow corner (worst 3.157 ns of 2.507 on a receive pipeline's scan
-  input) and 6 over the capacitance limit (worst 482 fF of 300), and 2 clock
-  pins over 150 ps of slew at the typical corner. Flat timing of the same
-  databases fails in the top's beam counters only (func setup -0.162 ns,
-  hold -0.087 ns, make own-checks), and `u_slice1/rel_data[9]` is 0.004 ns
-  short of its hold budget.
+- The top is not signed off. Its misses in run top-12 are the setup and hold
+  figures at the head of these notes, all in the beam counters. The flow's
+  final report also lists two pins over their capacitance limit
+  (`u_beam_counters/clear_select[10]`, 0.31 pF of 0.30, and a plan SRAM's
+  `A_DOUT[1]`, 0.07 pF of 0.06) and none over slew or fanout. Apart from
+  flat timing, every part of make own-checks passes on runs slice-12 and
+  top-12, the slice budgets among them (record checks-05).
+- Sign-off of run top-12 holds at the typical and slow corners (hold
+  +0.062 and +0.245 ns) and finds no pin over the slew limit, against 9
+  slew pins, 6 capacitance pins and 2 clock pins over in run top-11.

@@ -12,7 +12,7 @@ core.
 
 The project's own checks on routed databases have records of their own:
 flat-02 (flat timing, slice budgets, clocks), scan-02 (scan shift),
-checks-02 to checks-04 (every part of `make own-checks`) and antenna-01
+checks-02 to checks-05 (every part of `make own-checks`) and antenna-01
 (the stricter antenna deck, no longer a part).
 
 .. list-table::
@@ -226,3 +226,27 @@ checks-02 to checks-04 (every part of `make own-checks`) and antenna-01
      - 0
      - 0 (router)
      - 6,443,823 (88%)
+   * - top-12
+     - release run, global route (trial of the same database)
+     - +0.336
+     - 0
+     - +0.091
+     - 0
+     - not run
+     - 6,458,084 (88%)
+   * - top-12
+     - release run, routed before the ECO (flow's extraction)
+     - -1.972
+     - -3.202
+     - -0.015
+     - 0
+     - 0 (router)
+     - 6,458,732 (88%)
+   * - top-12 ECO
+     - release run, sign-off after the ECO, failed (slack, clocks, electrical)
+     - -0.171
+     - -0.171
+     - -0.032
+     - 0
+     - 0 (router)
+     - 6,458,732 (88%)

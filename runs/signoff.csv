@@ -15,16 +15,16 @@ rld_slice,timed_endpoints,15986
 rld_slice,wire_length_um,1.08272e+06
 rld_top,bench_release_latency_cycles,7
 rld_top,bench_rx_gbps,14.747
-rld_top,cell_area_um2,779566
+rld_top,cell_area_um2,794475
 rld_top,core_area_um2,7.31571e+06
 rld_top,die_area_um2,7.43589e+06
 rld_top,excepted_endpoints,376
 rld_top,exceptions,12
-rld_top,hold_slack_ns,-0.087388
+rld_top,hold_slack_ns,-0.031698
 rld_top,max_delays_ns,8.68
 rld_top,period_ns,8.68
-rld_top,power_mw,106.158
-rld_top,setup_slack_ns,-0.162014
-rld_top,synth_cells,23155
-rld_top,timed_endpoints,35471
-rld_top,wire_length_um,3.75659e+06
+rld_top,power_mw,106.763
+rld_top,setup_slack_ns,-0.171051
+rld_top,synth_cells,22481
+rld_top,timed_endpoints,35736
+rld_top,wire_length_um,4.15604e+06
