@@ -97,10 +97,9 @@ alone. Each level's folder holds a sources.txt with the commit and the input
 files it was written from. On runs slice-11 and top-11 after its ECO, `make
 handoff` wrote every view in 9 minutes and ended `HANDOFF FAIL:
 handoff-flat`, because the flat timing and budget reports carry the top's
-misses (signoff/pending). In the release run `make handoff` follows the
-sign-off of run top-12 and had not yet run when these notes were written, so
-the table names the databases of that earlier hand-off. The slice's LEF and
-Liberty views of run slice-12 are byte for byte the same.
+misses (signoff/pending). In the release run (runs slice-12 and top-12)
+`make handoff` wrote every view in 8 minutes and ended the same way, with
+flat setup -0.171 ns and hold -0.028 ns; its budget report passes.
 
 .. list-table::
    :header-rows: 1
@@ -114,73 +113,73 @@ Liberty views of run slice-12 are byte for byte the same.
      - LEF abstract
      - rld_slice/rld_slice.lef
      - `make slice-views`
-     - slice-11
+     - slice-12
    * - rld_slice
      - Liberty, slow, typical and fast
      - rld_slice/rld_slice_slow.lib, _typ.lib, _fast.lib
      - `make slice-views`
-     - slice-11
+     - slice-12
    * - rld_slice
      - GDS
      - rld_slice/rld_slice.gds
      - `make slice-gds`
-     - slice-11
+     - slice-12
    * - rld_slice
      - netlist
      - rld_slice/rld_slice.v
      - `make handoff`
-     - slice-11
+     - slice-12
    * - rld_slice
      - SPEF, slow, typical and fast
      - rld_slice/rld_slice_slow.spef, _typ.spef, _fast.spef
      - `make slice-final`
-     - slice-11
+     - slice-12
    * - rld_slice
      - SDC, functional and shift
      - rld_slice/rld_slice_func.sdc, _shift.sdc
      - `make handoff`
-     - slice-11
+     - slice-12
    * - rld_top
      - GDS with the four slices merged
      - rld_top/rld_top.gds
      - `make top-eco-gds`
-     - top-11 after its ECO, on slice-11
+     - top-12 after its ECO, on slice-12
    * - rld_top
      - LEF abstract of the die
      - rld_top/rld_top.lef
      - `make handoff`
-     - top-11 after its ECO
+     - top-12 after its ECO
    * - rld_top
      - Liberty timing model, slow, typical and fast
      - rld_top/rld_top_slow.lib, _typ.lib, _fast.lib
      - `make handoff`
-     - top-11 after its ECO, on slice-11's Liberty (estimate)
+     - top-12 after its ECO, on slice-12's Liberty (estimate)
    * - rld_top
      - netlist
      - rld_top/rld_top.v
      - `make handoff`
-     - top-11 after its ECO
+     - top-12 after its ECO
    * - rld_top
      - SPEF, slow, typical and fast
      - rld_top/rld_top_slow.spef, _typ.spef, _fast.spef
      - `make top-eco-final`
-     - top-11 after its ECO
+     - top-12 after its ECO
    * - rld_top
      - SDC, functional and shift
      - rld_top/rld_top_func.sdc, _shift.sdc
      - `make handoff`
-     - top-11 after its ECO
+     - top-12 after its ECO
    * - flat
      - timing of both levels together, each mode at each corner, with the
        five worst paths of every path group and the worst 30 endpoints
      - flat/timing/MODE-CORNER.rpt, flat/timing/summary.txt
      - `make handoff`
-     - slice-11 and top-11 after its ECO
+     - slice-12 and top-12 after its ECO
    * - flat
      - slice port budgets in the four placements
      - flat/budgets/summary.txt
      - `make handoff`
-     - slice-11 and top-11 after its ECO
+     - slice-12 and top-12 after its ECO
 
 Notes on the views:
 
@@ -636,9 +635,8 @@ handed over, where the flow stitched the flops by location.
 Every chain of the ECO'd top of run top-12, with run slice-12's netlist in
 each slice, passes the scan shift simulation (make own-checks, Verilator,
 record checks-05), as in run top-11. The top's own `clk_core` flops went
-from 7,091 to 7,144 with the change to the beam counters. The netlists of
-the last hand-off are those of run top-11, so their chains 4 and 6 hold
-3,546 and 3,545 flops.
+from 7,091 to 7,144 with the change to the beam counters, and the hand-off
+netlists of run top-12 carry the chains as given here.
 
 At the top's pins the scan ports have 4.0 ns outside the block on their
 clock (`pclk` for chain 5). In test mode every reset is taken straight from

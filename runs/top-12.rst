@@ -311,12 +311,27 @@ Timing of the run
      - 14:43
      - 15:10
 
+Hand-off and totals
+-------------------
+
+The run's own part ended as record checks-05 (`OWN CHECKS FAIL: flat-timing`)
+and `make -j2 signoff` as a whole after 265 minutes::
+
+    sign-off part rld_slice: exit 0
+    sign-off part rld_top: exit 1
+    sign-off part own-checks: exit 2
+
+`make handoff` then wrote every view of both levels in 8 minutes and ended
+`HANDOFF FAIL: handoff-flat`, since its flat timing carries the top's misses
+(setup -0.171 ns, hold -0.028 ns); its budget report passes. The flat reports
+find no loaded net without parasitics (1,666 unannotated drivers, all
+without a net or a load: clock-tree dummy loads, unused SRAM outputs,
+`paddr[1:0]`). Its sources.txt names the commit as 59eb075-dirty: the
+run's own `--record` had rewritten runs/signoff.csv in the clone by then.
+
 Not done
 --------
 
-- The run's own-checks part and `make handoff` were still running when this
-  record was written; record checks-05 comes from the same parts run on the
-  same databases beside the sign-off (runs/checks-05.rst).
 - The top's wire capacitance fit (commit b5f9289) and the leaf split that
   cuts until every group fits (commit c049b78) are committed for the next run
   and have not run through the flow.

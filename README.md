@@ -19,7 +19,8 @@ handoff` from a clean checkout of commit 59eb075, runs slice-12 and top-12)
 routed the changed top to GDS through its ECO. Its sign-off gives SIGNOFF
 FAIL: 27 checks pass, DRC and LVS of the whole die among them, and the top
 misses setup by 0.171 ns and hold by 0.032 ns in its beam counters, with two
-capacitance pins and one clock pin over. Before its ECO the top read
+capacitance pins and one clock pin over. `make handoff` wrote every view of
+both levels, and its flat part fails with the same misses. Before its ECO the top read
 -1.972 ns of setup against +0.336 ns at global route, because the counters
 are laid out by bit (one counter's carry spans 940 um) and the top's wires
 carry 1.38 times the capacitance that the back end estimated. The misses and
