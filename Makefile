@@ -37,11 +37,11 @@ pytest:
 	python3 -m pytest -q tests
 
 # SIGN-OFF
-# Both levels from their RTL to GDS, the top through its timing ECO, the sign-off command on each, and
-# the project's own checks on the final databases. Each part records its exit status and the target
-# fails if any part failed, so every part runs to its end. With make -j2 the slice's sign-off runs
-# beside the top's back end. A release run passes SIGNOFF_FLAGS=--record, so that the run table of
-# sign-off figures (runs/signoff.csv) takes its figures.
+# Both levels from their RTL to GDS, the top through two rounds of its timing ECO, the sign-off
+# command on each, and the project's own checks on the final databases. Each part records its exit
+# status and the target fails if any part failed, so every part runs to its end. With make -j2 the
+# slice's sign-off runs beside the top's back end. A release run passes SIGNOFF_FLAGS=--record, so
+# that the run table of sign-off figures (runs/signoff.csv) takes its figures.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-slice signoff-top signoff-own
@@ -50,7 +50,7 @@ signoff-slice: slice-backend
 	signoff run signoff/rld_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rld_slice; \
 		echo $$? > $(SIGNOFF_OUT)/rld_slice.status
 
-signoff-top: top-eco-gds
+signoff-top: top-eco2-gds
 	mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/rld_top.status
 	signoff run signoff/rld_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rld_top; \
 		echo $$? > $(SIGNOFF_OUT)/rld_top.status

@@ -27,17 +27,17 @@ cycles, and the top has seven scan chains (Kyushu-RLD design plan, Release
 latency and Clocks and modes).
 
 After the detailed route a timing ECO repairs the routed database and routes
-again only the nets of the cells it changed (`make top-eco-gds`). `make
-signoff` runs one round. Nets that the repair touches are timed from
+again only the nets of the cells it changed (`make top-eco-gds`, and a
+second round on its extracted result, `make top-eco2-gds`). Nets that the
+repair touches are timed from
 placement and all others from the extracted SPEF. Slew and capacitance are
 repaired to 5% margins and setup to a 0.3 ns margin, because touched nets
 read optimistic until they are extracted again. Sign-off, the own checks and
-the hand-off read the ECO'd top
+the hand-off of the release run read the top after one round
 (build/flow/rld_top/results/ihp-sg13g2/rld_top/eco/6_final). A second round
-(`make top-eco2-gds`) repairs the first round's extracted result. It is run
-by hand only, because its detailed route in run top-11 still stood at 22 to
-36 markers beside the west slices' pins after seven iterations and was
-stopped.
+run by hand on that database closed its setup and hold (runs/top-12.rst,
+ECO round 2), so `make signoff` now runs both rounds, and sign-off, the own
+checks and the hand-off read build/flow/rld_top/results/ihp-sg13g2/rld_top/eco2/6_final.
 
 The top is not signed off in run top-12. Its ECO added, resized or moved 42
 cells and rerouted 78 nets, and its route ended with no marker. The repair
@@ -73,7 +73,13 @@ passes 27 checks, DRC and LVS of the whole die among them, and finds no net
 over an antenna rule. It misses setup by 0.171 ns and hold by 0.032 ns on the
 endpoints above, two pins are over their capacitance limit and one clock pin
 is at 235.6 ps of 150 at the typical corner (signoff/pending). Run top-11
-after its ECO missed setup by 0.162 ns and hold by 0.087 ns.
+after its ECO missed setup by 0.162 ns and hold by 0.087 ns. A second ECO
+round, run by hand on run top-12's database (runs/top-12.rst, ECO round 2),
+closed setup (+0.056 ns) and hold (+0.042 ns): its sign-off passes 28 checks
+and leaves one capacitance pin (a beam counter clear select, 309.2 fF of 300)
+and one clock pin (237.1 ps of 150), and every own check passes on it (record
+checks-06). The views of the release run were written from the first
+round's database.
 
 Figures that rest on an abstract are marked as estimates. Top figures are
 those of the top after its ECO unless marked otherwise.
@@ -87,7 +93,8 @@ It builds no database, and it fails on a missing input, on one older than its
 database, and on a constraint that finds nothing in the database, because the
 constraints then belong to another build. The top's input is named by
 `HANDOFF_TOP_FINAL`, which defaults to
-build/flow/rld_top/results/ihp-sg13g2/rld_top/eco/6_final. Another top is
+build/flow/rld_top/results/ihp-sg13g2/rld_top/eco2/6_final (the release
+run's hand-off read eco/6_final). Another top is
 named by its path without the suffix, for example the top before its ECO::
 
     make handoff HANDOFF_TOP_FINAL=build/flow/rld_top/results/ihp-sg13g2/rld_top/backend/6_final
@@ -142,7 +149,7 @@ flat setup -0.171 ns and hold -0.028 ns; its budget report passes.
    * - rld_top
      - GDS with the four slices merged
      - rld_top/rld_top.gds
-     - `make top-eco-gds`
+     - `make top-eco-gds` (`make top-eco2-gds` since the release run)
      - top-12 after its ECO, on slice-12
    * - rld_top
      - LEF abstract of the die

@@ -65,8 +65,9 @@ top-gds: slice-gds
 # database, and only the nets of changed cells are routed again (flow/scripts/eco.tcl). Fill, the
 # final report and the GDS then run as the flow's own steps in the round's variant. The rerouted nets
 # move timing again once extracted (run top-11: +0.121 ns of setup estimated, -0.162 ns extracted). A
-# second round (eco2) repairs the first round's result, by hand: in run top-11 its detailed route stood
-# at 22 to 36 markers beside the west slices' pins after seven iterations and was stopped.
+# second round (eco2) repairs the first round's extracted result. In run top-11 its detailed route
+# stood at 22 to 36 markers and was stopped; on run top-12's database (by hand) it changed 12 cells,
+# routed clean and took setup from -0.171 to +0.056 ns and hold from -0.032 to +0.042 ns.
 TOP_BACKEND = $(call backend_results,rld_top)
 eco_round_results = $(call flow_work,rld_top)/results/$(FLOW_PLATFORM)/rld_top/$(1)
 eco_round_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call backend_config,rld_top) \
@@ -97,7 +98,8 @@ endef
 $(eval $(call eco_round,eco,top-final,final,$(TOP_BACKEND)))
 $(eval $(call eco_round,eco2,top-eco-final,eco_final,$(call eco_round_results,eco)))
 
-# make signoff runs the first round, and sign-off and the own checks read the top from the eco variant.
+# make signoff runs both rounds, and sign-off, the own checks and the hand-off read the top from the
+# eco2 variant.
 
 # SLICE VIEWS
 # LEF and one Liberty file a corner from the routed slice, each corner in a session of its own, into a

@@ -10,7 +10,7 @@ HANDOFF_MODES := func shift
 HANDOFF_SLICE_FINAL = $(call backend_results,rld_slice)/6_final
 # The top's final database is the ECO'd one. Another is named by its path without the suffix, for
 # example HANDOFF_TOP_FINAL=build/flow/rld_top/results/ihp-sg13g2/rld_top/backend/6_final.
-HANDOFF_TOP_FINAL ?= $(call eco_round_results,eco)/6_final
+HANDOFF_TOP_FINAL ?= $(call eco_round_results,eco2)/6_final
 
 handoff_final_files = $(1).odb $(1).gds $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef)
 # $(1) files, $(2) the file that none of them may be older than

@@ -12,7 +12,7 @@ core.
 
 The project's own checks on routed databases have records of their own:
 flat-02 (flat timing, slice budgets, clocks), scan-02 (scan shift),
-checks-02 to checks-05 (every part of `make own-checks`) and antenna-01
+checks-02 to checks-06 (every part of `make own-checks`) and antenna-01
 (the stricter antenna deck, no longer a part).
 
 .. list-table::
@@ -250,3 +250,11 @@ checks-02 to checks-05 (every part of `make own-checks`) and antenna-01
      - 0
      - 0 (router)
      - 6,458,732 (88%)
+   * - top-12 ECO round 2
+     - second ECO round by hand, sign-off failed (clocks, electrical: one pin each; record)
+     - +0.056
+     - 0
+     - +0.042
+     - 0
+     - 0 (router)
+     - not read

@@ -311,6 +311,41 @@ Timing of the run
      - 14:43
      - 15:10
 
+ECO round 2
+-----------
+
+A second round ran by hand on the release run's ECO'd database, in the
+clone's build folder (variant eco2), with the ECO script and settings of
+commit b5f9289: touched nets estimated with the top's fitted 0.212 fF/um, and
+`make top-eco2-gds`'s steps (ECO, fill, final report, GDS) run as ORFS
+commands on four threads in 39 minutes::
+
+    eco before: setup slow -0.171 ns, hold fast -0.032 ns, hold slow 0.245 ns
+    eco repaired: setup slow 0.324 ns, hold fast 0.053 ns, hold slow 0.246 ns
+    eco: 12 cells added, resized or moved, 24 nets rerouted
+    final slow: setup 0.056 ns (TNS 0.000), hold 0.244 ns (TNS 0.000)
+    final fast: setup 3.120 ns (TNS 0.000), hold 0.042 ns (TNS 0.000)
+    final router markers: 0
+
+Setup read 0.27 ns below the estimate once extracted, and both hold. Its
+full sign-off (`signoff run signoff/rld_top.toml -D
+top_final=.../eco2/6_final`, no pending row for the top)::
+
+    SIGNOFF FAIL rld_top (not signed off): 28 passed; failed: clocks, electrical, record; not applicable: frozen, rebuilt, faults
+        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_beam_counters/clear_select[10]$_DFF_PN0_/Q 309.2 fF (at most 300)
+        fail slew/func/typ_1p20V_25C: 237.11 ps (at most 150), u_beam_counters/g_beam[1].low[0]$_DFF_PN0_/CLK; 1 of 7239 pins over
+        fail setup_slack_ns: 0.056408, recorded as -0.17105 (within 0.174)
+
+Slack passes in both modes at every corner (setup +0.056 ns, hold
++0.042 ns), and so do DRC, LVS and the rest. The record check fails only
+because setup moved past the figure that the release run recorded. Two pins
+are left: the clear select's capacitance, which neither round's repair
+mended, and the clock pin of the leaf that the split cut only once.
+
+and every own check passes on it (record checks-06). `make signoff` runs the
+second round since this run (`top-eco2-gds`), and sign-off, the own checks
+and the hand-off read eco2/6_final.
+
 Hand-off and totals
 -------------------
 
@@ -338,4 +373,6 @@ Not done
 - The beam counters stay laid out by bit. One tile a counter did not fit the
   west band as tried (Trials), and the skew of 0.46 to 0.48 ns between the
   tree's gated and ungated branches at the counters is not reduced.
-- Release 1.0 is not made, since the top is not signed off.
+- Release 1.0 is not made, since the top is not signed off. The second ECO
+  round leaves the top two pins short of SIGNOFF PASS, on a database that
+  `make signoff` did not build in this run.

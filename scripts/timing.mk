@@ -48,7 +48,7 @@ floorplan-slice floorplan-top: floorplan-%:
 # when another fails, and the target fails when any part does.
 OWN_STAGE ?= 6_final
 # The top is read after its ECO, the slice from its back end.
-OWN_TOP_STAGE ?= eco/6_final
+OWN_TOP_STAGE ?= eco2/6_final
 OWN_SLICE_STAGE ?= $(OWN_STAGE)
 OWN_PARTS = flat-timing slice-budgets clock-report floorplan-slice floorplan-top scan-slice scan-top xcheck-netlist
 

@@ -20,7 +20,11 @@ routed the changed top to GDS through its ECO. Its sign-off gives SIGNOFF
 FAIL: 27 checks pass, DRC and LVS of the whole die among them, and the top
 misses setup by 0.171 ns and hold by 0.032 ns in its beam counters, with two
 capacitance pins and one clock pin over. `make handoff` wrote every view of
-both levels, and its flat part fails with the same misses. Before its ECO the top read
+both levels, and its flat part fails with the same misses. A second ECO
+round, run by hand on that database, closed setup (+0.056 ns) and hold
+(+0.042 ns): its sign-off passes 28 checks and leaves one capacitance pin and
+one clock pin, and every own check passes on it (record checks-06). `make
+signoff` runs both rounds since. Before its ECO the top read
 -1.972 ns of setup against +0.336 ns at global route, because the counters
 are laid out by bit (one counter's carry spans 940 um) and the top's wires
 carry 1.38 times the capacitance that the back end estimated. The misses and
@@ -39,9 +43,9 @@ slice's Liberty views, as sign-off does.
 | target | specification | measured | run |
 |---|---|---|---|
 | `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | SIGNOFF PASS, both modes, every corner: setup +0.140 ns (slow), hold +0.025 ns (fast) | slice-12 (equal to slice-11) |
-| `clk_core`, top | as above | flow's extraction after the ECO: setup -0.171 ns (slow, 1 endpoint, a beam counter's low-half carry), hold -0.032 ns (fast, a scan input of a gated beam counter register); before the ECO -1.972 ns and -0.015 ns; full sign-off run: SIGNOFF FAIL, 27 checks pass, slack, clocks and electrical fail | top-12 |
-| flat timing | both levels, both corners and modes | func setup -0.171 ns (slow), hold -0.028 ns (fast, both modes), both in the top's beam counters; no path inside or across a slice fails (worst +0.152 ns setup, +0.069 ns hold) | checks-05 |
-| slice budgets | every placed instance | met in all four, worst +0.107 ns (`u_slice0` `ev_crc_err` hold) | checks-05 |
+| `clk_core`, top | as above | sign-off after the release run's ECO: setup -0.171 ns (slow, 1 endpoint, a beam counter's low-half carry), hold -0.032 ns (fast, a scan input of a gated beam counter register), SIGNOFF FAIL with 27 checks passing; before the ECO -1.972 ns and -0.015 ns; after a second ECO round by hand: setup +0.056 ns, hold +0.042 ns, slack passes at every corner and mode | top-12, top-12 ECO round 2 |
+| flat timing | both levels, both corners and modes | after the second ECO round: pass, setup +0.056 ns (slow), hold +0.042 ns (fast); after the first: setup -0.171 ns, hold -0.028 ns; no path inside or across a slice fails (worst +0.152 ns setup, +0.069 ns hold) | checks-06, checks-05 |
+| slice budgets | every placed instance | met in all four, worst +0.107 ns (`u_slice0` `ev_crc_err` hold) | checks-05, checks-06 |
 | release latency | at most 8 cycles | 7 cycles, every uncontended burst (RTL) | bench `test=workload`, `test=shared` |
 | throughput | 14.7 Gb/s | 14.747 Gb/s (RTL) | bench `test=workload` |
 | coverage | 90% of lines and branches | slice 100% and 99.3%, top 99.6% and 99.1% | slice-12, top-11 |
@@ -106,18 +110,23 @@ Closed:
   `make -j2 signoff` (run top-12): global route with no overflow, one antenna
   round after the first detailed route, an ECO whose reroute converges, and
   DRC, LVS, antennas, IR drop, power, crossings, equivalence and the function
-  checks of the top's sign-off (27 of its checks pass; slack, clocks and electrical fail),
-- the own checks on the final databases (record checks-05): the slice budgets
-  in all four placements, clock figures, utilization, channels and outline,
-  scan shift through every chain and the four-state reset check pass; flat
-  timing fails with the top's misses.
+  checks of the top's sign-off (27 of its checks pass; slack, clocks and
+  electrical fail),
+- the top's slack after a second ECO round (by hand on the release run's
+  database): setup and hold pass at every corner and mode in sign-off, which
+  passes 28 checks,
+- the own checks on the final databases: every part passes after the second
+  ECO round (record checks-06); after the release run's single round all but
+  flat timing pass (record checks-05).
 
 Open:
 
-- the top's misses in signoff/pending (run top-12 after its ECO): setup
-  -0.171 ns on a beam counter's low-half carry, hold -0.032 ns on a scan input
-  of a gated beam counter register, 2 capacitance pins and 1 clock pin at
-  235.6 ps of 150. Their causes are known (runs/top-12.rst): the counters are
+- the top's two pins in signoff/pending (run top-12 after its second ECO
+  round): a beam counter clear select at 309.2 fF of 300 and a clock pin at
+  237.1 ps of 150. After the release run's single round the top also missed
+  setup by 0.171 ns on a beam counter's low-half carry and hold by 0.032 ns
+  on a scan input of a gated beam counter register, which the second round
+  closed. Their causes are known (runs/top-12.rst): the counters are
   laid out by bit, so one counter's carry spans 940 um; the top's wires carry
   1.38 times the capacitance that the back end estimated with the slice's
   fitted figures; the gated and ungated branches of the tree stand 0.46 to
@@ -156,9 +165,9 @@ SG13G2 PDK with its SRAMs in `$PDK_ROOT`, and Python 3 with pytest.
 | command | what it does |
 |---|---|
 | `make test` | the test command: lock check, pytest (model, check scripts), bench, coverage and mutants at both levels, the slice flow through placement with its stage checks, early sign-off of both levels, floorplan check |
-| `make -j2 signoff` | both levels from RTL to GDS (`slice-backend`, then the top through its timing ECO, `top-eco-gds`), `signoff run` on each (the slice's beside the top's back end), and `make own-checks`; a release run adds `SIGNOFF_FLAGS=--record` |
+| `make -j2 signoff` | both levels from RTL to GDS (`slice-backend`, then the top through two rounds of its timing ECO, `top-eco2-gds`), `signoff run` on each (the slice's beside the top's back end), and `make own-checks`; a release run adds `SIGNOFF_FLAGS=--record` |
 | `make slice-backend`, `make top-backend` | one level to GDS; the slice also writes its views for the top |
-| `make top-eco-gds` | the timing ECO on the routed top (flow/scripts/eco.tcl), its fill, final report and GDS |
+| `make top-eco-gds`, `make top-eco2-gds` | one or two rounds of the timing ECO on the routed top (flow/scripts/eco.tcl), each with its fill, final report and GDS |
 | `make own-checks` | the project's own checks on the final databases (scripts/) |
 | `make handoff` | the hand-off views of both levels and the flat reports into build/handoff (doc/integration.rst) |
 | `make xcheck` | four-state reset simulation of the RTL in Icarus |
