@@ -1,6 +1,8 @@
 # Kyushu-RLD build and checks. Results go to build/, which is never committed.
 
 SHELL := /bin/bash
+# The version of the block that a hand-off carries (build/handoff/LEVEL/sources.txt).
+VERSION := 1.0
 export TMPDIR ?= /tmp
 SIGNOFF_JOBS ?= 8
 

@@ -20,7 +20,7 @@ handoff_check = status=0; \
 		elif [ $$file -ot $(2) ]; then echo "hand-off input $$file is older than $(2)"; status=1; fi; \
 	done; \
 	exit $$status
-handoff_sources = { git describe --always --dirty; stat -c '%y %n' $(1); } >$(HANDOFF_DIR)/$(2)/sources.txt
+handoff_sources = { echo "Kyushu-RLD $(VERSION)"; git describe --always --dirty; stat -c '%y %n' $(1); } >$(HANDOFF_DIR)/$(2)/sources.txt
 
 # $(1) level, $(2) final database; the flow's own settings of the level, its logs under build/handoff
 handoff_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call backend_config,$(1)) \

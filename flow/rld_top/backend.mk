@@ -9,13 +9,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/rld_top/global_route.tcl
 export CLOCK_LEAF_SPAN = 300
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/backend_global_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
-# Wire capacitance (fF/um) as fitted to the routed top's own extraction (run top-12: 8,065 signal nets
-# over 100 um, routed length per layer from the DEF against each net's total in the slow SPEF, by
-# non-negative least squares; median extracted over fitted 1.04). The slice's figures (0.170, 0.155,
-# 0.131, 0.183 on Metal2 to Metal5) read 1.38 times low on the top's nets in the median, 1.48 in the
-# west band, and a beam counter carry path read +0.336 ns at global route and -1.972 ns extracted.
-# TopMetal1 rests on 15 mm of wire only.
-export GLOBAL_ROUTE_LAYER_CAPACITANCE = Metal2 0.190 Metal3 0.216 Metal4 0.211 Metal5 0.217 TopMetal1 0.185
+# Wire capacitance per layer: the top's own fit (config.mk, WIRE PARASITICS), which every stage reads.
+export GLOBAL_ROUTE_LAYER_CAPACITANCE = $(TOP_LAYER_CAPACITANCE)
 export SKIP_ANTENNA_REPAIR = 1
 # Repair after global route can put wire buffers where legalization, which searches 500 sites and 100
 # rows at most, finds no site (DPL-0036 on five wire buffers in run top-10, two in run top-07). The
@@ -52,9 +47,8 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/backend_final_report
 # ECO), so setup is repaired to a margin of 0.3 ns. Slew and capacitance margins are in percent of
 # the limits, as the flow's are.
 export ECO_SETUP_MARGIN = 0.30
-# Placement estimates of touched nets, per um of wire, from the same fit as the global route's figures
-# (the platform's 0.173 fF/um reads low on the top's wires).
-export ECO_WIRE_CAPACITANCE = 0.212
+# Placement estimates of touched nets, per um of wire: the top's fit (config.mk, WIRE PARASITICS).
+export ECO_WIRE_CAPACITANCE = $(TOP_WIRE_CAPACITANCE)
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5

@@ -32,6 +32,15 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # ECO). The top's buffers start at sg13g2_buf_2.
 export DONT_USE_CELLS = sg13g2_buf_1
 
+# WIRE PARASITICS
+# Fitted to the routed top's own extraction (run top-12: 8,065 signal nets over 100 um, routed length
+# per layer from the DEF against each net's total in the slow SPEF, by non-negative least squares;
+# median extracted over fitted 1.04); TopMetal1 rests on 15 mm of wire only. TOP_WIRE_CAPACITANCE is
+# the same fit without layers, for placement estimates. Every stage reads them (parasitics.tcl).
+export TOP_LAYER_CAPACITANCE = Metal2 0.190 Metal3 0.216 Metal4 0.211 Metal5 0.217 TopMetal1 0.185
+export TOP_WIRE_CAPACITANCE = 0.212
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/rld_top/parasitics.tcl
+
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth.tcl

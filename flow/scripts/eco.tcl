@@ -53,6 +53,58 @@ report_slack before
 # which an extracted database no longer has: with them, the repair of run top-11 found 148 capacitance
 # violations where sign-off found 6, and inserted 62 buffers. The ECO keeps a small margin of its own.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+
+# DRIVERS STILL OVER CAPACITANCE
+# repair_design judges a net by its own estimate of the wire, not by the extraction: in both ECO
+# rounds on run top-12 it found a beam counter clear select at 309 of 300 fF and left it, and buffered
+# 1 of the 5 nets that it found. A driver still over its limit (the extraction's load, read by STA)
+# is swapped for the next drive strength of its family (sg13g2_sdfrbpq_1 has 0.3 pF, _2 has 0.6 pF).
+proc capacitance_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            utl::error FLW 61 "unread line of the capacitance report: $line"
+        }
+    }
+    puts "eco: [llength $pins] pins over capacitance read, STA counts [sta::max_capacitance_violation_count]"
+    return $pins
+}
+set upsized_drivers {}
+foreach pin [capacitance_violators] {
+    set sta_pin [sta::find_pin $pin]
+    if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+        utl::warn FLW 64 "$pin over capacitance is no cell pin"
+        continue
+    }
+    set cell [get_cells -of_objects $sta_pin]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+        utl::warn FLW 62 "no drive strength in $master, the driver of $pin"
+        continue
+    }
+    set next {}
+    foreach candidate {2 4 8 16} {
+        if {$candidate > $size && [llength [get_lib_cells -quiet */${family}_$candidate]] > 0} {
+            set next ${family}_$candidate
+            break
+        }
+    }
+    if {$next eq ""} {
+        utl::warn FLW 63 "no stronger cell than $master for $pin"
+        continue
+    }
+    replace_cell $cell $next
+    lappend upsized_drivers "[get_full_name $cell] $master $next"
+}
+puts "eco: [llength $upsized_drivers] drivers over capacitance upsized"
+foreach line $upsized_drivers {
+    puts "eco:   $line"
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
