@@ -507,6 +507,21 @@ ripple of the counter's four-way add, and the gates on it are the smallest of
 their kind. The repair's buffers at the top may land over a slice, so
 legalization there searches as far as a slice is large.
 
+The top's wires carry more capacitance than the slice's: a fit over the
+routed top's 8,065 signal nets longer than 100 um (run top-12, routed length
+per layer against each net's total in the slow extraction) gives 0.190,
+0.216, 0.211 and 0.217 fF/um on Metal2 to Metal5 and 0.185 on TopMetal1, and
+0.212 fF/um without layers. With the platform's 0.173 fF/um for placement and
+the slice's layer figures at global route, a beam counter carry read
++0.336 ns at global route and -1.972 ns extracted, and a clear select that
+drives 33 gates read under its margin and came out at 309 fF of 300. Since
+commit 550fe0a every stage of the top reads the top's own figures
+(flow/rld_top/parasitics.tcl): placement and its repair, the repair after the
+tree, global route and the ECO. The ECO also swaps a driver that is still
+over its capacitance limit after `repair_design` for the next drive strength
+of its family, since `repair_design` judges a net by its own wire estimate,
+not by the extraction.
+
 Scan
 ----
 
