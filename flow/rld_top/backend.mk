@@ -9,8 +9,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/rld_top/global_route.tcl
 export CLOCK_LEAF_SPAN = 300
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/backend_global_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
-# Wire capacitance per layer: the top's own fit (config.mk, WIRE PARASITICS), which every stage reads.
-export GLOBAL_ROUTE_LAYER_CAPACITANCE = $(TOP_LAYER_CAPACITANCE)
+# Every stage of the top reads its own wire resistance and capacitance (config.mk, WIRE PARASITICS).
+# The shared hooks set capacitance alone, which zeroes each layer's resistance, so they set nothing
+# here. In run top-13 they did, and the final report stopped with PSM-0021 on zero resistance.
+export GLOBAL_ROUTE_LAYER_CAPACITANCE =
 export SKIP_ANTENNA_REPAIR = 1
 # Repair after global route can put wire buffers where legalization, which searches 500 sites and 100
 # rows at most, finds no site (DPL-0036 on five wire buffers in run top-10, two in run top-07). The

@@ -39,6 +39,9 @@ export DONT_USE_CELLS = sg13g2_buf_1
 # the same fit without layers, for placement estimates. Every stage reads them (parasitics.tcl).
 export TOP_LAYER_CAPACITANCE = Metal2 0.190 Metal3 0.216 Metal4 0.211 Metal5 0.217 TopMetal1 0.185
 export TOP_WIRE_CAPACITANCE = 0.212
+# The platform's resistances, and TopMetal1's from the technology LEF (0.021 ohm/sq at 1.64 um).
+export TOP_LAYER_RESISTANCE = Metal2 2.53519E-03 Metal3 1.54329E-03 Metal4 6.31424E-04 Metal5 6.84051E-04 \
+	TopMetal1 1.28E-05
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/rld_top/parasitics.tcl
 
 # SYNTHESIS
