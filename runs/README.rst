@@ -194,6 +194,14 @@ checks-02 to checks-06 (every part of `make own-checks`) and antenna-01
      - 0
      - 0
      - 715,041 (52.7%)
+   * - slice-13
+     - sign-off, passed (clean build of release run top-13, same views)
+     - +0.14
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 715,041 (52.7%)
    * - top-09
      - routed, sign-off without bench
      - -0.189
@@ -255,6 +263,38 @@ checks-02 to checks-06 (every part of `make own-checks`) and antenna-01
      - +0.056
      - 0
      - +0.042
+     - 0
+     - 0 (router)
+     - not read
+   * - top-13
+     - release run, global route without wire resistance (functional timing of the stage's database)
+     - +0.135
+     - 0
+     - +0.072
+     - 0
+     - not run
+     - 6,481,519 (89%)
+   * - top-13
+     - same database, timed with wire resistance (trial)
+     - +0.125
+     - 0
+     - -0.132
+     - 0
+     - not run
+     - 6,481,519 (89%)
+   * - top-13
+     - release run, routed; its final report stopped (PSM-0021), figures from the report run again with the fix (trial)
+     - +0.038
+     - 0
+     - -0.160
+     - 0
+     - 0 (router)
+     - 6,481,764 (89%)
+   * - top-13 ECO trial
+     - one ECO round by hand on the routed database, extracted
+     - -0.634
+     - -0.643
+     - -0.368
      - 0
      - 0 (router)
      - not read

@@ -12,23 +12,26 @@ crossbar, the framers, the per-beam counters and the APB register block.
 ![Routed top level, run top-12](runs/top-12.png)
 
 The design is **not signed off**, and release 1.0 is not made. The slice is
-signed off: its full `signoff run` gives SIGNOFF PASS (run slice-11, and run
-slice-12, the slice part of the release run, from a clean build with the same
-views). The release run (`make -j2 signoff SIGNOFF_FLAGS=--record` and `make
-handoff` from a clean checkout of commit 59eb075, runs slice-12 and top-12)
-routed the changed top to GDS through its ECO. Its sign-off gives SIGNOFF
-FAIL: 27 checks pass, DRC and LVS of the whole die among them, and the top
-misses setup by 0.171 ns and hold by 0.032 ns in its beam counters, with two
-capacitance pins and one clock pin over. `make handoff` wrote every view of
-both levels, and its flat part fails with the same misses. A second ECO
-round, run by hand on that database, closed setup (+0.056 ns) and hold
-(+0.042 ns): its sign-off passes 28 checks and leaves one capacitance pin and
-one clock pin, and every own check passes on it (record checks-06). `make
-signoff` runs both rounds since. Before its ECO the top read
--1.972 ns of setup against +0.336 ns at global route, because the counters
-are laid out by bit (one counter's carry spans 940 um) and the top's wires
-carry 1.38 times the capacitance that the back end estimated. The misses and
-their causes stand in signoff/pending and runs/top-12.rst.
+signed off: its full `signoff run` gives SIGNOFF PASS (runs slice-11,
+slice-12 and slice-13, the last two from clean builds with the same views).
+
+The latest release run, top-13 (`make -j2 signoff SIGNOFF_FLAGS=--record`
+and `make handoff` from a clean checkout of commit 550fe0a, the Makefile at
+version 1.0), built and signed off the slice and routed the top, then stopped
+at the top's final report: the top's wire settings had given every layer zero
+resistance (PSM-0021). Its ECO rounds, its sign-off and the own checks did
+not run, and `make handoff` failed on the missing top. The fix is in commit
+4f811eb. Run by hand on that run's routed database, the top reads setup
++0.038 ns and hold -0.160 ns before any ECO (-1.972 ns of setup in run
+top-12), and one ECO round makes both worse (setup -0.634 ns, hold -0.368 ns
+at the fast corner), with slew and capacitance pins over. Its clock pins all
+pass now. These misses and their causes stand in signoff/pending and
+runs/top-13.rst.
+
+The targets table holds the last full sign-off figures: the release run
+top-12 (commit 59eb075), whose sign-off gave SIGNOFF FAIL with 27 checks
+passing, and a second ECO round run by hand on its database, which passed
+slack and 28 checks and left one capacitance pin and one clock pin.
 
 ## Targets and results
 
@@ -105,7 +108,7 @@ Closed:
   decision plus 7 cycles, coverage and the mutant bars run in CI,
 - constraints by level and mode,
 - the slice from RTL to GDS and views, whose full sign-off run passes, also
-  from a clean build (runs slice-11 and slice-12),
+  from clean builds (runs slice-11, slice-12 and slice-13),
 - the top from RTL to GDS through its timing ECO from a clean checkout in one
   `make -j2 signoff` (run top-12): global route with no overflow, one antenna
   round after the first detailed route, an ECO whose reroute converges, and
@@ -121,29 +124,34 @@ Closed:
 
 Open:
 
-- the top's two pins in signoff/pending (run top-12 after its second ECO
-  round): a beam counter clear select at 309.2 fF of 300 and a clock pin at
-  237.1 ps of 150. After the release run's single round the top also missed
-  setup by 0.171 ns on a beam counter's low-half carry and hold by 0.032 ns
-  on a scan input of a gated beam counter register, which the second round
-  closed. Their causes are known (runs/top-12.rst): the counters are
-  laid out by bit, so one counter's carry spans 940 um; the top's wires carry
-  1.38 times the capacitance that the back end estimated with the slice's
-  fitted figures; the gated and ungated branches of the tree stand 0.46 to
-  0.48 ns apart at the counters; and the clock leaf split cut each leaf only
-  once,
-- two fixes from run top-12 are committed for the next run and have not run
-  through the flow yet: the top's own wire capacitance figures (commit
-  b5f9289, also used by the ECO for touched nets) and the leaf split that cuts
-  until every group fits (commit c049b78); placing each beam counter in a
-  tile of its own stopped global placement (GPL-0301) and has no room in the
-  west band as tried,
-- release 1.0 is not made: the release run signed off the slice but not the
-  top, and the Makefile carries no version,
+- the top's sign-off. Release run top-13 stopped at the top's final report
+  (zero layer resistance, fixed in commit 4f811eb, which has not run through
+  `make signoff`). On its routed database by hand: setup +0.038 ns and hold
+  -0.160 ns before the ECO; after one ECO round setup -0.634 ns (a repaired
+  net that the ECO timed from placement, +0.350 ns estimated), hold
+  -0.368 ns (a scan input between an event counter and a beam counter, whose
+  clocks stand 1.0 ns apart on the gated and ungated branches), 24 slew and 5
+  capacitance pins over (signoff/pending),
+- slice outputs over their slew limit at the crossbar FIFOs (`rel_data[207]`,
+  2.61 ns of 2.51 extracted): no repair touches a net that a block drives. A
+  buffer at the block pin clears it in a scratch session; in the flow it
+  stopped the repair (EST-0104 after global route, DPL-0036 before it, and
+  EST-0104 in the ECO), so it is not committed,
+- release 1.0 is not made. The Makefile carries version 1.0 since commit
+  550fe0a, and run top-13 did not reach the top's sign-off,
+- the top's detailed route took 201 minutes in run top-13, most of it on
+  markers in the crossbar FIFOs of the strip,
+- the slice's repair after global route runs without wire resistance (its
+  hook sets capacitance alone); its sign-off reads its own extraction and
+  passes,
+- the second ECO round, the leaf split that cuts until every group fits and
+  the ECO's driver swap for capacitance have not been through a full sign-off
+  run; on run top-13's database the clock check passes,
 - the top's clock skew between gated and ungated branches (registers from
   3.57 to 4.40 ns at the slow corner) is not reduced,
 - hold repair after global route fixes one endpoint an iteration, 2.6 s each
-  at this size (555 endpoints, 24 minutes in run top-12),
+  at this size (555 endpoints, 24 minutes in run top-12); in run top-13,
+  timed without wire resistance, it stopped after four buffers (RSZ-0064),
 - the slice's RTL deviates from the interface in two corner cases found by
   the bench work (tb/README.rst, Not checked): a beat one beat slot late with
   three or four slices on a port after a slot whose length is not a multiple
@@ -177,7 +185,8 @@ build/ is a link to a folder under /var/cache on the development machines, so
 that long results survive a fresh checkout. Every stage is redone when the
 content of its inputs changes. A clean `make -j2 signoff` took about five
 hours on 15 cores in run top-12, most of it in the top's global and detailed
-route (43 and 107 minutes) and its sign-off.
+route (43 and 107 minutes) and its sign-off. In run top-13 the top's
+detailed route alone took 201 minutes.
 
 ## Layout of the repository
 
