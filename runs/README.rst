@@ -298,3 +298,11 @@ checks-02 to checks-06 (every part of `make own-checks`) and antenna-01
      - 0
      - 0 (router)
      - not read
+   * - top-13 ECO trial 2
+     - the same round without clock leaf upsizing, extracted
+     - -0.219
+     - -0.219
+     - +0.020
+     - 0
+     - 0 (router)
+     - not read

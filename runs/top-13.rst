@@ -206,6 +206,24 @@ and no capacitance pin is over before the ECO (the pin of run top-12 is gone),
 but the round's repair and reroute add more misses than they remove. The
 signoff/pending rows hold these figures.
 
+A second trial left the clock leaf buffers alone (the ECO's last step before
+legalization, which had upsized three of them), with everything else
+unchanged::
+
+    eco repaired: setup slow 0.350 ns, hold fast 0.052 ns, hold slow 0.209 ns
+    eco: 33 cells added, resized or moved, 66 nets rerouted
+    final slow: setup -0.219 ns (TNS -0.219), hold 0.197 ns (TNS 0.000)
+    final fast: setup 3.077 ns (TNS 0.000), hold 0.020 ns (TNS 0.000)
+
+Hold passes, so the three upsized leaf buffers and the reroute of their nets
+made the hold misses of the first trial; the estimate after upsizing had read
++0.058 ns. Its sign-off checks leave setup at -0.219 ns (one endpoint, the
+same sample select path), the 16 slew pins at the slice outputs, 3
+capacitance pins on buffers that the repair timed from placement (worst
+`fanout14294/X`, 372.5 fF of 300), and the 3 clock pins of before the ECO
+(184.6 ps). The ECO leaves clock leaves alone since (commit after this run),
+and signoff/pending holds these figures.
+
 A first attempt of this trial stopped inside the ECO with a Tcl error on a
 line that was correct: the script had been edited while the session read it,
 and OpenSTA's `source` reads a script command by command. The trial was run
@@ -225,7 +243,7 @@ Not done
   touches: a buffer at the block pin works in a scratch session and is not
   yet in the flow.
 - The ECO's repair reads touched nets optimistic (+0.350 ns estimated,
-  -0.634 ns extracted) and its hold moves with the clock tree's gated and
-  ungated branches (1.0 ns apart at the fast corner on the worst hold path).
+  -0.219 ns extracted without the leaf upsizing) and three clock pins stay at
+  184.6 ps, which the leaf split at 300 um did not bring under 150 ps.
 - Detailed route took 201 minutes in the crossbar FIFO region.
 - The slice's global-route repair still runs without wire resistance.

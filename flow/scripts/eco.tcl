@@ -109,23 +109,10 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # CLOCK LEAVES
-# Sign-off holds clock pins to 150 ps at the typical corner, about 0.23 ns at the slow one. The tree
-# builder left some gated leaves of the crossbar FIFOs spread over 700 um, so a leaf buffer whose
-# sinks see more than 0.2 ns at the slow corner is swapped for the next size.
-set clock_slew 0.20
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set upsized {}
-foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] <= $clock_slew} continue
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if {[llength $driver] != 1} continue
-    set buffer [get_cells -of_objects $driver]
-    set size [lsearch $clock_buffers [get_property $buffer ref_name]]
-    if {$size < 0 || $size == [llength $clock_buffers] - 1 || [get_full_name $buffer] in $upsized} continue
-    replace_cell $buffer [lindex $clock_buffers [expr {$size + 1}]]
-    lappend upsized [get_full_name $buffer]
-}
-puts "eco: [llength $upsized] clock leaf buffers upsized"
+# Clock leaf buffers are left as the tree and the leaf split built them. Upsized here when their sinks
+# saw more than 0.2 ns of slew at the slow corner, three of them took run top-13's fast hold from
+# -0.160 to -0.368 ns (12 to 67 endpoints) once their nets were rerouted and extracted, while the
+# estimate read +0.058 ns; the same round without them ended at +0.020 ns.
 report_slack repaired
 
 # LEGALIZATION

@@ -23,9 +23,11 @@ resistance (PSM-0021). Its ECO rounds, its sign-off and the own checks did
 not run, and `make handoff` failed on the missing top. The fix is in commit
 4f811eb. Run by hand on that run's routed database, the top reads setup
 +0.038 ns and hold -0.160 ns before any ECO (-1.972 ns of setup in run
-top-12), and one ECO round makes both worse (setup -0.634 ns, hold -0.368 ns
-at the fast corner), with slew and capacitance pins over. Its clock pins all
-pass now. These misses and their causes stand in signoff/pending and
+top-12). One ECO round made both worse (setup -0.634 ns, hold -0.368 ns at
+the fast corner), and the same round without its clock leaf upsizing, as the
+ECO now stands, ends at setup -0.219 ns (one endpoint) and hold +0.020 ns,
+with 16 slew pins at two slice outputs, 3 capacitance pins and 3 clock pins
+over. These misses and their causes stand in signoff/pending and
 runs/top-13.rst.
 
 The targets table holds the last full sign-off figures: the release run
@@ -127,11 +129,11 @@ Open:
 - the top's sign-off. Release run top-13 stopped at the top's final report
   (zero layer resistance, fixed in commit 4f811eb, which has not run through
   `make signoff`). On its routed database by hand: setup +0.038 ns and hold
-  -0.160 ns before the ECO; after one ECO round setup -0.634 ns (a repaired
-  net that the ECO timed from placement, +0.350 ns estimated), hold
-  -0.368 ns (a scan input between an event counter and a beam counter, whose
-  clocks stand 1.0 ns apart on the gated and ungated branches), 24 slew and 5
-  capacitance pins over (signoff/pending),
+  -0.160 ns before the ECO; after one round of the ECO as it now stands,
+  setup -0.219 ns (a repaired net that the ECO timed from placement,
+  +0.350 ns estimated), hold +0.020 ns, 16 slew, 3 capacitance and 3 clock
+  pins over (signoff/pending). With its clock leaf upsizing, which is taken
+  out, the round had ended at hold -0.368 ns on 67 endpoints,
 - slice outputs over their slew limit at the crossbar FIFOs (`rel_data[207]`,
   2.61 ns of 2.51 extracted): no repair touches a net that a block drives. A
   buffer at the block pin clears it in a scratch session; in the flow it
@@ -146,7 +148,8 @@ Open:
   passes,
 - the second ECO round, the leaf split that cuts until every group fits and
   the ECO's driver swap for capacitance have not been through a full sign-off
-  run; on run top-13's database the clock check passes,
+  run; on run top-13's database three clock pins stay at 184.6 ps after the
+  split,
 - the top's clock skew between gated and ungated branches (registers from
   3.57 to 4.40 ns at the slow corner) is not reduced,
 - hold repair after global route fixes one endpoint an iteration, 2.6 s each
