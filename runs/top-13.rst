@@ -203,8 +203,7 @@ Before the ECO the top misses hold on 12 endpoints (beam counter increment to
 counter registers) and slew at two slice outputs, and three clock pins. The
 leaf split and the ECO's leaf buffer upsizing together clear every clock pin,
 and no capacitance pin is over before the ECO (the pin of run top-12 is gone),
-but the round's repair and reroute add more misses than they remove. The
-signoff/pending rows hold these figures.
+but the round's repair and reroute add more misses than they remove.
 
 A second trial left the clock leaf buffers alone (the ECO's last step before
 legalization, which had upsized three of them), with everything else
