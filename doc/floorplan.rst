@@ -241,6 +241,17 @@ of the other three, and one set of slice budgets serves all four placements.
   path is so kept ahead of the register, where the pipeline gives it a whole
   cycle. Synthesis keeps each per-slice module whole, so equal registers of
   different slices are never merged into one.
+- Each slice output that drives top cells gets an `sg13g2_buf_8` that takes
+  all its loads before the cells are placed (flow/rld_top/block_outputs.tcl),
+  and after global placement the buffer moves beside its slice pin, 8 um
+  into the strip, as the feed registers do. The slice drives its outputs
+  through its own port driver, whose timing view gives the pin 0.16 to
+  0.20 pF of its own and about 1.9 ns of transition at 0.3 pF, and the
+  resizer repairs no net that a block drives. In run top-13 two slice
+  outputs reached eight crossbar FIFO entries each at 2.61 ns against their
+  2.507 ns limit. With the buffer the slice drives a few microns of wire, and
+  the long net to the crossbar is the top's to repair. The last slice's four
+  scan outputs drive top ports and are left to the port buffering.
 - West pins: the four receive ports in the band, those of the south slices
   lowest. East pins: the four output ports in the band, each credit beside its
   port. North: `sf_strobe` and `sf_number` on the strip. South, on the strip:

@@ -72,7 +72,10 @@ export PLACE_DENSITY = 0.45
 export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/rld_top/hold_nets.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/rld_top/global_place.tcl
+# Every slice output gets a buffer that takes its loads (block_outputs.tcl).
+export BLOCK_OUTPUT_MASTER = rld_slice
+export BLOCK_OUTPUT_BUFFER = sg13g2_buf_8
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/rld_top/feed_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/rld_top/release_regions.tcl
 export SCAN_CHAINS = clk_core:4,6 pclk:5

@@ -45,3 +45,27 @@ foreach slice [$block getInsts] {
     }
 }
 puts "feed: $moved slice input drivers and their buffers moved beside their pins"
+
+# SLICE OUTPUT BUFFERS
+# The buffer that block_outputs.tcl put on each slice output goes beside its slice pin in the same way,
+# so that the slice's weak port driver sees a few microns of wire and the buffer drives the rest.
+set moved 0
+foreach slice [$block getInsts] {
+    if {[[$slice getMaster] getName] ne "rld_slice"} continue
+    set box [$slice getBBox]
+    set west [expr {[$box xMin] == [[$block getCoreArea] xMin]}]
+    foreach iterm [$slice getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {![string match slice_output_* [$inst getName]]} continue
+            set width [[$inst getMaster] getWidth]
+            $inst setLocation [expr {$west ? [$box xMax] + $offset : [$box xMin] - $offset - $width}] $y
+            $inst setDoNotTouch 0
+            incr moved
+        }
+    }
+}
+puts "feed: $moved slice output buffers moved beside their pins"

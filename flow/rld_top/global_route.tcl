@@ -12,6 +12,10 @@
 # at its centre, driven by the leaf buffer. Every sink of a split leaf then takes one more buffer's
 # delay, which the repair after global route sees. Cut only once, a group of two sinks of run top-12
 # still stood 965 um apart (236 ps).
+# The leaf buffer counts too: in run top-13 a leaf of four sinks within 190 um stood 260 um from its
+# buffer (431 um of box with the buffer), and its sinks had 184.6 ps. A leaf whose box with its
+# buffer exceeds the span gets a buffer at the centre of each group of sinks, even when the sinks
+# need no cut (one group).
 proc sink_box {group} {
     set xs [lsort -integer [lmap item $group {lindex $item 1}]]
     set ys [lsort -integer [lmap item $group {lindex $item 2}]]
@@ -47,9 +51,10 @@ foreach net [$leaf_block getNets] {
     }
     if {$driver eq "" || [llength $sinks] < 2} continue
     if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    set groups [sink_groups $sinks $leaf_span]
-    if {[llength $groups] > 1} {
-        lappend leaf_nets [list $net $driver $groups]
+    lassign [$driver getAvgXY] found x y
+    lassign [sink_box [concat $sinks [list [list $driver $x $y]]]] dx dy
+    if {$dx + $dy > $leaf_span} {
+        lappend leaf_nets [list $net $driver [sink_groups $sinks $leaf_span]]
     }
 }
 
