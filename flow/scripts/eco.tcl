@@ -49,10 +49,27 @@ foreach corner {slow fast} {
 report_slack before
 
 # REPAIR
+# Each class is repaired only when the extraction shows a miss in it. A net that the repair touches
+# is timed from placement until it is routed and extracted again, so a repair of what already passes
+# can only make it worse: in run top-13 setup stood at +0.038 ns before the ECO, whose repair to its
+# setup margin put a fanout buffer on a beam counter sample select, and read -0.219 ns once extracted.
+# (sta::max_fanout_violation_count stops this session with a segmentation fault, so fanout, which
+# sign-off has always passed, is not counted.)
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: extracted, %d slew and %d capacitance misses, setup %.3f ns, hold %.3f ns" \
+    $slew_misses $capacitance_misses $setup_before $hold_before]
+
 # The back end's slew and capacitance margins stand for the change from global route to extraction,
 # which an extracted database no longer has: with them, the repair of run top-11 found 148 capacitance
 # violations where sign-off found 6, and inserted 62 buffers. The ECO keeps a small margin of its own.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+if {$slew_misses + $capacitance_misses > 0} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+} else {
+    puts "eco: no slew or capacitance miss, repair_design not run"
+}
 
 # DRIVERS STILL OVER CAPACITANCE
 # repair_design judges a net by its own estimate of the wire, not by the extraction: in both ECO
@@ -105,8 +122,18 @@ puts "eco: [llength $upsized_drivers] drivers over capacitance upsized"
 foreach line $upsized_drivers {
     puts "eco:   $line"
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Where setup or hold fails, the repair goes to its margin, since the nets that it touches read
+# optimistic until extracted (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN).
+if {$setup_before < 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+} else {
+    puts "eco: setup passes, not repaired"
+}
+if {$hold_before < 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+} else {
+    puts "eco: hold passes, not repaired"
+}
 
 # CLOCK LEAVES
 # Clock leaf buffers are left as the tree and the leaf split built them. Upsized here when their sinks
@@ -162,14 +189,19 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # DETAILED ROUTE
 # Rerouted nets can break the antenna rule again, so diodes and a route follow as in the back end.
+# With no cell changed there is nothing to route, and the database goes on as it was routed.
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_arguments
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
+if {$changed > 0} {
     detailed_route {*}$route_arguments
-    incr rounds
+    set rounds 0
+    while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        detailed_route {*}$route_arguments
+        incr rounds
+    }
+} else {
+    puts "eco: no cell changed, no route"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
