@@ -5,6 +5,10 @@
 # steps run.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+# The flow's dont-use cells (the platform's, the clock gates and sg13g2_buf_1) are set by each flow
+# step itself, not by load_design. Without them, the ECO on run top-13's database repaired fanout with
+# an sg13g2_buf_1 that drove 0.238 pF at 1.5 ns of slew on the worst setup path.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
