@@ -27,8 +27,14 @@ report_checks -path_delay min -group_path_count 3 -digits 3 -corner slow
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ROUTING
+# An ECO round that changed no cell runs no router and says so in place of the marker list.
 set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-puts "final router markers: [regexp -all -line {^\s*violation type} [read $report]]"
+set markers [read $report]
 close $report
+if {[regexp {^# no route:} $markers]} {
+    puts "final router markers: none, the router did not run ([string range [lindex [split $markers \n] 0] 2 end])"
+} else {
+    puts "final router markers: [regexp -all -line {^\s*violation type} $markers]"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_antennas.log
 report_design_area

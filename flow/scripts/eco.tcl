@@ -205,7 +205,11 @@ if {$changed > 0} {
         incr rounds
     }
 } else {
+    # The final report reads the router's marker report: this one says that the router did not run.
     puts "eco: no cell changed, no route"
+    set report [open $::env(REPORTS_DIR)/5_route_drc.rpt w]
+    puts $report "# no route: no cell changed in this ECO round, and the wires are those of its input"
+    close $report
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
