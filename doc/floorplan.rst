@@ -531,7 +531,16 @@ commit 550fe0a every stage of the top reads the top's own figures
 tree, global route and the ECO. The ECO also swaps a driver that is still
 over its capacitance limit after `repair_design` for the next drive strength
 of its family, since `repair_design` judges a net by its own wire estimate,
-not by the extraction.
+not by the extraction. Each layer takes the platform's resistance with the
+fitted capacitance (commit 4f811eb), because `set_layer_rc` given the
+capacitance alone sets the resistance to zero.
+
+A net that the ECO touches is timed from placement until it is routed and
+extracted again, so the ECO repairs slew and capacitance, setup and hold
+only where the extraction shows a miss, with the flow's dont-use cells. In
+run top-13 its repair of a passing setup to its 0.3 ns margin read
+-0.219 ns once extracted. In run top-14 it repaired hold alone and setup
+stayed at +0.438 ns.
 
 Scan
 ----

@@ -12,7 +12,7 @@ core.
 
 The project's own checks on routed databases have records of their own:
 flat-02 (flat timing, slice budgets, clocks), scan-02 (scan shift),
-checks-02 to checks-06 (every part of `make own-checks`) and antenna-01
+checks-02 to checks-07 (every part of `make own-checks`) and antenna-01
 (the stricter antenna deck, no longer a part).
 
 .. list-table::
@@ -202,6 +202,14 @@ checks-02 to checks-06 (every part of `make own-checks`) and antenna-01
      - 0
      - 0
      - 715,041 (52.7%)
+   * - slice-14
+     - sign-off, passed (clean build of release run top-14, same figures)
+     - +0.14
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 715,041 (52.7%)
    * - top-09
      - routed, sign-off without bench
      - -0.189
@@ -306,3 +314,27 @@ checks-02 to checks-06 (every part of `make own-checks`) and antenna-01
      - 0
      - 0 (router)
      - not read
+   * - top-14
+     - release run, global route (slice outputs buffered, leaves judged with their buffer)
+     - +0.263
+     - 0
+     - +0.076
+     - 0
+     - not run
+     - 6,467,838 (88%)
+   * - top-14
+     - release run, routed and extracted, before the ECO
+     - +0.443
+     - 0
+     - -0.012
+     - 0
+     - 0 (router)
+     - 6,468,029 (88%)
+   * - top-14
+     - release run after its ECO (13 hold buffers; the second round changed nothing), sign-off passed
+     - +0.438
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 6,468,442 (88%)
