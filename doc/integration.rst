@@ -6,49 +6,56 @@ slice `rld_slice` is routed once and placed four times in `rld_top`, which
 holds the hopping plans, the slot timer, the crossbar, the framers and the
 register block, and routes to the die edge.
 
-The slice is signed off. Run slice-12, the slice part of the release run,
-built it again from its RTL and gave SIGNOFF PASS, and its LEF and Liberty
-views are byte for byte those of run slice-11. The top is run top-12, the
-release run, which `make -j2 signoff SIGNOFF_FLAGS=--record` built from a
-clean clone of commit 59eb075. Against run top-11 the top changes in four
-ways:
+Both levels are signed off in the release run, which `make -j2 signoff
+SIGNOFF_FLAGS=--record` built from a clean clone (runs slice-14 and top-14).
+The clone was taken at commit a79b591 and brought to commit fb31bbf during the
+top's detailed route. The two commits that it gained change only the pending
+list and the ECO round that changes no cell, and no stage had read either file
+by then. Every stage therefore ran on the files of commit fb31bbf. Run
+slice-14 built the slice again from its RTL and gave SIGNOFF PASS with the
+figures of run slice-12, and its LEF and Liberty views are byte for byte those
+of run slice-13. The RTL of both levels is that of run top-12. Against run
+top-12 the top changes in four ways:
 
-- the beam counters decode their clear and read-sample index ahead of the
-  request register into one select per counter (Kyushu-RLD design plan,
-  Top),
-- the east output and credit pin registers stand in a placement region at
-  the east pins (Kyushu-RLD floorplan, Crossbar region),
-- `sg13g2_buf_1` is not used at the top,
-- a clock leaf whose sinks span more than 300 um is split in two before
-  global route (61 leaves in run top-12).
+- every stage times the top's wires with the top's own fitted capacitance
+  and the platform's resistance (Kyushu-RLD floorplan, Back end),
+- every slice output that drives top cells, 328 of the 332, gets an
+  `sg13g2_buf_8` that takes all its loads and stands beside its slice pin
+  (Kyushu-RLD floorplan, Slices, SRAMs and pins). The last slice's four scan
+  outputs drive top ports,
+- a clock leaf whose box, with its buffer, spans more than 300 um gets a
+  buffer at each group of sinks before global route (71 leaves and 141
+  buffers in run top-14, against 61 leaves split in two in run top-12),
+- the timing ECO repairs only what fails once extracted, with the flow's
+  dont-use cells, and `make signoff` runs two rounds of it.
 
-The transit register after the crossbar sets the release latency at 7
-cycles, and the top has seven scan chains (Kyushu-RLD design plan, Release
-latency and Clocks and modes).
+`sg13g2_buf_1` is not used at the top. The transit register after the
+crossbar sets the release latency at 7 cycles, and the top has seven scan
+chains (Kyushu-RLD design plan, Release latency and Clocks and modes).
 
-After the detailed route a timing ECO repairs the routed database and routes
-again only the nets of the cells it changed (`make top-eco-gds`, and a
-second round on its extracted result, `make top-eco2-gds`). Nets that the
-repair touches are timed from
-placement and all others from the extracted SPEF. Slew and capacitance are
-repaired to 5% margins and setup to a 0.3 ns margin, because touched nets
-read optimistic until they are extracted again. Sign-off, the own checks and
-the hand-off of the release run read the top after one round
-(build/flow/rld_top/results/ihp-sg13g2/rld_top/eco/6_final). A second round
-run by hand on that database closed its setup and hold (runs/top-12.rst,
-ECO round 2), so `make signoff` now runs both rounds, and sign-off, the own
-checks and the hand-off read build/flow/rld_top/results/ihp-sg13g2/rld_top/eco2/6_final.
+After the detailed route the timing ECO reads the routed database with its
+extracted parasitics and repairs a class only when it fails there:
+`repair_design` runs on a slew or capacitance miss, and setup or hold is
+repaired to its margin (0.3 ns and 0.05 ns) on a negative worst slack. Nets
+that the repair touches are timed from placement and all others from the
+extracted SPEF, so a repair of a class that already passes can only make it
+worse once extracted. Only the nets of the cells that the round changed are
+routed again, and a round that changes no cell routes nothing. `make
+signoff` runs two rounds (`make top-eco-gds`, then `make top-eco2-gds` on
+the first round's extracted result), and sign-off, the own checks and the
+hand-off read build/flow/rld_top/results/ihp-sg13g2/rld_top/eco2/6_final.
 
-The top is not signed off in run top-12. Its ECO added, resized or moved 42
-cells and rerouted 78 nets, and its route ended with no marker. The repair
-stopped short of its setup margin, and once extracted the top misses setup
-at the slow corner on one endpoint, a beam counter's low-half carry
-(`u_beam_counters/g_beam[13].low_carry`), and hold at the fast corner on
-three beam counter registers. The figures before and after the ECO are the
-flow's own extraction in its final report, and the estimate is the ECO's
-own, with placement parasitics on the nets it touched.
+In run top-14 the routed top missed only hold at the fast corner, on two
+scan inputs by 0.012 ns. The first round repaired hold alone with 13 hold
+buffers, changed 25 cells, rerouted 50 nets with one antenna diode, and left
+setup where it was. The second round found nothing to repair and changed no
+cell, so the top after it times as after the first. The figures before and
+after the ECO are the flow's own extraction in its final report, and the
+estimate is the ECO's own, with placement parasitics on the nets that it
+touched. All of them time each slice through its Liberty view, so they are
+estimates.
 
-.. list-table:: Top timing of run top-12, functional mode (ns)
+.. list-table:: Top timing of run top-14, functional mode (ns, estimates)
    :header-rows: 1
 
    * - figure
@@ -56,33 +63,34 @@ own, with placement parasitics on the nets it touched.
      - ECO estimate
      - after the ECO
    * - setup, slow corner
-     - -1.972 (TNS -3.202)
-     - +0.006
-     - -0.171 (1 endpoint)
+     - +0.443
+     - +0.443
+     - +0.438
    * - hold, fast corner
-     - -0.015 (TNS -0.029)
+     - -0.012 (TNS -0.015, 2 endpoints)
      - +0.051
-     - -0.032 (TNS -0.054, 3 endpoints)
+     - +0.014
 
-The flow times each slice through its Liberty view. Both misses lie in the
-top's own logic, and flat timing with the slices' netlists fails on the same
-endpoints (setup -0.171 ns, hold -0.028 ns, record checks-05).
+Flat timing with the slices' netlists and extraction passes in both modes at
+both corners (record checks-07). Its worst setup is +0.153 ns at the slow
+corner, inside each slice, and its worst hold +0.010 ns at the fast corner,
+between two of the top's own registers (`u_plan_store.write_data[5]` to
+`timer_seq[1]`).
 
-The full sign-off run of run top-12 after its ECO gives SIGNOFF FAIL. It
-passes 27 checks, DRC and LVS of the whole die among them, and finds no net
-over an antenna rule. It misses setup by 0.171 ns and hold by 0.032 ns on the
-endpoints above, two pins are over their capacitance limit and one clock pin
-is at 235.6 ps of 150 at the typical corner (signoff/pending). Run top-11
-after its ECO missed setup by 0.162 ns and hold by 0.087 ns. A second ECO
-round, run by hand on run top-12's database (runs/top-12.rst, ECO round 2),
-closed setup (+0.056 ns) and hold (+0.042 ns): its sign-off passes 28 checks
-and leaves one capacitance pin (a beam counter clear select, 309.2 fF of 300)
-and one clock pin (237.1 ps of 150), and every own check passes on it (record
-checks-06). The views of the release run were written from the first
-round's database.
+The full sign-off run of run top-14 gives SIGNOFF PASS with 30 checks passing,
+DRC and LVS of the whole die among them, with each slice checked in its own
+run (run slice-14). It reads setup +0.438 ns at the slow corner (a port
+arbiter's candidate into a crossbar FIFO's head request) and hold +0.014 ns at
+the fast corner, the same top path as flat. No pin is over its slew,
+capacitance or fanout limit, and the worst clock pin is at 93.4 ps of 150 at
+the typical corner. Its slack figures time each slice through its Liberty
+view, so they are estimates, and flat timing is the measure across both
+levels. Run top-12 after one ECO round had missed setup by 0.171 ns and hold
+by 0.032 ns, with two capacitance pins and one clock pin over. The views are
+written from the second round's database.
 
 Figures that rest on an abstract are marked as estimates. Top figures are
-those of the top after its ECO unless marked otherwise.
+those of the top after its second ECO round unless marked otherwise.
 
 Views
 -----
@@ -93,20 +101,18 @@ It builds no database, and it fails on a missing input, on one older than its
 database, and on a constraint that finds nothing in the database, because the
 constraints then belong to another build. The top's input is named by
 `HANDOFF_TOP_FINAL`, which defaults to
-build/flow/rld_top/results/ihp-sg13g2/rld_top/eco2/6_final (the release
-run's hand-off read eco/6_final). Another top is
+build/flow/rld_top/results/ihp-sg13g2/rld_top/eco2/6_final. Another top is
 named by its path without the suffix, for example the top before its ECO::
 
     make handoff HANDOFF_TOP_FINAL=build/flow/rld_top/results/ihp-sg13g2/rld_top/backend/6_final
 
 The three parts (`handoff-slice`, `handoff-top`, `handoff-flat`) can also run
 alone. Each level's folder holds a sources.txt with the commit and the input
-files it was written from. On runs slice-11 and top-11 after its ECO, `make
-handoff` wrote every view in 9 minutes and ended `HANDOFF FAIL:
-handoff-flat`, because the flat timing and budget reports carry the top's
-misses (signoff/pending). In the release run (runs slice-12 and top-12)
-`make handoff` wrote every view in 8 minutes and ended the same way, with
-flat setup -0.171 ns and hold -0.028 ns; its budget report passes.
+files it was written from. On runs slice-14 and top-14 `make handoff` wrote
+every view and ended `HANDOFF PASS`. Its flat timing passes in both modes at
+both corners (setup +0.153 ns, hold +0.010 ns), and so do the slice budgets
+in the four placements. In runs slice-12 and top-12 it had ended `HANDOFF
+FAIL: handoff-flat` on the top's misses after one ECO round.
 
 .. list-table::
    :header-rows: 1
@@ -120,73 +126,73 @@ flat setup -0.171 ns and hold -0.028 ns; its budget report passes.
      - LEF abstract
      - rld_slice/rld_slice.lef
      - `make slice-views`
-     - slice-12
+     - slice-14
    * - rld_slice
      - Liberty, slow, typical and fast
      - rld_slice/rld_slice_slow.lib, _typ.lib, _fast.lib
      - `make slice-views`
-     - slice-12
+     - slice-14
    * - rld_slice
      - GDS
      - rld_slice/rld_slice.gds
      - `make slice-gds`
-     - slice-12
+     - slice-14
    * - rld_slice
      - netlist
      - rld_slice/rld_slice.v
      - `make handoff`
-     - slice-12
+     - slice-14
    * - rld_slice
      - SPEF, slow, typical and fast
      - rld_slice/rld_slice_slow.spef, _typ.spef, _fast.spef
      - `make slice-final`
-     - slice-12
+     - slice-14
    * - rld_slice
      - SDC, functional and shift
      - rld_slice/rld_slice_func.sdc, _shift.sdc
      - `make handoff`
-     - slice-12
+     - slice-14
    * - rld_top
      - GDS with the four slices merged
      - rld_top/rld_top.gds
-     - `make top-eco-gds` (`make top-eco2-gds` since the release run)
-     - top-12 after its ECO, on slice-12
+     - `make top-eco2-gds`
+     - top-14 after its ECO, on slice-14
    * - rld_top
      - LEF abstract of the die
      - rld_top/rld_top.lef
      - `make handoff`
-     - top-12 after its ECO
+     - top-14 after its ECO
    * - rld_top
      - Liberty timing model, slow, typical and fast
      - rld_top/rld_top_slow.lib, _typ.lib, _fast.lib
      - `make handoff`
-     - top-12 after its ECO, on slice-12's Liberty (estimate)
+     - top-14 after its ECO, on slice-14's Liberty (estimate)
    * - rld_top
      - netlist
      - rld_top/rld_top.v
      - `make handoff`
-     - top-12 after its ECO
+     - top-14 after its ECO
    * - rld_top
      - SPEF, slow, typical and fast
      - rld_top/rld_top_slow.spef, _typ.spef, _fast.spef
-     - `make top-eco-final`
-     - top-12 after its ECO
+     - `make top-eco2-final`
+     - top-14 after its ECO
    * - rld_top
      - SDC, functional and shift
      - rld_top/rld_top_func.sdc, _shift.sdc
      - `make handoff`
-     - top-12 after its ECO
+     - top-14 after its ECO
    * - flat
      - timing of both levels together, each mode at each corner, with the
        five worst paths of every path group and the worst 30 endpoints
      - flat/timing/MODE-CORNER.rpt, flat/timing/summary.txt
      - `make handoff`
-     - slice-12 and top-12 after its ECO
+     - slice-14 and top-14 after its ECO
    * - flat
      - slice port budgets in the four placements
      - flat/budgets/summary.txt
      - `make handoff`
-     - slice-12 and top-12 after its ECO
+     - slice-14 and top-14 after its ECO
 
 Notes on the views:
 
@@ -196,8 +202,8 @@ Notes on the views:
   The top's SDC drives every input, its clocks too, with `sg13g2_buf_4`, and
   that driver would add 0.08 ns to every arc of the top's fast model.
 - The netlists are written from the final databases. They hold every cell of
-  the layout: the antenna diodes (125 in the slice of runs slice-11 and
-  slice-12, 7,204 in the top of run top-11 and 8,742 in that of run top-12),
+  the layout: the antenna diodes (125 in the slice of runs slice-12 and
+  slice-14, 7,436 in the top of run top-14 and 8,742 in that of run top-12),
   which some nets of the SPEF files run through, fill and tie cells. The
   flow's own 6_final.v leaves the diodes out. Neither netlist has supply
   pins.
@@ -305,7 +311,7 @@ pin group nearest the band, 361.62 um from it.
      - 640.08 to 548.10
      - 420.84 to 372.96
 
-The top's own pins, placed the same in runs top-11 and top-12:
+The top's own pins, placed the same in runs top-11, top-12 and top-14:
 
 .. list-table::
    :header-rows: 1
@@ -367,14 +373,13 @@ by far.
 
 We measured the margin against these budgets in each placement on both
 routed levels with their extracted parasitics, in both modes at the slow and
-fast corners, on run slice-12 and the ECO'd top of run top-12 (make
-own-checks, record checks-05). Every pin of every placement holds its
-budget. The least margin is +0.107 ns, on the hold side of
-`u_slice0/ev_crc_err` at the slow corner. In run top-11
-`u_slice1/rel_data[9]` was 0.004 ns short of its output hold budget (record
-checks-04).
+fast corners, on run slice-14 and the top of run top-14 after its ECO (make
+own-checks, record checks-07). Every pin of every placement holds its
+budget. The least margin is +0.249 ns, on the hold side of
+`u_slice2/slot_index[2]` at the fast corner (+0.107 ns at
+`u_slice0/ev_crc_err` in run top-12).
 
-.. list-table:: Worst margin in each placement (ns), runs slice-12 and top-12
+.. list-table:: Worst margin in each placement (ns), runs slice-14 and top-14
    :header-rows: 1
 
    * - instance
@@ -383,33 +388,33 @@ checks-04).
      - test setup
      - test hold
    * - `u_slice0`
-     - +2.300 (`rel_valid`)
-     - +0.107 (`ev_crc_err`)
-     - +1.024 (`scan_in[1]`)
-     - +0.407 (`scan_in[3]`)
+     - +2.256 (`rel_valid`)
+     - +0.288 (`ev_inactive`)
+     - +1.031 (`scan_in[3]`)
+     - +0.422 (`scan_in[1]`)
    * - `u_slice1`
-     - +2.419 (`rel_valid`)
-     - +0.166 (`rel_data[23]`)
-     - +2.904 (`scan_in[1]`)
-     - +0.838 (`scan_in[3]`)
+     - +2.678 (`rel_valid`)
+     - +0.302 (`sf_number[0]`)
+     - +3.375 (`scan_out[2]`)
+     - +0.760 (`scan_in[0]`)
    * - `u_slice2`
-     - +2.335 (`rel_valid`)
-     - +0.259 (`slot_index[7]`)
-     - +2.317 (`scan_in[1]`)
-     - +0.938 (`scan_in[3]`)
+     - +1.715 (`rel_valid`)
+     - +0.249 (`slot_index[2]`)
+     - +3.448 (`scan_out[2]`)
+     - +0.808 (`scan_in[0]`)
    * - `u_slice3`
-     - +1.812 (`rel_valid`)
-     - +0.268 (`rx_data[24]`)
-     - +1.975 (`scan_out[3]`)
-     - +0.506 (`scan_out[1]`)
+     - +2.801 (`rel_valid`)
+     - +0.334 (`slot_index[2]`)
+     - +1.925 (`scan_out[0]`)
+     - +0.502 (`scan_out[2]`)
 
 With the crossbar FIFOs in their region at the band, the east slices'
-`rel_valid` holds 1.8 to 2.3 ns of setup margin in run top-12 (about 2.5 ns
-in run top-11), against 0.51 and 0.53 ns in run top-10, where the FIFOs
-stood in the strip (run checks-03). No path inside or across a slice fails
-flat in run top-12. The worst inside a slice is +0.152 ns setup and
-+0.069 ns hold. Across its pins the worst is +1.351 ns setup (`scan_in[2]`
-into `u_slice0`) and +0.286 ns hold (`rel_data[7]` out of `u_slice1`).
+`rel_valid` holds 1.7 and 2.8 ns of setup margin in run top-14 (1.8 to
+2.3 ns in run top-12), against 0.51 and 0.53 ns in run top-10, where the
+FIFOs stood in the strip (run checks-03). No path inside or across a slice
+fails flat in run top-14. The worst inside a slice is +0.153 ns setup and
++0.070 ns hold. Across its pins the worst is +1.286 ns setup (`scan_in[2]`
+into `u_slice0`) and +0.329 ns hold (`dwell_rank[1]` into `u_slice2`).
 
 Clocks
 ------
@@ -431,68 +436,67 @@ path of that pin.
      - 1.847
      - 1.146
      - 0.756
-     - slice-11, slice-12
+     - slice-12, slice-14
    * - slice alone: spread of its registers
      - 0.357
      - not measured
      - 0.149
-     - slice-11, slice-12
+     - slice-12, slice-14
    * - slice alone: skew at its 189 port registers
      - 0.216
      - 0.136
      - 0.085
-     - slice-11, slice-12
+     - slice-12, slice-14
    * - top: arrival at the four slice clock pins (estimate)
-     - 1.863 to 2.073
+     - 1.999 to 2.143
      - not measured
-     - 0.806 to 0.878
-     - top-12
+     - 0.862 to 0.921
+     - top-14
    * - flat: mean arrival at each slice's registers
-     - 3.568 to 3.774
+     - 3.702 to 3.849
      - not measured
-     - 1.518 to 1.587
-     - top-12
+     - 1.571 to 1.632
+     - top-14
    * - flat: mean arrival at each slice's 181 port registers
-     - 3.515 to 3.721
+     - 3.649 to 3.796
      - not measured
-     - 1.498 to 1.567
-     - top-12
+     - 1.551 to 1.613
+     - top-14
    * - flat: mean arrival at the 695 top registers at each slice's pins
-     - 3.755 to 4.232
+     - 3.940 to 4.093
      - not measured
-     - 1.615 to 1.771
-     - top-12
+     - 1.692 to 1.727
+     - top-14
    * - top: mean arrival at its 7,144 `clk_core` registers
-     - 3.864
-     - 2.417
-     - 1.626
-     - top-12
+     - 3.985
+     - 2.493
+     - 1.682
+     - top-14
    * - top: skew at its `clk_core` port registers
-     - 0.233
-     - 0.167
-     - 0.120
-     - top-12
+     - 0.248
+     - 0.173
+     - 0.123
+     - top-14
    * - top: mean arrival at its 95 `pclk` registers
-     - 0.773
-     - 0.485
+     - 0.769
+     - 0.483
      - 0.327
-     - top-12
+     - top-14
 
-The slow and fast arrivals of run top-12 and the slice's spread come from
-make own-checks (record checks-05). The slice's other figures come from its
-sign-off runs, and runs slice-11 and slice-12 give the same values. The
+The slow and fast arrivals of run top-14 and the slice's spread come from
+make own-checks (record checks-07). The slice's other figures come from its
+sign-off runs, and runs slice-12 and slice-14 give the same values. The
 top's typical arrivals and its port skew come from the sign-off run of run
-top-12. The arrival at the
-slice clock pins is measured at the top with each slice as its abstract,
-whose pin load is the view's.
+top-14. The arrival at the slice clock pins is measured at the top with each
+slice as its abstract, whose pin load is the view's.
 
-Flat, the slices' registers run 0.09 to 0.30 ns ahead of the top's mean at
-the slow corner and 0.04 to 0.11 ns ahead at the fast corner (run top-12).
+Flat, the slices' registers run 0.14 to 0.28 ns ahead of the top's mean at
+the slow corner and 0.05 to 0.11 ns ahead at the fast corner (run top-14).
 The port budgets see the two sides of each slice's pins. There the top's
-registers are clocked after the slice's port registers by 0.152 to 0.511 ns
-at the slow corner and by 0.085 to 0.204 ns at the fast corner, the most at
-`u_slice1`. In run top-11 the same figures were 0.178 to 0.401 ns and 0.070
-to 0.156 ns.
+registers are clocked after the slice's port registers by 0.144 to 0.393 ns
+at the slow corner and by 0.079 to 0.150 ns at the fast corner, the most at
+`u_slice3`. In run top-12 the same figures were 0.152 to 0.511 ns and 0.085
+to 0.204 ns.
 
 The SRAM clocks are taken early on purpose. Each SRAM takes its clock from a
 point of the tree about 0.7 ns ahead of the registers' mean at the slow
@@ -501,9 +505,9 @@ to 6.6 ns at the slow corner against the 8.68 ns period, and their inputs
 need 0.85 to 1.05 ns of hold, so the early clock adds margin to the read path
 and saves most of the hold buffers at the inputs (Kyushu-RLD floorplan, SRAM
 read path and clock). Measured leads on the register mean are 0.688 ns slow
-and 0.292 ns fast in the slice (runs slice-11 and slice-12), 0.895 ns and
-0.365 ns for the top's plans (run top-12 after its ECO, 0.960 ns and
-0.378 ns in run top-11). A chip-level tree or skew repair must leave these
+and 0.292 ns fast in the slice (runs slice-12 and slice-14), 0.910 ns and
+0.378 ns for the top's plans (run top-14 after its ECO, 0.895 ns and
+0.365 ns in run top-12). A chip-level tree or skew repair must leave these
 leads in place.
 
 Power
@@ -544,17 +548,19 @@ supplies at its own pins.
    * - rld_slice
      - 0.74 mV (0.062%, VDD)
      - 1.5%
-     - slice-11, slice-12
+     - slice-12, slice-14
    * - rld_top (estimate)
-     - 1.79 mV (0.149%, VDD)
+     - 1.86 mV (0.155%, VSS)
      - 1.5%
-     - top-12
+     - top-14
 
-The top's figure rests on the slices' abstracts, which carry no power, and the
-record does not show whether the slices' current was drawn through the top's
-straps. The sum of the two, 0.21%, stands well inside 3% either way. On the
-workload at the typical corner the slice draws 15.46 mW (runs slice-11 and
-slice-12) and the top 106.8 mW with its four slices (run top-12).
+In run top-14 sign-off gives each slice instance the 15.46 mW of its own
+run, in the top's power and in its IR analysis. The drop inside a slice is
+not part of the top's figure, which rests on the slices' abstracts. The sum of
+the two worst rails, 0.22%, stands well inside 3%. On the workload at the
+typical corner the slice draws 15.46 mW (runs slice-12 and slice-14) and the
+top 108.4 mW with its four slices counted so (run top-14, 106.8 mW in run
+top-12).
 
 Layers and obstructions
 -----------------------
@@ -580,25 +586,28 @@ behind the top's pins. Diodes protect these nets by construction. They are
 placed before global route by the back end's hook at each level:
 
 - in the slice, a diode beside every gate on each input net, 111 for its 110
-  inputs (runs slice-11 and slice-12),
+  inputs (runs slice-12 and slice-14),
 - in the top, a diode beside every slice input pin and beside every top gate
-  that a slice output drives, 2,805 at the 768 slice pins (run top-12, 2,806
-  in run top-11),
+  that a slice output drives, 768 at the 768 slice signal pins (run top-14).
+  Each slice output now drives one gate, its output buffer or, for the last
+  slice's scan outputs, a port buffer, so the count fell from 2,805 in run
+  top-12,
 - in the top, a diode beside every gate on each of the top's own input nets,
-  254 for its 253 inputs (runs top-11 and top-12), so wire that the chip adds
-  on a top input is covered too.
+  252 for its 253 inputs (run top-14, 254 in run top-12), so wire that the
+  chip adds on a top input is covered too.
 
 The top's hook also puts a diode beside every gate on a net that spans more
-than 400 um (`LONG_NET_DIODE_SPAN`), 5,642 on 2,241 nets in run top-12
-(4,081 on 2,189 nets in run top-11). In run top-12 antenna repair then added
-60 jumpers on 50 nets and 8 diodes at global route, 31 diodes after the first
-detailed route and 2 in a second round, and none in the ECO's route.
+than 400 um (`LONG_NET_DIODE_SPAN`), 6,375 on 2,129 nets in run top-14
+(5,642 on 2,241 nets in run top-12). In run top-14 antenna repair then added
+71 jumpers on 59 nets and 5 diodes at global route, 34 diodes on 26 nets
+after the first detailed route and 1 in a second round, and 1 diode in the
+route of the first ECO round. The second round routed nothing.
 
 No net of the top breaks an antenna rule in the flow's own check of run
-top-12 after its ECO, nor in sign-off's checks of runs top-11 and top-12
-after their ECOs. These checks read
-the slices as abstracts, and no check has judged the nets across a slice
-edge in the GDS of run top-11 or top-12. In run top-10 none of them had an
+top-14 after its ECO, nor in sign-off's check of run top-14. These checks
+read the slices as abstracts (sign-off notes that the slice's inputs carry
+no gate area in its LEF), and no check has judged the nets across a slice
+edge in the GDS of run top-12 or top-14. In run top-10 none of them had an
 antenna marker (record antenna-01).
 
 Scan and test
@@ -615,7 +624,7 @@ own `clk_core` flops in two, and chain 5 holds its `pclk` flops (Kyushu-RLD
 interface, Scan). The bit order of every chain is the one in the netlists
 handed over, where the flow stitched the flops by location.
 
-.. list-table:: Chains (run top-12, on run slice-12)
+.. list-table:: Chains (run top-14, on run slice-14)
    :header-rows: 1
 
    * - chain
@@ -629,7 +638,7 @@ handed over, where the flow stitched the flops by location.
    * - 4
      - `scan_in[4]`, `scan_out[4]`
      - `clk_core`
-     - 3,572 (3,546 in run top-11)
+     - 3,572
    * - 5
      - `scan_in[5]`, `scan_out[5]`
      - `pclk`
@@ -637,13 +646,12 @@ handed over, where the flow stitched the flops by location.
    * - 6
      - `scan_in[6]`, `scan_out[6]`
      - `clk_core`
-     - 3,572 (3,545 in run top-11)
+     - 3,572
 
-Every chain of the ECO'd top of run top-12, with run slice-12's netlist in
-each slice, passes the scan shift simulation (make own-checks, Verilator,
-record checks-05), as in run top-11. The top's own `clk_core` flops went
-from 7,091 to 7,144 with the change to the beam counters, and the hand-off
-netlists of run top-12 carry the chains as given here.
+Every chain of the top of run top-14 after its ECO, with run slice-14's
+netlist in each slice, passes the scan shift simulation (make own-checks,
+Verilator, record checks-07), as in run top-12, whose chains had the same
+lengths. The hand-off netlists of run top-14 carry the chains as given here.
 
 At the top's pins the scan ports have 4.0 ns outside the block on their
 clock (`pclk` for chain 5). In test mode every reset is taken straight from
@@ -672,13 +680,9 @@ Left to the integrator
 - The top's supply straps on TopMetal2 must be joined to the chip's supply,
   and its `clk_core` and `pclk` pins driven by the chip's clock trees with
   the insertion delays above in mind.
-- The top is not signed off. Its misses in run top-12 are the setup and hold
-  figures at the head of these notes, all in the beam counters. The flow's
-  final report also lists two pins over their capacitance limit
-  (`u_beam_counters/clear_select[10]`, 0.31 pF of 0.30, and a plan SRAM's
-  `A_DOUT[1]`, 0.07 pF of 0.06) and none over slew or fanout. Apart from
-  flat timing, every part of make own-checks passes on runs slice-12 and
-  top-12, the slice budgets among them (record checks-05).
-- Sign-off of run top-12 holds at the typical and slow corners (hold
-  +0.062 and +0.245 ns) and finds no pin over the slew limit, against 9
-  slew pins, 6 capacitance pins and 2 clock pins over in run top-11.
+- The top's least margin is hold at the fast corner, +0.014 ns in sign-off
+  and +0.010 ns flat, on the scan input of `timer_seq[1]` from
+  `u_plan_store.write_data[5]`. At the typical and slow corners sign-off
+  reads +0.054 and +0.081 ns. Every part of make own-checks passes on runs
+  slice-14 and top-14, flat timing and the slice budgets among them (record
+  checks-07).

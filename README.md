@@ -11,14 +11,14 @@ crossbar, the framers, the per-beam counters and the APB register block.
 
 ![Routed top level, run top-14](runs/top-14.png)
 
-Release 1.0 is signed off at both levels. The release run top-14 (`make -j2
-signoff SIGNOFF_FLAGS=--record` and `make handoff` from a clean checkout of
-commit a79b591) built both levels from their RTL and ended with SIGNOFF PASS
-at `rld_slice` and at `rld_top`, every own check passing (record checks-07)
-and HANDOFF PASS. While its top was in detailed route, the checkout was
-brought to commit fb31bbf, which changes only the pending file and the
-marker report of an ECO round that changes no cell, before any stage read
-either. The top meets setup by 0.438 ns at the slow corner and hold by
+Release 1.0 is commit fb31bbf, and it is signed off at both levels. Its
+release run top-14 (`make -j2 signoff SIGNOFF_FLAGS=--record` and `make
+handoff` from a clean checkout of commit a79b591) built both levels from
+their RTL and ended with SIGNOFF PASS at `rld_slice` and at `rld_top`, every
+own check passing (record checks-07) and HANDOFF PASS. While its top was in
+detailed route, the checkout was brought to commit fb31bbf, which changes
+only the pending file and the marker report of an ECO round that changes no
+cell, before any stage read either. The top meets setup by 0.438 ns at the slow corner and hold by
 0.014 ns at the fast corner, after one ECO round that mended hold alone
 (runs/top-14.rst).
 
