@@ -11,8 +11,8 @@ since a working build of the same commit passed the checks that they named)
 and the marker report of an ECO round that changes no cell (commit fb31bbf,
 below). No flow stage had read those files by then, and the slice's
 sign-off, which had read the pending file, has no row in it. Every stage of
-the top from its final report on, and the top's sign-off, read
-the files of fb31bbf. The slice was built again from its RTL (run slice-14).
+the top from its final report on, and the top's sign-off, read the files
+of fb31bbf. The slice was built again from its RTL (run slice-14).
 The RTL is that of run top-12.
 
 A working build of the same commits ran the top's stages an hour ahead of
@@ -50,7 +50,8 @@ Changes against run top-13
        to the 0.3 ns margin read -0.219 ns once extracted
    * - the ECO sets the flow's dont-use cells (commit a79b591)
      - `load_design` does not; the ECO of run top-13 had put seven
-       `sg13g2_buf_1` into the top, one of them on its worst setup path
+       `sg13g2_buf_1` into the top, and its repair, run again on that
+       database, put one on the worst setup path (1.5 ns of slew)
    * - the ECO leaves clock leaf buffers alone (commit 798d6f4)
      - their upsizing made run top-13's hold misses (-0.368 ns)
 
@@ -105,9 +106,10 @@ Detailed route
 Detailed route took 79 minutes with two antenna rounds (201 in run top-13).
 The first route began at 34,996 markers after its first iteration (42,814 in
 run top-13), stood at 100 after eight iterations and at none after five
-more, the last four of them on 41 to 60 Metal2 shorts and spacing markers at the corner of the band and
-the strip beside `u_slice1` (about (1414, 1003) um, beam counter nets and a
-buffered long net), 48 minutes in all. The antenna rounds put 34 diodes on 26
+more, the last four of them on 41 to 60 Metal2 shorts and spacing markers
+at the corner of the band and the strip beside `u_slice1` (about
+(1414, 1003) um, beam counter nets and a buffered long net), 48 minutes in
+all. The antenna rounds put 34 diodes on 26
 nets and then one on one net, with routes of 22 and 3 minutes. The route
 ended with no marker and no antenna violation.
 
@@ -130,7 +132,8 @@ The back end's final report and the first ECO round::
     final router markers: 0
 
 Before the ECO the top missed only hold at the fast corner, on two scan
-inputs by 0.012 ns (sign-off read the same). The round repaired hold alone,
+inputs by 0.012 ns (sign-off, run with `--only slack,clocks,electrical` on
+the working build's same database, read the same and passed the rest). The round repaired hold alone,
 rerouted 50 nets with one antenna diode, and left setup where it was. The
 second round found nothing to repair::
 
