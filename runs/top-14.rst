@@ -268,8 +268,12 @@ ended::
     HANDOFF PASS
 
 Its flat timing reads the hand-off netlists with their SPEF files, and
-gives the figures of the own checks (record checks-07). The worst path of
-each mode and corner (build/handoff/flat/timing/MODE-CORNER.rpt)::
+gives the figures of the own checks (record checks-07). Each of its four
+sessions reports `Loaded nets without parasitics: 0`; the timer's own report
+lists 1,747 unannotated drivers, which drive no net or no load (clock-tree
+dummy loads, unused SRAM outputs, `paddr[1:0]` and two `delaybuf` cells in
+the plan store), and none partly annotated. The worst path of each mode and
+corner (build/handoff/flat/timing/MODE-CORNER.rpt)::
 
     func  slow  setup +0.153  u_slice1/u_parser/beat_select[3] -> u_slice1/g_bank[1].u_bank/g_entry[2].u_gate.u_gate
     func  slow  hold  +0.080  u_plan_store.write_data[5] -> timer_seq[1]
