@@ -97,9 +97,18 @@ Views
 
 `make handoff` writes every view into build/handoff from the final
 databases that `make signoff` leaves, the slice's back end and the ECO'd top.
-It builds no database, and it fails on a missing input, on one older than its
-database, and on a constraint that finds nothing in the database, because the
-constraints then belong to another build. The top's input is named by
+It builds no database. It fails on an input that is missing or is not the
+file that its stage wrote, and on a constraint that finds nothing in the
+database, because the constraints then belong to another build. Every stage
+records the hash of each file that it writes in
+build/flow/LEVEL/STAGE.sha256 beside its stamp, and the hand-off compares
+each input with that record. A build made before stages kept this record,
+such as that of runs slice-14 and top-14, has none, and its hand-off fails
+until the stages run again (`flow/scripts/stage.py --adopt` records such a
+stage's files as they stand, by hand). The top's GDS stage does not stamp
+the slice GDS that it merges, so the hand-off does not show by content that
+the top's GDS holds the present slice. It checks only that the slice cell in
+that GDS is filled and placed four times. The top's input is named by
 `HANDOFF_TOP_FINAL`, which defaults to
 build/flow/rld_top/results/ihp-sg13g2/rld_top/eco2/6_final. Another top is
 named by its path without the suffix, for example the top before its ECO::
@@ -107,8 +116,8 @@ named by its path without the suffix, for example the top before its ECO::
     make handoff HANDOFF_TOP_FINAL=build/flow/rld_top/results/ihp-sg13g2/rld_top/backend/6_final
 
 The three parts (`handoff-slice`, `handoff-top`, `handoff-flat`) can also run
-alone. Each level's folder holds a sources.txt with the commit and the input
-files it was written from. On runs slice-14 and top-14 `make handoff` wrote
+alone. Each level's folder holds a sources.txt with the commit and the hash
+of each input file. On runs slice-14 and top-14 `make handoff` wrote
 every view and ended `HANDOFF PASS`. Its flat timing passes in both modes at
 both corners (setup +0.153 ns, hold +0.010 ns), and so do the slice budgets
 in the four placements. In runs slice-12 and top-12 it had ended `HANDOFF

@@ -1,7 +1,8 @@
 # HAND-OFF SETTINGS
 # The views for chip integration, written from the final databases that make signoff leaves. Nothing
-# here builds a database: a missing input, or one older than its database, fails the target. Each part
-# empties its own folder first, so a view of an earlier hand-off never survives a failed one.
+# here builds a database: an input that is missing, or that is not the file its stage wrote, fails the
+# target. Each part empties its own folder first, so a view of an earlier hand-off never survives a
+# failed one.
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
@@ -12,15 +13,19 @@ HANDOFF_SLICE_FINAL = $(call backend_results,rld_slice)/6_final
 # example HANDOFF_TOP_FINAL=build/flow/rld_top/results/ihp-sg13g2/rld_top/backend/6_final.
 HANDOFF_TOP_FINAL ?= $(call eco_round_results,eco2)/6_final
 
-handoff_final_files = $(1).odb $(1).gds $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef)
-# $(1) files, $(2) the file that none of them may be older than
-handoff_check = status=0; \
-	for file in $(1); do \
-		if [ ! -s $$file ]; then echo "hand-off input $$file is missing"; status=1; \
-		elif [ $$file -ot $(2) ]; then echo "hand-off input $$file is older than $(2)"; status=1; fi; \
-	done; \
-	exit $$status
-handoff_sources = { echo "Kyushu-RLD $(VERSION)"; git describe --always --dirty; stat -c '%y %n' $(1); } >$(HANDOFF_DIR)/$(2)/sources.txt
+handoff_database_files = $(1).odb $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef)
+handoff_final_files = $(call handoff_database_files,$(1)) $(1).gds
+# The stages that wrote the top's final database and GDS follow its flow variant: final and gds for
+# the back end, eco2_final and eco2_gds for the second ECO round.
+handoff_top_variant = $(notdir $(patsubst %/,%,$(dir $(HANDOFF_TOP_FINAL))))
+HANDOFF_TOP_STAGE = $(if $(filter $(BACKEND_VARIANT),$(handoff_top_variant)),,$(handoff_top_variant)_)
+
+# INPUT CHECK
+# Each input is compared with the hash that its stage recorded when it wrote the file
+# (build/flow/LEVEL/STAGE.sha256, flow/scripts/stage.py), as the stages compare their own inputs.
+# $(1) level, $(2) stage, $(3) files
+handoff_check = python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,$(1))/$(2).stamp --check $(3)
+handoff_sources = { echo "Kyushu-RLD $(VERSION)"; git describe --always --dirty; sha256sum $(1); } >$(HANDOFF_DIR)/$(2)/sources.txt
 
 # $(1) level, $(2) final database; the flow's own settings of the level, its logs under build/handoff
 handoff_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call backend_config,$(1)) \
@@ -57,7 +62,11 @@ HANDOFF_SLICE = $(HANDOFF_DIR)/rld_slice
 .PHONY: handoff handoff-slice handoff-top handoff-flat
 handoff-slice:
 	rm -rf $(HANDOFF_SLICE) $(HANDOFF_WORK)/rld_slice
-	@$(call handoff_check,$(call handoff_final_files,$(HANDOFF_SLICE_FINAL)) $(SLICE_VIEW_FILES),$(HANDOFF_SLICE_FINAL).odb)
+	@status=0; \
+	$(call handoff_check,rld_slice,final,$(call handoff_database_files,$(HANDOFF_SLICE_FINAL))) || status=1; \
+	$(call handoff_check,rld_slice,gds,$(HANDOFF_SLICE_FINAL).gds) || status=1; \
+	$(call handoff_check,rld_slice,views,$(SLICE_VIEW_FILES)) || status=1; \
+	exit $$status
 	mkdir -p $(HANDOFF_SLICE) $(HANDOFF_WORK)/rld_slice
 	$(call handoff_sources,$(call handoff_final_files,$(HANDOFF_SLICE_FINAL)) $(SLICE_VIEW_FILES),rld_slice)
 	cp $(SLICE_VIEW_FILES) $(HANDOFF_SLICE)/
@@ -71,9 +80,11 @@ handoff-slice:
 HANDOFF_TOP = $(HANDOFF_DIR)/rld_top
 handoff-top:
 	rm -rf $(HANDOFF_TOP) $(HANDOFF_WORK)/rld_top
-	@$(call handoff_check,$(call handoff_final_files,$(HANDOFF_TOP_FINAL)),$(HANDOFF_TOP_FINAL).odb)
-	@$(call handoff_check,$(HANDOFF_TOP_FINAL).gds,$(HANDOFF_SLICE_FINAL).gds)
 	@if [ $(notdir $(HANDOFF_TOP_FINAL)) != 6_final ]; then echo "HANDOFF_TOP_FINAL must end in 6_final"; exit 1; fi
+	@status=0; \
+	$(call handoff_check,rld_top,$(HANDOFF_TOP_STAGE)final,$(call handoff_database_files,$(HANDOFF_TOP_FINAL))) || status=1; \
+	$(call handoff_check,rld_top,$(HANDOFF_TOP_STAGE)gds,$(HANDOFF_TOP_FINAL).gds) || status=1; \
+	exit $$status
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)/rld_top/views
 	$(call handoff_sources,$(call handoff_final_files,$(HANDOFF_TOP_FINAL)),rld_top)
 	python3 $(FLOW_SCRIPTS)/handoff_gds.py $(HANDOFF_TOP_FINAL).gds --top rld_top --block rld_slice --count 4
