@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 # The version of the block that a hand-off carries (build/handoff/LEVEL/sources.txt).
 VERSION := 1.0
+# The release that the functional ECO of the slice makes (flow/eco.mk).
+VERSION_ECO := 1.1
 export TMPDIR ?= /tmp
 SIGNOFF_JOBS ?= 8
 
@@ -16,6 +18,7 @@ include flow/backend.mk
 -include scripts/scan.mk
 -include scripts/timing.mk
 -include flow/handoff.mk
+include flow/eco.mk
 
 # FUNCTION CHECKS
 lock:
@@ -42,8 +45,8 @@ pytest:
 # Both levels from their RTL to GDS, the top through two rounds of its timing ECO, the sign-off
 # command on each, and the project's own checks on the final databases. Each part records its exit
 # status and the target fails if any part failed, so every part runs to its end. With make -j2 the
-# slice's sign-off runs beside the top's back end. A release run passes SIGNOFF_FLAGS=--record, so
-# that the run table of sign-off figures (runs/signoff.csv) takes its figures.
+# slice's sign-off runs beside the top's back end. A release run passes no --record: its record check
+# compares the figures with the committed runs/signoff.csv, so the checkout stays clean.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-slice signoff-top signoff-own
@@ -71,4 +74,11 @@ signoff: signoff-slice signoff-top signoff-own
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-test: lock bench-slice bench-top ci-flow pytest
+# The function runs go two at a time, each on CI_JOBS cores, so that they keep to about 12 of the
+# machine's 15 cores.
+CI_JOBS ?= 6
+test: lock
+	$(MAKE) --no-print-directory -j2 --output-sync=target bench-slice bench-top SIGNOFF_JOBS=$(CI_JOBS)
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory pytest
+	$(MAKE) --no-print-directory -j2 --output-sync=target eco-function-slice eco-function-top SIGNOFF_JOBS=$(CI_JOBS)

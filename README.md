@@ -22,6 +22,13 @@ cell, before any stage read either. The top meets setup by 0.438 ns at the slow 
 0.014 ns at the fast corner, after one ECO round that mended hold alone
 (runs/top-14.rst).
 
+That run's `--record` rewrote runs/signoff.csv in the checkout, so the
+hand-off's sources.txt names fb31bbf-dirty. A release run now passes no
+`--record`. Its record check compares the figures with the committed
+runs/signoff.csv, so the checkout stays clean and the hand-off names an exact
+commit. Figures that a change moves are recorded beforehand, in a working
+checkout, and committed with the change.
+
 ## Targets and results
 
 Every figure names the run that made it (runs/README.rst and the record beside
@@ -48,7 +55,7 @@ judged through the slice's Liberty views, as sign-off does.
 | clock insertion, skew (slow) | | slice 1.85 ns, 0.357 ns; top registers 3.60 to 4.37 ns (mean 3.99) | slice-14, checks-07 |
 | clock slew | sign-off's 150 ps at the typical corner | slice 110.0 ps, top 93.4 ps | slice-14, top-14 |
 | DRC, LVS | clean | slice clean; top clean over the whole die, the slices checked in their own run (density rules not checked) | slice-14, top-14 |
-| antennas | kit rules | slice clean; top clean | slice-14, top-14 |
+| antennas | kit rules | slice clean, top clean. Nets across a slice edge are protected by diodes by construction, and no check has judged them in the assembled GDS | slice-14, top-14 |
 | scan | every chain shifts | every chain of both routed levels flushes; the top's own `clk_core` flops in two chains of 3,572 | checks-07 |
 | size | about 15,000 cells a level, 75,000 in all, 14 SRAMs | slice 11,899 cells at 8 carriers, top 22,481 of its own, 65,866 over both levels; 14 SRAMs | slice-14, top-14 |
 
@@ -114,11 +121,17 @@ Open:
 - the slice's repair after global route runs without wire resistance (its
   hook sets capacitance alone); its sign-off reads its own extraction and
   passes,
-- the slice's RTL deviates from the interface in two corner cases found by
-  the bench work (tb/README.rst, Not checked): a beat one beat slot late with
-  three or four slices on a port after a slot whose length is not a multiple
-  of their number, and no `LATE_DROP` for a release more than 32 slots
-  behind,
+- release 1.1 (functional ECO of the slice): the RTL and test change is in
+  eco/rld-1.1.patch. On the patched copy the new run `test=slots` and the
+  other eleven pass, with coverage and mutants at their bars at both levels
+  (`make eco-function`). On release 1.0 `test=slots` fails (tb/README.rst
+  of the patch), and the two departures stay listed in tb/README.rst. The
+  layout ECO, the slice's new views, the top's merged GDS, both ECO sign-off
+  runs, the own checks and the hand-off of 1.1 are not written or run. The
+  review of the change (doc/design_review.rst, E1 to E11) leaves three items
+  open: E8 and E9 (a cut when slot s+4 lasts one cycle, also in release 1.0)
+  and E11 (the new path from the `slot_start` input, which breaks the
+  interface's rule that every slice port is registered at its pin),
 - the GDS decks' density rules are not checked by the sign-off command, and
   the top has no Metal5 straps in the cross.
 
@@ -134,8 +147,8 @@ SG13G2 PDK with its SRAMs in `$PDK_ROOT`, and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: lock check, pytest (model, check scripts), bench, coverage and mutants at both levels, the slice flow through placement with its stage checks, early sign-off of both levels, floorplan check |
-| `make -j2 signoff` | both levels from RTL to GDS (`slice-backend`, then the top through two rounds of its timing ECO, `top-eco2-gds`), `signoff run` on each (the slice's beside the top's back end), and `make own-checks`; a release run adds `SIGNOFF_FLAGS=--record` |
+| `make test` | the test command: lock check, pytest (model, check scripts), bench, coverage and mutants at both levels, the slice flow through placement with its stage checks, early sign-off of both levels, floorplan check, and the ECO's bench, coverage and mutants on the patched copy (`make eco-function`) |
+| `make -j2 signoff` | both levels from RTL to GDS (`slice-backend`, then the top through two rounds of its timing ECO, `top-eco2-gds`), `signoff run` on each (the slice's beside the top's back end), and `make own-checks`; a release run passes no `--record` |
 | `make slice-backend`, `make top-backend` | one level to GDS; the slice also writes its views for the top |
 | `make top-eco-gds`, `make top-eco2-gds` | one or two rounds of the timing ECO on the routed top (flow/scripts/eco.tcl), each with its fill, final report and GDS |
 | `make own-checks` | the project's own checks on the final databases (scripts/) |
@@ -148,6 +161,31 @@ that long results survive a fresh checkout. Every stage is redone when the
 content of its inputs changes. A clean `make -j2 signoff` took 168 minutes on
 15 cores in run top-14, most of it in the top's detailed route (79 minutes)
 and its sign-off.
+
+Release 1.1 will change the slice's function by an ECO on the routed slice of
+release 1.0, whose RTL and scripts stay as they are, so `make signoff` and
+`make handoff` still build and hand off release 1.0. The RTL and test change
+is one patch, eco/rld-1.1.patch, described by its lines above the first diff.
+`make eco-source` copies the files that git tracks, with their content in the
+working tree, to build/eco/src and applies the patch there. The copy is made
+again only when the content of a tracked file or of the patch changes, and its
+own build folder is kept. The target fails when the patch is missing or does
+not apply cleanly, and when a signoff/*.limits.toml of the copy differs from
+the checkout's, because the lock check reads N/A inside the copy (no locked
+folder stands beside it).
+
+The ECO's sign-off configurations (signoff/rld_slice_eco.toml and
+signoff/rld_top_eco.toml) run from the copy's root, where the patched cases
+are. Their record check needs rows of their own in runs/signoff.csv, which a
+first whole run with `SIGNOFF_FLAGS=--record` writes into the copy's file and
+which are then committed here. `make eco-function` runs their bench, coverage
+and mutants, and `make test` includes it.
+`make eco` is the whole ECO from a clean checkout: the release 1.0 databases,
+the copy and its synthesis, the layout ECO (`make slice-eco`), the slice's
+views and the top's GDS merged again with the new slice, both sign-off runs,
+the own checks and the hand-off of release 1.1. The layout ECO, the views, the
+merge, the own checks and the hand-off are not written yet, and each of their
+targets fails with a message saying so.
 
 ## Layout of the repository
 
