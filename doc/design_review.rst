@@ -205,3 +205,111 @@ Bench runs are named by their plusargs (tb/README.rst lists them).
      - A clear zeroes both halves and drops a pending carry.
      - Beam counter reads after clears in `test=beams`; the wrap itself needs
        65,536 bursts of one beam and is not reached by any bench run
+
+Release 1.1 change
+------------------
+
+The functional ECO of the slice (eco/rld-1.1.patch) was read by one reviewer
+with only the requirements, the plan, the specification of the ports and the
+change. The reviewer worked its cases through the slice RTL and ran each on
+a harness of its own that drives `rld_slice` alone (not part of the
+repository), on the patched RTL and on release 1.0. The E cases are its
+findings. E8, E9 and E11 are open, and the patch is not yet taken into a
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The look-ahead across a boundary, every `n` and rank, slot lengths of
+       every remainder, boundaries in consecutive cycles, `ready` low around
+       them. No beat outside its beat slot and none missed (release 1.0
+       failed 84 of 480 such cases). Release 1.0 also starts a beat late
+       with `n` of 2 after a slot of odd length.
+     - note
+     - None needed. The case with `n` of 2 and an odd length is not yet in
+       a bench run.
+     - `test=slots` (`n` of 3 and 4)
+   * - E2
+     - A raw `slot_start` during and just after a reset.
+     - note
+     - None needed: the look-ahead acts only through reset state.
+     - `test=reset`
+   * - E3
+     - A plan swap or an inactive dwell that changes `n` or the rank at a
+       boundary.
+     - note
+     - None needed: the look-ahead and the next cycle's beat slot read the
+       same burst's `n` and rank.
+     - `test=superframe`, `test=contention`
+   * - E4
+     - A slot cut while its fetch has descriptor reads in flight.
+     - note
+     - None needed: only bits not yet picked are discarded, and the discard
+       ends after the reads in flight.
+     - `test=slots`, `test=idle`
+   * - E5
+     - A valid bit of another turn of the row counted by the discard,
+       which reads no descriptor tag.
+     - note
+     - None needed while the lag stays under 32 slots (E6): a descriptor
+       write lands within about 18 cycles of its slot's end, and its row
+       is cleared again 30 slots later at the earliest.
+     - `test=idle`
+   * - E6
+     - A run of short slots that leaves the release 32 or more slots behind.
+     - note
+     - None needed. A cut row costs at most as many cycles as it has valid
+       bits (one at least), and a row is read at most 32 cycles after its
+       slot begins, while a row with a burst is cleared 33 cycles after at
+       the earliest. The margin is one cycle at 8 carriers.
+     - `test=slots` (strobe storm)
+   * - E7
+     - Overflow of the `LATE_DROP` backlog with a discard raised every
+       cycle.
+     - note
+     - None needed: every other raise belongs to a prefetch entry or an
+       open burst, so the backlog stays at 5 or less of 31.
+     - not tested at the pins
+   * - E8
+     - A burst open at the cut when slot s+4 lasts one cycle. Slot s+5
+       begins at once, the cut test (`seq_now` mod 4 equal to the burst's
+       slot) is false again, and the burst goes on whole with no
+       `LATE_DROP`. Also in release 1.0.
+     - fault
+     - Open. The cut must test a lag of 4 slots or more (a wider slot
+       number or a sticky cut flag for the open burst, the started beat and
+       the prefetch entries).
+     - no run yet
+   * - E9
+     - A full prefetch FIFO at the cut when slot s+4 lasts one cycle. The
+       head is then neither cut nor ready and is sent two slots later with
+       the stamp of slot s+4, and its payload region may have been written
+       again. Also in release 1.0.
+     - fault
+     - Open, as E8.
+     - no run yet
+   * - E10
+     - Pins and scan.
+     - note
+     - No port, flop or chain changes.
+     - frozen and scan checks (not yet run on a layout)
+   * - E11
+     - The new path from the `slot_start` input to the bank read, bank
+       queue and command clock-gate registers: about 16 cell levels (1.7 ns
+       at the slow corner in a synthesis of the patched slice without wires,
+       with 1.9 ns to spare after the 4.6 ns input budget), plus the route
+       from the pin edge to the macros. It breaks the rule that every slice
+       data and control port is registered next to its pin (Kyushu-RLD
+       interface, Slice ports).
+     - risk
+     - Open. Either the look-ahead is made without the raw input, or the
+       specification's slice port rule and budget are changed and the path
+       is closed in all four placements.
+     - slice timing after the layout ECO
