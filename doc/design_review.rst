@@ -214,8 +214,8 @@ with only the requirements, the plan, the specification of the ports and the
 change. The reviewer worked its cases through the slice RTL and ran each on
 a harness of its own that drives `rld_slice` alone (not part of the
 repository), on the patched RTL and on release 1.0. The E cases are its
-findings. E8, E9 and E11 are open, and the patch is not yet taken into a
-layout.
+findings. E8 and E9 were fixed in the patch after the review, and E11 is
+answered by a change of the slice port rule.
 
 .. list-table::
    :header-rows: 1
@@ -233,9 +233,10 @@ layout.
        failed 84 of 480 such cases). Release 1.0 also starts a beat late
        with `n` of 2 after a slot of odd length.
      - note
-     - None needed. The case with `n` of 2 and an odd length is not yet in
-       a bench run.
-     - `test=slots` (`n` of 3 and 4)
+     - None needed for `n` of 3 and 4. With `n` of 2 after a slot of odd
+       length release 1.0 starts the beat one cycle late, and the look-ahead
+       fixes it as well.
+     - `test=slots` (`n` of 2, 3 and 4)
    * - E2
      - A raw `slot_start` during and just after a reset.
      - note
@@ -283,23 +284,28 @@ layout.
        slot) is false again, and the burst goes on whole with no
        `LATE_DROP`. Also in release 1.0.
      - fault
-     - Open. The cut must test a lag of 4 slots or more (a wider slot
-       number or a sticky cut flag for the open burst, the started beat and
-       the prefetch entries).
-     - no run yet
+     - Fixed: a cut flag of the open burst (`burst_cut_held`) holds the cut
+       from slot s+4 on and clears when the burst closes.
+     - `test=slots` (one-cycle slot s+4 with a burst open)
    * - E9
      - A full prefetch FIFO at the cut when slot s+4 lasts one cycle. The
        head is then neither cut nor ready and is sent two slots later with
        the stamp of slot s+4, and its payload region may have been written
        again. Also in release 1.0.
      - fault
-     - Open, as E8.
-     - no run yet
+     - Fixed: one cut flag a FIFO entry (`entry_cut`), set when its lag
+       reaches 4 and loaded at the push from the release's 8-bit lag, so an
+       entry whose read returns after slot s+4 has begun is cut too. The
+       started beat needs none, because it was decided before its slot was
+       cut.
+     - `test=slots` (one-cycle slot s+4 with a full FIFO, and reads in
+       flight over slots s+3 to s+5 of one cycle each)
    * - E10
      - Pins and scan.
      - note
-     - No port, flop or chain changes.
-     - frozen and scan checks (not yet run on a layout)
+     - No port changes. The E8 and E9 fix adds five flops, which the layout
+       ECO makes scan flops in the chains.
+     - frozen and scan checks on the ECO'd slice
    * - E11
      - The new path from the `slot_start` input to the bank read, bank
        queue and command clock-gate registers: about 16 cell levels (1.7 ns
@@ -309,7 +315,9 @@ layout.
        data and control port is registered next to its pin (Kyushu-RLD
        interface, Slice ports).
      - risk
-     - Open. Either the look-ahead is made without the raw input, or the
-       specification's slice port rule and budget are changed and the path
-       is closed in all four placements.
-     - slice timing after the layout ECO
+     - The look-ahead needs the boundary a cycle before the pin register
+       gives it, so the raw input stays. Kyushu-RLD interface (Slice ports)
+       in the patch names `slot_start` as the one port that is also read
+       ahead of its pin register, within the same input budget as every
+       slice input.
+     - ECO sign-off port budgets, and slice budgets in all four placements
