@@ -63,44 +63,138 @@ eco-base: slice-backend top-eco2-gds eco-source
 eco-synth: eco-source
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) slice-synth
 
+# CHANGED CONES
+# Every endpoint of the release 1.0 netlist and the patched one compared by its function of the
+# registers, ports and macros, and the fan-in cones of the changed ones written for the layout ECO.
+ECO_BUILD := build/eco
+ECO_CONES := $(ECO_BUILD)/rld_slice/cones.json
+ECO_BASE_NETLIST = $(call flow_results,rld_slice)/1_2_yosys.v
+ECO_PATCHED_NETLIST = $(ECO_SOURCE)/$(call flow_results,rld_slice)/1_2_yosys.v
+
+.PHONY: eco-cones
+eco-cones: eco-synth slice-final
+	mkdir -p $(dir $(ECO_CONES))
+	python3 $(FLOW_SCRIPTS)/stage.py --stamp $(ECO_BUILD)/cones.stamp --output $(ECO_CONES) \
+		--inputs $(ECO_BASE_NETLIST) $(ECO_PATCHED_NETLIST) $(call backend_results,rld_slice)/6_final.odb \
+			$(FLOW_SCRIPTS)/eco_cones.py $(FLOW_SCRIPTS)/eco_cones.tcl -- \
+		python3 $(FLOW_SCRIPTS)/eco_cones.py --base $(ECO_BASE_NETLIST) --patched $(ECO_PATCHED_NETLIST) \
+			--database $(call backend_results,rld_slice)/6_final.odb --json $(ECO_CONES) \
+			--report $(ECO_BUILD)/rld_slice/cones.rpt --work $(ECO_BUILD)/rld_slice/cones --jobs 4
+
 # LAYOUT ECO
-# The slice's database and GDS go to build/eco/rld_slice in the copy, its views to views/ beside
-# them, and the top's GDS merged again with the new slice to build/eco/rld_top.
-.PHONY: slice-eco slice-eco-views eco-top-gds
-slice-eco: eco-synth eco-base
-	@echo "slice-eco: layout ECO not written yet"; exit 1
+# A flow variant of the slice that starts from a copy of the back end's final database and its
+# extracted parasitics (flow/scripts/eco_slice.tcl), then runs the flow's own fill, final report and
+# GDS steps. Its views are written one corner a session, as the back end's are. The copy's
+# build/eco/rld_slice, which its sign-off configuration reads, is a link to the variant's results.
+SLICE_ECO_VARIANT := eco$(subst .,,$(VERSION_ECO))
+SLICE_ECO_RESULTS = $(call flow_work,rld_slice)/results/$(FLOW_PLATFORM)/rld_slice/$(SLICE_ECO_VARIANT)
+SLICE_ECO_VIEWS = $(SLICE_ECO_RESULTS)/views
+slice_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rld_slice/eco.mk \
+	WORK_HOME=$(CURDIR)/$(call flow_work,rld_slice) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(BACKEND_CORES_rld_slice) \
+	FLOW_VARIANT=$(SLICE_ECO_VARIANT)
+slice_eco_stage = python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,rld_slice)/$(SLICE_ECO_VARIANT)_$(1).stamp \
+	--previous $(call flow_work,rld_slice)/$(2).stamp --output $(SLICE_ECO_RESULTS)/$(3) \
+	--settings NUM_CORES=$(BACKEND_CORES_rld_slice)
+SLICE_FINAL = $(call backend_results,rld_slice)
 
-slice-eco-views: slice-eco
-	@echo "slice-eco-views: LEF and Liberty views of the ECO'd slice not written yet"; exit 1
+.PHONY: slice-eco slice-eco-final slice-eco-gds slice-eco-views
+slice-eco: eco-cones slice-backend
+	$(call slice_eco_stage,route,final,5_route.odb) \
+		--inputs flow/rld_slice/eco.mk $(FLOW_SCRIPTS)/eco_slice.tcl $(FLOW_SCRIPTS)/eco_cones.tcl $(ECO_CONES) -- \
+		sh -c 'mkdir -p $(SLICE_ECO_RESULTS) && \
+			cp $(SLICE_FINAL)/6_final.odb $(SLICE_FINAL)/6_final_slow.spef $(SLICE_FINAL)/6_final_fast.spef $(SLICE_ECO_RESULTS)/ && \
+			cp $(SLICE_FINAL)/6_final.sdc $(SLICE_ECO_RESULTS)/6_final.sdc && \
+			cp $(SLICE_FINAL)/6_final.sdc $(SLICE_ECO_RESULTS)/5_route.sdc && \
+			$(slice_eco_orfs) run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/eco_slice.tcl RUN_LOG_NAME_STEM=5_4_eco \
+				ECO_CONES=$(CURDIR)/$(ECO_CONES)'
 
-eco-top-gds: slice-eco eco-base
-	@echo "eco-top-gds: merge of the release $(VERSION) top with the ECO'd slice GDS not written yet"; exit 1
+slice-eco-final: slice-eco
+	$(call slice_eco_stage,final,$(SLICE_ECO_VARIANT)_route,6_final.odb) \
+		--inputs $(FLOW_SCRIPTS)/backend_final_report.tcl constraints/rld_slice_func.sdc -- \
+		$(slice_eco_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+slice-eco-gds: slice-eco-final
+	$(call slice_eco_stage,gds,$(SLICE_ECO_VARIANT)_final,6_final.gds) -- $(slice_eco_orfs) do-gds
+
+slice-eco-views: slice-eco-final
+	$(call slice_eco_stage,views,$(SLICE_ECO_VARIANT)_final,views/rld_slice_slow.lib) \
+		--inputs $(FLOW_SCRIPTS)/backend_views.tcl constraints/rld_slice.sdc -- \
+		sh -c 'mkdir -p $(SLICE_ECO_VIEWS) && for corner in fast typ slow; do \
+			$(slice_eco_orfs) run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/backend_views.tcl \
+				RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DIR=$(CURDIR)/$(SLICE_ECO_VIEWS) || exit 1; done'
+	mkdir -p $(ECO_SOURCE)/build/eco
+	ln -sfn $(abspath $(SLICE_ECO_RESULTS)) $(ECO_SOURCE)/build/eco/rld_slice
+
+# TOP GDS
+# The release 1.0 top after its second timing ECO round stays as it is: its database and parasitics
+# are copied into a flow variant of the top, and its GDS is streamed again with the ECO'd slice's GDS
+# in its four instances.
+TOP_ECO_RESULTS = $(call eco_round_results,$(SLICE_ECO_VARIANT))
+top_eco_stage = python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,rld_top)/$(SLICE_ECO_VARIANT)_$(1).stamp \
+	--previous $(call flow_work,rld_top)/$(2).stamp --output $(TOP_ECO_RESULTS)/$(3) --settings NUM_CORES=$(BACKEND_CORES_rld_top)
+.PHONY: eco-top-final eco-top-gds
+eco-top-final: top-eco2-gds
+	$(call top_eco_stage,final,eco2_gds,6_final.odb) -- sh -c 'mkdir -p $(TOP_ECO_RESULTS) && \
+		cd $(call eco_round_results,eco2) && cp 6_final.odb 6_final.sdc 6_final_slow.spef 6_final_typ.spef 6_final_fast.spef \
+			$(abspath $(TOP_ECO_RESULTS))/'
+
+eco-top-gds: eco-top-final slice-eco-gds slice-eco-views
+	$(call top_eco_stage,gds,$(SLICE_ECO_VARIANT)_final,6_final.gds) \
+		--inputs $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_ECO_VIEWS)/rld_slice.lef -- \
+		$(call eco_round_orfs,$(SLICE_ECO_VARIANT)) SLICE_GDS=$(abspath $(SLICE_ECO_RESULTS))/6_final.gds \
+			SLICE_VIEWS=$(abspath $(SLICE_ECO_VIEWS)) do-gds
+	mkdir -p $(ECO_SOURCE)/build/eco
+	ln -sfn $(abspath $(TOP_ECO_RESULTS)) $(ECO_SOURCE)/build/eco/rld_top
+
+# FROZEN EXCEPTIONS
+# The slice ECO's frozen table lists the cells that the layout ECO removed and the flops that it added
+# (signoff/rld_slice_eco.toml, between its markers). make eco-frozen writes them from the change list;
+# the sign-off run fails first when the committed list differs from it.
+ECO_CHANGES = $(call flow_work,rld_slice)/reports/$(FLOW_PLATFORM)/rld_slice/$(SLICE_ECO_VARIANT)/eco_changes.rpt
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: slice-eco
+	python3 $(FLOW_SCRIPTS)/eco_frozen.py $(ECO_CHANGES) signoff/rld_slice_eco.toml --write
+
+eco-frozen-check: slice-eco
+	python3 $(FLOW_SCRIPTS)/eco_frozen.py $(ECO_CHANGES) signoff/rld_slice_eco.toml
 
 # SIGN-OFF
 # As make signoff: each part records its exit status and runs to its end. Statuses and reports stay in
 # the copy's build/signoff. SIGNOFF_FLAGS=--record writes the copy's runs/signoff.csv, never this one.
 ECO_SIGNOFF_OUT := $(ECO_SOURCE)/build/signoff
 .PHONY: eco-signoff-slice eco-signoff-top eco-signoff-own eco-own-checks eco-handoff eco
-eco-signoff-slice: slice-eco
+eco-signoff-slice: slice-eco-gds slice-eco-views eco-base
 	mkdir -p $(ECO_SIGNOFF_OUT); rm -f $(ECO_SIGNOFF_OUT)/rld_slice_eco.status
+	python3 $(FLOW_SCRIPTS)/eco_frozen.py $(ECO_CHANGES) signoff/rld_slice_eco.toml
 	cd $(ECO_SOURCE) && { signoff run signoff/rld_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 		--out build/signoff/rld_slice_eco; echo $$? > build/signoff/rld_slice_eco.status; }
 
 # The top's levels check reads the slice's report from the run before.
-eco-signoff-top: slice-eco-views eco-top-gds eco-signoff-slice
+eco-signoff-top: slice-eco-views eco-top-gds eco-base eco-signoff-slice
 	mkdir -p $(ECO_SIGNOFF_OUT); rm -f $(ECO_SIGNOFF_OUT)/rld_top_eco.status
 	cd $(ECO_SOURCE) && { signoff run signoff/rld_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 		--out build/signoff/rld_top_eco; echo $$? > build/signoff/rld_top_eco.status; }
 
-eco-own-checks:
-	@echo "eco-own-checks: own checks of the ECO'd slice in the release $(VERSION) top not written yet"; exit 1
+# OWN CHECKS
+# The release 1.0 top with the ECO'd slice in its four places: flat timing, slice budgets, clock
+# figures, floorplans, scan shift with the new chain lengths and the four-state reset check.
+eco-own-checks: slice-eco-final
+	$(MAKE) --no-print-directory own-checks OWN_SLICE_STAGE=$(SLICE_ECO_VARIANT)/6_final OWN_TOP_STAGE=eco2/6_final
 
 eco-signoff-own: eco-signoff-slice eco-signoff-top
 	rm -f $(ECO_SIGNOFF_OUT)/own-checks.status
 	$(MAKE) --no-print-directory eco-own-checks; echo $$? > $(ECO_SIGNOFF_OUT)/own-checks.status
 
+# HAND-OFF
+# Views of release 1.1 from the ECO'd slice and the unchanged top, checked against the records of the
+# stages that wrote them, in a folder of their own.
+ECO_HANDOFF_DIR := build/handoff-$(VERSION_ECO)
 eco-handoff:
-	@echo "eco-handoff: hand-off of release $(VERSION_ECO) not written yet"; exit 1
+	$(MAKE) --no-print-directory handoff VERSION=$(VERSION_ECO) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+		HANDOFF_SLICE_FINAL=$(SLICE_ECO_RESULTS)/6_final HANDOFF_SLICE_STAGE=$(SLICE_ECO_VARIANT)_ \
+		HANDOFF_TOP_FINAL=$(TOP_ECO_RESULTS)/6_final \
+		SLICE_VIEW_FILES="$(foreach view,rld_slice.lef $(foreach corner,slow typ fast,rld_slice_$(corner).lib),$(SLICE_ECO_VIEWS)/$(view))" \
+		SLICE_VIEWS=$(abspath $(SLICE_ECO_VIEWS))
 
 # WHOLE ECO
 # From a clean checkout: the release 1.0 databases, the patched copy and its synthesis, the layout

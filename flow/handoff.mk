@@ -9,6 +9,9 @@ HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_SLICE_FINAL = $(call backend_results,rld_slice)/6_final
+# The stages that wrote the slice's final database, GDS and views: final, gds and views for the back
+# end, or with a prefix for another variant (eco11_ for the release 1.1 ECO).
+HANDOFF_SLICE_STAGE ?=
 # The top's final database is the ECO'd one. Another is named by its path without the suffix, for
 # example HANDOFF_TOP_FINAL=build/flow/rld_top/results/ihp-sg13g2/rld_top/backend/6_final.
 HANDOFF_TOP_FINAL ?= $(call eco_round_results,eco2)/6_final
@@ -63,9 +66,9 @@ HANDOFF_SLICE = $(HANDOFF_DIR)/rld_slice
 handoff-slice:
 	rm -rf $(HANDOFF_SLICE) $(HANDOFF_WORK)/rld_slice
 	@status=0; \
-	$(call handoff_check,rld_slice,final,$(call handoff_database_files,$(HANDOFF_SLICE_FINAL))) || status=1; \
-	$(call handoff_check,rld_slice,gds,$(HANDOFF_SLICE_FINAL).gds) || status=1; \
-	$(call handoff_check,rld_slice,views,$(SLICE_VIEW_FILES)) || status=1; \
+	$(call handoff_check,rld_slice,$(HANDOFF_SLICE_STAGE)final,$(call handoff_database_files,$(HANDOFF_SLICE_FINAL))) || status=1; \
+	$(call handoff_check,rld_slice,$(HANDOFF_SLICE_STAGE)gds,$(HANDOFF_SLICE_FINAL).gds) || status=1; \
+	$(call handoff_check,rld_slice,$(HANDOFF_SLICE_STAGE)views,$(SLICE_VIEW_FILES)) || status=1; \
 	exit $$status
 	mkdir -p $(HANDOFF_SLICE) $(HANDOFF_WORK)/rld_slice
 	$(call handoff_sources,$(call handoff_final_files,$(HANDOFF_SLICE_FINAL)) $(SLICE_VIEW_FILES),rld_slice)

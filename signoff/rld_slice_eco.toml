@@ -13,10 +13,11 @@ start = "build/base/rld_slice/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     "eco_*",
-    # REMOVED CELLS
-    # the cells that the layout ECO takes out of the old cones, as its list gives them
+    "FILLER_*",
+    # BEGIN CELLS FROM THE CHANGE LIST (flow/scripts/eco_frozen.py)
+    # END CELLS FROM THE CHANGE LIST
 ]
-reason = "the ECO adds its cells under names that begin with eco_ and removes the old cones' cells; every other cell, pin and clock tree cell stays where release 1.0 placed it"
+reason = "the ECO adds its cells under names that begin with eco_ and five flops under their register names, which hang on existing clock leaves; it removes the old cones' cells and the fill cells where new cells now stand, and the repair replaces a few cells; every other cell, pin and clock tree cell stays where release 1.0 placed it"
 
 # ECO SIZE
 # The bounds follow the patch's fan-in cones and are derived in the ECO notes. Until then these are
