@@ -92,6 +92,26 @@ written from the second round's database.
 Figures that rest on an abstract are marked as estimates. Top figures are
 those of the top after its second ECO round unless marked otherwise.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the slice's function by an ECO on the routed slice of
+release 1.0 and is not handed off yet (README, Status). Its views will come
+from `make eco-handoff` into build/handoff-1.1, with sources.txt naming
+Kyushu-RLD 1.1. For integration it keeps the slice's outline, pins and pin
+order, which its sign-off compares with release 1.0, so the slice LEF and the
+top's layout stay as they are. It changes:
+
+- the slice's Liberty views, where `slot_start` also reaches the bank
+  registers through the beat-slot look-ahead ahead of its pin register,
+  within the same input budget of 4.6 ns (Kyushu-RLD interface, Slice
+  ports),
+- the scan chains, which gain the five flops that the change adds, in the
+  chain of the flop that each follows (flow/scripts/eco_slice.tcl prints the
+  chain position of each new flop),
+- the slice GDS in the top's GDS, which is streamed again with the new
+  slice in its four places.
+
 Views
 -----
 

@@ -255,14 +255,14 @@ if {[llength $unplaced] > 0} {
 
 # Means taken once leave a chain of new cells zigzagging between its ends (on the second routed ECO
 # a path crossed 170 um four times). Each new cell is moved to the mean of all its neighbours, new
-# ones included, until the chains lie straight.
+# ones included, over 20 passes, so that the chains lie nearly straight.
 set new_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $cells_before [$inst getName]]} {
         lappend new_cells $inst
     }
 }
-for {set pass 0} {$pass < 40} {incr pass} {
+for {set pass 0} {$pass < 20} {incr pass} {
     foreach inst $new_cells {
         place_at_neighbours $inst 1
     }
@@ -280,7 +280,17 @@ proc legalize_changed {} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+    # A site of room on each side of every new cell: the dense clusters of new cells held the
+    # detailed route at 21 to 85 Metal2 markers beside a clock net with its wider spacing.
+    set new_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $cells_before [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+            lappend new_cells [$inst getName]
+        }
+    }
+    set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
     detailed_placement {*}$::env(ECO_LEGALIZE_ARGS)
+    set_placement_padding -instances [get_cells $new_cells] -left 0 -right 0
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -532,7 +542,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # The incremental global route gave no guide to about a hundred new two-pin nets whose pins share a
 # global-route cell, and the detailed route then left them without wires and without a message (two
 # runs, also after a second incremental route of those nets alone). Each multi-pin net without wires
-# or guides gets guides over the cells that hold its pins, on Metal1 to Metal3.
+# or guides gets guides over the cells that hold its pins and one cell around them, on Metal1 to
+# Metal4: with the pins' cells alone on Metal1 to Metal3, the detailed route of a dense cluster of
+# new cells stalled at 21 markers.
 proc guide_local_nets {block} {
     set tech [[ord::get_db] getTech]
     set grid [$block getGCellGrid]
@@ -558,18 +570,16 @@ proc guide_local_nets {block} {
         if {$x_low eq "" || [llength [$net getBTerms]] > 0} {
             utl::error FLW 76 "[$net getName] has no guide and reaches a port"
         }
-        set left [lindex $grid_x 0]
-        foreach x $grid_x { if {$x <= $x_low} { set left $x } }
-        set bottom [lindex $grid_y 0]
-        foreach y $grid_y { if {$y <= $y_low} { set bottom $y } }
-        set right [$block getDieArea]
-        set top [$right yMax]
-        set right [$right xMax]
-        foreach x [lreverse $grid_x] { if {$x >= $x_high} { set right $x } }
-        foreach y [lreverse $grid_y] { if {$y >= $y_high} { set top $y } }
+        set die [$block getDieArea]
+        set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+        set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+        set left [expr {max([$die xMin], (($x_low - [lindex $grid_x 0]) / $step_x - 1) * $step_x + [lindex $grid_x 0])}]
+        set bottom [expr {max([$die yMin], (($y_low - [lindex $grid_y 0]) / $step_y - 1) * $step_y + [lindex $grid_y 0])}]
+        set right [expr {min([$die xMax], (($x_high - [lindex $grid_x 0]) / $step_x + 2) * $step_x + [lindex $grid_x 0])}]
+        set top [expr {min([$die yMax], (($y_high - [lindex $grid_y 0]) / $step_y + 2) * $step_y + [lindex $grid_y 0])}]
         set rect [odb::Rect]
         $rect init $left $bottom $right $top
-        foreach name {Metal1 Metal2 Metal3} {
+        foreach name {Metal1 Metal2 Metal3 Metal4} {
             set layer [$tech findLayer $name]
             odb::dbGuide_create $net $layer $layer $rect 0
         }

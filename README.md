@@ -121,17 +121,19 @@ Open:
 - the slice's repair after global route runs without wire resistance (its
   hook sets capacitance alone); its sign-off reads its own extraction and
   passes,
-- release 1.1 (functional ECO of the slice): the RTL and test change is in
-  eco/rld-1.1.patch. On the patched copy the new run `test=slots` and the
-  other eleven pass, with coverage and mutants at their bars at both levels
-  (`make eco-function`). On release 1.0 `test=slots` fails (tb/README.rst
-  of the patch), and the two departures stay listed in tb/README.rst. The
-  layout ECO, the slice's new views, the top's merged GDS, both ECO sign-off
-  runs, the own checks and the hand-off of 1.1 are not written or run. The
-  review of the change (doc/design_review.rst, E1 to E11) leaves three items
-  open: E8 and E9 (a cut when slot s+4 lasts one cycle, also in release 1.0)
-  and E11 (the new path from the `slot_start` input, which breaks the
-  interface's rule that every slice port is registered at its pin),
+- release 1.1 (functional ECO of the slice) is not made. The RTL and test
+  change is eco/rld-1.1.patch: the beat-slot look-ahead, the cut slot
+  counted from its valid bits, and cut flags that hold the cut when slot s+4
+  lasts one cycle (review faults E8 and E9, also in release 1.0). On the
+  patched copy `test=slots` and the other eleven runs pass with coverage and
+  mutants at their bars at both levels (`make eco-function`), and
+  `test=slots` fails on release 1.0. The layout ECO on the routed 1.0 slice
+  is written (`make slice-eco`, runs/eco-01.rst) but has not yet given a
+  routed slice that meets setup and routes clean in one run, so the views,
+  the top's merged GDS, both ECO sign-off runs, the own checks and the
+  hand-off of 1.1 have not run. The review's E11 (the `slot_start` path
+  ahead of its pin register) is answered by a change of the slice port rule
+  and waits for the ECO's timing,
 - the GDS decks' density rules are not checked by the sign-off command, and
   the top has no Metal5 straps in the cross.
 
@@ -181,11 +183,15 @@ first whole run with `SIGNOFF_FLAGS=--record` writes into the copy's file and
 which are then committed here. `make eco-function` runs their bench, coverage
 and mutants, and `make test` includes it.
 `make eco` is the whole ECO from a clean checkout: the release 1.0 databases,
-the copy and its synthesis, the layout ECO (`make slice-eco`), the slice's
-views and the top's GDS merged again with the new slice, both sign-off runs,
-the own checks and the hand-off of release 1.1. The layout ECO, the views, the
-merge, the own checks and the hand-off are not written yet, and each of their
-targets fails with a message saying so.
+the copy and its synthesis, the comparison of the two netlists (`make
+eco-cones`), the layout ECO (`make slice-eco`, flow/scripts/eco_slice.tcl),
+the slice's final report, GDS and views in the flow variant eco11, the top's
+GDS streamed again with the new slice, both sign-off runs, the own checks on
+the ECO'd slice and the hand-off of release 1.1 into build/handoff-1.1.
+`make eco-frozen` writes the removed cells and added flops of the layout
+ECO into the frozen table of signoff/rld_slice_eco.toml, and the slice's
+ECO sign-off fails first when the committed list differs from the change
+list. Which of these parts have run is in the status above.
 
 ## Layout of the repository
 
