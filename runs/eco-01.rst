@@ -7,7 +7,7 @@ slice-14: setup +0.140 ns slow, hold +0.020 ns fast). Each attempt ran the
 ECO script (flow/scripts/eco_slice.tcl) at four threads from a copy of the
 back end's 6_final, and the flow's own fill, final report and GDS steps after
 it in the variant eco11. Attempts A to F changed the script and the cone
-tool between them, and F is the state of the committed scripts.
+tool between them, and G is the state of the committed scripts.
 
 Endpoint comparison
 -------------------
@@ -76,8 +76,14 @@ Attempts
      - local guides one cell wider, on Metal1 to Metal4
      - 705, 1,258
      - +0.121
-     - see below
-     - see below
+     - not reached
+     - detailed route at 85 markers in its 6th iteration, stopped
+   * - G
+     - a site of padding beside each new cell while it is legalized
+     - 704, 1,299
+     - +0.095
+     - -1.356
+     - routed clean (0 markers, no antenna), setup missed
 
 The removed counts of B to F include the fill cells under new cells (877 in
 C). Causes, in order:
@@ -106,3 +112,30 @@ C). Causes, in order:
   nets in one global-route cell each, and the detailed route stayed at 21
   Metal2 spacing and short markers near (790, 308) um from its 7th to its
   11th iteration.
+- F: the wider local guides alone did not help. The markers stood between new
+  signal wires and the wider spacing of the clock nets of the descriptor
+  FIFO's entry gates (`clknet_0_u_descriptors/g_entry[1].entry_clk` and
+  `[2]`), where the new cells stood densest.
+- G: with a site of padding beside every new cell while it is legalized, the
+  detailed route ended clean in its 6th iteration, and the final report of
+  the variant reads:
+
+  .. code-block:: text
+
+     final slow: setup -1.356 ns (TNS -39.745), hold 0.270 ns (TNS 0.000)
+     final fast: setup 1.607 ns (TNS 0.000), hold 0.048 ns (TNS 0.000)
+     final router markers: 0
+
+  Five endpoints miss setup, all in the release sequence number
+  (`u_sequencer.release_seq`, `descriptor_row`). The worst path runs from
+  `descriptor_row[3]` through 25 cells, 21 of them new, with a chain of three
+  `sg13g2_buf_1` fanout buffers that `repair_design` put in series (0.8 ns).
+  The ECO session read +0.095 ns for the same database before the route.
+
+Not yet found, and the next work: why the ECO session's estimate stays 1.4
+ns above the extraction once the changed nets' SPEF is dropped, and how deep
+the patched netlist's own cone of `release_seq` is at the slow corner (a
+synthesis STA of the patched slice). If the patched cone itself is this deep,
+the change to the release's advance needs a register stage in the patch
+rather than layout repair. No sign-off run has read an ECO'd slice, so the
+frozen table's exceptions, the goal bounds and the views are not yet made.

@@ -96,8 +96,8 @@ def test_applied_cones_equal_the_patched_netlist(tmp_path):
 
 # REUSE
 # The output register takes (qa AND qb) AND (qc XOR qe) in the base and (qa AND qb) OR (qc XNOR qe) in
-# the patched netlist. Its cone stops at the base's AND and at its XOR, through one inverter, so only
-# the OR is copied.
+# the patched netlist, both built two cells deep. Its cone stops at the base's AND and at its XOR,
+# through one inverter, so only the OR is copied.
 REUSE_BASE = r"""module rld_slice (clk_core, rst_n, a, b, c, e, y);
   input clk_core, rst_n, a, b, c, e;
   output y;
@@ -118,9 +118,21 @@ REUSE_PATCHED = REUSE_BASE.replace("wire qa, qb, qc, qe, n1, both, differ, d;", 
   sg13g2_inv_1 g2 (.A(n1), .Y(both));
   sg13g2_xor2_1 g3 (.A(qc), .B(qe), .X(differ));
   sg13g2_and2_1 g4 (.A(both), .B(differ), .X(d));
+""", """  sg13g2_nand2_1 g7 (.A(qb), .B(qa), .Y(n7));
+  sg13g2_inv_1 g10 (.A(n7), .Y(both));
+  sg13g2_xor2_1 g8 (.A(qc), .B(qe), .X(n8));
+  sg13g2_inv_1 g11 (.A(n8), .Y(same));
+  sg13g2_or2_1 g9 (.A(both), .B(same), .X(d));
+""").replace("wire qa, qb, qc, qe, both, same, d;", "wire qa, qb, qc, qe, n7, n8, both, same, d;")
+
+# The same change made one cell shallower in the patched netlist: the base's two-cell AND and its XOR
+# with an inverter would stand deeper than the patched nets, so neither is reused.
+SHALLOW_PATCHED = REUSE_PATCHED.replace("""  sg13g2_nand2_1 g7 (.A(qb), .B(qa), .Y(n7));
+  sg13g2_inv_1 g10 (.A(n7), .Y(both));
+  sg13g2_xor2_1 g8 (.A(qc), .B(qe), .X(n8));
+  sg13g2_inv_1 g11 (.A(n8), .Y(same));
 """, """  sg13g2_and2_1 g7 (.A(qb), .B(qa), .X(both));
   sg13g2_xnor2_1 g8 (.A(qc), .B(qe), .Y(same));
-  sg13g2_or2_1 g9 (.A(both), .B(same), .X(d));
 """)
 
 # The base's output register takes a == 20'h00fff and the patched one's a == 20'h0ffff
@@ -164,7 +176,17 @@ def test_cone_stops_at_existing_nets(tmp_path):
     assert edited.returncode == 0, edited.stdout + edited.stderr
     without = compare(tmp_path, REUSE_BASE, REUSE_PATCHED, "--database", str(tmp_path / "base.odb"),
                       "--json", str(tmp_path / "whole.json"), "--no-reuse")
-    assert "cones: 3 cells, 1 endpoints" in without.stdout
+    assert "cones: 5 cells, 1 endpoints" in without.stdout
+
+
+def test_deeper_net_is_refused(tmp_path):
+    make_database(tmp_path, REUSE_BASE)
+    result = compare(tmp_path, REUSE_BASE, SHALLOW_PATCHED, "--database", str(tmp_path / "base.odb"),
+                     "--json", str(tmp_path / "cones.json"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "reuse refused, deeper than in the patched netlist" in result.stdout
+    assert "0 taken at the cut" in result.stdout
+    assert "cones: 3 cells, 1 endpoints" in result.stdout
 
 
 def test_net_equal_only_in_simulation_is_refused(tmp_path):
@@ -191,18 +213,19 @@ def test_database_cell_of_another_function_is_refused(tmp_path):
     resized = compare(tmp_path, REUSE_BASE, REUSE_PATCHED, "--database", str(tmp_path / "base.odb"),
                       "--json", str(tmp_path / "cones.json"))
     assert "2 taken at the cut (1 through an inverter)" in resized.stdout, resized.stdout + resized.stderr
-    assert "reuse refused" not in resized.stdout
+    assert "reuse refused, database cell" not in resized.stdout
+    assert "reuse refused, not proven" not in resized.stdout
 
     # Bad input: the database's g1 is a NOR where the base netlist has a NAND. g1 fails the master
     # check, and g2 keeps its master but not its function, which the proof on the database finds.
     make_database(tmp_path, REUSE_BASE.replace("sg13g2_nand2_1 g1", "sg13g2_nor2_1 g1"))
     result = compare(tmp_path, REUSE_BASE, REUSE_PATCHED, "--database", str(tmp_path / "base.odb"),
                      "--json", str(tmp_path / "cones.json"))
-    assert "reuse refused, database cell of another function: 1 candidates of 1 base cells, 1 nets left" \
+    assert "reuse refused, database cell of another function: 2 candidates of 1 base cells, 2 nets left" \
         in result.stdout, result.stdout + result.stderr
     assert "  patched net both against g2/Y (net both)" in result.stdout
     assert "1 taken at the cut (1 through an inverter)" in result.stdout
-    assert "cones: 3 cells, 1 endpoints" in result.stdout
+    assert "cones: 4 cells, 1 endpoints" in result.stdout
 
     applied = apply_cones(tmp_path)
     assert "reconnected 1" in applied.stdout, applied.stdout + applied.stderr
