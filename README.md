@@ -128,8 +128,9 @@ Open:
   patched copy `test=slots` and the other eleven runs pass with coverage and
   mutants at their bars at both levels (`make eco-function`), and
   `test=slots` fails on release 1.0. The layout ECO on the routed 1.0 slice
-  is written (`make slice-eco`, runs/eco-01.rst) but has not yet given a
-  routed slice that meets setup and routes clean in one run, so the views,
+  is written (`make slice-eco`, runs/eco-01.rst). Its last run (attempt G at
+  commit c06e2fe) routes clean and misses setup by 1.356 ns at the slow
+  corner in the release sequence number, so the views,
   the top's merged GDS, both ECO sign-off runs, the own checks and the
   hand-off of 1.1 have not run. The review's E11 (the `slot_start` path
   ahead of its pin register) is answered by a change of the slice port rule
