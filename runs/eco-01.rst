@@ -132,10 +132,16 @@ C). Causes, in order:
   `sg13g2_buf_1` fanout buffers that `repair_design` put in series (0.8 ns).
   The ECO session read +0.095 ns for the same database before the route.
 
+A timing of both synthesized netlists without wires or placement (OpenSTA,
+slow corner, 8.68 ns with 0.26 ns of uncertainty, 4.6 ns input delay, scan
+held off) gives the `release_seq` registers an arrival of 1.77 ns in release
+1.0 and 3.50 ns in the patched netlist (+4.70 ns of slack). The patched cone
+is twice as deep but far from the period, so the 1.4 ns lost between the ECO
+session's estimate and the extraction, and the rest of the loss, come from
+the layout: the path starts through release 1.0's fanout tree of
+`descriptor_row` (seven buffers) and the series fanout buffers of the repair.
 Not yet found, and the next work: why the ECO session's estimate stays 1.4
-ns above the extraction once the changed nets' SPEF is dropped, and how deep
-the patched netlist's own cone of `release_seq` is at the slow corner (a
-synthesis STA of the patched slice). If the patched cone itself is this deep,
-the change to the release's advance needs a register stage in the patch
-rather than layout repair. No sign-off run has read an ECO'd slice, so the
-frozen table's exceptions, the goal bounds and the views are not yet made.
+ns above the extraction once the changed nets' SPEF is dropped, and a repair
+of these paths that takes the new cells' high-fanout nets off the old trees.
+No sign-off run has read an ECO'd slice, so the frozen table's exceptions,
+the goal bounds and the views are not yet made.
