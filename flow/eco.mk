@@ -125,6 +125,17 @@ slice-eco-views: slice-eco-final
 	mkdir -p $(ECO_SOURCE)/build/eco
 	ln -sfn $(abspath $(SLICE_ECO_RESULTS)) $(ECO_SOURCE)/build/eco/rld_slice
 
+# PICTURE
+# The ECO'd slice with every added or resized cell marked in red (flow/scripts/eco_picture.py).
+ECO_PICTURE := $(ECO_BUILD)/rld_slice/eco_slice.png
+ECO_PICTURE_LEFS = $(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+.PHONY: eco-picture
+eco-picture: slice-eco-final
+	klayout -zz -r $(FLOW_SCRIPTS)/eco_picture.py -rd def=$(SLICE_ECO_RESULTS)/6_final.def \
+		-rd lefs="$(ECO_PICTURE_LEFS)" -rd changes=$(ECO_CHANGES) -rd png=$(ECO_PICTURE)
+
 # TOP GDS
 # The release 1.0 top after its second timing ECO round stays as it is: its database and parasitics
 # are copied into a flow variant of the top, and its GDS is streamed again with the ECO'd slice's GDS

@@ -7,6 +7,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+# The ECO's repair buffers with sg13g2_buf_2 and up: on attempt G's worst path repair_design strung
+# three sg13g2_buf_1 in series on one fanout (0.77 ns extracted). The top's flow bars it throughout.
+set_dont_use [get_lib_cells sg13g2_buf_1]
 source $::env(PROJECT_ROOT)/flow/scripts/eco_cones.tcl
 package require json
 set block [ord::get_db_block]
@@ -202,15 +205,21 @@ foreach flop [dict get $cones added_flops] {
 }
 
 # PLACEMENT OF NEW CELLS
-# A new cell starts at the mean location of the placed cells on its nets, new cells last, and is
-# legalized after the repair. Cells that reach only new cells take their mean in a second pass.
+# A new cell starts at the mean of the centres of its nets, each net's centre taken over its other
+# placed pins, new cells last, and is legalized after the repair. Cells that reach only new cells take
+# their mean in a second pass. Each net counts once, whatever its fanout: with every pin counted
+# alike (attempt G), the chains of new cells on the worst path hopped 30 to 60 um between cells,
+# drawn apart by the wide old nets at their inputs. Nets of more than ECO_PLACE_MAX_PINS pins (scan
+# enable, resets) do not pull, unless a cell has no other net.
 proc place_at_neighbours {inst {all 0}} {
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    set centres {}
+    set wide {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set sum_x 0
+        set sum_y 0
+        set count 0
         foreach other [$net getITerms] {
             set neighbour [$other getInst]
             if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
@@ -225,11 +234,27 @@ proc place_at_neighbours {inst {all 0}} {
             incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
             incr count
         }
+        if {$count == 0} continue
+        set centre [list [expr {double($sum_x) / $count}] [expr {double($sum_y) / $count}]]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $::env(ECO_PLACE_MAX_PINS)} {
+            lappend wide $centre
+        } else {
+            lappend centres $centre
+        }
     }
-    if {$count == 0} {
+    if {[llength $centres] == 0} {
+        set centres $wide
+    }
+    if {[llength $centres] == 0} {
         return 0
     }
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach centre $centres {
+        set sum_x [expr {$sum_x + [lindex $centre 0]}]
+        set sum_y [expr {$sum_y + [lindex $centre 1]}]
+    }
+    $inst setLocation [expr {round($sum_x / [llength $centres])}] [expr {round($sum_y / [llength $centres])}]
     $inst setPlacementStatus PLACED
     return 1
 }
@@ -425,7 +450,10 @@ report_checks -path_delay max -corner slow -digits 3 -fields {fanout cap slew}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name] && ![string match eco_* $name] && ![dict exists $added_flop_names $name]} {
-        $inst rename eco_$name
+        # A hierarchical name keeps no slash behind the prefix: the final report's SPEF reader took
+        # eco_g_bank[1].u_bank/fanout9759 for a pin of an instance eco_g_bank[1].u_bank and left the
+        # net without parasitics.
+        $inst rename eco_[string map {/ _} $name]
     }
 }
 
@@ -480,12 +508,17 @@ foreach inst [$block getInsts] {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     if {![dict exists $cells_before $name]} {
         lappend added "$name [lindex $now 0]"
-    } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $now 0]} {
-        lappend resized "$name [lindex [dict get $cells_before $name] 0] [lindex $now 0]"
-    } elseif {[dict get $cells_before $name] ne $now} {
-        lappend moved $name
     } else {
-        continue
+        # A resized cell that no longer fits where it stood is moved by the legalization: it counts
+        # as resized and as moved.
+        set before [dict get $cells_before $name]
+        if {$before eq $now} continue
+        if {[lindex $before 0] ne [lindex $now 0]} {
+            lappend resized "$name [lindex $before 0] [lindex $now 0]"
+        }
+        if {[lrange $before 1 end] ne [lrange $now 1 end]} {
+            lappend moved $name
+        }
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
