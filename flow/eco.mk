@@ -48,7 +48,8 @@ eco-function: eco-function-slice eco-function-top
 
 # RELEASE 1.0 DATABASES
 # Linked into the copy's build/base: the routed slice as the ECO's start, the top's netlist and
-# its database after the second timing ECO round, whose layout the ECO keeps.
+# its database after the second timing ECO round, whose layout the ECO keeps, with its DEF as the
+# start of the top's frozen table (sign-off refuses a start that equals the final database).
 eco_link = test -s $(1) || { echo "$(1) is missing"; exit 1; }; mkdir -p $(dir $(2)) && ln -sfr $(1) $(2)
 
 .PHONY: eco-base
@@ -56,6 +57,7 @@ eco-base: slice-backend top-eco2-gds eco-source
 	$(call eco_link,$(call backend_results,rld_slice)/6_final.odb,$(ECO_BASE)/rld_slice/6_final.odb)
 	$(call eco_link,$(TOP_NETLIST),$(ECO_BASE)/rld_top/1_2_yosys.v)
 	$(call eco_link,$(call eco_round_results,eco2)/6_final.odb,$(ECO_BASE)/rld_top/6_final.odb)
+	$(call eco_link,$(call eco_round_results,eco2)/6_final.def,$(ECO_BASE)/rld_top/6_final.def)
 
 # PATCHED SYNTHESIS
 # The copy's own synthesis target, so the patched netlist is made as release 1.0's was.
@@ -141,13 +143,15 @@ eco-picture: slice-eco-final
 # are copied into a flow variant of the top, and its GDS is streamed again with the ECO'd slice's GDS
 # in its four instances.
 TOP_ECO_RESULTS = $(call eco_round_results,$(SLICE_ECO_VARIANT))
+# The GDS step streams the DEF that the final report wrote, and logs into the variant's folder.
+TOP_ECO_LOGS = $(call flow_work,rld_top)/logs/$(FLOW_PLATFORM)/rld_top/$(SLICE_ECO_VARIANT)
 top_eco_stage = python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,rld_top)/$(SLICE_ECO_VARIANT)_$(1).stamp \
 	--previous $(call flow_work,rld_top)/$(2).stamp --output $(TOP_ECO_RESULTS)/$(3) --settings NUM_CORES=$(BACKEND_CORES_rld_top)
 .PHONY: eco-top-final eco-top-gds
 eco-top-final: top-eco2-gds
-	$(call top_eco_stage,final,eco2_gds,6_final.odb) -- sh -c 'mkdir -p $(TOP_ECO_RESULTS) && \
-		cd $(call eco_round_results,eco2) && cp 6_final.odb 6_final.sdc 6_final_slow.spef 6_final_typ.spef 6_final_fast.spef \
-			$(abspath $(TOP_ECO_RESULTS))/'
+	$(call top_eco_stage,final,eco2_gds,6_final.odb) -- sh -c 'mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) && \
+		cd $(call eco_round_results,eco2) && cp 6_final.odb 6_final.sdc 6_final.def 6_final.v \
+			6_final_slow.spef 6_final_typ.spef 6_final_fast.spef $(abspath $(TOP_ECO_RESULTS))/'
 
 eco-top-gds: eco-top-final slice-eco-gds slice-eco-views
 	$(call top_eco_stage,gds,$(SLICE_ECO_VARIANT)_final,6_final.gds) \

@@ -481,23 +481,40 @@ except = [
 reason = "the ECO removes the cells of the old cones that the patch replaces, adds five flops under their register names on existing clock leaves, and resizes a few cells for timing, which the legalization moves where the larger size no longer fits; every other cell, pin and clock tree cell stays where release 1.0 placed it (new cells, named eco_*, and fill are no start cells and need no exception)"
 
 # ECO SIZE
-# The bounds follow the patch's fan-in cones and are derived in the ECO notes. Until then these are
-# placeholders.
+# Bounds from the patch's cones (build/eco/rld_slice/cones.rpt, flow/scripts/eco_cones.py) and the
+# layout ECO's repair, figures of attempts G and H in run record eco-01.
+# cells_added: the cone copy is fixed by the patch, 614 logic cells and 5 flops, plus one buffer at
+# the input that the new cells read (slot_start). The repair then buffers the copied nets over the
+# Liberty fanout limit of 8 (the patched synthesis' own buffers are not copied) and repairs setup
+# and hold: 85 cells on attempt G and 117 on H, a fifth of the copy. The bound allows 180, near
+# a third.
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 800
 
+# cells_removed: the sweep removes the old cells that fed only changed endpoints, 444 by the cone
+# file; the repair's buffer removal may take a few old buffers on changed paths (none on G or H).
 [[goal]]
 figure = "cells_removed"
-max = 400
+max = 460
 
+# cells_resized: old cells on changed paths that the setup repair upsized, 22 on G and 25 on H.
+[[goal]]
+figure = "cells_resized"
+max = 40
+
+# cells_moved: every unchanged cell is locked while the ECO legalizes, so only a resized cell that no
+# longer fits where it stood moves (11 of 25 on H): at most the resized bound.
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 40
 
+# nets_rerouted: the ECO's own list holds the nets whose pins changed or that reach a changed cell
+# (1,142 on G, 1,185 on H); sign-off also counts the neighbours that the detailed route moved to
+# fit them, 2,120 on H. The bound is that count with a fifth more.
 [[goal]]
 figure = "nets_rerouted"
-max = 800
+max = 2600
 
 [[mode]]
 name = "func"

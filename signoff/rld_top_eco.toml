@@ -10,11 +10,14 @@ slice_eco = "build/eco/rld_slice"
 
 [files]
 synth = "build/base/rld_top/1_2_yosys.v"
-odb = "build/base/rld_top/6_final.odb"
+# The top's database as the ECO variant holds it, a copy of release 1.0's (frozen compares the two).
+odb = "build/eco/rld_top/6_final.odb"
 gds = "build/eco/rld_top/6_final.gds"
 
 [frozen]
-start = "build/base/rld_top/6_final.odb"
+# Release 1.0's top as its final report wrote it in DEF: the database itself is the same file as the
+# ECO's, which sign-off does not take as a start.
+start = "build/base/rld_top/6_final.def"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the ECO changes the inside of the slice alone, whose pins, outline and budgets stay as in release 1.0"

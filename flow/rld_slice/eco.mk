@@ -12,6 +12,8 @@ export ECO_HOLD_MARGIN = 0.05
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5
 # New cells are legalized next to where their cone puts them; nothing else moves.
+# The buffer between an input port and the new cells that read it.
+export ECO_PORT_BUFFER = sg13g2_buf_4
 # Nets wider than this do not pull a new cell's start location (scan enable, resets).
 export ECO_PLACE_MAX_PINS = 16
 export ECO_LEGALIZE_ARGS = -max_displacement {300 200}

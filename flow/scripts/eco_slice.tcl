@@ -115,6 +115,38 @@ foreach net [$block getNets] {
 }
 puts "eco: $opened nets left with one pin by the sweep removed"
 
+# INPUT BUFFERS
+# Every input port of release 1.0 meets its logic through a buffer (or a hold delay cell). A new
+# cone cell that reads a port (slot_start, read ahead of its pin register since the patch) gets a
+# buffer of its own at the port: sign-off's port_buffers check failed on the first ECO that hung the
+# cells on the port's net.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {![dict exists $cells_before [[$iterm getInst] getName]]} {
+            lappend new_loads $iterm
+        }
+    }
+    if {[llength $new_loads] == 0} continue
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_PORT_BUFFER)] "eco_input_[$bterm getName]"]
+    # The net is not named as the buffer: the SPEF reader takes a node NAME:N of a net that shares
+    # its name with an instance for a pin of that instance.
+    set buffered [odb::dbNet_create $block "eco_[$bterm getName]_buffered"]
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    incr port_buffers
+    puts "eco: [llength $new_loads] new loads of input [$bterm getName] behind $::env(ECO_PORT_BUFFER) [$buffer getName]"
+}
+puts "eco: $port_buffers input buffers added"
+
 # NEW FLOPS
 # Each new flop becomes its scan twin, as the floorplan's scan replacement made the others, takes a
 # clock leaf of the same branch as the flop that the cone file names (one with room under the
