@@ -6,8 +6,9 @@ from a clean build folder at commit 028c304 (its final report equals run
 slice-14: setup +0.140 ns slow, hold +0.020 ns fast). Each attempt ran the
 ECO script (flow/scripts/eco_slice.tcl) at four threads from a copy of the
 back end's 6_final, and the flow's own fill, final report and GDS steps after
-it in the variant eco11. Attempts A to F changed the script and the cone
-tool between them, and G is the state of the committed scripts.
+it in the variant eco11. Attempts A to J changed the script and the cone
+tool between them, and K (commit 0ad7bb5) is the state of the committed
+scripts.
 
 Endpoint comparison
 -------------------
@@ -84,9 +85,33 @@ Attempts
      - +0.095
      - -1.356
      - routed clean (0 markers, no antenna), setup missed
+   * - H
+     - changed nets estimated at 0.24 fF/um, no `sg13g2_buf_1` in the repair, start at the mean of net centres
+     - 737, 1,430
+     - -0.150
+     - +0.163
+     - routed clean, timing met; sign-off: `slot_start` on logic without a buffer
+   * - I
+     - change list marks resized cells that the legalization moved
+     - 737, 1,430
+     - -0.150
+     - +0.163
+     - as H (the same database), frozen table complete
+   * - J
+     - a buffer between `slot_start` and the new cells that read it
+     - 736, 1,414
+     - +0.091
+     - +0.136
+     - routed clean, timing met; 192 SPEF nodes of the buffer's net unread
+   * - K
+     - the buffered net named apart from its buffer
+     - 736, 1,414
+     - +0.091
+     - +0.136
+     - routed clean, timing met, SPEF read whole
 
-The removed counts of B to F include the fill cells under new cells (877 in
-C). Causes, in order:
+The removed counts of B to K include the fill cells under new cells (877 in
+C, 970 in K). Causes, in order:
 
 - A: the sweep deleted nets after `global_route -start_incremental`, and the
   router's update read them (``grt::GlobalRouter::updateDirtyRoutes`` in the
@@ -140,8 +165,62 @@ is twice as deep but far from the period, so the 1.4 ns lost between the ECO
 session's estimate and the extraction, and the rest of the loss, come from
 the layout: the path starts through release 1.0's fanout tree of
 `descriptor_row` (seven buffers) and the series fanout buffers of the repair.
-Not yet found, and the next work: why the ECO session's estimate stays 1.4
-ns above the extraction once the changed nets' SPEF is dropped, and a repair
-of these paths that takes the new cells' high-fanout nets off the old trees.
-No sign-off run has read an ECO'd slice, so the frozen table's exceptions,
-the goal bounds and the views are not yet made.
+At G the cause of the 1.4 ns between the ECO session's estimate and the
+extraction was not yet found; H found it.
+
+The scripts that measured H's causes (the estimate against the extraction
+net by net, and the path stage by stage) were run by hand in OpenROAD on G's
+database and are not in the repository. Only nets whose names `get_nets`
+found were read (410 of 1,142 rerouted); names with escaped brackets were
+not.
+
+- H: the cause of G's gap is the wire estimate. On G's routed database, the
+  410 rerouted nets that a script could read by name (report_net, slow
+  corner) had 1.33 times the wire capacitance of their placement estimate at
+  the slice's fitted 0.160 fF/um in the median (1.02 at the 10th percentile,
+  1.49 at the 75th, 1.72 at the 95th), and every stage of the worst path read
+  slower extracted: the path ran 1.40 ns later than the estimate, 20 to 50%
+  on each net's capacitance. The ECO now estimates changed nets at 0.24
+  fF/um, the 75th percentile. G's worst path also held three
+  `sg13g2_buf_1` fanout buffers in series, which `repair_design` had strung on
+  one net (0.77 ns); the ECO's repair no longer uses that cell. New cells
+  start at the mean of the centres of their nets, each net counted once and
+  nets over 16 pins left out: with every pin counted alike, the chain of new
+  cells on G's worst path hopped 30 to 60 um between cells, drawn apart by
+  the wide old nets at its inputs. The session read -0.150 ns (pessimistic by
+  design) and the final report:
+
+  .. code-block:: text
+
+     final slow: setup 0.163 ns (TNS 0.000), hold 0.244 ns (TNS 0.000)
+     final fast: setup 1.612 ns (TNS 0.000), hold 0.052 ns (TNS 0.000)
+
+  Its renamed repair cell `eco_g_bank[1].u_bank/fanout9759` (30 SPEF lines
+  unread on G) is now named with the slash replaced. A sign-off run of H
+  failed `electrical` (port_buffers: `slot_start` meets logic with no
+  buffer), the goals (placeholders) and the record row, and passed the rest,
+  timing included; `frozen` failed on 11 resized cells that the legalization
+  had moved and on two exceptions (`eco_*`, `FILLER_*`) that match no change,
+  since new cells and fill are no start cells.
+- I: the change list counts a resized cell that moved as moved too, and the
+  frozen table lists those; the database equals H's (the flow repeats at four
+  threads).
+- J: each input port whose net the cones reach gets an `sg13g2_buf_4`
+  (`eco_input_slot_start`) in front of the new cells, as release 1.0 has a
+  buffer or a hold delay cell at every input. The buffer's net shared its
+  name with the buffer, and the final report's SPEF reader took 192 of its
+  nodes (`eco_input_slot_start:22`) for pins of the instance.
+- K: the net is `eco_slot_start_buffered`. The final report reads the SPEF
+  with no warning:
+
+  .. code-block:: text
+
+     final slow: setup 0.136 ns (TNS 0.000), hold 0.230 ns (TNS 0.000)
+     final fast: setup 1.611 ns (TNS 0.000), hold 0.053 ns (TNS 0.000)
+
+  The review's E11 path, `slot_start` through its new buffer (upsized by the
+  repair to `sg13g2_buf_16`) and 15 cells to `g_bank[0].u_bank/count[3]`,
+  meets setup by 0.370 ns at the slow corner within the 4.6 ns input budget
+  (OpenSTA on K's database with its slow SPEF, by hand).
+
+The sign-off runs of K and the release run are in run record eco-02.

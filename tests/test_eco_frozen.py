@@ -1,6 +1,8 @@
 import pathlib
 import subprocess
 
+import pytest
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "flow/scripts/eco_frozen.py"
 
@@ -61,22 +63,15 @@ def test_check_fails_when_the_list_differs(tmp_path):
     assert "differ" in result.stderr
 
 
-def test_count_that_disagrees_with_the_lines_fails(tmp_path):
-    result = run(tmp_path, CHANGES.replace("cells moved 1", "cells moved 2"), TOML, "--write")
+@pytest.mark.parametrize("changes, message", [
+    (CHANGES.replace("cells moved 1", "cells moved 2"), "moved"),
+    (CHANGES + "swapped _3001_\n", "not understood"),
+    (CHANGES.replace("nets rerouted 2\n", ""), "no count"),
+], ids=["count disagrees with the lines", "unread line", "missing count"])
+def test_bad_change_list_fails(tmp_path, changes, message):
+    result = run(tmp_path, changes, TOML, "--write")
     assert result.returncode != 0
-    assert "moved" in result.stderr
-
-
-def test_unread_line_fails(tmp_path):
-    result = run(tmp_path, CHANGES + "swapped _3001_\n", TOML, "--write")
-    assert result.returncode != 0
-    assert "not understood" in result.stderr
-
-
-def test_missing_count_fails(tmp_path):
-    result = run(tmp_path, CHANGES.replace("nets rerouted 2\n", ""), TOML, "--write")
-    assert result.returncode != 0
-    assert "no count" in result.stderr
+    assert message in result.stderr
 
 
 def test_missing_markers_fail(tmp_path):

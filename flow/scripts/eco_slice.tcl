@@ -354,6 +354,38 @@ proc legalize_changed {} {
 }
 legalize_changed
 
+# The scan input that a flop's Q net reaches through buffers and delay cells alone, as a list of its
+# iterm, or empty when there is not exactly one or a port is reached (the chain's end).
+proc chain_successor {net} {
+    set found {}
+    set ports 0
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        incr ports [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found $iterm
+            } elseif {[regexp {^sg13g2_(buf|dlygate|dlyb)} [$master getName]]} {
+                set output [[$iterm getInst] findITerm X]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    if {[llength $found] != 1 || $ports > 0} {
+        return ""
+    }
+    return $found
+}
+
 # CLOCK AND CHAIN OF NEW FLOPS
 set max_fanout 8
 foreach entry $new_flops {
@@ -390,38 +422,38 @@ foreach entry $new_flops {
     puts [format "eco: new flop %s on clock leaf %s, %.1f um from its buffer" [$inst getName] [$best getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 
-    set nearest ""
-    set nearest_distance 0
+    # The chain is cut just ahead of the next flop's scan input, behind any buffers and hold delay
+    # cells between the two: on the first ECO that was checked for it, the new flop hung on the Q
+    # net of a flop whose successor sat behind a hold delay cell, and the chain forked there
+    # (scan shift and the floorplan check failed; sign-off traces no chain). The nearest flop whose
+    # Q reaches exactly one scan input, and no port, through such cells is taken.
+    set candidates {}
     foreach other [$block getInsts] {
         if {$other eq $inst || ![string match sg13g2_sdf* [[$other getMaster] getName]]} continue
         if {[[$other findITerm SCD] getNet] eq "NULL"} continue
-        set span [distance $other $x $y]
-        if {$nearest eq "" || $span < $nearest_distance} {
+        lappend candidates [list [distance $other $x $y] $other]
+    }
+    set nearest ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        set other [lindex $candidate 1]
+        if {[[$other findITerm Q] getNet] eq "NULL"} continue
+        set successor [chain_successor [[$other findITerm Q] getNet]]
+        if {$successor ne ""} {
             set nearest $other
-            set nearest_distance $span
+            break
         }
     }
-    set link [[$nearest findITerm Q] getNet]
-    set next {}
-    foreach iterm [$link getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            lappend next $iterm
-        }
+    if {$nearest eq ""} {
+        utl::error FLW 77 "no scan flop with one scan successor found for [$inst getName]"
     }
+    set next [lindex $successor 0]
+    set link [$next getNet]
     set output [$inst findITerm Q]
     if {[$output getNet] eq "NULL"} {
         $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
     }
-    foreach iterm $next {
-        $iterm disconnect
-        $iterm connect [$output getNet]
-    }
-    foreach bterm [$link getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} {
-            $bterm disconnect
-            $bterm connect [$output getNet]
-        }
-    }
+    $next disconnect
+    $next connect [$output getNet]
     [$inst findITerm SCD] connect $link
     puts "eco: new flop [$inst getName] follows [$nearest getName] in its chain"
 }
