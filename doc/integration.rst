@@ -96,21 +96,63 @@ Release 1.1
 -----------
 
 Release 1.1 changes the slice's function by an ECO on the routed slice of
-release 1.0 and is not handed off yet (README, Status). Its views will come
-from `make eco-handoff` into build/handoff-1.1, with sources.txt naming
-Kyushu-RLD 1.1. For integration it keeps the slice's outline, pins and pin
-order, which its sign-off compares with release 1.0, so the slice LEF and the
-top's layout stay as they are. It changes:
+release 1.0 (README, Status; run records eco-01 and eco-02). It fixes the
+two deviations of release 1.0 from the Kyushu-RLD interface (a beat one beat
+slot late after a slot whose length is not a multiple of `n`, and a burst
+released more than 32 slots behind not counted as `LATE_DROP`) and the
+review's faults E8 and E9 (a cut held over a slot that lasts one cycle). Its
+views come from `make eco-handoff` into build/handoff-1.1, with sources.txt
+naming Kyushu-RLD 1.1. The RTL and test change is eco/rld-1.1.patch; the
+layout change is flow/scripts/eco_slice.tcl on the routed slice of release
+1.0.
 
-- the slice's Liberty views, where `slot_start` also reaches the bank
-  registers through the beat-slot look-ahead ahead of its pin register,
-  within the same input budget of 4.6 ns (Kyushu-RLD interface, Slice
-  ports),
-- the scan chains, which gain the five flops that the change adds, in the
-  chain of the flop that each follows (flow/scripts/eco_slice.tcl prints the
-  chain position of each new flop),
-- the slice GDS in the top's GDS, which is streamed again with the new
-  slice in its four places.
+For integration the slice keeps its outline, pins, pin order and LEF
+abstract: the LEF that the ECO'd slice writes is byte for byte release 1.0's,
+and the slice's frozen table compares ports, pins, pin order, outline,
+placement and clock tree with release 1.0's database. The top's database is
+release 1.0's, unchanged (its frozen table compares every layer); only its
+GDS is streamed again, with the ECO'd slice in its four places. What changes:
+
+- the slice's Liberty views. The largest changes of a table's largest value,
+  release 1.0 to 1.1, in the views of the layout ECO (slow corner; fast in
+  brackets):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - pin, arc
+       - release 1.0 (ns)
+       - release 1.1 (ns)
+     * - `slot_start`, setup
+       - -0.154 (-0.124)
+       - +1.509 (+0.575)
+     * - `dwell_rank[0]`, `[1]`, setup
+       - -0.342, -0.401 (-0.238, -0.259)
+       - +0.234, +0.176 (+0.009, -0.012)
+     * - `dwell_rank[0]`, `[1]`, hold
+       - +0.545, +0.596 (+0.313, +0.331)
+       - -0.061, -0.012 (+0.062, +0.080)
+     * - `rel_ready`, setup
+       - +0.003 (-0.071)
+       - +0.257 (+0.010)
+     * - `rel_valid`, clock to output
+       - 4.174 (1.725)
+       - 4.261 (1.755)
+
+  `slot_start` now also reaches the bank registers through the beat-slot
+  look-ahead ahead of its pin register, behind a buffer of its own at the
+  pin, within the same input budget of 4.6 ns (Kyushu-RLD interface, Slice
+  ports). Every other arc moves by less than 0.09 ns,
+- the scan chains: the five flops that the change adds join chains 0 (three)
+  and 1 (two), which grow from 855 to 858 and 857 flops; chains 2 and 3 stay
+  at 855. The top's four chains through the slices grow by the same counts,
+- the slice's cells: 736 added (614 logic cells of the changed cones, five
+  flops, one input buffer and 116 cells of the repair), 444 removed, 25
+  resized (11 of them moved by the legalization), no unchanged cell moved.
+  Utilization rises from 52.7% to 53.0% of the core.
+
+The figures are those of the ECO's last attempt (L, run records eco-01 and
+eco-02), signed off at both levels in a working checkout.
 
 Views
 -----

@@ -213,8 +213,9 @@ eco-handoff:
 
 # WHOLE ECO
 # From a clean checkout: the release 1.0 databases, the patched copy and its synthesis, the layout
-# ECO, both sign-off runs, the own checks and the hand-off of release 1.1.
-eco: eco-signoff-slice eco-signoff-top eco-signoff-own
+# ECO, both sign-off runs, the own checks, the picture of the ECO'd slice and the hand-off of release
+# 1.1.
+eco: eco-signoff-slice eco-signoff-top eco-signoff-own eco-picture
 	@status=0; \
 	for part in rld_slice_eco rld_top_eco own-checks; do \
 		code=$$(cat $(ECO_SIGNOFF_OUT)/$$part.status 2>/dev/null || echo missing); \

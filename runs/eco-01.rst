@@ -6,8 +6,8 @@ from a clean build folder at commit 028c304 (its final report equals run
 slice-14: setup +0.140 ns slow, hold +0.020 ns fast). Each attempt ran the
 ECO script (flow/scripts/eco_slice.tcl) at four threads from a copy of the
 back end's 6_final, and the flow's own fill, final report and GDS steps after
-it in the variant eco11. Attempts A to J changed the script and the cone
-tool between them, and K (commit 0ad7bb5) is the state of the committed
+it in the variant eco11. Attempts A to K changed the script and the cone
+tool between them, and L (commit 9f10d24) is the state of the committed
 scripts.
 
 Endpoint comparison
@@ -109,6 +109,12 @@ Attempts
      - +0.091
      - +0.136
      - routed clean, timing met, SPEF read whole
+   * - L
+     - a new flop spliced ahead of its successor's scan input, behind delay cells
+     - 736, 1,414
+     - +0.091
+     - +0.123
+     - routed clean, timing met, every chain whole
 
 The removed counts of B to K include the fill cells under new cells (877 in
 C, 970 in K). Causes, in order:
@@ -223,4 +229,25 @@ not.
   meets setup by 0.370 ns at the slow corner within the 4.6 ns input budget
   (OpenSTA on K's database with its slow SPEF, by hand).
 
-The sign-off runs of K and the release run are in run record eco-02.
+  K's slice sign-off run (`make eco-signoff-slice SIGNOFF_FLAGS=--record`)
+  ended SIGNOFF PASS with 29 checks. The own checks on K then failed: chain
+  1 forked after `u_parser/g_context[4].seq_value[2]`, whose Q reached both
+  its old successor and the new flop `u_sequencer.burst_cut_held`, because
+  the old successor sat behind a hold delay cell and the splice had looked
+  for scan inputs on the Q net alone; 857 flops were in no chain (floorplan
+  check) and scan shift failed at both levels. Sign-off traces no chain.
+- L: a new flop joins its chain just ahead of the next flop's scan input,
+  behind the buffers and delay cells between the two, taking the nearest
+  flop whose Q reaches exactly one scan input and no port through such cells.
+  The final report:
+
+  .. code-block:: text
+
+     final slow: setup 0.123 ns (TNS 0.000), hold 0.234 ns (TNS 0.000)
+     final fast: setup 1.610 ns (TNS 0.000), hold 0.053 ns (TNS 0.000)
+
+  The floorplan check finds four chains of 858, 857, 855 and 855 flops and
+  scan shift passes on L's database (`make scan-slice floorplan-slice` with
+  the stage eco11/6_final).
+
+The sign-off runs of L and the release run are in run record eco-02.

@@ -90,6 +90,39 @@ index fanned out to all 32 counters in the sampling cycle, 5.5 ns of the
 read-sample path). It changes no behaviour at the pins, and the bench,
 coverage and mutant bars pass on it.
 
+## Release 1.1
+
+Release 1.1 fixes the slice's two deviations of release 1.0 from the
+Kyushu-RLD interface (a beat one beat slot late when three or four slices
+share a port and a release runs over a slot boundary after a slot whose
+length is not a multiple of `n`; a burst released more than 32 slots behind
+not counted as `LATE_DROP`) and the review's faults E8 and E9, as a
+functional ECO of the released design. The frozen RTL and scripts stay as
+they are, so `make signoff` and `make handoff` still build release 1.0. The
+RTL and test change is eco/rld-1.1.patch, which make applies to a copy; the
+layout change is flow/scripts/eco_slice.tcl on the routed 1.0 slice (run
+records eco-01 and eco-02); each level has its own sign-off configuration
+(signoff/rld_slice_eco.toml, signoff/rld_top_eco.toml) with the locked
+limits, a `[frozen]` table against release 1.0 and its own goals.
+
+Both ECO configurations end SIGNOFF PASS and every own check passes on the
+ECO'd slice in the top's four places, in the working checkout at commit
+9f10d24 (run record eco-02, which also holds the release run from a clean
+checkout when it has run). The figures below are that run's.
+
+| figure | release 1.0 | release 1.1 | run |
+|---|---|---|---|
+| slice sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (frozen and goals among them) | slice-14; eco-02 |
+| top sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks (frozen: the top's layout unchanged) | top-14; eco-02 |
+| slice setup (slow), hold (fast) | +0.140 ns, +0.025 ns | +0.123 ns, +0.048 ns | slice-14; eco-02 |
+| top setup (slow), hold (fast), estimates through the slice views | +0.438 ns, +0.014 ns | +0.438 ns, +0.014 ns | top-14; eco-02 |
+| flat timing | +0.153 ns, +0.010 ns | +0.123 ns, +0.010 ns (inside a slice; between two top registers) | checks-07; eco-02 |
+| ECO size (sign-off's count) | | 736 cells added, 444 removed, 25 resized, 11 moved (all resized), 2,101 nets rerouted | eco-02 |
+| scan chains of the slice | 4 x 855 flops | 858, 857, 855, 855 flops | eco-02 |
+| slice power on the workload, top with its slices | 15.46 mW, 108.4 mW | 15.59 mW, 108.96 mW | slice-14, top-14; eco-02 |
+
+![ECO'd slice, added and resized cells in red, run eco-02](runs/eco-02.png)
+
 ## Status
 
 Closed:
@@ -121,20 +154,8 @@ Open:
 - the slice's repair after global route runs without wire resistance (its
   hook sets capacitance alone); its sign-off reads its own extraction and
   passes,
-- release 1.1 (functional ECO of the slice) is not made. The RTL and test
-  change is eco/rld-1.1.patch: the beat-slot look-ahead, the cut slot
-  counted from its valid bits, and cut flags that hold the cut when slot s+4
-  lasts one cycle (review faults E8 and E9, also in release 1.0). On the
-  patched copy `test=slots` and the other eleven runs pass with coverage and
-  mutants at their bars at both levels (`make eco-function`), and
-  `test=slots` fails on release 1.0. The layout ECO on the routed 1.0 slice
-  is written (`make slice-eco`, runs/eco-01.rst). Its last run (attempt G at
-  commit c06e2fe) routes clean and misses setup by 1.356 ns at the slow
-  corner in the release sequence number, so the views,
-  the top's merged GDS, both ECO sign-off runs, the own checks and the
-  hand-off of 1.1 have not run. The review's E11 (the `slot_start` path
-  ahead of its pin register) is answered by a change of the slice port rule
-  and waits for the ECO's timing,
+- release 1.1 (functional ECO of the slice): see the release 1.1 section
+  below for what is signed off and what is still open,
 - the GDS decks' density rules are not checked by the sign-off command, and
   the top has no Metal5 straps in the cross.
 
