@@ -215,7 +215,7 @@ change. The reviewer worked its cases through the slice RTL and ran each on
 a harness of its own that drives `rld_slice` alone (not part of the
 repository), on the patched RTL and on release 1.0. The E cases are its
 findings. E8 and E9 were fixed in the patch after the review, and E11 is
-answered by a change of the slice port rule.
+answered by a change of the slice port rule, which the ECO'd layout meets.
 
 .. list-table::
    :header-rows: 1
@@ -319,5 +319,10 @@ answered by a change of the slice port rule.
        gives it, so the raw input stays. Kyushu-RLD interface (Slice ports)
        in the patch names `slot_start` as the one port that is also read
        ahead of its pin register, within the same input budget as every
-       slice input.
-     - ECO sign-off port budgets, and slice budgets in all four placements
+       slice input. In the layout ECO the new cells read the port behind a
+       buffer of their own (sign-off's port buffer rule).
+     - ECO sign-off port budgets and slice budgets in all four placements:
+       in attempt L (run records eco-01, eco-02) the path meets setup by
+       0.367 ns at the slow corner inside the slice with the 4.6 ns budget
+       (OpenSTA by hand on L's database with its extracted SPEF), by
+       3.686 ns or more in flat timing, and both sign-off runs pass

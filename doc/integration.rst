@@ -96,13 +96,14 @@ Release 1.1
 -----------
 
 Release 1.1 changes the slice's function by an ECO on the routed slice of
-release 1.0 (README, Status; run records eco-01 and eco-02). It fixes the
+release 1.0, signed off at both levels in release run eco-02 (README,
+Release 1.1; run records eco-01 and eco-02). It fixes the
 two deviations of release 1.0 from the Kyushu-RLD interface (a beat one beat
 slot late after a slot whose length is not a multiple of `n`, and a burst
 released more than 32 slots behind not counted as `LATE_DROP`) and the
 review's faults E8 and E9 (a cut held over a slot that lasts one cycle). Its
 views come from `make eco-handoff` into build/handoff-1.1, with sources.txt
-naming Kyushu-RLD 1.1. The RTL and test change is eco/rld-1.1.patch; the
+naming Kyushu-RLD 1.1 and commit ad689d1 (HANDOFF PASS in the release run). The RTL and test change is eco/rld-1.1.patch; the
 layout change is flow/scripts/eco_slice.tcl on the routed slice of release
 1.0.
 
@@ -151,8 +152,10 @@ GDS is streamed again, with the ECO'd slice in its four places. What changes:
   resized (11 of them moved by the legalization), no unchanged cell moved.
   Utilization rises from 52.7% to 53.0% of the core.
 
-The figures are those of the ECO's last attempt (L, run records eco-01 and
-eco-02), signed off at both levels in a working checkout.
+The figures are those of the ECO's last attempt (L, run record eco-01),
+signed off at both levels in a working checkout and again in the release
+run of commit ad689d1 (run record eco-02), whose change list and views are
+byte for byte the same.
 
 Views
 -----

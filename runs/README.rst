@@ -13,7 +13,8 @@ core.
 The project's own checks on routed databases have records of their own:
 flat-02 (flat timing, slice budgets, clocks), scan-02 (scan shift),
 checks-02 to checks-07 (every part of `make own-checks`) and antenna-01
-(the stricter antenna deck, no longer a part).
+(the stricter antenna deck, no longer a part). Those of release 1.1's ECO'd
+slice are in run record eco-02.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +274,7 @@ checks-02 to checks-07 (every part of `make own-checks`) and antenna-01
      - +0.042
      - 0
      - 0 (router)
-     - not read
+     - not recorded
    * - top-13
      - release run, global route without wire resistance (functional timing of the stage's database)
      - +0.135
@@ -305,7 +306,7 @@ checks-02 to checks-07 (every part of `make own-checks`) and antenna-01
      - -0.368
      - 0
      - 0 (router)
-     - not read
+     - not recorded
    * - top-13 ECO trial 2
      - the same round without clock leaf upsizing, extracted
      - -0.219
@@ -313,7 +314,7 @@ checks-02 to checks-07 (every part of `make own-checks`) and antenna-01
      - +0.020
      - 0
      - 0 (router)
-     - not read
+     - not recorded
    * - top-14
      - release run, global route (slice outputs buffered, leaves judged with their buffer)
      - +0.263
@@ -338,3 +339,27 @@ checks-02 to checks-07 (every part of `make own-checks`) and antenna-01
      - 0
      - 0
      - 6,468,442 (88%)
+   * - eco-01 (G)
+     - layout ECO of the slice for release 1.1, routed and extracted
+     - -1.356
+     - -39.745
+     - +0.048
+     - 0
+     - 0 (router)
+     - not recorded
+   * - eco-01 (L)
+     - layout ECO of the slice, routed and extracted (final report)
+     - +0.123
+     - 0
+     - +0.053
+     - 0
+     - 0 (router)
+     - 718,784 (53.0%)
+   * - eco-02
+     - sign-off of release 1.1 at both levels (slice figures; the top reads +0.438 and +0.014)
+     - +0.123
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 718,784 (53.0%)

@@ -248,6 +248,7 @@ not.
 
   The floorplan check finds four chains of 858, 857, 855 and 855 flops and
   scan shift passes on L's database (`make scan-slice floorplan-slice` with
-  the stage eco11/6_final).
+  the stage eco11/6_final). The E11 path meets setup by 0.367 ns (by hand,
+  as for K).
 
 The sign-off runs of L and the release run are in run record eco-02.

@@ -76,3 +76,90 @@ setup path of `u_slice1`, `u_slice2` and `u_slice3` at the slow corner, with
 The own checks of attempt K (the same scripts before the chain splice was
 mended) failed the floorplan check and scan shift at both levels on a forked
 chain, while its slice sign-off had passed (run record eco-01).
+
+Release run
+-----------
+
+A clone of the repository was made at commit 877e705 with build/ linked to an
+empty folder, and `make -j2 slice-backend top-eco2-gds eco-cones` built
+release 1.0 and the patched copy's synthesis in it (03:04 to 05:45 on 15
+cores, with other runs beside it). Its final reports equal release 1.0's
+(slice setup +0.140 ns slow, hold +0.020 ns fast; top +0.438 ns and +0.014
+ns). The clone was then brought to commit ad689d1 (`git pull --ff-only`;
+the commits between change only the ECO's scripts, tables, tests, records
+and documents), and `make eco` ran with no `--record` from 05:47 to 07:08.
+Every stage of release 1.0 and the cone comparison read as up to date by the
+content of their inputs, so the release run built only the ECO's stages. A
+CI run shared the machine until 06:10. The clone's working tree stayed clean,
+and the hand-off's sources.txt names `Kyushu-RLD 1.1` and `ad689d1`.
+
+.. code-block:: text
+
+   layout ECO, final report, GDS, views      05:47 to 06:04
+   final slow: setup 0.123 ns (TNS 0.000), hold 0.234 ns (TNS 0.000)
+   final fast: setup 1.610 ns (TNS 0.000), hold 0.053 ns (TNS 0.000)
+   SIGNOFF PASS rld_slice_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS rld_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+   record: 16 and 17 figures equal to the committed rows (runs/signoff.csv)
+   OWN CHECKS PASS (flat func slow +0.123 ns setup, func fast +0.010 ns hold)
+   eco_picture: 761 changed cells marked
+   ECO part rld_slice_eco: exit 0
+   ECO part rld_top_eco: exit 0
+   ECO part own-checks: exit 0
+   HANDOFF PASS (build/handoff-1.1)
+
+The change list, the slice's LEF and three Liberty views and the picture are
+byte for byte those of the working checkout's attempt L; the slice's and
+the top's GDS differ only in their stream dates (strmcmp finds no
+difference). The sign-off figures equal the working checkout's but for the
+bench's simulation time.
+
+Before and after, by level
+--------------------------
+
+Sign-off's figures (the top's through the slice's Liberty views, so
+estimates), and flat timing of both levels with their extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.0 setup, hold (ns)
+     - release 1.1 setup, hold (ns)
+     - worst 1.1 paths
+   * - `rld_slice`
+     - +0.140 slow, +0.025 fast (slice-14)
+     - +0.123 slow, +0.048 fast
+     - `descriptor_row[0]` to `u_sequencer.release_seq[5]`; `scan_out[2]`
+   * - `rld_top`
+     - +0.438 slow, +0.014 fast (top-14)
+     - +0.438 slow, +0.014 fast
+     - as release 1.0: a port arbiter's candidate into a crossbar FIFO head request; `u_plan_store.write_data[5]` to `timer_seq[1]`
+   * - flat
+     - +0.153 slow, +0.010 fast (checks-07)
+     - +0.123 slow, +0.010 fast
+     - inside each slice; between two top registers
+
+Changes, as the ECO's change list and sign-off count them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - count
+     - of which
+   * - cells added
+     - 736
+     - 614 logic cells of the changed cones, 5 flops (scan flops on existing clock leaves), 1 input buffer at `slot_start`, 116 repair cells (fanout buffers, setup and hold repair)
+   * - cells removed
+     - 444
+     - old cone cells that fed only changed endpoints (the change list also names 970 fill cells under new cells, which sign-off does not count)
+   * - cells resized
+     - 25
+     - old cells on changed paths, upsized by the setup repair
+   * - cells moved
+     - 11
+     - resized cells that no longer fit where they stood; no unchanged cell moved
+   * - nets rerouted
+     - 2,101 (sign-off), 1,184 (ECO list)
+     - the ECO's list names the nets whose pins changed or that reach a changed cell; sign-off also counts the neighbours that the detailed route moved

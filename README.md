@@ -29,6 +29,11 @@ runs/signoff.csv, so the checkout stays clean and the hand-off names an exact
 commit. Figures that a change moves are recorded beforehand, in a working
 checkout, and committed with the change.
 
+Release 1.1 is commit ad689d1: a functional ECO of the routed slice that
+fixes its two known deviations from the interface, signed off at both levels
+in release run eco-02 (section Release 1.1). The targets table below holds
+release 1.0's figures; release 1.1's are in its own section.
+
 ## Targets and results
 
 Every figure names the run that made it (runs/README.rst and the record beside
@@ -105,15 +110,21 @@ records eco-01 and eco-02); each level has its own sign-off configuration
 (signoff/rld_slice_eco.toml, signoff/rld_top_eco.toml) with the locked
 limits, a `[frozen]` table against release 1.0 and its own goals.
 
-Both ECO configurations end SIGNOFF PASS and every own check passes on the
-ECO'd slice in the top's four places, in the working checkout at commit
-9f10d24 (run record eco-02, which also holds the release run from a clean
-checkout when it has run). The figures below are that run's.
+Release 1.1 is commit ad689d1, and it is signed off at both levels. Its
+release run (run record eco-02) ran `make eco` with no `--record` in a clone
+that had built release 1.0 from an empty build folder at commit 877e705 and
+was then brought to ad689d1, whose later commits change only the ECO's own
+files; every stage of release 1.0 read as up to date by content. It ended
+with SIGNOFF PASS at `rld_slice_eco` (30 checks) and `rld_top_eco` (31
+checks), their figures equal to the rows committed from the working
+checkout's run, every own check passing on the ECO'd slice in the top's four
+places, and HANDOFF PASS into build/handoff-1.1, whose sources.txt names
+`Kyushu-RLD 1.1` and ad689d1. The figures below are that run's.
 
 | figure | release 1.0 | release 1.1 | run |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (frozen and goals among them) | slice-14; eco-02 |
-| top sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks (frozen: the top's layout unchanged) | top-14; eco-02 |
+| slice sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen, goals and record among them) | slice-14; eco-02 |
+| top sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (frozen: the top's layout unchanged on every layer) | top-14; eco-02 |
 | slice setup (slow), hold (fast) | +0.140 ns, +0.025 ns | +0.123 ns, +0.048 ns | slice-14; eco-02 |
 | top setup (slow), hold (fast), estimates through the slice views | +0.438 ns, +0.014 ns | +0.438 ns, +0.014 ns | top-14; eco-02 |
 | flat timing | +0.153 ns, +0.010 ns | +0.123 ns, +0.010 ns (inside a slice; between two top registers) | checks-07; eco-02 |
@@ -144,7 +155,11 @@ Closed:
   placements, the clock report, both floorplan checks, scan shift through
   every chain of both levels and the four-state reset check,
 - release 1.0: the hand-off views of both levels and the flat reports
-  (`make handoff`, HANDOFF PASS, doc/integration.rst).
+  (`make handoff`, HANDOFF PASS, doc/integration.rst),
+- release 1.1, the functional ECO of the slice for its two interface
+  deviations and the review's faults E8 and E9 (section above): both ECO
+  sign-off runs, the own checks and the 1.1 hand-off in release run eco-02,
+  the review's E11 path judged in the layout (doc/design_review.rst).
 
 Open:
 
@@ -154,8 +169,9 @@ Open:
 - the slice's repair after global route runs without wire resistance (its
   hook sets capacitance alone); its sign-off reads its own extraction and
   passes,
-- release 1.1 (functional ECO of the slice): see the release 1.1 section
-  below for what is signed off and what is still open,
+- the sign-off command traces no scan chain, so the own checks (floorplan
+  check and scan shift) are the only check of the chains: the ECO's attempt
+  K passed the slice's sign-off with a forked chain (run record eco-01),
 - the GDS decks' density rules are not checked by the sign-off command, and
   the top has no Metal5 straps in the cross.
 
@@ -176,6 +192,7 @@ SG13G2 PDK with its SRAMs in `$PDK_ROOT`, and Python 3 with pytest.
 | `make slice-backend`, `make top-backend` | one level to GDS; the slice also writes its views for the top |
 | `make top-eco-gds`, `make top-eco2-gds` | one or two rounds of the timing ECO on the routed top (flow/scripts/eco.tcl), each with its fill, final report and GDS |
 | `make own-checks` | the project's own checks on the final databases (scripts/) |
+| `make eco` | release 1.1: the layout ECO of the slice on release 1.0, both ECO sign-off runs, the own checks on the ECO'd slice, its picture and the 1.1 hand-off (below) |
 | `make handoff` | the hand-off views of both levels and the flat reports into build/handoff (doc/integration.rst) |
 | `make xcheck` | four-state reset simulation of the RTL in Icarus |
 | `make cases` | regenerates the reference cases in tests/cases/ from the model |
@@ -186,7 +203,7 @@ content of its inputs changes. A clean `make -j2 signoff` took 168 minutes on
 15 cores in run top-14, most of it in the top's detailed route (79 minutes)
 and its sign-off.
 
-Release 1.1 will change the slice's function by an ECO on the routed slice of
+Release 1.1 changes the slice's function by an ECO on the routed slice of
 release 1.0, whose RTL and scripts stay as they are, so `make signoff` and
 `make handoff` still build and hand off release 1.0. The RTL and test change
 is one patch, eco/rld-1.1.patch, described by its lines above the first diff.
@@ -209,11 +226,18 @@ the copy and its synthesis, the comparison of the two netlists (`make
 eco-cones`), the layout ECO (`make slice-eco`, flow/scripts/eco_slice.tcl),
 the slice's final report, GDS and views in the flow variant eco11, the top's
 GDS streamed again with the new slice, both sign-off runs, the own checks on
-the ECO'd slice and the hand-off of release 1.1 into build/handoff-1.1.
-`make eco-frozen` writes the removed cells and added flops of the layout
-ECO into the frozen table of signoff/rld_slice_eco.toml, and the slice's
-ECO sign-off fails first when the committed list differs from the change
-list. Which of these parts have run is in the status above.
+the ECO'd slice, its picture (`make eco-picture`) and the hand-off of
+release 1.1 into build/handoff-1.1. On top of a built release 1.0, the ECO
+itself (layout ECO, final report, GDS and views) takes about 25 minutes at
+four threads, the slice's sign-off 11 and the top's 32 at eight jobs (run
+record eco-02).
+`make eco-frozen` writes the removed cells, added flops and moved cells of
+the layout ECO into the frozen table of signoff/rld_slice_eco.toml, and the
+slice's ECO sign-off fails first when the committed list differs from the
+change list. The frozen table's start of the top is release 1.0's DEF,
+since sign-off takes no start that equals the final database, and the top's
+database is a copy of release 1.0's. Do not run an ECO target while an ECO
+sign-off runs: a changed tracked file makes the copy again under it.
 
 ## Layout of the repository
 
