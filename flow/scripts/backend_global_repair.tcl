@@ -51,8 +51,11 @@ unset_clock_uncertainty -hold $sram_clock_pins
 
 # ANTENNAS
 # Repaired with a margin on the ratio, so that the detailed route, whose wires differ from the
-# global route's, seldom needs another round.
-repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+# global route's, seldom needs another round. With no margin set, global route adds no diode and
+# the detailed route's own repair places one only where a routed net breaks the rule.
+if {[env_var_exists_and_non_empty ANTENNA_RATIO_MARGIN]} {
+    repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 global_connect
