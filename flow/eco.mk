@@ -1,9 +1,6 @@
-# ECO SETTINGS
-# Release 1.1 changes the function of the routed slice of release 1.0 by an ECO. The RTL and scripts
-# of release 1.0 stay as they are, so that make still rebuilds its databases. The RTL and test change
-# is one patch for patch -p1, applied to a copy of the checkout in build/eco/src with a build folder
-# of its own. The ECO's sign-off configurations run from the copy's root, because the bench reads its
-# cases relative to it.
+# PATCH AND COPY
+# The ECO's RTL and test change is a patch, applied to a copy of the checkout with a build folder of
+# its own. Release 1.0's RTL and scripts stay as they are, so that make still rebuilds its databases.
 ECO_PATCH := eco/rld-$(VERSION_ECO).patch
 ECO_SOURCE := build/eco/src
 ECO_BASE := $(ECO_SOURCE)/build/base
@@ -174,7 +171,8 @@ eco-frozen-check: slice-eco
 	python3 $(FLOW_SCRIPTS)/eco_frozen.py $(ECO_CHANGES) signoff/rld_slice_eco.toml
 
 # SIGN-OFF
-# As make signoff: each part records its exit status and runs to its end. Statuses and reports stay in
+# As make signoff: each part records its exit status and runs to its end. The configurations run from
+# the copy's root, because the bench reads its cases relative to it. Statuses and reports stay in
 # the copy's build/signoff. SIGNOFF_FLAGS=--record writes the copy's runs/signoff.csv, never this one.
 ECO_SIGNOFF_OUT := $(ECO_SOURCE)/build/signoff
 .PHONY: eco-signoff-slice eco-signoff-top eco-signoff-own eco-own-checks eco-handoff eco

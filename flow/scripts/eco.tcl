@@ -1,8 +1,3 @@
-# TIMING ECO ON THE ROUTED DATABASE
-# Reads the back end's 6_final with its extracted parasitics of both corners, repairs what fails, and
-# routes only the nets whose pins were added, resized or moved. It leaves 5_route.odb and .sdc in the
-# eco variant (the SDC is the back end's, copied), from which the flow's own fill, final report and GDS
-# steps run.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 # The flow's dont-use cells (the platform's, the clock gates and sg13g2_buf_1) are set by each flow
@@ -221,5 +216,8 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+# ROUTED DATABASE
+# The flow's own fill, final report and GDS steps go on from 5_route.odb and the back end's SDC,
+# which make copies into the variant as 5_route.sdc.
 unset_path_exceptions -setup -from $test_controls
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,8 +1,3 @@
-# PICTURE OF AN ECO'D LAYOUT
-# The routed layout from its DEF, with a box in a layer of its own over every cell that the ECO's
-# change list names as added or resized.
-#   klayout -zz -r eco_picture.py -rd def=6_final.def -rd lefs="A.lef B.lef" -rd changes=eco_changes.rpt \
-#       -rd png=FILE.png [-rd width=900]
 import re
 
 import pya
@@ -13,6 +8,8 @@ def fail(message):
     raise RuntimeError(f"eco_picture: {message}")
 
 
+# CHANGED CELLS
+# def, lefs, changes, png and width are set by klayout's -rd options (make eco-picture).
 changed = set()
 with open(changes) as stream:
     for number, line in enumerate(stream, 1):
@@ -57,6 +54,7 @@ if units is None:
 if len(boxes) != len(changed):
     fail(f"{len(changed)} changed cells listed, {len(boxes)} found placed in the DEF")
 
+# PICTURE
 options = pya.LoadLayoutOptions()
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.lef_files = lefs.split()

@@ -1,9 +1,3 @@
-# FUNCTIONAL ECO OF THE ROUTED SLICE
-# Reads the release 1.0 back end's 6_final with its extracted parasitics, copies the changed fan-in
-# cones of the patched netlist into it (flow/scripts/eco_cones.tcl, ECO_CONES), makes new flops scan
-# flops in the chains, places and repairs only new cells, and routes only the nets whose pins changed.
-# It leaves 5_route.odb and .sdc in the ECO's variant, from which the flow's own fill, final report
-# and GDS steps run, and the list of changes in REPORTS_DIR/eco_changes.rpt.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -737,5 +731,8 @@ filler_placement -prefix eco_FILLER_ $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+# ROUTED DATABASE
+# The flow's own fill, final report and GDS steps go on from 5_route.odb and the back end's SDC,
+# which make copies into the variant as 5_route.sdc.
 unset_path_exceptions -setup -from $test_controls
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
