@@ -170,10 +170,12 @@ build/flow/LEVEL/STAGE.sha256 beside its stamp, and the hand-off compares
 each input with that record. A build made before stages kept this record,
 such as that of runs slice-14 and top-14, has none, and its hand-off fails
 until the stages run again (`flow/scripts/stage.py --adopt` records such a
-stage's files as they stand, by hand). The top's GDS stage does not stamp
-the slice GDS that it merges, so the hand-off does not show by content that
-the top's GDS holds the present slice. It checks only that the slice cell in
-that GDS is filled and placed four times. The top's input is named by
+stage's files as they stand, by hand). The top's GDS stage takes the slice
+GDS that it merges as an input and records its hash, and the hand-off checks
+that this is the slice GDS that it hands over, with the same content. It also
+checks that the slice cell in the top's GDS is filled and placed four times.
+A top GDS record without inputs, from an earlier build or from `--adopt`,
+fails this check until the stage runs again. The top's input is named by
 `HANDOFF_TOP_FINAL`, which defaults to
 build/flow/rld_top/results/ihp-sg13g2/rld_top/eco2/6_final. Another top is
 named by its path without the suffix, for example the top before its ECO::

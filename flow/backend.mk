@@ -20,7 +20,7 @@ BACKEND_SCRIPTS = $(FLOW_SCRIPTS)/backend_global_route.tcl $(FLOW_SCRIPTS)/backe
 BACKEND_SCRIPTS_rld_top = flow/rld_top/global_route.tcl
 
 # STAGES
-# $(1) level, $(2) target prefix, $(3) extra inputs of the final stage
+# $(1) level, $(2) target prefix, $(3) extra inputs of the final stage, $(4) of the GDS stage
 define backend_level
 .PHONY: $(2)-groute $(2)-groute-timing $(2)-route $(2)-fill $(2)-final $(2)-gds $(2)-backend
 $(2)-groute: $(2)-cts
@@ -49,15 +49,18 @@ $(2)-final: $(2)-fill
 
 $(2)-gds: $(2)-final
 	$$(call backend_stage,$(1),gds,final,$$(call backend_results,$(1))/6_final.gds) \
-		--inputs $$(call backend_config,$(1)) -- $$(call backend_orfs,$(1)) do-gds
+		--inputs $$(call backend_config,$(1)) $(4) -- $$(call backend_orfs,$(1)) do-gds
 
 $(2)-backend: $(2)-gds
 endef
 
 $(eval $(call backend_level,rld_slice,slice,))
-$(eval $(call backend_level,rld_top,top,))
+$(eval $(call backend_level,rld_top,top,,$$(TOP_SLICE_GDS)))
 
-# The top's GDS holds the routed slice's.
+# SLICE GDS IN THE TOP
+# The slice GDS that the top's GDS merges (SLICE_GDS in flow/rld_top/config.mk) is an input of every
+# top GDS stage, so the stage's record shows by content which slice the top holds.
+TOP_SLICE_GDS = $(call backend_results,rld_slice)/6_final.gds
 top-gds: slice-gds
 
 # TOP TIMING ECO
@@ -92,7 +95,7 @@ top-$(1)-final: top-$(1)
 
 top-$(1)-gds: top-$(1)-final slice-gds
 	$$(call backend_stage,rld_top,$(1)_gds,$(1)_final,$$(call eco_round_results,$(1))/6_final.gds) \
-		--inputs flow/rld_top/backend.mk -- $$(call eco_round_orfs,$(1)) do-gds
+		--inputs flow/rld_top/backend.mk $$(TOP_SLICE_GDS) -- $$(call eco_round_orfs,$(1)) do-gds
 endef
 
 $(eval $(call eco_round,eco,top-final,final,$(TOP_BACKEND)))

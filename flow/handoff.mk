@@ -26,8 +26,10 @@ HANDOFF_TOP_STAGE = $(if $(filter $(BACKEND_VARIANT),$(handoff_top_variant)),,$(
 # INPUT CHECK
 # Each input is compared with the hash that its stage recorded when it wrote the file
 # (build/flow/LEVEL/STAGE.sha256, flow/scripts/stage.py), as the stages compare their own inputs.
+# A file that a stage merged into its output is compared with the hash recorded as its input.
 # $(1) level, $(2) stage, $(3) files
 handoff_check = python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,$(1))/$(2).stamp --check $(3)
+handoff_check_input = python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,$(1))/$(2).stamp --check-input $(3)
 handoff_sources = { echo "Kyushu-RLD $(VERSION)"; git describe --always --dirty; sha256sum $(1); } >$(HANDOFF_DIR)/$(2)/sources.txt
 
 # $(1) level, $(2) final database; the flow's own settings of the level, its logs under build/handoff
@@ -87,6 +89,7 @@ handoff-top:
 	@status=0; \
 	$(call handoff_check,rld_top,$(HANDOFF_TOP_STAGE)final,$(call handoff_database_files,$(HANDOFF_TOP_FINAL))) || status=1; \
 	$(call handoff_check,rld_top,$(HANDOFF_TOP_STAGE)gds,$(HANDOFF_TOP_FINAL).gds) || status=1; \
+	$(call handoff_check_input,rld_top,$(HANDOFF_TOP_STAGE)gds,$(HANDOFF_SLICE_FINAL).gds) || status=1; \
 	exit $$status
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)/rld_top/views
 	$(call handoff_sources,$(call handoff_final_files,$(HANDOFF_TOP_FINAL)),rld_top)
