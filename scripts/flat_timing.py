@@ -54,9 +54,14 @@ def need(path):
     return path
 
 
+# A configuration's modes may stand in a file that it includes.
 def modes(level):
     config = tomllib.loads(need(ROOT / f"signoff/{level}.toml").read_text())
-    found = {entry["name"]: [str(ROOT / sdc) for sdc in entry["sdc"]] for entry in config.get("mode", [])}
+    entries = list(config.get("mode", []))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        entries += tomllib.loads(need(ROOT / name).read_text()).get("mode", [])
+    found = {entry["name"]: [str(ROOT / sdc) for sdc in entry["sdc"]] for entry in entries}
     if not found:
         raise TimingError(f"signoff/{level}.toml names no mode")
     return found
