@@ -21,6 +21,9 @@ def main():
     common_arguments(parser, slice_constraints=True)
     parser.add_argument("--levels", nargs="+", default=["rld_slice", "rld_top", "flat"],
                         choices=["rld_slice", "rld_top", "flat"], help="flat: rld_top with its slices' netlists")
+    parser.add_argument("--span-limit", type=float, metavar="NS",
+                        help="read flat at the slow corner, the top's registers span at most NS, and each slice's "
+                             "register mean lies between the top's first and last arrival")
     arguments = parser.parse_args()
     out = pathlib.Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -91,6 +94,26 @@ def main():
                 details.append(f"{level} {corner} {line.strip()}")
         if not found:
             failures.append(f"{level} {corner}: no clock figures, see {out}/{level}-{corner}.log")
+
+    # SPAN OF THE TOP'S TREE
+    if arguments.span_limit is not None:
+        flat_slow = {row[3]: row for row in rows if row[:3] == ("flat", "slow", "clk_core")}
+        top = flat_slow.get("registers")
+        slices = {kind: row for kind, row in flat_slow.items() if re.fullmatch(r"u_slice\d+ registers", kind)}
+        if top is None or len(slices) != 4:
+            failures.append("span: no flat slow-corner figures of the top's registers and four slices' registers")
+        else:
+            low, high = float(top[5]), float(top[7])
+            span = high - low
+            details.append(f"span: the top's registers {low:.3f} to {high:.3f} ns, {span:.3f} ns "
+                           f"(limit {arguments.span_limit:.3f})")
+            if span > arguments.span_limit:
+                failures.append(f"span: the top's registers span {span:.3f} ns, over {arguments.span_limit:.3f}")
+            for kind, row in sorted(slices.items()):
+                mean = float(row[6])
+                details.append(f"span: {kind} mean {mean:.3f} ns")
+                if not low <= mean <= high:
+                    failures.append(f"span: {kind} mean {mean:.3f} ns lies outside {low:.3f} to {high:.3f}")
 
     text = ["Clock insertion delay and spread of the sinks (ns), midway between early and late arrival",
             *describe(*read.values())]

@@ -18,8 +18,11 @@ flat-timing:
 slice-budgets:
 	python3 scripts/slice_budgets.py $(sta_inputs) --out $(call sta_out,budgets)
 
+# CLOCK_SPAN_LIMIT (ns) holds the top's tree to a span, read flat at the slow corner.
+CLOCK_SPAN_LIMIT ?=
 clock-report:
-	python3 scripts/clock_report.py $(sta_inputs) --out $(call sta_out,clocks)
+	python3 scripts/clock_report.py $(sta_inputs) $(if $(CLOCK_SPAN_LIMIT),--span-limit $(CLOCK_SPAN_LIMIT)) \
+		--out $(call sta_out,clocks)
 
 # All three, each to the end even when one fails.
 sta-reports:
