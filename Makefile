@@ -1,9 +1,11 @@
 # Kyushu-RLD build and checks. Results go to build/, which is never committed.
 
 SHELL := /bin/bash
-# The version of the block that a hand-off carries (build/handoff/LEVEL/sources.txt).
-VERSION := 1.0
-# The release that the functional ECO of the slice makes (flow/eco.mk).
+# The block's releases: the present one (flow/release12.mk), the first, whose RTL and scripts stay as
+# they are (make signoff, make handoff), and the functional ECO of its slice (flow/eco.mk). A hand-off
+# names its release in build/handoff*/LEVEL/sources.txt.
+VERSION := 1.2
+VERSION_BASE := 1.0
 VERSION_ECO := 1.1
 export TMPDIR ?= /tmp
 SIGNOFF_JOBS ?= 8
@@ -19,6 +21,7 @@ include flow/backend.mk
 -include scripts/timing.mk
 -include flow/handoff.mk
 include flow/eco.mk
+include flow/release12.mk
 
 # FUNCTION CHECKS
 lock:

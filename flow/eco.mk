@@ -203,7 +203,7 @@ eco-signoff-own: eco-signoff-slice eco-signoff-top
 # stages that wrote them, in a folder of their own.
 ECO_HANDOFF_DIR := build/handoff-$(VERSION_ECO)
 eco-handoff:
-	$(MAKE) --no-print-directory handoff VERSION=$(VERSION_ECO) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	$(MAKE) --no-print-directory handoff HANDOFF_VERSION=$(VERSION_ECO) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 		HANDOFF_SLICE_FINAL=$(SLICE_ECO_RESULTS)/6_final HANDOFF_SLICE_STAGE=$(SLICE_ECO_VARIANT)_ \
 		HANDOFF_TOP_FINAL=$(TOP_ECO_RESULTS)/6_final \
 		SLICE_VIEW_FILES="$(foreach view,rld_slice.lef $(foreach corner,slow typ fast,rld_slice_$(corner).lib),$(SLICE_ECO_VIEWS)/$(view))" \

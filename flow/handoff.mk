@@ -4,6 +4,7 @@
 # target. Each part empties its own folder first, so a view of an earlier hand-off never survives a
 # failed one.
 HANDOFF_DIR := build/handoff
+HANDOFF_VERSION ?= $(VERSION_BASE)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
@@ -30,7 +31,7 @@ HANDOFF_TOP_STAGE = $(if $(filter $(BACKEND_VARIANT),$(handoff_top_variant)),,$(
 # $(1) level, $(2) stage, $(3) files
 handoff_check = python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,$(1))/$(2).stamp --check $(3)
 handoff_check_input = python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,$(1))/$(2).stamp --check-input $(3)
-handoff_sources = { echo "Kyushu-RLD $(VERSION)"; git describe --always --dirty; sha256sum $(1); } >$(HANDOFF_DIR)/$(2)/sources.txt
+handoff_sources = { echo "Kyushu-RLD $(HANDOFF_VERSION)"; git describe --always --dirty; sha256sum $(1); } >$(HANDOFF_DIR)/$(2)/sources.txt
 
 # $(1) level, $(2) final database; the flow's own settings of the level, its logs under build/handoff
 handoff_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call backend_config,$(1)) \

@@ -17,7 +17,7 @@ MASTER_KINDS = [
     ("registers", re.compile(r"^sg13g2_(s?dfr|dfrbp|sdfrbp|dllr|dlh|dll)")),
 ]
 NAME_KINDS = [
-    ("clock buffers", re.compile(r"^(clkbuf_|clkload|clock_leaf_|sram_clock_)")),
+    ("clock buffers", re.compile(r"^(clkbuf_|clkload|clock_leaf_|sram_clock_|clock_delay_)")),
     ("hold buffers", re.compile(r"^hold\d+")),
     ("repair buffers", re.compile(r"^(rebuffer|split|wire|max_cap|max_length|fanout|input|output|load_slew|slice_output_|eco_input_)")),
 ]
@@ -36,7 +36,7 @@ def kind_of(name, master):
 
 
 def read_power(path):
-    # Sign-off's power/instances.tsv: one instance a line, its total in mW.
+    # Sign-off's power/instances.tsv: one instance a line, its total in watts (total_w).
     power = {}
     with open(path) as stream:
         rows = csv.reader(stream, delimiter="\t")
@@ -46,14 +46,14 @@ def read_power(path):
         columns = [column.strip().lower() for column in header]
         try:
             name_column = next(i for i, column in enumerate(columns) if column in ("instance", "name"))
-            total_column = next(i for i, column in enumerate(columns) if column.startswith("total"))
-        except StopIteration:
+            total_column = columns.index("total_w")
+        except (StopIteration, ValueError):
             raise ValueError(f"{path}: no instance or total column in {header}")
         for number, row in enumerate(rows, 2):
             if not row:
                 continue
             try:
-                power[row[name_column].replace("\\", "")] = float(row[total_column])
+                power[row[name_column].replace("\\", "")] = float(row[total_column]) * 1e3
             except (IndexError, ValueError):
                 raise ValueError(f"{path}:{number}: unparsed line {row}")
     if not power:

@@ -104,8 +104,10 @@ foreach pin [all_registers -clock_pins] {
         }
     }
     set time [arrival_of $name]
-    if {$time eq ""} continue
-    set key [expr {$gate eq "" ? "ungated" : [$gate getName]}]
+    set clocks [get_property $pin clocks]
+    if {$time eq "" || [llength $clocks] != 1} continue
+    set clock [get_name [lindex $clocks 0]]
+    set key [list $clock [expr {$gate eq "" ? "ungated" : [$gate getName]}]]
     dict lappend groups $key [list $time $above $below {*}[centre $instance]]
 }
 
@@ -117,10 +119,11 @@ proc stats {values} {
 }
 
 puts "Clock tree of $::env(TREE_DB) at the slow corner, arrivals in ns, distances in um"
-puts [format "%-64s %5s %7s %7s %7s %5s %5s %7s %7s" branch sinks min mean max above below gate_at distance]
+puts [format "%-8s %-64s %5s %7s %7s %7s %5s %5s %7s %7s" clock branch sinks min mean max above below gate_at distance]
 set all {}
 set rows {}
 dict for {key entries} $groups {
+    lassign $key clock branch
     set times {}
     set aboves {}
     set belows {}
@@ -133,51 +136,48 @@ dict for {key entries} $groups {
         lappend belows $below
         lappend xs $x
         lappend ys $y
-        lappend all [list $time [expr {$key ne "ungated"}]]
+        lappend all [list $clock $time [expr {$branch ne "ungated"}]]
     }
     lassign [stats $times] low mean high
     lassign [stats $aboves] above_low above_mean above_high
     lassign [stats $belows] below_low below_mean below_high
     set gate_at ""
     set distance ""
-    if {$key ne "ungated"} {
-        set gate [$block findInst $key]
-        set gate_at [arrival_of $key/GCLK]
+    if {$branch ne "ungated"} {
+        set gate [$block findInst $branch]
+        set gate_at [arrival_of $branch/GCLK]
         lassign [centre $gate] gate_x gate_y
         lassign [stats $xs] - sink_x -
         lassign [stats $ys] - sink_y -
         set distance [format %.0f [expr {abs($gate_x - $sink_x) + abs($gate_y - $sink_y)}]]
         set gate_at [format %.3f $gate_at]
     }
-    lappend rows [list $mean [format "%-64s %5d %7.3f %7.3f %7.3f %5s %5s %7s %7s" $key [llength $times] $low $mean $high \
+    lappend rows [list $mean [format "%-8s %-64s %5d %7.3f %7.3f %7.3f %5s %5s %7s %7s" $clock $branch [llength $times] $low $mean $high \
         [format %.1f $above_mean] [format %.1f $below_mean] $gate_at $distance]]
 }
 foreach row [lsort -real -index 0 $rows] {
     puts [lindex $row 1]
 }
 
-set gated {}
-set free {}
+set summary [dict create]
 foreach entry $all {
-    lassign $entry time is_gated
-    if {$is_gated} {
-        lappend gated $time
-    } else {
-        lappend free $time
-    }
+    lassign $entry clock time is_gated
+    dict lappend summary [list $clock [expr {$is_gated ? "gated" : "ungated"}]] $time
+    dict lappend summary [list $clock all] $time
 }
-foreach {label values} [list ungated $free gated $gated all [concat $free $gated]] {
-    if {![llength $values]} continue
+foreach key [lsort [dict keys $summary]] {
+    lassign $key clock label
+    set values [dict get $summary $key]
     lassign [stats $values] low mean high
-    puts [format "TREE %s registers %d min %.3f mean %.3f max %.3f span %.3f" $label [llength $values] $low $mean $high \
-        [expr {$high - $low}]]
+    puts [format "TREE %s %s registers %d min %.3f mean %.3f max %.3f span %.3f" $clock $label [llength $values] $low $mean \
+        $high [expr {$high - $low}]]
 }
 
 # TREE CELLS
 set counts [dict create]
 foreach instance [$block getInsts] {
     set master [[$instance getMaster] getName]
-    if {[string match clkbuf* [$instance getName]] || [string match clkload* [$instance getName]]} {
+    if {[regexp {^(clkbuf|clkload|clock_delay_|clock_leaf_|sram_clock_)} [$instance getName]]} {
         dict incr counts "tree $master"
     } elseif {[is_gate $instance]} {
         dict incr counts "gate $master"

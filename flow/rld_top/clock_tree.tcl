@@ -1,0 +1,347 @@
+# TREE BALANCE
+# The tree builder balances the clock gates against the registers by its own delay estimate, and in
+# release 1.1 the gated branches came out up to 0.78 ns later than the ungated ones at the slow corner
+# (run record power-01). Here every branch point of clk_core is moved onto the tree net whose arrival,
+# timed on the placed tree, brings the branch's registers nearest a common target: each clock gate, and
+# each leaf buffer that drives registers and stands above no gate. The target is the slices' register
+# arrival, their clock pin's arrival plus SLICE_CLOCK_LATENCY, so that the slices sit inside the top's
+# window. A branch takes a net whose driver stands within TREE_TAP_RADIUS um (a list, nearest first) and has a free load, and
+# only nets between two buffers of the tree that is not moved, so that no loop can form. A branch that
+# no such net makes late enough gets one buffer ahead of it.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+# The flow sources this file inside a procedure, so what the procedures below share is global.
+set ::block [ord::get_db_block]
+set block $::block
+set micron [$block getDbUnitsPerMicron]
+
+set tolerance $::env(TREE_TAP_TOLERANCE)
+set ::fanout_limit $::env(CTS_CLUSTER_SIZE)
+set delay_master [[ord::get_db] findMaster $::env(TREE_DELAY_BUFFER)]
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {iterm} {
+    set time [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+    if {![string is double -strict $time] || abs($time) > 1e20} {
+        return ""
+    }
+    return $time
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_gate {inst} {
+    return [string match *lgcp* [[$inst getMaster] getName]]
+}
+
+proc is_tree_buffer {inst} {
+    return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+proc is_register_clock {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master isSequential] && ![is_gate [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
+}
+
+proc location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+}
+
+# REGISTERS BELOW A BRANCH
+# Through buffers and inverters, not through another gate.
+proc registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register_clock $iterm]} {
+            lappend found $iterm
+        } elseif {[is_tree_buffer $inst] && [[$iterm getMTerm] getName] eq "A"} {
+            set output [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[registers_below $output]
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    set count 0
+    foreach iterm $iterms {
+        set time [arrival $iterm]
+        if {$time ne ""} {
+            set sum [expr {$sum + $time}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+# A net lies below a branch when the walk from it to the root meets the branch.
+proc feeds {net inst} {
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[$driver getInst] eq $inst} {
+            return 1
+        }
+        if {![is_tree_buffer [$driver getInst]]} {
+            return 0
+        }
+        set net [[clock_input [$driver getInst]] getNet]
+    }
+    return 0
+}
+
+# TREE NETS
+# Nets of clk_core by the cell that drives them, with the gate-free part of the tree marked.
+proc above_gate {net} {
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 1
+        }
+        set inst [$driver getInst]
+        if {[is_gate $inst]} {
+            return 0
+        }
+        if {![is_tree_buffer $inst]} {
+            return 1
+        }
+        set net [[clock_input $inst] getNet]
+    }
+    return 1
+}
+
+# The tree's nodes above the gates, with the gates, nearest the root first, and the nets between two
+# tree buffers, which nodes may move onto.
+proc depth_of {inst} {
+    set depth 0
+    set net [[clock_input $inst] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} break
+        incr depth
+        set net [[clock_input [$driver getInst]] getNet]
+    }
+    return $depth
+}
+
+proc is_core_clock {iterm} {
+    set clocks [get_property [get_pins [pin_name $iterm]] clocks]
+    return [expr {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk_core"}]
+}
+
+proc find_nodes {} {
+    set nodes {}
+    set free_nets {}
+    foreach inst [$::block getInsts] {
+        if {[is_gate $inst]} {
+            set input [$inst findITerm CLK]
+        } elseif {[is_tree_buffer $inst]} {
+            set input [$inst findITerm A]
+        } else {
+            continue
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || ![above_gate [$input getNet]] || ![is_core_clock $input]} continue
+        lappend nodes [list [depth_of $inst] $inst]
+        if {[is_gate $inst]} continue
+        set net [[output_of $inst] getNet]
+        if {$net eq "NULL"} continue
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [is_register_clock $iterm]} {
+                incr registers
+            }
+        }
+        if {!$registers} {
+            lappend free_nets $net
+        }
+    }
+    return [list [lmap entry [lsort -integer -index 0 $nodes] {lindex $entry 1}] $free_nets]
+}
+
+proc output_of {inst} {
+    foreach name {GCLK X Y} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Arrival change that this pass's earlier moves bring to a cell: the sum over the moved cells on its
+# way to the root, itself included.
+proc moved_shift {inst} {
+    set shift 0.0
+    while {1} {
+        if {[dict exists $::shifts $inst]} {
+            set shift [expr {$shift + [dict get $::shifts $inst]}]
+        }
+        set input [clock_input $inst]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set driver [driver_of [$input getNet]]
+        if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} break
+        set inst [$driver getInst]
+    }
+    return $shift
+}
+
+# TARGET
+set slice_arrivals {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rld_slice"} {
+        lappend slice_arrivals [arrival [$inst findITerm clk_core]]
+    }
+}
+if {[llength $slice_arrivals] != 4 || "" in $slice_arrivals} {
+    utl::error FLW 41 "tree balance: the four slices' clock pins have no arrival ($slice_arrivals)"
+}
+set target [expr {[tcl::mathop::+ {*}$slice_arrivals] / 4.0 + $::env(SLICE_CLOCK_LATENCY) + $::env(TREE_TARGET_OFFSET)}]
+puts [format "tree balance: slice clock pins %s ns, register target %.3f ns" [join $slice_arrivals] $target]
+
+proc report_span {label} {
+    set times {}
+    foreach pin [all_registers -clock_pins] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk_core"} continue
+        set inst [sta::sta_to_db_inst [sta::Pin_instance $pin]]
+        if {[[$inst getMaster] getName] eq "rld_slice" || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        set time [get_property $pin arrival_max_rise]
+        if {[string is double -strict $time] && abs($time) < 1e20} {
+            lappend times $time
+        }
+    }
+    set times [lsort -real $times]
+    puts [format "tree balance %s: %d registers from %.3f to %.3f ns, mean %.3f, span %.3f" $label [llength $times] \
+        [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [expr {[lindex $times end] - [lindex $times 0]}]]
+}
+report_span before
+
+# MOVES
+# A late branch moves up its own path to the root, onto the first net whose arrival brings it nearest
+# the target and that has a free load: that cannot form a loop, and it adds no cell. An early branch
+# gets a chain of delay buffers ahead of it, fed from the net it stands on. Each pass is timed again.
+set delay_count 0
+set moved_total 0
+for {set pass 1} {$pass <= $::env(TREE_PASSES)} {incr pass} {
+    lassign [find_nodes] nodes free_nets
+    set moved 0
+    set delayed 0
+    foreach inst $nodes {
+        set output [output_of $inst]
+        if {$output eq "" || [$output getNet] eq "NULL"} continue
+        set output_net [$output getNet]
+        if {![is_gate $inst]} {
+            set drives_registers 0
+            foreach iterm [$output_net getITerms] {
+                if {![$iterm isOutputSignal] && [is_register_clock $iterm]} {
+                    set drives_registers 1
+                    break
+                }
+            }
+            if {!$drives_registers} continue
+        }
+        set input [clock_input $inst]
+        set net [$input getNet]
+        set now [arrival $input]
+        set below [mean_arrival [registers_below $output_net]]
+        if {$now eq "" || $below eq "" || [driver_of $net] eq ""} continue
+        set error [expr {$below - $target}]
+        if {abs($error) <= $tolerance} continue
+        set wanted [expr {$now - $error}]
+        lassign [location $input] x y
+
+        if {$error > 0} {
+            set best ""
+            set best_miss $error
+            set up $net
+            while {1} {
+                set driver [driver_of $up]
+                if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} break
+                set up [[clock_input [$driver getInst]] getNet]
+                if {$up eq "NULL" || [driver_of $up] eq ""} break
+                set loads [expr {[llength [$up getITerms]] - 1}]
+                set time [mean_arrival [lsearch -all -inline -not [$up getITerms] [driver_of $up]]]
+                if {$time eq ""} break
+                set miss [expr {abs($time - $wanted)}]
+                if {$loads < $::fanout_limit && $miss < $best_miss} {
+                    set best $up
+                    set best_miss $miss
+                }
+                if {$time < $wanted - $tolerance} break
+            }
+            if {$best ne "" && $best_miss < $error - $tolerance / 2} {
+                $input disconnect
+                $input connect $best
+                incr moved
+            }
+        } else {
+            set count [expr {min($::env(TREE_DELAY_MAX), int(round(-$error / $::env(TREE_DELAY_NS))))}]
+            set feed $net
+            for {set step 0} {$step < $count} {incr step} {
+                set buffer [odb::dbInst_create $block $delay_master "clock_delay_$delay_count"]
+                set chain [odb::dbNet_create $block "clock_delay_${delay_count}_net"]
+                $chain setSigType CLOCK
+                [$buffer findITerm A] connect $feed
+                [$buffer findITerm X] connect $chain
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                set feed $chain
+                incr delay_count
+            }
+            if {$count} {
+                $input disconnect
+                $input connect $feed
+                incr delayed
+            }
+        }
+    }
+
+    # Tree buffers left with no load are removed, up the tree.
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![is_tree_buffer $inst] || ![string match clkbuf* [$inst getName]]} continue
+            set net [[output_of $inst] getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set again 1
+        }
+    }
+    estimate_parasitics -placement
+    puts "tree balance pass $pass: $moved branches moved up, $delayed delayed, $removed buffers without load removed, $delay_count delay buffers in all"
+    report_span "pass $pass"
+}
+global_connect
+
+source $::env(PROJECT_ROOT)/flow/scripts/post_cts.tcl

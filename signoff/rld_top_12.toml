@@ -1,0 +1,22 @@
+include = ["signoff/rld_top.limits.toml", "signoff/rld_top_common.toml"]
+design = "designs/rld_top.json"
+# The top's decks read the four slices and the die flat, about five times the slice's area.
+patience = 4
+
+# Run from the patched copy's root (build/eco/src), as the ECO's configurations are, since the slice
+# of record is release 1.1's ECO'd slice. The release 1.2 top is linked into the copy's build/eco.
+[vars]
+slice_eco = "build/eco/rld_slice"
+
+[files]
+synth = "build/base/rld_top/1_2_yosys.v"
+odb = "build/eco/rld_top12/6_final.odb"
+gds = "build/eco/rld_top12/6_final.gds"
+
+# The slice of record, judged by its own sign-off run.
+[[macro]]
+name = "rld_slice"
+lef = "$slice_eco/views/rld_slice.lef"
+gds = "$slice_eco/6_final.gds"
+lib = { slow = "$slice_eco/views/rld_slice_slow.lib", typical = "$slice_eco/views/rld_slice_typ.lib", fast = "$slice_eco/views/rld_slice_fast.lib" }
+report = "build/signoff/rld_slice_eco/report.json"
