@@ -245,6 +245,8 @@ report_span before
 # A late branch moves up its own path to the root, onto the first net whose arrival brings it nearest
 # the target and that has a free load: that cannot form a loop, and it adds no cell. An early branch
 # gets a chain of delay buffers ahead of it, fed from the net it stands on. Each pass is timed again.
+# Only the first pass moves branches: a move loads the net it joins, and moves in a second pass
+# spread the first pass's result again (0.46 to 0.66 ns on the placed tree).
 set delay_count 0
 set moved_total 0
 for {set pass 1} {$pass <= $::env(TREE_PASSES)} {incr pass} {
@@ -256,14 +258,45 @@ for {set pass 1} {$pass <= $::env(TREE_PASSES)} {incr pass} {
         if {$output eq "" || [$output getNet] eq "NULL"} continue
         set output_net [$output getNet]
         if {![is_gate $inst]} {
-            set drives_registers 0
+            set direct {}
+            set buffers 0
             foreach iterm [$output_net getITerms] {
-                if {![$iterm isOutputSignal] && [is_register_clock $iterm]} {
-                    set drives_registers 1
-                    break
+                if {[$iterm isOutputSignal]} continue
+                if {[is_register_clock $iterm]} {
+                    lappend direct $iterm
+                } elseif {[is_tree_buffer [$iterm getInst]]} {
+                    incr buffers
                 }
             }
-            if {!$drives_registers} continue
+            if {![llength $direct]} continue
+
+            # Registers beside buffers on one net take the net's arrival, ahead of the registers below
+            # those buffers; when early, they get a leaf buffer of their own.
+            if {$buffers} {
+                set error [expr {[mean_arrival $direct] - $target}]
+                set count [expr {min($::env(TREE_DELAY_MAX), int(round(-$error / $::env(TREE_DELAY_NS))))}]
+                if {$error < -$tolerance && $count > 0} {
+                    lassign [location [lindex $direct 0]] x y
+                    set feed $output_net
+                    for {set step 0} {$step < $count} {incr step} {
+                        set buffer [odb::dbInst_create $block $delay_master "clock_delay_$delay_count"]
+                        set chain [odb::dbNet_create $block "clock_delay_${delay_count}_net"]
+                        $chain setSigType CLOCK
+                        [$buffer findITerm A] connect $feed
+                        [$buffer findITerm X] connect $chain
+                        $buffer setLocation $x $y
+                        $buffer setPlacementStatus PLACED
+                        set feed $chain
+                        incr delay_count
+                    }
+                    foreach iterm $direct {
+                        $iterm disconnect
+                        $iterm connect $feed
+                    }
+                    incr delayed
+                }
+                continue
+            }
         }
         set input [clock_input $inst]
         set net [$input getNet]
@@ -275,6 +308,7 @@ for {set pass 1} {$pass <= $::env(TREE_PASSES)} {incr pass} {
         set wanted [expr {$now - $error}]
         lassign [location $input] x y
 
+        if {$error > 0 && $pass > 1} continue
         if {$error > 0} {
             set best ""
             set best_miss $error
@@ -298,6 +332,9 @@ for {set pass 1} {$pass <= $::env(TREE_PASSES)} {incr pass} {
                 $input disconnect
                 $input connect $best
                 incr moved
+            } elseif {$error > 3 * $tolerance} {
+                puts [format "tree balance: %s stays %.3f ns late, no net on its path with a free load comes nearer" \
+                    [$inst getName] $error]
             }
         } else {
             set count [expr {min($::env(TREE_DELAY_MAX), int(round(-$error / $::env(TREE_DELAY_NS))))}]

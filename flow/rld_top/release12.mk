@@ -16,7 +16,7 @@ export SLICE_CLOCK_LATENCY = 1.85
 
 export TREE_TAP_TOLERANCE = 0.03
 export TREE_DELAY_BUFFER = sg13g2_buf_4
-export TREE_DELAY_NS = 0.12
-export TREE_PASSES = 1
+export TREE_DELAY_NS = 0.16
+export TREE_PASSES = 2
 export TREE_DELAY_MAX = 3
-export TREE_TARGET_OFFSET = 0.08
+export TREE_TARGET_OFFSET = 0.0
