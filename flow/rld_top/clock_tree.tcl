@@ -19,7 +19,8 @@ set micron [$block getDbUnitsPerMicron]
 
 set tolerance $::env(TREE_TAP_TOLERANCE)
 set ::fanout_limit $::env(CTS_CLUSTER_SIZE)
-set delay_master [[ord::get_db] findMaster $::env(TREE_DELAY_BUFFER)]
+set ::delay_master [[ord::get_db] findMaster $::env(TREE_DELAY_BUFFER)]
+set ::delay_count 0
 
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -241,14 +242,30 @@ proc report_span {label} {
 }
 report_span before
 
+# A chain of COUNT delay buffers fed from NET, placed at PIN, whose last net is returned.
+proc delay_chain {net pin count} {
+    lassign [location $pin] x y
+    set feed $net
+    for {set step 0} {$step < $count} {incr step} {
+        set buffer [odb::dbInst_create $::block $::delay_master "clock_delay_$::delay_count"]
+        set chain [odb::dbNet_create $::block "clock_delay_${::delay_count}_net"]
+        $chain setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $chain
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set feed $chain
+        incr ::delay_count
+    }
+    return $feed
+}
+
 # MOVES
 # A late branch moves up its own path to the root, onto the first net whose arrival brings it nearest
 # the target and that has a free load: that cannot form a loop, and it adds no cell. An early branch
 # gets a chain of delay buffers ahead of it, fed from the net it stands on. Each pass is timed again.
 # Only the first pass moves branches: a move loads the net it joins, and moves in a second pass
 # spread the first pass's result again (0.46 to 0.66 ns on the placed tree).
-set delay_count 0
-set moved_total 0
 for {set pass 1} {$pass <= $::env(TREE_PASSES)} {incr pass} {
     lassign [find_nodes] nodes free_nets
     set moved 0
@@ -276,19 +293,7 @@ for {set pass 1} {$pass <= $::env(TREE_PASSES)} {incr pass} {
                 set error [expr {[mean_arrival $direct] - $target}]
                 set count [expr {min($::env(TREE_DELAY_MAX), int(round(-$error / $::env(TREE_DELAY_NS))))}]
                 if {$error < -$tolerance && $count > 0} {
-                    lassign [location [lindex $direct 0]] x y
-                    set feed $output_net
-                    for {set step 0} {$step < $count} {incr step} {
-                        set buffer [odb::dbInst_create $block $delay_master "clock_delay_$delay_count"]
-                        set chain [odb::dbNet_create $block "clock_delay_${delay_count}_net"]
-                        $chain setSigType CLOCK
-                        [$buffer findITerm A] connect $feed
-                        [$buffer findITerm X] connect $chain
-                        $buffer setLocation $x $y
-                        $buffer setPlacementStatus PLACED
-                        set feed $chain
-                        incr delay_count
-                    }
+                    set feed [delay_chain $output_net [lindex $direct 0] $count]
                     foreach iterm $direct {
                         $iterm disconnect
                         $iterm connect $feed
@@ -338,18 +343,7 @@ for {set pass 1} {$pass <= $::env(TREE_PASSES)} {incr pass} {
             }
         } else {
             set count [expr {min($::env(TREE_DELAY_MAX), int(round(-$error / $::env(TREE_DELAY_NS))))}]
-            set feed $net
-            for {set step 0} {$step < $count} {incr step} {
-                set buffer [odb::dbInst_create $block $delay_master "clock_delay_$delay_count"]
-                set chain [odb::dbNet_create $block "clock_delay_${delay_count}_net"]
-                $chain setSigType CLOCK
-                [$buffer findITerm A] connect $feed
-                [$buffer findITerm X] connect $chain
-                $buffer setLocation $x $y
-                $buffer setPlacementStatus PLACED
-                set feed $chain
-                incr delay_count
-            }
+            set feed [delay_chain $net $input $count]
             if {$count} {
                 $input disconnect
                 $input connect $feed
@@ -376,7 +370,7 @@ for {set pass 1} {$pass <= $::env(TREE_PASSES)} {incr pass} {
         }
     }
     estimate_parasitics -placement
-    puts "tree balance pass $pass: $moved branches moved up, $delayed delayed, $removed buffers without load removed, $delay_count delay buffers in all"
+    puts "tree balance pass $pass: $moved branches moved up, $delayed delayed, $removed buffers without load removed, $::delay_count delay buffers in all"
     report_span "pass $pass"
 }
 global_connect
