@@ -492,6 +492,23 @@ slice's own insertion delay as its clock pin's clock-tree path (0.95 to
 arrival of 3.61 ns at the slow corner. Only flat timing shows how well the
 registers of the two levels line up.
 
+In release 1.2 the top's tree gets buffers every 200 um and no dummy loads,
+and a balance step after it (flow/rld_top/clock_tree.tcl). The tree builder
+puts the 130 clock gates on the tree of the slices and plans and balances
+them by its own delay estimate, and its register tree comes out late in the
+west half of the band and early in the east half (run top-15). The step
+times the placed tree and compares each branch, a clock gate or a leaf buffer
+that drives registers, with a target: the slices' clock pin arrival plus
+their own register latency (`SLICE_CLOCK_LATENCY`, 1.85 ns in run
+slice-14), so that the slices' registers fall inside the top's window. A
+late branch moves up its own path to the first net that brings it nearest
+the target and has a free load, which cannot form a loop. An early branch
+gets a chain of `sg13g2_buf_4` delay buffers, 0.16 ns each at the slow
+corner. Only the first pass moves branches, because a move loads the net
+that it joins. On release 1.0's placement the step takes the span of the
+top's registers from 0.663 to 0.326 ns after the tree, and the tree has
+2,329 cells where release 1.0's had 2,899.
+
 Back end
 --------
 

@@ -134,6 +134,42 @@ places, and HANDOFF PASS into build/handoff-1.1, whose sources.txt names
 
 ![ECO'd slice, added and resized cells in red, run eco-02](runs/eco-02.png)
 
+## Release 1.2 (in progress)
+
+Release 1.2 reworks the top's back end for power and area, on the slice of
+release 1.1 as `make eco` builds it. The top's RTL, netlist, outline, pins and
+macro placement stay as they are. It starts from release 1.0's floorplan up to
+its tap cells and builds, in the flow variant top12 (flow/release12.mk):
+
+- a grid with Metal5 straps in the top's own region, midway between two cell
+  rails and joined to the TopMetal1 straps (flow/rld_top/pdn12.tcl),
+- placement, and a clock tree with buffers every 200 um and no dummy loads,
+  followed by a balance step (flow/rld_top/clock_tree.tcl) that moves late
+  branches up their own path and gives early ones delay buffers, toward the
+  slices' register arrival,
+- global and detailed route with diodes only at the level's inputs and the
+  slices' edges, every other net left to the detailed route's antenna repair.
+
+The cause of release 1.1's spread is in the tree report
+(flow/scripts/tree_report.tcl, `make clock-tree`). On the placed release 1.0
+top at the slow corner the registers span 0.663 ns: the tree builder puts the
+130 clock gates on the tree of the slices and SRAMs and balances their
+branches by its own estimate, so the gated registers stand on average
+0.16 ns behind the ungated ones, and its register tree comes out 0.15 ns late
+in the west half of the band and 0.15 ns early in the east half. The balance
+step brings the span to 0.326 ns on the same placement, with 2,032
+`sg13g2_buf_8` and 297 `sg13g2_buf_4` in the tree, where release 1.0's had
+2,427 `sg13g2_buf_8` and 474 dummy-load inverters.
+
+`make release12` is to build release 1.2 from a clean checkout: release 1.0's
+databases, release 1.1's slice and top database, the 1.2 top, the sign-off of
+the slice of record (signoff/rld_slice_eco.toml) and of the 1.2 top
+(signoff/rld_top_12.toml, frozen against release 1.1's top database), the own
+checks with the tree's span (at most 0.40 ns) and the top's hold buffers (at
+most 220), the picture and the 1.2 hand-off. Release 1.0 is built by `make
+-j2 signoff` and `make handoff`, and release 1.1 by `make eco`, at any later
+commit.
+
 ## Status
 
 Closed:
@@ -163,9 +199,21 @@ Closed:
 
 Open:
 
-- the top's clock skew between gated and ungated branches (registers from
-  3.60 to 4.37 ns at the slow corner) is not reduced, and the top's fast hold
-  margin after the ECO is 0.014 ns,
+- release 1.2, the power and back-end rework of the top (section below), is
+  not made: its flow, grid, tree balance, sign-off configuration and targets
+  are in place and judged at the clock tree, and its routed top, sign-off
+  runs and release run are to come,
+- in release 1.1 the top's clock skew between gated and ungated branches
+  (registers from 3.60 to 4.37 ns at the slow corner) is not reduced, and the
+  top's fast hold margin after the ECO is 0.014 ns,
+- the slice's ECO repair strings five `sg13g2_buf_2` in series on the
+  `slot_start` look-ahead path (review row E11), which meets setup by
+  0.367 ns in the slice and by 3.686 ns or more flat (run record eco-02);
+  it was not reworked,
+- a stage's record hashes its inputs under the names that make passes, and
+  the RTL files are named by their absolute path, so a build folder serves
+  only a checkout at the same path: another path synthesizes both levels
+  again,
 - the slice's repair after global route runs without wire resistance (its
   hook sets capacitance alone); its sign-off reads its own extraction and
   passes,
@@ -201,7 +249,11 @@ build/ is a link to a folder under /var/cache on the development machines, so
 that long results survive a fresh checkout. Every stage is redone when the
 content of its inputs changes. A clean `make -j2 signoff` took 168 minutes on
 15 cores in run top-14, most of it in the top's detailed route (79 minutes)
-and its sign-off.
+and its sign-off. A single `make -j2 eco` from an empty build folder at
+commit 9c6013e, with nothing else running on the 15 cores, took 7 hours
+37 minutes: release 1.0's databases (the top's detailed route ran three
+antenna rounds), the ECO and both ECO sign-off runs, of which the top's LVS
+alone took 37 minutes.
 
 Release 1.1 changes the slice's function by an ECO on the routed slice of
 release 1.0, whose RTL and scripts stay as they are, so `make signoff` and
