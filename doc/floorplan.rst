@@ -394,6 +394,18 @@ run east-west and the TopMetal1 straps cross them directly, as in the slice's
 table. The TopMetal2 straps drop onto the slices' TopMetal1 straps through a
 macro grid that has only that connection.
 
+Release 1.2 adds the Metal5 straps that the specification's top grid names
+(flow/rld_top/pdn12.tcl). Metal5 runs east-west like the cell rails, and the
+grid generator joins two parallel layers only along their whole overlap,
+which would wall off Metal2 to Metal4 under every strap, so the straps are a
+second grid, built after the first, that joins only the TopMetal1 straps.
+Each strap is 1.6 um wide and lies midway between two rails, clear of the
+rails' stacked vias, with a VDD and a VSS strap two rows apart in every
+75.6 um (20 rows), the TopMetal1 pitch. At global route the straps take
+3.7% of Metal5's capacity, where the top uses 14.4% of it (run top-15). The
+pitch is provisional: the band's own Metal5 use and the IR drop with and
+without the straps have not been read yet.
+
 Slice port budgets
 ------------------
 

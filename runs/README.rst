@@ -363,3 +363,11 @@ slice are in run record eco-02.
      - 0
      - 0
      - 718,784 (53.0%)
+   * - top-15
+     - global route of the release 1.2 top (top12: Metal5 straps, tree balance, no long-net diodes)
+     - +0.495
+     - 0
+     - +0.065
+     - 0
+     - not run
+     - not measured

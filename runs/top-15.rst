@@ -127,6 +127,58 @@ late. A branch there needs a net of its own at an earlier point of the tree,
 for example a copy of the full buffer on its path, which the step does not
 yet make.
 
+Global route of the top12 variant
+---------------------------------
+
+`make top12-groute` and `make top12-groute-timing`, eight threads, on the
+tree above (release 1.0's global route of run top-14 beside it)::
+
+    global route slow: setup 0.495 ns (TNS 0.000), hold 0.134 ns (TNS 0.000)
+    global route fast: setup 2.792 ns (TNS 0.000), hold 0.065 ns (TNS 0.000)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - release 1.0, built again here (as top-14)
+     - top12
+   * - functional setup (slow), hold (fast)
+     - +0.263 ns, +0.076 ns
+     - +0.495 ns, +0.065 ns
+   * - overflow
+     - 0
+     - 0
+   * - Metal5 capacity, use
+     - 577,392, 13.4%
+     - 556,157, 14.4% (the straps take 3.7%)
+   * - diodes
+     - 7,400 (6,375 beside long nets)
+     - 1,022 (254 at the inputs, 768 at the slice edges)
+   * - tree cells (buffers)
+     - 3,042
+     - 2,619
+   * - hold buffers (instances named hold, `sg13g2_dlygate4sd3_1`)
+     - 966
+     - 1,260
+   * - span of the top's registers on the placed tree (ns)
+     - 0.660 after the tree
+     - 0.444 after the tree, 0.510 after the leaf split
+
+The flow's own messages count fewer hold buffers than the database holds
+(release 1.0: 313 after the tree and 653 at global route, where 966 stand):
+the figures here count instances. By the pin that each hold buffer drives,
+top12 has 907 on scan inputs (SCD), 297 into logic, 61 on data inputs and 2
+on SRAM inputs (release 1.0: 453, 475, 26 and 5).
+
+Two faults of the variant show here. The top's global-route hook splits
+long clock leaves (73 leaves, 147 buffers) after the balance step, so their
+registers take one more buffer and the gated branches end 0.16 ns behind the
+ungated ones again: the split has to come before the balance. And the hold
+buffers grew, most of them on scan inputs between chain neighbours on
+different branches, with the repair's margins (0.03 ns after the tree,
+0.10 ns at global route) unchanged from release 1.0. No detailed route was
+started.
+
 Not done
 --------
 

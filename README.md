@@ -161,6 +161,16 @@ step brings the span to 0.326 ns on the same placement, with 2,032
 `sg13g2_buf_8` and 297 `sg13g2_buf_4` in the tree, where release 1.0's had
 2,427 `sg13g2_buf_8` and 474 dummy-load inverters.
 
+At global route the top12 variant has no overflow, functional setup
++0.495 ns at the slow corner and hold +0.065 ns at the fast one, 1,022 diodes
+where release 1.0 had 7,400, and 2,619 tree buffers where it had 3,042. Two
+faults are open (run top-15): the global-route hook splits long clock
+leaves after the balance step, which spreads the span to 0.510 ns again, and
+the top holds 1,260 hold buffers (release 1.0: 966), most on scan inputs
+between chain neighbours on different branches. The power breakdown of
+release 1.1 and the goals of the 1.2 sign-off configuration wait for release
+1.1's routed top.
+
 `make release12` is to build release 1.2 from a clean checkout: release 1.0's
 databases, release 1.1's slice and top database, the 1.2 top, the sign-off of
 the slice of record (signoff/rld_slice_eco.toml) and of the 1.2 top
