@@ -12,7 +12,7 @@ core.
 
 The project's own checks on routed databases have records of their own:
 flat-02 (flat timing, slice budgets, clocks), scan-02 (scan shift),
-checks-02 to checks-07 (every part of `make own-checks`) and antenna-01
+checks-02 to checks-07 (every part of `make own-checks`), checks-08 (new checks seen to fail) and antenna-01
 (the stricter antenna deck, no longer a part). Those of release 1.1's ECO'd
 slice are in run record eco-02.
 
