@@ -179,6 +179,15 @@ different branches, with the repair's margins (0.03 ns after the tree,
 0.10 ns at global route) unchanged from release 1.0. No detailed route was
 started.
 
+Attempt N moved the leaf split ahead of the balance step, on the top12
+placement after the tree: 67 leaves split with 134 buffers, then the
+balance took the span from 0.739 to 0.527 ns, against 0.444 ns without the
+split. The split buffers' branches join the late side, which moves only
+where a net on the path has a free load, and the gated registers ended
+0.12 ns behind the ungated ones. The change was not kept. Either fault needs
+a net of its own, at an earlier point of the tree, for a late branch whose
+path is full.
+
 Not done
 --------
 
