@@ -188,6 +188,17 @@ where a net on the path has a free load, and the gated registers ended
 a net of its own, at an earlier point of the tree, for a late branch whose
 path is full.
 
+Attempts O and P, on the top12 placement: a late branch whose path is full
+takes a copy of the full net's driver, fed from that driver's input net (O:
+one such branch in the first pass, span unchanged at 0.444 ns), and the
+second pass also moves branches late by more than 0.09 ns (P: 24 moved up,
+7 on copied drivers, span 0.452 ns). P brings the ungated registers to
+0.290 ns, and what is left lies inside the gated branches: a gate is one
+branch to the step, and the registers below one gate spread by up to
+0.35 ns (72 sinks of a FIFO entry gate), while the gated registers' mean
+stands 0.10 ns behind the ungated one. The step keeps P's rules; the leaves
+below the gates are the next to balance.
+
 Not done
 --------
 

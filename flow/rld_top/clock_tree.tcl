@@ -21,6 +21,7 @@ set tolerance $::env(TREE_TAP_TOLERANCE)
 set ::fanout_limit $::env(CTS_CLUSTER_SIZE)
 set ::delay_master [[ord::get_db] findMaster $::env(TREE_DELAY_BUFFER)]
 set ::delay_count 0
+set ::copy_count 0
 
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -260,16 +261,46 @@ proc delay_chain {net pin count} {
     return $feed
 }
 
+# A late branch whose path is full at the net it needs takes a copy of that net's driver, fed from the
+# driver's own input net where that has a free load, and placed midway to the branch: the copy's output
+# stands where the full net stands. FULL lists {miss net} pairs of the path.
+proc copy_driver {full pin limit} {
+    foreach entry [lsort -real -index 0 $full] {
+        lassign $entry miss net
+        if {$miss >= $limit} break
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set source [[clock_input [$driver getInst]] getNet]
+        if {$source eq "NULL" || [llength [$source getITerms]] - 1 >= $::fanout_limit} continue
+        set name "clock_copy_$::copy_count"
+        set buffer [odb::dbInst_create $::block [[$driver getInst] getMaster] $name]
+        set copy_net [odb::dbNet_create $::block "${name}_net"]
+        $copy_net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $copy_net
+        $pin disconnect
+        $pin connect $copy_net
+        lassign [location $driver] dx dy
+        lassign [location $pin] px py
+        $buffer setLocation [expr {($dx + $px) / 2}] [expr {($dy + $py) / 2}]
+        $buffer setPlacementStatus PLACED
+        incr ::copy_count
+        return $buffer
+    }
+    return ""
+}
+
 # MOVES
 # A late branch moves up its own path to the root, onto the first net whose arrival brings it nearest
 # the target and that has a free load: that cannot form a loop, and it adds no cell. An early branch
 # gets a chain of delay buffers ahead of it, fed from the net it stands on. Each pass is timed again.
-# Only the first pass moves branches: a move loads the net it joins, and moves in a second pass
-# spread the first pass's result again (0.46 to 0.66 ns on the placed tree).
+# A later pass moves only a branch late by more than three times the tolerance: a move loads the net
+# it joins, and every move in a second pass spread the first pass's result again (0.46 to 0.66 ns).
 for {set pass 1} {$pass <= $::env(TREE_PASSES)} {incr pass} {
     lassign [find_nodes] nodes free_nets
     set moved 0
     set delayed 0
+    set copied 0
     foreach inst $nodes {
         set output [output_of $inst]
         if {$output eq "" || [$output getNet] eq "NULL"} continue
@@ -313,11 +344,12 @@ for {set pass 1} {$pass <= $::env(TREE_PASSES)} {incr pass} {
         set wanted [expr {$now - $error}]
         lassign [location $input] x y
 
-        if {$error > 0 && $pass > 1} continue
+        if {$error > 0 && $pass > 1 && $error < 3 * $tolerance} continue
         if {$error > 0} {
             set best ""
             set best_miss $error
             set up $net
+            set full {}
             while {1} {
                 set driver [driver_of $up]
                 if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} break
@@ -330,6 +362,8 @@ for {set pass 1} {$pass <= $::env(TREE_PASSES)} {incr pass} {
                 if {$loads < $::fanout_limit && $miss < $best_miss} {
                     set best $up
                     set best_miss $miss
+                } elseif {$loads >= $::fanout_limit} {
+                    lappend full [list $miss $up]
                 }
                 if {$time < $wanted - $tolerance} break
             }
@@ -337,6 +371,8 @@ for {set pass 1} {$pass <= $::env(TREE_PASSES)} {incr pass} {
                 $input disconnect
                 $input connect $best
                 incr moved
+            } elseif {[set copy [copy_driver $full $input [expr {$error - $tolerance / 2}]]] ne ""} {
+                incr copied
             } elseif {$error > 3 * $tolerance} {
                 puts [format "tree balance: %s stays %.3f ns late, no net on its path with a free load comes nearer" \
                     [$inst getName] $error]
@@ -370,7 +406,7 @@ for {set pass 1} {$pass <= $::env(TREE_PASSES)} {incr pass} {
         }
     }
     estimate_parasitics -placement
-    puts "tree balance pass $pass: $moved branches moved up, $delayed delayed, $removed buffers without load removed, $::delay_count delay buffers in all"
+    puts "tree balance pass $pass: $moved branches moved up, $copied on copied drivers, $delayed delayed, $removed buffers without load removed, $::delay_count delay buffers in all"
     report_span "pass $pass"
 }
 global_connect
