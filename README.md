@@ -161,7 +161,8 @@ step brings the span to 0.326 ns on the same placement, with 2,032
 `sg13g2_buf_8` and 297 `sg13g2_buf_4` in the tree, where release 1.0's had
 2,427 `sg13g2_buf_8` and 474 dummy-load inverters.
 
-At global route the top12 variant has no overflow, functional setup
+These figures are run top-15's, from the working build of commits d1af9d3
+to f7a3702. At global route the top12 variant has no overflow, functional setup
 +0.495 ns at the slow corner and hold +0.065 ns at the fast one, 1,022 diodes
 where release 1.0 had 7,400, and 2,619 tree buffers where it had 3,042. Two
 faults are open (run top-15): the global-route hook splits long clock
