@@ -1,7 +1,7 @@
 # TREE BALANCE
 # The tree builder balances the clock gates against the registers by its own delay estimate, and in
-# release 1.1 the gated branches came out up to 0.78 ns later than the ungated ones at the slow corner
-# (run record power-01). Here every branch point of clk_core is moved onto the tree net whose arrival,
+# release 1.1 the top's registers spread from 3.596 to 4.374 ns at the slow corner (run record
+# checks-07). Here every branch point of clk_core is moved onto the tree net whose arrival,
 # timed on the placed tree, brings the branch's registers nearest a common target: each clock gate, and
 # each leaf buffer that drives registers and stands above no gate. The target is the slices' register
 # arrival, their clock pin's arrival plus SLICE_CLOCK_LATENCY, so that the slices sit inside the top's
@@ -211,6 +211,94 @@ proc moved_shift {inst} {
     return $shift
 }
 
+# LONG LEAVES
+# A leaf whose sinks, with its buffer, span more than TREE_LEAF_SPAN um (sink box width plus height)
+# is cut in halves along the longer side until each group fits, as the global-route hook of release 1.0
+# does. Here each group's buffer, of the leaf buffer's size, takes the leaf buffer's own input net, so
+# that the sinks keep their number of buffers ahead of them, and the leaf buffer goes once it drives
+# nothing. Where that net has no room for the groups, they hang below the leaf buffer, and the balance
+# below moves them.
+proc sink_box {group} {
+    set xs [lsort -integer [lmap item $group {lindex $item 1}]]
+    set ys [lsort -integer [lmap item $group {lindex $item 2}]]
+    return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+proc sink_groups {group span} {
+    lassign [sink_box $group] dx dy
+    if {[llength $group] < 2 || $dx + $dy <= $span} {
+        return [list $group]
+    }
+    set group [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $group]
+    set half [expr {[llength $group] / 2}]
+    return [concat [sink_groups [lrange $group 0 [expr {$half - 1}]] $span] \
+        [sink_groups [lrange $group $half end] $span]]
+}
+
+set leaf_span [expr {$::env(TREE_LEAF_SPAN) * $micron}]
+set long_leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks [list $iterm {*}[location $iterm]]
+        }
+    }
+    if {[llength $sinks] < 2} continue
+    lassign [sink_box [concat $sinks [list [list $driver {*}[location $driver]]]]] dx dy
+    if {$dx + $dy > $leaf_span} {
+        lappend long_leaves [list $net $driver [sink_groups $sinks $leaf_span]]
+    }
+}
+
+set beside 0
+set behind 0
+set leaf_count 0
+foreach entry $long_leaves {
+    lassign $entry net driver groups
+    set leaf [$driver getInst]
+    set source [[$leaf findITerm A] getNet]
+    set others [expr {[llength [$net getITerms]] - 1 - [tcl::mathop::+ {*}[lmap group $groups {llength $group}]]}]
+    set source_loads [expr {[llength [$source getITerms]] - 1 + [llength $groups] - ($others ? 0 : 1)}]
+    set feed [expr {$source_loads <= $::fanout_limit ? $source : $net}]
+    set part 0
+    foreach group $groups {
+        set name "clock_leaf_${leaf_count}_$part"
+        set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+        set leaf_net [odb::dbNet_create $block "${name}_net"]
+        $leaf_net setSigType CLOCK
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            lassign $item sink x y
+            $sink disconnect
+            $sink connect $leaf_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        [$buffer findITerm X] connect $leaf_net
+        [$buffer findITerm A] connect $feed
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr part
+    }
+    if {$feed eq $source} {
+        incr beside
+        if {!$others} {
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $net
+        }
+    } else {
+        incr behind
+    }
+    incr leaf_count
+}
+estimate_parasitics -placement
+puts "tree leaves: $leaf_count leaves over $::env(TREE_LEAF_SPAN) um split, $beside beside their buffer, $behind behind it"
+
 # TARGET
 set slice_arrivals {}
 foreach inst [$block getInsts] {
@@ -269,7 +357,7 @@ proc copy_driver {full pin limit} {
         lassign $entry miss net
         if {$miss >= $limit} break
         set driver [driver_of $net]
-        if {$driver eq ""} continue
+        if {$driver eq "" || [[$driver getInst] findITerm X] eq "NULL"} continue
         set source [[clock_input [$driver getInst]] getNet]
         if {$source eq "NULL" || [llength [$source getITerms]] - 1 >= $::fanout_limit} continue
         set name "clock_copy_$::copy_count"
@@ -293,99 +381,120 @@ proc copy_driver {full pin limit} {
 # MOVES
 # A late branch moves up its own path to the root, onto the first net whose arrival brings it nearest
 # the target and that has a free load: that cannot form a loop, and it adds no cell. An early branch
-# gets a chain of delay buffers ahead of it, fed from the net it stands on. Each pass is timed again.
-# A later pass moves only a branch late by more than three times the tolerance: a move loads the net
-# it joins, and every move in a second pass spread the first pass's result again (0.46 to 0.66 ns).
+# gets a chain of delay buffers ahead of it, fed from the net it stands on. Each pass is timed again. A later pass moves
+# only a branch late by more than three times the tolerance: a move loads the net it joins, and every
+# move in a second pass spread the first pass's result again (0.46 to 0.66 ns).
+
+# One branch: a clock gate, or a tree buffer that drives registers.
+proc balance_branch {inst pass} {
+    set output [output_of $inst]
+    if {$output eq "" || [$output getNet] eq "NULL"} return
+    set output_net [$output getNet]
+    if {![is_gate $inst]} {
+        set direct {}
+        set buffers 0
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[is_register_clock $iterm]} {
+                lappend direct $iterm
+            } elseif {[is_tree_buffer [$iterm getInst]]} {
+                incr buffers
+            }
+        }
+        if {![llength $direct]} return
+
+        # Registers beside buffers on one net take the net's arrival, ahead of the registers below
+        # those buffers; when early, they get a leaf buffer of their own.
+        if {$buffers} {
+            set error [expr {[mean_arrival $direct] - $::target}]
+            set count [expr {min($::env(TREE_DELAY_MAX), int(round(-$error / $::env(TREE_DELAY_NS))))}]
+            if {$error < -$::tolerance && $count > 0} {
+                set feed [delay_chain $output_net [lindex $direct 0] $count]
+                foreach iterm $direct {
+                    $iterm disconnect
+                    $iterm connect $feed
+                }
+                incr ::delayed
+            }
+            return
+        }
+    }
+    set input [clock_input $inst]
+    set now [arrival $input]
+    set below [mean_arrival [registers_below $output_net]]
+    if {$now eq "" || $below eq "" || [driver_of [$input getNet]] eq ""} return
+    move_branch $input [expr {$below - $::target}] $pass [$inst getName]
+}
+
+# A branch's clock input, late or early by ERROR ns, moves up its path or takes a delay chain.
+proc move_branch {input error pass label} {
+    if {abs($error) <= $::tolerance} return
+    set net [$input getNet]
+    set now [arrival $input]
+    set wanted [expr {$now - $error}]
+
+    if {$error > 0 && $pass > 1 && $error < 3 * $::tolerance} return
+    if {$error > 0} {
+        set best ""
+        set best_miss $error
+        set up $net
+        set full {}
+        while {1} {
+            set driver [driver_of $up]
+            if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} break
+            set up [[clock_input [$driver getInst]] getNet]
+            if {$up eq "NULL" || [driver_of $up] eq ""} break
+            set loads [expr {[llength [$up getITerms]] - 1}]
+            set time [mean_arrival [lsearch -all -inline -not [$up getITerms] [driver_of $up]]]
+            if {$time eq ""} break
+            set miss [expr {abs($time - $wanted)}]
+            if {$loads < $::fanout_limit && $miss < $best_miss} {
+                set best $up
+                set best_miss $miss
+            } elseif {$loads >= $::fanout_limit} {
+                lappend full [list $miss $up]
+            }
+            if {$time < $wanted - $::tolerance} break
+        }
+        if {$best ne "" && $best_miss < $error - $::tolerance / 2} {
+            $input disconnect
+            $input connect $best
+            incr ::moved
+        } elseif {[set copy [copy_driver $full $input [expr {$error - $::tolerance / 2}]]] ne ""} {
+            incr ::copied
+        } elseif {$error > 3 * $::tolerance} {
+            puts [format "tree balance: %s stays %.3f ns late, no net on its path with a free load comes nearer" \
+                $label $error]
+        }
+    } else {
+        set count [expr {min($::env(TREE_DELAY_MAX), int(round(-$error / $::env(TREE_DELAY_NS))))}]
+        set feed [delay_chain $net $input $count]
+        if {$count} {
+            $input disconnect
+            $input connect $feed
+            incr ::delayed
+        }
+    }
+}
+
+set ::target $target
+set ::tolerance $tolerance
 for {set pass 1} {$pass <= $::env(TREE_PASSES)} {incr pass} {
     lassign [find_nodes] nodes free_nets
-    set moved 0
-    set delayed 0
-    set copied 0
+    set ::moved 0
+    set ::delayed 0
+    set ::copied 0
     foreach inst $nodes {
-        set output [output_of $inst]
-        if {$output eq "" || [$output getNet] eq "NULL"} continue
-        set output_net [$output getNet]
-        if {![is_gate $inst]} {
-            set direct {}
-            set buffers 0
-            foreach iterm [$output_net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                if {[is_register_clock $iterm]} {
-                    lappend direct $iterm
-                } elseif {[is_tree_buffer [$iterm getInst]]} {
-                    incr buffers
-                }
-            }
-            if {![llength $direct]} continue
+        balance_branch $inst $pass
+    }
 
-            # Registers beside buffers on one net take the net's arrival, ahead of the registers below
-            # those buffers; when early, they get a leaf buffer of their own.
-            if {$buffers} {
-                set error [expr {[mean_arrival $direct] - $target}]
-                set count [expr {min($::env(TREE_DELAY_MAX), int(round(-$error / $::env(TREE_DELAY_NS))))}]
-                if {$error < -$tolerance && $count > 0} {
-                    set feed [delay_chain $output_net [lindex $direct 0] $count]
-                    foreach iterm $direct {
-                        $iterm disconnect
-                        $iterm connect $feed
-                    }
-                    incr delayed
-                }
-                continue
-            }
-        }
-        set input [clock_input $inst]
-        set net [$input getNet]
-        set now [arrival $input]
-        set below [mean_arrival [registers_below $output_net]]
-        if {$now eq "" || $below eq "" || [driver_of $net] eq ""} continue
-        set error [expr {$below - $target}]
-        if {abs($error) <= $tolerance} continue
-        set wanted [expr {$now - $error}]
-        lassign [location $input] x y
-
-        if {$error > 0 && $pass > 1 && $error < 3 * $tolerance} continue
-        if {$error > 0} {
-            set best ""
-            set best_miss $error
-            set up $net
-            set full {}
-            while {1} {
-                set driver [driver_of $up]
-                if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} break
-                set up [[clock_input [$driver getInst]] getNet]
-                if {$up eq "NULL" || [driver_of $up] eq ""} break
-                set loads [expr {[llength [$up getITerms]] - 1}]
-                set time [mean_arrival [lsearch -all -inline -not [$up getITerms] [driver_of $up]]]
-                if {$time eq ""} break
-                set miss [expr {abs($time - $wanted)}]
-                if {$loads < $::fanout_limit && $miss < $best_miss} {
-                    set best $up
-                    set best_miss $miss
-                } elseif {$loads >= $::fanout_limit} {
-                    lappend full [list $miss $up]
-                }
-                if {$time < $wanted - $tolerance} break
-            }
-            if {$best ne "" && $best_miss < $error - $tolerance / 2} {
-                $input disconnect
-                $input connect $best
-                incr moved
-            } elseif {[set copy [copy_driver $full $input [expr {$error - $tolerance / 2}]]] ne ""} {
-                incr copied
-            } elseif {$error > 3 * $tolerance} {
-                puts [format "tree balance: %s stays %.3f ns late, no net on its path with a free load comes nearer" \
-                    [$inst getName] $error]
-            }
-        } else {
-            set count [expr {min($::env(TREE_DELAY_MAX), int(round(-$error / $::env(TREE_DELAY_NS))))}]
-            set feed [delay_chain $net $input $count]
-            if {$count} {
-                $input disconnect
-                $input connect $feed
-                incr delayed
-            }
-        }
+    # The slices, whose registers stand SLICE_CLOCK_LATENCY behind their clock pin.
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne "rld_slice"} continue
+        set pin [$inst findITerm clk_core]
+        set now [arrival $pin]
+        if {$now eq "" || [driver_of [$pin getNet]] eq ""} continue
+        move_branch $pin [expr {$now + $::env(SLICE_CLOCK_LATENCY) - $::target}] $pass [$inst getName]
     }
 
     # Tree buffers left with no load are removed, up the tree.
@@ -406,9 +515,13 @@ for {set pass 1} {$pass <= $::env(TREE_PASSES)} {incr pass} {
         }
     }
     estimate_parasitics -placement
-    puts "tree balance pass $pass: $moved branches moved up, $copied on copied drivers, $delayed delayed, $removed buffers without load removed, $::delay_count delay buffers in all"
+    puts "tree balance pass $pass: $::moved branches moved up, $::copied on copied drivers, $::delayed delayed, $removed buffers without load removed, $::delay_count delay buffers in all"
     report_span "pass $pass"
 }
 global_connect
+
+# Hold ahead of the repair, on the balanced tree (worst over the corners loaded).
+source $::env(PROJECT_ROOT)/flow/scripts/hold_summary.tcl
+hold_summary
 
 source $::env(PROJECT_ROOT)/flow/scripts/post_cts.tcl
