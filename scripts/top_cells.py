@@ -17,7 +17,7 @@ MASTER_KINDS = [
     ("registers", re.compile(r"^sg13g2_(s?dfr|dfrbp|sdfrbp|dllr|dlh|dll)")),
 ]
 NAME_KINDS = [
-    ("clock buffers", re.compile(r"^(clkbuf_|clkload|clock_leaf_|clock_copy_|sram_clock_|clock_delay_)")),
+    ("clock buffers", re.compile(r"^(clkbuf_|clkload|clock_leaf_|clock_split_|clock_copy_|sram_clock_|clock_delay_)")),
     ("hold buffers", re.compile(r"^hold\d+")),
     ("repair buffers", re.compile(r"^(rebuffer|split|wire|max_cap|max_length|fanout|input|output|load_slew|slice_output_|eco_input_)")),
 ]

@@ -266,7 +266,7 @@ foreach entry $long_leaves {
     set feed [expr {$source_loads <= $::fanout_limit ? $source : $net}]
     set part 0
     foreach group $groups {
-        set name "clock_leaf_${leaf_count}_$part"
+        set name "clock_split_${leaf_count}_$part"
         set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
         set leaf_net [odb::dbNet_create $block "${name}_net"]
         $leaf_net setSigType CLOCK

@@ -177,7 +177,7 @@ foreach key [lsort [dict keys $summary]] {
 set counts [dict create]
 foreach instance [$block getInsts] {
     set master [[$instance getMaster] getName]
-    if {[regexp {^(clkbuf|clkload|clock_delay_|clock_copy_|clock_leaf_|sram_clock_)} [$instance getName]]} {
+    if {[regexp {^(clkbuf|clkload|clock_delay_|clock_copy_|clock_leaf_|clock_split_|sram_clock_)} [$instance getName]]} {
         dict incr counts "tree $master"
     } elseif {[is_gate $instance]} {
         dict incr counts "gate $master"
