@@ -402,9 +402,44 @@ second grid, built after the first, that joins only the TopMetal1 straps.
 Each strap is 1.6 um wide and lies midway between two rails, clear of the
 rails' stacked vias, with a VDD and a VSS strap two rows apart in every
 75.6 um (20 rows), the TopMetal1 pitch. At global route the straps take
-3.7% of Metal5's capacity, where the top uses 14.4% of it (run top-15). The
-pitch is provisional: the band's own Metal5 use and the IR drop with and
-without the straps have not been read yet.
+3.7% of Metal5's capacity, where the top uses 14.4% of it (run top-15).
+
+We set the pitch from the band's Metal5 use and from the drop, both read on
+release 1.2's placement (run top-17). Metal5 carries the band's east-bound
+nets, and the band's west half is where it is busiest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal5 at global route
+     - no straps (release 1.0)
+     - straps at 75.6 um
+   * - band west, signal use
+     - 40.7%
+     - 40.4%
+   * - band east, strip, signal use
+     - 15.8%, 7.3%
+     - 15.3%, 6.3%
+   * - area that the straps cover (band, strip)
+     - 0.4%, 0.3% (plan grids)
+     - 3.9%, 3.6%
+   * - busiest 7.56 um row of the band
+     - 62.8%
+     - 61.7%
+
+The busiest row is one that no strap takes, and the rows beside the straps
+fall to 9 to 15% signal use, so the band's nets moved to the rows in
+between without overflow. The straps join TopMetal1 only, so they add no
+path to the rails: the flow's static drop estimate on one placement, with
+the flow's default activity at the slow corner, is 1.08% on VDD and 1.16% on
+VSS both with and without them (`make ir-report`, IR_WITHOUT_STRAPS=1 for the
+second), the worst in the strip among the crossbar's port arbiters on VDD
+and at its south end on VSS. The drop therefore sets no bound on
+the pitch, and a denser pitch would only take Metal5 tracks from the band,
+so the straps stay at the TopMetal1 pitch. Sign-off's drop on the workload is
+the measure (release 1.1's top: 0.155%). A grid that lowers the rails' own
+drop needs Metal5 joined to the rails, which the generator does only along
+whole straps.
 
 Slice port budgets
 ------------------

@@ -129,6 +129,20 @@ hold-report:
 		RUN_LOG_NAME_STEM=hold_$(HOLD_STAGE) CORNERS=fast HOLD_DB=$(HOLD_STAGE).odb HOLD_SDC=$(HOLD_STAGE).sdc \
 		HOLD_SPEF=$(if $(filter 6_final,$(HOLD_STAGE)),$(abspath $(call eco_round_results,$(HOLD_VARIANT)))/6_final_fast.spef)
 
+# GRID AND ROUTING USE
+# Routing use by layer in the top's own region from a global route (scripts/layer_use.py), and the
+# flow's static drop estimate on a placement (flow/scripts/ir_report.tcl), for the Metal5 pitch.
+LAYER_USE_DB ?= $(TOP12_RESULTS)/5_1_grt.odb
+IR_VARIANT ?= $(TOP12_VARIANT)
+IR_WITHOUT_STRAPS ?= 0
+.PHONY: layer-use ir-report
+layer-use:
+	openroad -python -no_splash -exit scripts/layer_use.py $(LAYER_USE_DB)
+
+ir-report:
+	$(call top12_orfs,$(TOP12_CONFIG),$(IR_VARIANT)) run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/ir_report.tcl \
+		RUN_LOG_NAME_STEM=ir_place CORNERS=slow IR_DB=3_place.odb IR_SDC=3_place.sdc IR_WITHOUT_STRAPS=$(IR_WITHOUT_STRAPS)
+
 # PICTURE
 TOP12_PICTURE := build/release12/rld_top.png
 TOP12_PICTURE_LEFS = $(FLOW_HOME)/platforms/$(FLOW_PLATFORM)/lef/sg13g2_tech.lef \

@@ -371,3 +371,19 @@ slice are in run record eco-02.
      - 0
      - not run
      - not measured
+   * - top-16
+     - clock tree of the release 1.2 top: release 1.1's chains, leaf split and slices in the balance (span 0.365 ns placed, four threads)
+     - not timed
+     - not timed
+     - -0.131 before repair
+     - not routed
+     - not run
+     - not measured
+   * - top-17
+     - global route of the release 1.2 top at eight threads (span 0.485 ns placed, 533 hold buffers), Metal5 use and drop
+     - +0.483
+     - 0
+     - +0.020
+     - 0
+     - not run
+     - not measured
