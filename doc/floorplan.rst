@@ -551,10 +551,24 @@ slice-14), so that the slices' registers fall inside the top's window. A
 late branch moves up its own path to the first net that brings it nearest
 the target and has a free load, which cannot form a loop. An early branch
 gets a chain of `sg13g2_buf_4` delay buffers, 0.16 ns each at the slow
-corner. Only the first pass moves branches, because a move loads the net
-that it joins. On release 1.0's placement the step takes the span of the
-top's registers from 0.663 to 0.326 ns after the tree, and the tree has
-2,329 cells where release 1.0's had 2,899.
+corner. The slices' clock pins are branches too, with their registers
+1.85 ns behind the pin, and the target stands 0.06 ns after the slices' mean,
+which leaves fewer late branches whose whole path is at the fanout limit.
+The step runs once, because a move loads the net that it joins and a second
+pass spread the result again in every form tried (run top-16). Ahead of it,
+a leaf whose sinks and buffer span more than 300 um is split into groups,
+each with a buffer at its centre on the leaf buffer's own input net, so the
+sinks keep their number of buffers. On release 1.0's placement the step took
+the span of the top's registers from 0.663 to 0.326 ns (run top-15), and on
+release 1.2's placements from 0.766 to 0.365 ns at four threads (run top-16)
+and from 0.758 to 0.485 ns at eight (run top-17).
+
+The step balances at the slow corner. A branch behind long wires loses less
+of its delay at the fast corner than one behind buffers, so the gated
+branches stand 0.10 ns behind the ungated ones at the fast corner where they
+stand 0.07 ns behind at the slow one, and scan inputs between a gated and an
+ungated neighbour need hold buffers. The chains cannot be reordered by clock
+leaf, since release 1.2 keeps release 1.1's logic, chains included.
 
 Back end
 --------

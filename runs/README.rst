@@ -380,10 +380,18 @@ slice are in run record eco-02.
      - not run
      - not measured
    * - top-17
-     - global route of the release 1.2 top at eight threads (span 0.485 ns placed, 533 hold buffers), Metal5 use and drop
+     - global route of the release 1.2 top at eight threads (span 0.485 ns placed, 533 hold buffers), Metal5 use and drop; detailed route stopped at 7 markers in its 26th iteration
      - +0.483
      - 0
      - +0.020
+     - 0
+     - 7 (router, stopped)
+     - not measured
+   * - power-01
+     - sign-off's power of release 1.1's top by cell kind (108.96 mW, clock 18.797 mW)
+     - not timed
+     - not timed
+     - not timed
      - 0
      - not run
      - not measured

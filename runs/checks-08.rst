@@ -53,5 +53,17 @@ Span of the top's tree
 ----------------------
 
 The clock report takes `--span-limit` (`CLOCK_SPAN_LIMIT`, 0.40 ns for
-release 1.2). It was not yet run on release 1.1's routed top, which this
-build had not reached, so its failure there is still to be seen.
+release 1.2). It was not run on release 1.1's routed top in this build,
+which had not reached it. A later build of commit 4f98009 ran it there
+(`make clock-report STA_TOP_STAGE=eco11/6_final STA_SLICE_STAGE=eco11/6_final
+CLOCK_SPAN_LIMIT=0.40`, flat, slow corner, extracted), and it fails as it
+must::
+
+    span: the top's registers 3.596 to 4.374 ns, 0.778 ns (limit 0.400)
+    span: u_slice0 registers mean 3.764 ns
+    span: u_slice1 registers mean 3.791 ns
+    span: u_slice2 registers mean 3.856 ns
+    span: u_slice3 registers mean 3.708 ns
+
+    fail: span: the top's registers span 0.778 ns, over 0.400
+    CLOCKS FAIL

@@ -34,6 +34,14 @@ entry register behind its entry gate::
     clock network delay (propagated)   2.012   g_fifo[2].u_fifo/g_entry[6].entry[55]$_DFF_P_/CLK
     slack (VIOLATED)                  -0.194   (fast corner, placement parasitics)
 
+The same step run at the fast corner alone on this tree (the saved
+builder's database, the slices' latency 0.84 ns, 0.075 ns a delay buffer,
+a tolerance of 0.015 ns) took the fast span from 0.427 to 0.272 ns and the
+scan inputs below zero before repair from 262 to 64, but with 1,505 delay
+buffers against 417, since nearly every branch was early against its
+target. It was not kept; a balance that weighs both corners is the next
+step for the hold buffers.
+
 Global route
 ------------
 
@@ -98,3 +106,31 @@ feed registers. The straps join only TopMetal1 and do not lower the drop,
 so the pitch stays at the TopMetal1 pitch (doc/floorplan.rst, Power grid).
 The figures are estimates with the flow's activity, and sign-off's drop on
 the workload is the measure.
+
+Detailed route
+--------------
+
+`make top12_eco2-gds` started the detailed route at 00:17 beside release
+1.0's ECO rounds. The markers fell to 7 by the 16th iteration and stayed
+there for ten iterations of about five minutes each::
+
+    Number of violations = 33998, 13621, 12681, 1271, 366, 213, 141, 84, 56, 56,
+                           33, 30, 30, 13, 13, 13, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7
+
+All seven lie in one 21 x 5 um window of Metal2 (x 1489.8 to 1510.2 um,
+y 780.6 to 784.6 um) at the clock gates of FIFO 1's entries, between the
+gated clocks' root nets and three signal nets (5_route_drc.rpt-25.rpt)::
+
+    violation type: Short
+        srcs: net:head_data\[140\] net:clknet_0_g_fifo\[1\].u_fifo\/g_entry\[6\].u_entry_gate.gated_clk
+        bbox = (1510.0550, 780.6350) - (1510.1600, 782.1400) on Layer Metal2
+    violation type: Metal Spacing
+        srcs: net:u_beam_counters/net8371 net:clknet_0_g_fifo\[1\].u_fifo\/g_entry\[7\].u_entry_gate.gated_clk
+
+The eight entries' gated root nets carry the tree builder's own non-default
+rule (CTS_NDR_116 to 123), seven of them with 16 loads, and five buffers of
+those subtrees stand within 15 um of the window. The run was stopped at 01:45 in
+its 26th iteration, with no database written. Not yet tried: the tree
+without the builder's non-default rules (`-apply_ndr none`), or those rules
+taken off the gated roots, and a spread placement of the balance step's
+delay buffers, which it places at the branch's pin.

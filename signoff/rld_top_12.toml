@@ -30,8 +30,8 @@ lib = { slow = "$slice_eco/views/rld_slice_slow.lib", typical = "$slice_eco/view
 report = "build/signoff/rld_slice_eco/report.json"
 
 # RELEASE 1.2 GOALS
-# Power at least 3% below release 1.1's 108.96 mW (run eco-02), and fast hold above release 1.1's
-# +0.014 ns.
+# Power at least 3% below release 1.1's 108.96 mW, the clock tree's power below release 1.1's
+# 18.797 mW (run record power-01), and fast hold above release 1.1's +0.014 ns.
 [[goal]]
 figure = "power_mw"
 max = 105.7
@@ -39,3 +39,7 @@ max = 105.7
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.015
+
+[[goal]]
+figure = "clock_power_mw"
+max = 18.79

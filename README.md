@@ -137,40 +137,50 @@ places, and HANDOFF PASS into build/handoff-1.1, whose sources.txt names
 ## Release 1.2 (in progress)
 
 Release 1.2 reworks the top's back end for power and area, on the slice of
-release 1.1 as `make eco` builds it. The top's RTL, netlist, outline, pins and
-macro placement stay as they are. It starts from release 1.0's floorplan up to
-its tap cells and builds, in the flow variant top12 (flow/release12.mk):
+release 1.1 as `make eco` builds it. The top's RTL, netlist logic, scan
+chains, outline, pins and macro placement stay as they are. It starts from
+release 1.0's floorplan up to its tap cells and builds, in the flow variant
+top12 (flow/release12.mk):
 
 - a grid with Metal5 straps in the top's own region, midway between two cell
-  rails and joined to the TopMetal1 straps (flow/rld_top/pdn12.tcl),
-- placement, and a clock tree with buffers every 200 um and no dummy loads,
-  followed by a balance step (flow/rld_top/clock_tree.tcl) that moves late
-  branches up their own path and gives early ones delay buffers, toward the
-  slices' register arrival,
+  rails and joined to the TopMetal1 straps (flow/rld_top/pdn12.tcl), at the
+  TopMetal1 pitch (doc/floorplan.rst, Power grid),
+- placement with release 1.1's scan chains copied flop by flop
+  (flow/rld_top/scan_keep.tcl), since sign-off compares the logic with
+  release 1.1's top,
+- a clock tree with buffers every 200 um and no dummy loads, its long leaves
+  split beside their buffer, and a balance step (flow/rld_top/clock_tree.tcl)
+  that moves late branches and the slices' clock pins up their own path and
+  gives early ones delay buffers, toward a target 0.06 ns after the slices'
+  register arrival,
+- hold repair with no margin after the tree, 0.02 ns at global route and
+  0.04 ns in two ECO rounds (release 1.0: 0.03, 0.10 and 0.05 ns),
 - global and detailed route with diodes only at the level's inputs and the
   slices' edges, every other net left to the detailed route's antenna repair.
 
-The cause of release 1.1's spread is in the tree report
-(flow/scripts/tree_report.tcl, `make clock-tree`). On the placed release 1.0
-top at the slow corner the registers span 0.663 ns: the tree builder puts the
-130 clock gates on the tree of the slices and SRAMs and balances their
-branches by its own estimate, so the gated registers stand on average
-0.16 ns behind the ungated ones, and its register tree comes out 0.15 ns late
-in the west half of the band and 0.15 ns early in the east half. The balance
-step brings the span to 0.326 ns on the same placement, with 2,032
-`sg13g2_buf_8` and 297 `sg13g2_buf_4` in the tree, where release 1.0's had
-2,427 `sg13g2_buf_8` and 474 dummy-load inverters.
+The figures so far are runs top-16 and top-17, from the working build of
+commits 4d95c12 to 4f98009. At global route the top12 top has no overflow,
+functional setup +0.483 ns at the slow corner and hold +0.020 ns at the fast
+one, 1,022 diodes where release 1.0 has 7,400, 2,741 tree cells where it has
+3,213, and 533 hold buffers where it has 889. Two goals are missed there: the
+registers span 0.485 ns on the placed tree (0.365 ns on the placement of
+run top-16, goal 0.40 ns after routing), and the hold buffers stand above
+the goal of 220. Both have one cause in run top-17: the step balances at the
+slow corner, and gated branches behind long wires come out 0.10 ns late at
+the fast corner, where the scan inputs between a gated and an ungated
+neighbour then need a hold buffer. The Metal5 straps take 3.9% of the
+band's Metal5 and do not change the flow's drop estimate. The detailed route
+stood at seven markers from its 16th iteration, all on Metal2 at FIFO 1's
+entry gates beside the tree builder's wide-spaced gated roots, and was
+stopped in its 26th, so release 1.2 has no routed top yet.
 
-These figures are run top-15's, from the working build of commits d1af9d3
-to f7a3702. At global route the top12 variant has no overflow, functional setup
-+0.495 ns at the slow corner and hold +0.065 ns at the fast one, 1,022 diodes
-where release 1.0 had 7,400, and 2,619 tree buffers where it had 3,042. Two
-faults are open (run top-15): the global-route hook splits long clock
-leaves after the balance step, which spreads the span to 0.510 ns again, and
-the top holds 1,260 hold buffers (release 1.0: 966), most on scan inputs
-between chain neighbours on different branches. The power breakdown of
-release 1.1 and the goals of the 1.2 sign-off configuration wait for release
-1.1's routed top.
+Release 1.1's top draws 108.96 mW on the workload, 46.61 mW of it in the
+top's own cells: registers 21.46 mW, clock buffers 15.86 mW (all
+`sg13g2_buf_8` and dummy-load inverters), logic 6.91 mW, repair buffers
+1.89 mW, and hold buffers and diodes almost nothing (run record power-01).
+The power goal (105.7 mW) thus rests on the tree's buffers. The 1.2
+sign-off configuration holds the goals for power, clock power (below
+18.797 mW) and hold (above +0.014 ns).
 
 `make release12` is to build release 1.2 from a clean checkout: release 1.0's
 databases, release 1.1's slice and top database, the 1.2 top, the sign-off of
@@ -210,10 +220,11 @@ Closed:
 
 Open:
 
-- release 1.2, the power and back-end rework of the top (section below), is
-  not made: its flow, grid, tree balance, sign-off configuration and targets
-  are in place and judged at the clock tree, and its routed top, sign-off
-  runs and release run are to come,
+- release 1.2, the power and back-end rework of the top (section above), is
+  not made: its flow, grid, tree balance, kept scan chains, ECO rounds,
+  sign-off configuration with goals and own checks are in place and judged
+  at global route; its detailed route did not converge (run top-17), and
+  its sign-off runs and release run are to come,
 - in release 1.1 the top's clock skew between gated and ungated branches
   (registers from 3.60 to 4.37 ns at the slow corner) is not reduced, and the
   top's fast hold margin after the ECO is 0.014 ns,
