@@ -42,6 +42,15 @@ buffers against 417, since nearly every branch was early against its
 target. It was not kept; a balance that weighs both corners is the next
 step for the hold buffers.
 
+Two tries at the tree's own power on this placement, judged on the saved
+builder's database with the flow's activity at the slow corner: each
+`sg13g2_buf_8` of the tree that drives two loads or fewer swapped to
+`sg13g2_buf_4` after the balance (538 cells) took the clock's power from
+15.6 to 14.2 mW and spread the registers to 1.002 ns; a tree built with
+`sg13g2_buf_2` and `sg13g2_buf_4` only (the builder then characterizes with
+`sg13g2_buf_4`) arrives 0.6 ns later and spans 1.167 ns before the step and
+0.793 ns after it. Neither was kept.
+
 Global route
 ------------
 
