@@ -159,7 +159,7 @@ top12 (flow/release12.mk):
   slices' edges, every other net left to the detailed route's antenna repair.
 
 The figures so far are runs top-16 and top-17, from the working build of
-commits 4d95c12 to 4f98009. At global route the top12 top has no overflow,
+commits 4d95c12 to 63db73a (the power breakdown on release 1.1 built in the same folder). At global route the top12 top has no overflow,
 functional setup +0.483 ns at the slow corner and hold +0.020 ns at the fast
 one, 1,022 diodes where release 1.0 has 7,400, 2,741 tree cells where it has
 3,213, and 533 hold buffers where it has 889. Two goals are missed there: the
