@@ -28,7 +28,8 @@
       "+test=contention",
       "+test=credits",
       "+test=beams",
-      "+test=workload"
+      "+test=workload",
+      "+test=slots"
     ]
   },
   "spec": "doc/plan.rst",

@@ -560,7 +560,10 @@ Slice ports
 
 Slice K is instance `u_sliceK`. All its data and control ports are registered
 next to their pins, inside the slice. `clk_core`, `rst_n`, `scan_en`,
-`test_mode`, `scan_in` and `scan_out` are not.
+`test_mode`, `scan_in` and `scan_out` are not. The beat-slot look-ahead of the
+release also reads `slot_start` ahead of its pin register, to learn of a
+boundary one cycle early. That path is held to the same input budget as every
+slice input, and no other port is read ahead of its register.
 
 .. list-table::
    :header-rows: 1

@@ -896,6 +896,130 @@ def case_workload():
     return case
 
 
+def first_beat_after(length, share, rank):
+    """Index of a slice's first beat slot at or after the end of a release window of this length."""
+    return -(-(length - (rld.FIRST_DECISION - rld.SLICE_DELAY) - rank) // share)
+
+
+def lengths_for(chooser, beats, parts):
+    """Burst lengths of so many bursts with this many east beats in all."""
+    counts = [2] * parts
+    for _ in range(beats - 2 * parts):
+        counts[chooser.choice([index for index in range(parts) if counts[index] < rld.east_beats(64)])] += 1
+    return [2 * count - 2 - chooser.randrange(2) for count in counts]
+
+
+def case_slots():
+    """Beat slots across boundaries of slots that are no multiple of n long, a release fetched far behind,
+    and cuts by a slot of one cycle."""
+    case = Case("slots", 12)
+    slots = 16
+    slot_lengths = (529, 530, 531, 532)
+    storm_ones = 40
+
+    # even slots 0 to 6: four slices on one port; 8 to 14: three slices on one port, one alone;
+    # slot 1: two pairs of slices, each pair on its own port
+    plan = standard_plan(slots, one_per_port)
+    for unit in range(4):
+        plan[2 * unit] = record(*[dwell(unit, 4 * unit + slice_index) for slice_index in range(4)])
+        plan[2 * unit + 8] = record(*[dwell((unit + 2) % 4 if slice_index == unit else (unit + 1) % 4,
+                                            16 + 4 * unit + slice_index) for slice_index in range(4)])
+    plan[1] = record(*[dwell(2 + slice_index // 2, (8 * slice_index + 1) % 32) for slice_index in range(4)])
+    first = case.configure(CONFIG_START, slot_cycles=slot_lengths[0], slots_per_sf=slots, plan=plan) + 40
+
+    # Each length runs from slot 2 of a superframe to slot 1 of the next, so that it is the window of
+    # all eight units of the superframe.
+    boundary = [first]
+    for number in range(4 * slots + 4):
+        boundary.append(boundary[-1] + slot_lengths[min(max(number - 2, 0) // slots, 3)])
+    for number in range(5):
+        case.strobe(boundary[slots * number], 0x900 + number)
+    for number in range(1, 4):
+        case.write(boundary[slots * number + 1] + 100, rld.ADDR_SLOT_CYCLES, slot_lengths[number])
+
+    # Every slice that shares a port gets a header a few beat slots around the boundary that its
+    # release runs over, from one beat slot before it to two after, each rank at each offset once.
+    def around_boundary(begin, index, window, unit):
+        dwells = [(plan[index] >> (8 * slice_index)) & 0xFF for slice_index in range(4)]
+        for slice_index in range(4):
+            peers = [other for other in range(4) if dwells[other] >> 5 == dwells[slice_index] >> 5]
+            share, rank = len(peers), peers.index(slice_index)
+            if share == 1:
+                lengths = [case.random.randrange(1, 65) for _ in range(5)]
+            else:
+                offset = (rank + unit) % 4 - 1
+                header = first_beat_after(window, share, rank) + offset
+                parts = -(-header // rld.east_beats(64)) + 1
+                lengths = lengths_for(case.random, header, parts) + [case.random.randrange(1, 65)]
+                if len(lengths) < rld.CARRIERS:
+                    lengths.append(case.random.randrange(1, 65))
+            case.sequential(slice_index, begin + 2 + slice_index, lengths)
+
+    for number in range(4 * slots):
+        index = number % slots
+        if index % 2 == 0:
+            around_boundary(boundary[number], index, boundary[number + 3] - boundary[number + 2], index % 8 // 2)
+
+    # A storm of early strobes as in test=idle, with four one-word bursts on every slice in a slot of
+    # twelve cycles. A release that fetches a row every two cycles falls behind by half a slot a cycle
+    # in slots of one cycle, so the row can be fetched after the start of its own next turn, 32 slots
+    # later. Every burst must still count one LATE_DROP and send nothing.
+    cycle = boundary[4 * slots + 2] + 100
+    for number in range(8 + storm_ones + 1 + 50):
+        case.strobe(cycle, 0xA00 + number)
+        if number == 8 + storm_ones:
+            for slice_index in range(rld.SLICES):
+                for position, carrier in enumerate((7, 4, 2, 0)):
+                    case.burst(slice_index, carrier, cycle + 3 * position, 1)
+            cycle += 12
+        else:
+            cycle += 2 if number < 8 else 1
+
+    # Two slices on a port after a window of odd length, so that the next slot begins with two beat
+    # slots of rank 1 in a row. Each unit is four slots from a strobe, the pairs of slot 1 have their
+    # headers around the end of the window in slot 3, and the next strobe ends slot 3 after an odd
+    # number of cycles.
+    length = slot_lengths[-1]
+    cycle += 200
+    for unit, window in enumerate((301, 303, 305, 307)):
+        case.strobe(cycle, 0xB00 + unit)
+        around_boundary(cycle + length, 1, window, unit)
+        cycle += 3 * length + window
+
+    # Cuts by a slot s + 4 of one cycle. Four slices share port 0 in slot s, each with a full prefetch
+    # FIFO and a burst open when s + 4 begins, and slot s + 5 begins in the next cycle. Slot s + 3 lasts
+    # 112 to 115 cycles, so that every rank meets the cut once in its own beat slot, and otherwise
+    # rank 1 in the cycle before one and the other ranks in neither.
+    for unit in range(4):
+        case.strobe(cycle, 0xC00 + unit)
+        for slice_index in range(rld.SLICES):
+            lengths = [64, 64] + [case.random.randrange(1, 65) for _ in range(rld.CARRIERS - 2)]
+            case.sequential(slice_index, cycle + 2 + slice_index, lengths)
+        window = cycle + 2 * length
+        case.strobe(window + 100, 0xC10 + unit)
+        cycle = window + 100 + 112 + unit
+        case.strobe(cycle, 0xC20 + unit)
+        cycle += 1
+
+    # Cuts while descriptor reads are in flight. Slots s + 3 to s + 5 last one cycle each and begin a few
+    # cycles into the window of slot s, so that a read issued before the cut returns after slot s + 5
+    # has begun and its entry never sees slot s + 4.
+    for unit, delay in enumerate(range(4, 10)):
+        case.strobe(cycle, 0xC30 + unit)
+        for slice_index in range(rld.SLICES):
+            case.sequential(slice_index, cycle + 2 + slice_index, [1] * rld.CARRIERS)
+        cycle += 2 * length + delay
+        for number in range(3):
+            case.strobe(cycle + number, 0xC40 + 4 * unit + number)
+        cycle += 3
+    case.strobe(cycle, 0xC60)
+    done = cycle + length * 3
+    closing_reads(case, done, events=(rld.HDR_ERR, rld.LEN_ERR, rld.INACTIVE, rld.LATE_DROP),
+                  beams=range(0, 32, 3))
+    case.end(case.finish() + 20)
+    return case
+
+
 RUNS = {
     "basic": case_basic,
     "errors": case_errors,
@@ -908,6 +1032,7 @@ RUNS = {
     "credits": case_credits,
     "beams": case_beams,
     "workload": case_workload,
+    "slots": case_slots,
 }
 
 

@@ -553,6 +553,7 @@ class Model:
             releases.sort(key=lambda release: (position_of[id(release.slot)], release.burst.carrier))
             busy = None            # start cycle of the last beat sent
             previous_slot = None
+            stopped = None         # slot whose release the cut ended with nothing in flight
             uncertain_until = -1
             for order, release in enumerate(releases):
                 release.order = order
@@ -567,7 +568,11 @@ class Model:
                 cut = cut_slot.cycle + SLICE_DELAY if cut_slot and cut_slot.epoch == release.slot.epoch else None
                 reset = next((low for low, _ in resets if low > release.slot.cycle), None)
                 normal = window.cycle + FIRST_DECISION + release.rank
-                if release.slot is not previous_slot and (busy is None or busy < normal):
+                if release.slot is stopped and (busy is None or busy < cut):
+                    # The cut came before this slot's release started, so every later burst of it
+                    # is dropped too. The last beat sent belongs to an older slot and must not time them.
+                    decision = cut
+                elif release.slot is not previous_slot and (busy is None or busy < normal):
                     decision = normal
                 else:
                     decision = self.beat_slot(busy + 1, release.share, release.rank, begins)
@@ -580,6 +585,7 @@ class Model:
                 release.cut = cut
                 if cut is not None and decision >= cut:
                     release.sent = False
+                    stopped = release.slot
                     self.events.append(Event(LATE_DROP, slice_index, cut, cut + EVENT_SETTLE, release.slot.epoch))
                     if release.loose:
                         uncertain_until = max(uncertain_until, cut + 8)

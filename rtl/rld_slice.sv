@@ -255,6 +255,7 @@ module rld_slice #(
         .rst_n              (reset_n),
         .scan_en            (scan_en),
         .slot_start         (slot_start_q),
+        .slot_start_early   (slot_start),
         .running            (running),
         .running_now        (running_now),
         .seq_now            (seq_now),

@@ -8,6 +8,7 @@ module rld_slice_sequencer #(
 
     // SLOT IN PROGRESS
     input  logic                slot_start,
+    input  logic                slot_start_early,
     input  logic                running,
     input  logic                running_now,
     input  logic [7:0]          seq_now,
@@ -74,6 +75,11 @@ module rld_slice_sequencer #(
     assign phase3_after = (phase3_next == 2'd2) ? 2'd0 : phase3_next + 2'd1;
     assign phase4_after = phase4_now + 2'd2;
 
+    // A slot that begins next cycle restarts the count, so two cycles ahead it reads 1 for every n
+    logic phase_restart;
+
+    assign phase_restart = slot_start_early;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase2_reg <= 1'b0;
@@ -125,15 +131,33 @@ module rld_slice_sequencer #(
     logic [2:0]          fifo_count;
     logic                fifo_room;
     logic                fifo_push;
+    logic                release_cut;
+    logic                discard;
+    logic [CARRIERS-1:0] discard_bits;
+    logic [CARRIERS-1:0] discard_rest;
+    logic                discard_drop;
+    logic                discard_done;
+    logic                advance;
 
     assign release_lag = seq_now - release_seq;
     assign window_open = running_now && (((release_lag >= 8'd3) && !release_lag[7]) || ((release_lag == 8'd2) && (age_now >= 4'd5)));
     assign fetch_start = !fetching && window_open && !write_pending;
-    assign fetch_done  = fetching && (pending == '0) && !pick1_valid && !pick2_valid && !pick3_valid;
+    assign fetch_done  = fetching && !release_cut && (pending == '0) && !pick1_valid && !pick2_valid && !pick3_valid;
     assign fifo_room   = (fifo_count + 3'(pick1_valid) + 3'(pick2_valid) + 3'(pick3_valid)) < 3'(FIFO_DEPTH);
 
     // One read every other cycle leaves the table port to queued descriptor writes
-    assign pick = fetching && (pending != '0) && fifo_room && !pick1_valid;
+    assign pick = fetching && !release_cut && (pending != '0) && fifo_room && !pick1_valid;
+
+    // CUT SLOT DISCARD
+    // A slot already cut is counted from its valid bits, one burst a cycle, without descriptor reads.
+    // The release then keeps up with any run of short slots, and reads each row before its next turn clears it.
+    assign release_cut  = running_now && (release_lag >= 8'd4) && !release_lag[7];
+    assign discard      = release_cut && (fetching || fetch_start);
+    assign discard_bits = fetching ? pending : valid_bits;
+    assign discard_rest = discard_bits & (discard_bits - 1'b1);
+    assign discard_drop = discard && (discard_bits != '0);
+    assign discard_done = discard && (discard_rest == '0) && !pick1_valid && !pick2_valid && !pick3_valid;
+    assign advance      = fetch_done || discard_done;
 
     always_comb begin
         pick_carrier = 3'd0;
@@ -165,14 +189,16 @@ module rld_slice_sequencer #(
         end else begin
             if (slot_start && !running) begin
                 release_seq <= seq_now;
-            end else if (fetch_done) begin
+            end else if (advance) begin
                 release_seq <= release_seq + 8'd1;
             end
-            if (fetch_start) begin
+            if (fetch_start && !discard_done) begin
                 fetching <= 1'b1;
-                pending  <= valid_bits;
-            end else if (fetch_done) begin
+                pending  <= release_cut ? discard_rest : valid_bits;
+            end else if (advance) begin
                 fetching <= 1'b0;
+            end else if (discard) begin
+                pending <= discard_rest;
             end else if (pick) begin
                 pending[pick_carrier] <= 1'b0;
             end
@@ -235,8 +261,33 @@ module rld_slice_sequencer #(
         end
     end
 
+    // ENTRY CUT FLAGS
+    // The slot number mod 4 matches an entry only while slot s+4 lasts, which can be one cycle, so the
+    // match is kept in a flag until the entry is written again. An entry pushed late takes the full lag.
+    logic [FIFO_DEPTH-1:0] entry_cut;
+    logic [FIFO_DEPTH-1:0] entry_cut_now;
+
+    for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry_cut
+        assign entry_cut_now[i] = entry_cut[i] || (seq_now[1:0] == entry_slot[i]);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_cut <= '0;
+        end else begin
+            for (int i = 0; i < FIFO_DEPTH; i++) begin
+                if (fifo_push && (fifo_tail == 2'(i))) begin
+                    entry_cut[i] <= release_cut;
+                end else begin
+                    entry_cut[i] <= entry_cut_now[i];
+                end
+            end
+        end
+    end
+
     // HEAD OF THE FIFO
-    // Lag of the head's slot, mod 4: 2 in its own window, 3 when backlogged, 0 once slot s+4 has begun.
+    // Lag of the head's slot, mod 4: 2 in its own window, 3 when backlogged.
+    // Its cut flag is set once slot s+4 has begun.
     logic       head_valid;
     logic [1:0] head_slot;
     logic [2:0] head_carrier;
@@ -252,7 +303,7 @@ module rld_slice_sequencer #(
     assign head_share   = entry_share[fifo_head];
     assign head_rank    = entry_rank[fifo_head];
     assign head_lag     = seq_now[1:0] - head_slot;
-    assign head_cut     = head_valid && running_now && (head_lag == 2'd0);
+    assign head_cut     = head_valid && entry_cut_now[fifo_head];
     assign head_ready   = (head_lag == 2'd3) || ((head_lag == 2'd2) && (age_now >= 4'd11));
 
     // BURST IN TRANSFER
@@ -268,9 +319,10 @@ module rld_slice_sequencer #(
     logic       candidate;    // a read of beat_index is in the bank address register
     logic [4:0] last_index;
     logic       burst_cut;
+    logic       burst_cut_held;  // slot s+4 of the open burst has begun
 
     assign last_index = burst_length[5:1];
-    assign burst_cut  = running_now && (seq_now[1:0] == burst_slot);
+    assign burst_cut  = burst_cut_held || (running_now && (seq_now[1:0] == burst_slot));
 
     // START STAGE
     localparam logic [1:0] KIND_HEADER  = 2'd0;
@@ -286,7 +338,8 @@ module rld_slice_sequencer #(
     logic [1:0] start_port;
     logic       start_cut;
 
-    // A beat that starts in the first cycle of slot s+4 is replaced: a header is dropped, a payload beat closes the burst
+    // A beat that starts in the first cycle of slot s+4 is replaced: a header is dropped, a payload beat closes the burst.
+    // It was decided a cycle before, when its slot was not yet cut, so the match mod 4 is exact here and needs no flag.
     assign start_cut = start_valid && (start_kind != KIND_CLOSE) && running_now && (seq_now[1:0] == start_slot);
 
     // DECISIONS FOR THE NEXT CYCLE
@@ -304,9 +357,11 @@ module rld_slice_sequencer #(
     logic       drain;
 
     assign header_slot      = beat_slot(head_share, head_rank, phase2_next, phase3_next, phase4_next);
-    assign header_read_slot = beat_slot(head_share, head_rank, phase2_after, phase3_after, phase4_after);
+    assign header_read_slot = phase_restart ? beat_slot(head_share, head_rank, 1'b1, 2'd1, 2'd1)
+                                            : beat_slot(head_share, head_rank, phase2_after, phase3_after, phase4_after);
     assign burst_slot_next  = beat_slot(burst_share, burst_rank, phase2_next, phase3_next, phase4_next);
-    assign burst_slot_after = beat_slot(burst_share, burst_rank, phase2_after, phase3_after, phase4_after);
+    assign burst_slot_after = phase_restart ? beat_slot(burst_share, burst_rank, 1'b1, 2'd1, 2'd1)
+                                            : beat_slot(burst_share, burst_rank, phase2_after, phase3_after, phase4_after);
 
     assign start_header = head_valid && !head_cut && head_ready && !burst_open && header_slot && ready;
     assign first_read   = start_header && header_read_slot;
@@ -364,15 +419,17 @@ module rld_slice_sequencer #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            burst_open <= 1'b0;
-            beat_index <= 5'd0;
-            candidate  <= 1'b0;
+            burst_open     <= 1'b0;
+            burst_cut_held <= 1'b0;
+            beat_index     <= 5'd0;
+            candidate      <= 1'b0;
         end else begin
             if (start_header) begin
                 burst_open <= 1'b1;
             end else if (confirm_last || close_beat || (start_cut && burst_open)) begin
                 burst_open <= 1'b0;
             end
+            burst_cut_held <= burst_open && burst_cut;
             if (start_header) begin
                 beat_index <= 5'd0;
             end else if (confirm) begin
@@ -418,8 +475,8 @@ module rld_slice_sequencer #(
         end
     end
 
-    // One event for each truncated and each unsent burst
-    assign late_raise = {start_cut, close_beat, drain};
+    // One event for each truncated and each unsent burst; a beat is either started or closing, never both
+    assign late_raise = {start_cut || close_beat, discard_drop, drain};
 
     // MACRO STAGE
     logic       macro_valid;
