@@ -175,6 +175,7 @@ module rld_slice #(
         .rx_slot_start       (slot_start_q),
         .rx_seq              (seq_now),
         .rx_active           (active_now),
+        .rx_running          (running_now),
         .queue_full          (queue_full),
         .push                (push),
         .push_bank           (push_bank),

@@ -17,6 +17,7 @@ module rld_slice_parser #(
     input  logic        rx_slot_start,
     input  logic [7:0]  rx_seq,
     input  logic        rx_active,
+    input  logic        rx_running,
 
     // BANK WRITE
     input  logic [1:0]  queue_full,
@@ -53,6 +54,7 @@ module rld_slice_parser #(
     logic        slot_start;
     logic [7:0]  seq_now;
     logic        active_now;
+    logic        running_now;  // a slot is in progress
     logic [15:0] rx_data_crc;
     logic        rx_header_good;
 
@@ -80,6 +82,7 @@ module rld_slice_parser #(
             slot_start   <= 1'b0;
             seq_now      <= 8'd0;
             active_now   <= 1'b0;
+            running_now  <= 1'b0;
         end else begin
             beat_valid   <= rx_valid;
             beat_start   <= rx_start;
@@ -94,13 +97,14 @@ module rld_slice_parser #(
             slot_start   <= rx_slot_start;
             seq_now      <= rx_seq;
             active_now   <= rx_active;
+            running_now  <= rx_running;
         end
     end
 
     // CARRIER CONTEXTS
     logic        open       [CARRIERS];  // header seen, trailer not yet
     logic        older      [CARRIERS];  // opened in the slot before the current one
-    logic        seen       [CARRIERS];  // a header arrived in the current slot
+    logic        seen       [CARRIERS];  // a header arrived in the slot in progress
     logic        hdr_error  [CARRIERS];
     logic        inactive   [CARRIERS];
     logic        overrun    [CARRIERS];
@@ -292,7 +296,7 @@ module rld_slice_parser #(
             end else if (selected && header_beat) begin
                 open_bit      <= 1'b1;
                 older_bit     <= 1'b0;
-                seen_bit      <= 1'b1;
+                seen_bit      <= running_now;
                 hdr_error_bit <= !header_good || old_seen;
                 inactive_bit  <= !active_now;
                 overrun_bit   <= 1'b0;

@@ -53,10 +53,12 @@ module rld_slice_sequencer #(
     logic [1:0] phase3_reg;
     logic [1:0] phase4_reg;
     logic [3:0] age_reg;
+    logic [3:0] age_prev_reg;
     logic       phase2_now;
     logic [1:0] phase3_now;
     logic [1:0] phase4_now;
     logic [3:0] age_now;
+    logic [3:0] age_prev_now;  // cycles since the slot before the current one began
     logic       phase2_next;
     logic [1:0] phase3_next;
     logic [1:0] phase4_next;
@@ -68,6 +70,7 @@ module rld_slice_sequencer #(
     assign phase3_now   = slot_start ? 2'd0 : phase3_reg;
     assign phase4_now   = slot_start ? 2'd0 : phase4_reg;
     assign age_now      = slot_start ? 4'd0 : age_reg;
+    assign age_prev_now = slot_start ? age_reg : age_prev_reg;
     assign phase2_next  = !phase2_now;
     assign phase3_next  = (phase3_now == 2'd2) ? 2'd0 : phase3_now + 2'd1;
     assign phase4_next  = phase4_now + 2'd1;
@@ -82,15 +85,17 @@ module rld_slice_sequencer #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase2_reg <= 1'b0;
-            phase3_reg <= 2'd0;
-            phase4_reg <= 2'd0;
-            age_reg    <= 4'd0;
+            phase2_reg   <= 1'b0;
+            phase3_reg   <= 2'd0;
+            phase4_reg   <= 2'd0;
+            age_reg      <= 4'd0;
+            age_prev_reg <= 4'd0;
         end else begin
-            phase2_reg <= phase2_next;
-            phase3_reg <= phase3_next;
-            phase4_reg <= phase4_next;
-            age_reg    <= (age_now == 4'd15) ? 4'd15 : age_now + 4'd1;
+            phase2_reg   <= phase2_next;
+            phase3_reg   <= phase3_next;
+            phase4_reg   <= phase4_next;
+            age_reg      <= (age_now == 4'd15) ? 4'd15 : age_now + 4'd1;
+            age_prev_reg <= (age_prev_now == 4'd15) ? 4'd15 : age_prev_now + 4'd1;
         end
     end
 
@@ -110,7 +115,8 @@ module rld_slice_sequencer #(
     endfunction
 
     // DESCRIPTOR FETCH
-    // Slot release_seq is fetched once its window is open: six cycles into slot release_seq + 2, at once if later.
+    // Slot release_seq is fetched six cycles into slot release_seq + 2. When slot release_seq + 3 begins
+    // earlier than that, the count from the start of slot release_seq + 2 goes on across the boundary.
     localparam int FIFO_DEPTH = 4;
 
     logic [7:0]          release_seq;
@@ -140,7 +146,7 @@ module rld_slice_sequencer #(
     logic                advance;
 
     assign release_lag = seq_now - release_seq;
-    assign window_open = running_now && (((release_lag >= 8'd3) && !release_lag[7]) || ((release_lag == 8'd2) && (age_now >= 4'd5)));
+    assign window_open = running_now && (((release_lag >= 8'd4) && !release_lag[7]) || ((release_lag == 8'd3) && (age_prev_now >= 4'd5)) || ((release_lag == 8'd2) && (age_now >= 4'd5)));
     assign fetch_start = !fetching && window_open && !write_pending;
     assign fetch_done  = fetching && !release_cut && (pending == '0) && !pick1_valid && !pick2_valid && !pick3_valid;
     assign fifo_room   = (fifo_count + 3'(pick1_valid) + 3'(pick2_valid) + 3'(pick3_valid)) < 3'(FIFO_DEPTH);
@@ -286,7 +292,7 @@ module rld_slice_sequencer #(
     end
 
     // HEAD OF THE FIFO
-    // Lag of the head's slot, mod 4: 2 in its own window, 3 when backlogged.
+    // Lag of the head's slot, mod 4: 2 in its own window, 3 when backlogged or after a short slot s+2.
     // Its cut flag is set once slot s+4 has begun.
     logic       head_valid;
     logic [1:0] head_slot;
@@ -304,7 +310,7 @@ module rld_slice_sequencer #(
     assign head_rank    = entry_rank[fifo_head];
     assign head_lag     = seq_now[1:0] - head_slot;
     assign head_cut     = head_valid && entry_cut_now[fifo_head];
-    assign head_ready   = (head_lag == 2'd3) || ((head_lag == 2'd2) && (age_now >= 4'd11));
+    assign head_ready   = ((head_lag == 2'd3) && (age_prev_now >= 4'd11)) || ((head_lag == 2'd2) && (age_now >= 4'd11));
 
     // BURST IN TRANSFER
     logic       burst_open;   // header started, last beat not yet
