@@ -173,7 +173,8 @@ A burst is good when all of these hold, and it is then buffered and released:
 A burst that fails one of these is dropped whole, and one event is counted
 for it (see Events). A header with a bad check or reserved bits still opens a
 burst, which is dropped at its trailer, so its payload and trailer beats are
-part of it. Every header counts toward the one-header-per-slot rule. A beat
+part of it. Every header that arrives while a slot is in progress counts
+toward the one-header-per-slot rule, a bad one too. A beat
 with `rxK_carrier` at or above `CARRIERS`, a payload or trailer beat on a
 carrier with no open burst, and a beat with both `rxK_start` and `rxK_end`
 high are discarded and counted as header errors. A header on a carrier whose
@@ -210,9 +211,11 @@ slot two before it, so the cut rule (Release) can remove releases that a full
 slot would have sent.
 
 After `core_rst_n` no slot is in progress until the first strobe. Bursts that
-arrive before it are dropped as inactive. The first strobe raises no event,
-and its slot has sequence number 0. A `SLOTS_PER_SF` written below the slot
-index in progress makes the counter wrap at the end of that slot.
+arrive before it are dropped as inactive, and one still open when slot 1
+begins is dropped then, its later beats being discarded beats. The first
+strobe raises no event, and its slot has sequence number 0. A `SLOTS_PER_SF`
+written below the slot index in progress makes the counter wrap at the end of
+that slot.
 
 A free-running 8-bit slot sequence number counts every slot begun, including
 shortened ones. It tags everything that is reused slot by slot.
@@ -260,19 +263,22 @@ Port sharing. For each slot, the active slices that name the same output port
 share it. `n` is their number (1 to 4) and `r` is the slice's rank among them
 in order of slice index (0 to n-1). A slice starts release beats only in its
 own beat slots: cycles in which (cycles since its current slot began) mod n =
-r. The first cycle of a slot still counts on from the slot before (the count
-there is the previous slot's length), because the slice learns of the
-boundary only in that cycle. The two counts agree when `SLOT_CYCLES` is a
-multiple of 12, as 528 is. All slices see every slot begin in the same cycle,
-so two slices on one port never start a beat in the same cycle. The release decision of a burst is
-the start of its header beat.
+r. Here `n` and `r` are those of the slot being released. The first cycle of a
+slot still counts on from the slot before (the count there is the previous
+slot's length), because the slice learns of the boundary only in that cycle.
+The two counts agree when `SLOT_CYCLES` is a multiple of 12, as 528 is. All
+slices see every slot begin in the same cycle, so two slices that release the
+same slot to one port never start a beat in the same cycle. The release
+decision of a burst is the start of its header beat.
 
 Timing, when credits are available:
 
-- The release decision of the first burst of slot s is in cycle B + 19 + r.
-  Its header beat is on the east pins in cycle B + 26 + r.
-- The decision of each later burst is in the first beat slot after the one in
-  which the previous burst's last beat started.
+- The release decision of the first burst of slot s is in the slice's first
+  beat slot at or after cycle B + 19, which is B + 19 + r unless a shortened
+  slot has moved the beat slots. Its header beat is on the east pins seven
+  cycles later (B + 26 + r when the beat slots have not moved).
+- The decision of each later burst of slot s is in the first beat slot after
+  the one in which the previous burst's last beat started.
 - Every beat is on the east pins seven cycles after it starts, so the payload
   beats of a burst follow its header in the slice's next beat slots.
 - Release latency is the count of cycles from a burst's decision to its
@@ -280,7 +286,9 @@ Timing, when credits are available:
   another slot on the same port delays the beat. The specification's bound is
   8.
 - A slot whose release is not finished goes on into the next window, and
-  slot s+1 begins after it.
+  slot s+1 begins after it. The first decision of slot s+1 is then in a beat
+  slot after the last beat of slot s starts, or after the cut of slot s, and
+  how many cycles later is free.
 
 Cut. When slot s+4 begins at the slice (cycle B' + 7, B' being its first
 cycle at the west pins), the release of slot s stops, and no beat of slot s
@@ -346,10 +354,11 @@ is free, except in reset.
 
 Credits. Each port keeps a credit count of the switch's buffer space, 32 beats
 after reset. A beat is sent only when the count is above 0, and each beat
-takes one. A cycle with `txK_credit` high returns one. The switch must return
-the credit of every beat within 48 cycles of receiving it, so that a
+takes one. A cycle with `txK_credit` high returns one, and a credit returned
+in cycle C counts for beats on the east pins from cycle C + 6. The switch must
+return the credit of every beat within 48 cycles of receiving it, so that a
 `core_rst_n` of the minimum width outlasts every credit in flight. Credits
-that arrive while `core_rst_n` is low are ignored.
+are ignored until the core has left reset (see Resets).
 
 A port never idles while a beat for it is waiting and its count is above 0.
 With one or two slices on a port and credits returned within 20 cycles, no
@@ -387,11 +396,12 @@ Events
      - the strobe rules in Slots
 
 Each dropped burst counts once, under the first rule that it breaks in this
-order: header, inactive, overrun, length, CRC. A slice raises at most one
-event pulse a cycle, some cycles after the cause, so the order and timing of
-pulses are free and only the counts are specified. Slice events are counted per
-slice in 16-bit wrapping counters, and every event sets its bit in
-`IRQ_STATUS`.
+order: header, inactive, overrun, length, CRC. Each event output of a slice
+pulses at most once a cycle, and different events can pulse in the same
+cycle. A pulse comes some cycles after its cause, so the order and timing of
+pulses are free and only the counts are specified. Slice events are counted
+in 16-bit wrapping counters, one for each event output of each slice, and
+every event sets its bit in `IRQ_STATUS`.
 
 Registers
 ---------
@@ -399,11 +409,12 @@ Registers
 APB3, 32-bit data, byte address `paddr[11:0]`, bits 1:0 ignored. Registers are
 held in the `clk_core` domain and reached through a handshake, so an access
 takes a few cycles of both clocks (`pready` low meanwhile), except `ID` and
-`STATUS`, which answer in the access phase. `pslverr` is set for:
+`STATUS`, which answer after one wait state (`pready` high in the second cycle
+of the access phase). `pslverr` is set for:
 
 - an address outside the map,
-- a value outside a register's range, all 32 bits compared (the register
-  keeps its value),
+- a value outside the range of `SLOT_CYCLES` or `SLOTS_PER_SF`, all 32 bits
+  compared (the register keeps its value),
 - a plan-window write while a swap is armed,
 - any access but `ID` and `STATUS` while `core_rst_n` is in effect (see
   Resets).
@@ -433,7 +444,8 @@ Writes to read-only registers are ignored without an error.
      - `CONTROL`
      - W
      - 0
-     - bit 0 `ARM_SWAP`: writing 1 arms a swap (reads 0)
+     - bit 0 `ARM_SWAP`: writing 1 arms a swap (reads 0); bits 31:1 are
+       ignored
    * - 0x00C
      - `SLOT_CYCLES`
      - RW
@@ -450,7 +462,7 @@ Writes to read-only registers are ignored without an error.
      - 0
      - bit 0 `HDR_ERR`, 1 `LEN_ERR`, 2 `CRC_ERR`, 3 `INACTIVE`, 4
        `LATE_DROP`, 5 `OVERRUN` (any slice), 6 `STROBE_MISALIGNED`, 7
-       `STROBE_MISSING`
+       `STROBE_MISSING`; bits 31:8 are ignored
    * - 0x018
      - `IRQ_ENABLE`
      - RW
@@ -502,9 +514,10 @@ Where requests meet
 - Descriptor read against descriptor write: reads win, and the descriptor
   write of a burst waits in a queue. The write lands before the release
   window of its slot opens.
-- Several slices on one port: beat slots keep them apart (Release). If a
-  credit wait queues beats from several slices, the port serves them beat by
-  beat in round-robin order of slice index.
+- Several slices on one port: beat slots keep apart the slices that release
+  the same slot (Release). If a credit wait, or the releases of different
+  slots, queue beats from several slices, the port serves them beat by beat
+  in round-robin order of slice index.
 - APB plan-window access against the per-slot plan read: the plan read wins,
   and the APB access waits one cycle.
 - Four increments of one beam counter in one cycle: all four are counted.
@@ -527,13 +540,15 @@ released on its own clock after synchronization.
 selection and validity, armed swap, configuration (to the reset values
 above), counters, queues, descriptor valid bits and credit counts. The SRAM
 contents are kept, but no stale entry is ever released, because every
-descriptor must be written again after the reset to be valid. While it is low,
-and until it has been released inside:
+descriptor must be written again after the reset to be valid.
 
-- the west ports are ignored,
-- every east output (`txK_valid`, `txK_tag`, `txK_data`) is 0, and
-  `txK_credit` is ignored,
-- the strobe is ignored,
+In functional mode the core leaves reset inside on the second rising edge of
+`clk_core` that sees `core_rst_n` high. The west ports, the strobe and
+`txK_credit` are heard from the cycle that this edge begins, and ignored
+before it. While `core_rst_n` is low, and until the core has left reset
+inside:
+
+- every east output (`txK_valid`, `txK_tag`, `txK_data`) is 0,
 - APB accesses but `ID` and `STATUS` complete with `pslverr`, and `STATUS`
   bit 0 reads 1.
 
@@ -551,9 +566,9 @@ flight.
 
 An access that starts in the first cycle after `presetn` rises is served
 normally. An access that starts after `core_rst_n` rises is served normally
-once `STATUS` bit 0 reads 0, which takes up to two `clk_core` and three
-`pclk` cycles. Until then it completes at once with `pslverr`. No access ever
-completes on an acknowledge left over from before a reset.
+once `STATUS` bit 0 reads 0, which takes up to two `clk_core` and three `pclk`
+cycles. Until then it completes after one wait state with `pslverr`. No access
+ever completes on an acknowledge left over from before a reset.
 
 Slice ports
 -----------
@@ -608,10 +623,13 @@ The slice sees a beat and the slot that it belongs to exactly as they were
 aligned at the west pins: `slot_start` comes in the same cycle as the first
 beat of that slot.
 
-Ready. The slice presents no beat in a cycle whose `rel_ready`, as sampled by
-the slice three cycles before, was low, and at most three beats follow the
-cycle in which `rel_ready` falls at its pins. The top keeps `rel_ready` high
-while its crossbar FIFO (8 beats) can take every beat in flight.
+Ready. A header is presented only if `rel_ready`, as sampled by the slice
+three cycles before, was high, and a payload beat only if the samples three
+and four cycles before were both high. The slice presents each beat that is
+due in the first of its beat slots in which this holds. At most three beats
+follow the cycle in which `rel_ready` falls at its pins. The top keeps
+`rel_ready` high while its crossbar FIFO (8 beats) can take every beat in
+flight.
 
 Scan
 ----

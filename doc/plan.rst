@@ -160,8 +160,9 @@ the interface's Release section). The sequencer then:
   have landed,
 - reads its descriptor (two cycles to the register at the macro) and checks
   the tag,
-- takes the release decision of its first burst at T + 12 + r, and issues the
-  first bank read on the same edge,
+- takes the release decision of its first burst in its first beat slot at or
+  after T + 12, which is T + 12 + r unless slot s+3 began early and moved the
+  beat slots, and issues the first bank read on the same edge,
 - while a burst is in transfer, finds and reads the next descriptor, so the
   next header follows the last payload beat in the next beat slot.
 
@@ -304,8 +305,8 @@ acknowledge is high, so they are stable whenever the core can sample them.
 The acknowledge synchronizer on the APB side has no reset either, so after a
 `presetn` it still shows an acknowledge that the core has not yet dropped.
 The core's reset state reaches the APB side through a reset synchronizer on
-`pclk`, and while it shows reset the APB side completes core accesses at once
-with `pslverr`.
+`pclk`, and while it shows reset the APB side completes core accesses after
+one wait state with `pslverr`.
 
 Resets. `core_rst_n` is synchronized in the top (`rld_reset_sync`) and
 reaches each slice's `rst_n` through one register next to the slice. Each
