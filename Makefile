@@ -1,12 +1,9 @@
 # Kyushu-RLD build and checks. Results go to build/, which is never committed.
 
 SHELL := /bin/bash
-# The block's releases: the present one (flow/release12.mk), the first, whose RTL and scripts stay as
-# they are (make signoff, make handoff), and the functional ECO of its slice (flow/eco.mk). A hand-off
-# names its release in build/handoff*/LEVEL/sources.txt.
-VERSION := 1.2
-VERSION_BASE := 1.0
-VERSION_ECO := 1.1
+# The release that the RTL and scripts build (make signoff, make handoff), named in each hand-off's
+# build/handoff/LEVEL/sources.txt. Earlier releases are built at their own commits (README).
+VERSION := 1.3
 export TMPDIR ?= /tmp
 SIGNOFF_JOBS ?= 8
 
@@ -20,8 +17,6 @@ include flow/backend.mk
 -include scripts/scan.mk
 -include scripts/timing.mk
 -include flow/handoff.mk
-include flow/eco.mk
-include flow/release12.mk
 
 # FUNCTION CHECKS
 lock:
@@ -42,7 +37,7 @@ cases:
 
 # Some checks read the placed slice, so they run after ci-flow.
 pytest:
-	python3 -m pytest -q tests
+	python3 -m pytest -q tests --ignore=tests/test_eco_cones.py --ignore=tests/test_eco_frozen.py
 
 # SIGN-OFF
 # Both levels from their RTL to GDS, the top through two rounds of its timing ECO, the sign-off
@@ -84,4 +79,3 @@ test: lock
 	$(MAKE) --no-print-directory -j2 --output-sync=target bench-slice bench-top SIGNOFF_JOBS=$(CI_JOBS)
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory pytest
-	$(MAKE) --no-print-directory -j2 --output-sync=target eco-function-slice eco-function-top SIGNOFF_JOBS=$(CI_JOBS)

@@ -4,14 +4,14 @@
 # target. Each part empties its own folder first, so a view of an earlier hand-off never survives a
 # failed one.
 HANDOFF_DIR := build/handoff
-HANDOFF_VERSION ?= $(VERSION_BASE)
+HANDOFF_VERSION ?= $(VERSION)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_SLICE_FINAL = $(call backend_results,rld_slice)/6_final
 # The stages that wrote the slice's final database, GDS and views: final, gds and views for the back
-# end, or with a prefix for another variant (eco11_ for the release 1.1 ECO).
+# end, or with a prefix for another variant.
 HANDOFF_SLICE_STAGE ?=
 # The top's final database is the ECO'd one. Another is named by its path without the suffix, for
 # example HANDOFF_TOP_FINAL=build/flow/rld_top/results/ihp-sg13g2/rld_top/backend/6_final.
