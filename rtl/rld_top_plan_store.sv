@@ -40,8 +40,9 @@ module rld_top_plan_store (
     // REGISTER ACCESS REQUEST
     // Registered here, beside the write data gate, so that the gate's enable starts from a local
     // flop. The request is dropped in its grant cycle, and the register block leaves its plan state
-    // on that grant.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // on that grant. The reset acts on the clock edge, as in every register that the SRAM input
+    // registers read.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             access_pending       <= 1'b0;
             access_pending_write <= 1'b0;
@@ -57,20 +58,25 @@ module rld_top_plan_store (
     assign plan_next    = slot_request ? slot_plan : shadow_plan;
 
     // SRAM INPUT REGISTERS
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The plans are kept through a core reset, so no reset may change what the macros sample
+    // between two edges. Select, write and read are cleared on the clock, which runs through the
+    // reset, and the address and write data are not cleared.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             select_a <= 1'b0;
             select_b <= 1'b0;
             write    <= 1'b0;
             read     <= 1'b0;
-            address  <= '0;
         end else begin
             select_a <= (slot_request || access_grant) && !plan_next;
             select_b <= (slot_request || access_grant) && plan_next;
             write    <= access_grant && access_pending_write;
             read     <= slot_request || (access_grant && !access_pending_write);
-            address  <= slot_request ? slot_index : access_index;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        address <= slot_request ? slot_index : access_index;
     end
 
     rld_clock_gate u_write_data_gate (
@@ -80,12 +86,8 @@ module rld_top_plan_store (
         .gated_clk   (write_data_clk)
     );
 
-    always_ff @(posedge write_data_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            write_data <= '0;
-        end else begin
-            write_data <= access_data;
-        end
+    always_ff @(posedge write_data_clk) begin
+        write_data <= access_data;
     end
 
     // PLAN MEMORIES

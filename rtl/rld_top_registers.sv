@@ -119,6 +119,8 @@ module rld_top_registers #(
 
     // COMMAND CAPTURE
     // The held address and data are stable while the request is high, and are taken in once.
+    // No reset: the plan store's address and write data registers read these, and a clear between
+    // two edges could reach a plan SRAM as part of an address or record.
     rld_clock_gate u_command_gate (
         .clk         (clk),
         .enable      (start),
@@ -126,16 +128,10 @@ module rld_top_registers #(
         .gated_clk   (command_clk)
     );
 
-    always_ff @(posedge command_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            command_address <= '0;
-            command_data    <= '0;
-            command_write   <= 1'b0;
-        end else begin
-            command_address <= hold_address;
-            command_data    <= hold_write_data;
-            command_write   <= hold_write;
-        end
+    always_ff @(posedge command_clk) begin
+        command_address <= hold_address;
+        command_data    <= hold_write_data;
+        command_write   <= hold_write;
     end
 
     // ADDRESS DECODE
@@ -198,10 +194,8 @@ module rld_top_registers #(
     // request is registered beside its clock gate lands at the end of SETTLE, before the answer.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state     <= IDLE;
-            ack       <= 1'b0;
-            error     <= 1'b0;
-            read_data <= '0;
+            state <= IDLE;
+            ack   <= 1'b0;
         end else begin
             if (!request_sync) begin
                 ack <= 1'b0;
@@ -226,33 +220,43 @@ module rld_top_registers #(
                     state <= ANSWER;
                 end
                 ANSWER: begin
-                    state     <= IDLE;
-                    ack       <= 1'b1;
-                    error     <= is_error;
-                    read_data <= read_next;
+                    state <= IDLE;
+                    ack   <= 1'b1;
                 end
                 PLAN: begin
                     if (plan_grant && command_write) begin
-                        state     <= IDLE;
-                        ack       <= 1'b1;
-                        error     <= 1'b0;
-                        read_data <= '0;
+                        state <= IDLE;
+                        ack   <= 1'b1;
                     end else if (plan_grant) begin
                         state <= PLAN_READ;
                     end
                 end
                 PLAN_READ: begin
                     if (plan_read_valid) begin
-                        state     <= IDLE;
-                        ack       <= 1'b1;
-                        error     <= 1'b0;
-                        read_data <= plan_read_data;
+                        state <= IDLE;
+                        ack   <= 1'b1;
                     end
                 end
                 default: begin
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // ANSWER
+    // No reset: the APB side takes these with an acknowledge that it may already have seen when
+    // the core reset falls, so a clear here would reach prdata and pslverr in mid-cycle.
+    always_ff @(posedge clk) begin
+        if (state == ANSWER) begin
+            error     <= is_error;
+            read_data <= read_next;
+        end else if (state == PLAN && plan_grant && command_write) begin
+            error     <= 1'b0;
+            read_data <= '0;
+        end else if (state == PLAN_READ && plan_read_valid) begin
+            error     <= 1'b0;
+            read_data <= plan_read_data;
         end
     end
 

@@ -24,12 +24,14 @@ module rld_top_reset (
         .rst_out_n (apb_rst_sync_n)
     );
 
-    // Asserted with the core reset, released two pclk edges after the core leaves it
-    rld_reset_sync u_core_state_sync (
-        .clk       (pclk),
-        .rst_in_n  (core_rst_sync_n),
-        .test_mode (test_mode),
-        .rst_out_n (core_ready_apb)
+    // Both edges of the core reset reach pclk through the synchronizer, so the APB side never
+    // decides an access in the middle of an asynchronous assertion. It has no reset, because a
+    // presetn must not make the core look as if it were in reset.
+    rld_sync #(.WIDTH(1)) u_core_state_sync (
+        .clk      (pclk),
+        .rst_n    (1'b1),
+        .async_in (core_rst_sync_n),
+        .sync_out (core_ready_apb)
     );
 
 endmodule

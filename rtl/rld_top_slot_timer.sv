@@ -46,7 +46,10 @@ module rld_top_slot_timer (
     logic        swap;
 
     // STROBE PIN REGISTER
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The strobe, counter and plan selection registers are reset on the clock edge. The plan
+    // store's SRAM input registers read them, and an asynchronous clear between two edges could
+    // reach a plan SRAM as a write to another address or to the active plan.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             strobe_q <= 1'b0;
         end else begin
@@ -82,7 +85,7 @@ module rld_top_slot_timer (
     assign read_plan    = active_plan ^ swap;
 
     // SLOT COUNTERS
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             running    <= 1'b0;
             remaining  <= '0;
@@ -122,7 +125,7 @@ module rld_top_slot_timer (
 
     // PLAN SELECTION
     // An arm write in the strobe's own decision cycle stays armed for the next strobe.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             active_plan <= 1'b0;
             plan_valid  <= 1'b0;
