@@ -60,7 +60,8 @@ module rld_top_registers #(
         SETTLE,
         ANSWER,
         PLAN,
-        PLAN_READ
+        PLAN_READ,
+        RAISE
     } state_t;
 
     state_t      state;
@@ -192,6 +193,8 @@ module rld_top_registers #(
     // SEQUENCER
     // A counter read is sampled from DECODE and its value is ready in ANSWER. A write whose
     // request is registered beside its clock gate lands at the end of SETTLE, before the answer.
+    // The acknowledge rises one edge after the answer is loaded, so that a core reset that falls
+    // at the loading edge clears the acknowledge before the APB side can take a mixed answer.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
@@ -220,22 +223,23 @@ module rld_top_registers #(
                     state <= ANSWER;
                 end
                 ANSWER: begin
-                    state <= IDLE;
-                    ack   <= 1'b1;
+                    state <= RAISE;
                 end
                 PLAN: begin
                     if (plan_grant && command_write) begin
-                        state <= IDLE;
-                        ack   <= 1'b1;
+                        state <= RAISE;
                     end else if (plan_grant) begin
                         state <= PLAN_READ;
                     end
                 end
                 PLAN_READ: begin
                     if (plan_read_valid) begin
-                        state <= IDLE;
-                        ack   <= 1'b1;
+                        state <= RAISE;
                     end
+                end
+                RAISE: begin
+                    state <= IDLE;
+                    ack   <= 1'b1;
                 end
                 default: begin
                     state <= IDLE;
