@@ -339,14 +339,16 @@ module rld_top_registers #(
         end
     end
 
+    // Reset on the clock edge: the slot timer's read index, which the plan SRAMs' address register
+    // reads, follows this value.
     rld_clock_gate u_slots_per_sf_gate (
         .clk         (clk),
-        .enable      (slots_per_sf_write),
+        .enable      (slots_per_sf_write || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (slots_per_sf_clk)
     );
 
-    always_ff @(posedge slots_per_sf_clk or negedge rst_n) begin
+    always_ff @(posedge slots_per_sf_clk) begin
         if (!rst_n) begin
             slots_per_sf <= 10'd512;
         end else begin
