@@ -534,9 +534,11 @@ Resets
 ------
 
 `core_rst_n` and `presetn` are asynchronous. Each is applied at once and
-released on its own clock after synchronization.
+released on its own clock after synchronization. The registers that the plan
+SRAMs read see `core_rst_n` on the next `clk_core` edge, so that a plan write
+that meets the reset leaves the kept contents whole.
 
-`core_rst_n` alone clears every `clk_core` register: slot timer, plan
+`core_rst_n` alone clears the `clk_core` state: slot timer, plan
 selection and validity, armed swap, configuration (to the reset values
 above), counters, queues, descriptor valid bits and credit counts. The SRAM
 contents are kept, but no stale entry is ever released, because every
@@ -552,10 +554,20 @@ inside:
 - APB accesses but `ID` and `STATUS` complete with `pslverr`, and `STATUS`
   bit 0 reads 1.
 
+The APB side takes the core's reset state through a synchronizer on `pclk`,
+so it sees `core_rst_n` fall a few cycles late. Every access that completes
+more than three `pclk` cycles after the fall sees the reset. One that
+completes earlier may be answered as if the core were running: `STATUS` bit 0
+reads 0, and an access that the core had already answered completes with that
+answer's read data and `pslverr`. An access that the core had not answered
+completes with `pslverr`.
+
 A burst that an east port had opened is left open: the switch sees its last
 beat never come, and must discard a partial burst when the next header beat
 from the same source slice arrives. After the reset, the plan is invalid until
-software arms a swap and a strobe arrives.
+software arms a swap and a strobe arrives. A plan-window write that the reset
+meets either writes its record whole or does not write it, and no other record
+changes. A write that completes without `pslverr` has been written.
 
 `presetn` alone resets only the APB side: the bus outputs, the handshake
 request and `irq`'s register. The core keeps its configuration and traffic

@@ -243,7 +243,13 @@ flag and armed swap are cleared by `core_rst_n`.
 
 Plan store. Plans A and B are two 512x32 SRAMs. The active one is read once
 a slot, the shadow one by the register block. An APB plan access waits one
-cycle when it meets the slot read.
+cycle when it meets the slot read. The plans are kept through a core reset,
+so no asynchronous reset may change the SRAMs' inputs between clock edges.
+Their input registers have no asynchronous reset (select, write and read are
+cleared on the clock, address and write data are not cleared), and the
+registers that they read reset on the clock edge or not at all: the slot
+timer's strobe, counter and plan selection registers, the plan store's access
+request and the register block's command registers.
 
 Dwell fan-out. The decode register computes `n` and `r` for every slice from
 the four dwell bytes, and a register next to each slice drives its slot
@@ -304,9 +310,14 @@ direction have no reset and are loaded only when neither the request nor the
 acknowledge is high, so they are stable whenever the core can sample them.
 The acknowledge synchronizer on the APB side has no reset either, so after a
 `presetn` it still shows an acknowledge that the core has not yet dropped.
-The core's reset state reaches the APB side through a reset synchronizer on
-`pclk`, and while it shows reset the APB side completes core accesses after
-one wait state with `pslverr`.
+The core's reset state reaches the APB side through a two-stage synchronizer
+on `pclk`, which delays its assertion as well as its release, so no APB flop
+sees the reset fall between its edges. While it shows reset the APB side
+completes core accesses after one wait state with `pslverr`. The core's read
+data and error have no reset, because an answer that the APB side has already
+taken must stay whole through a core reset, and the core raises its
+acknowledge one edge after it loads them, so a reset that falls at the
+loading edge clears the acknowledge first.
 
 Resets. `core_rst_n` is synchronized in the top (`rld_reset_sync`) and
 reaches each slice's `rst_n` through one register next to the slice. Each

@@ -46,6 +46,19 @@ floorplan-slice floorplan-top: floorplan-%:
 		$(call stage_database,rld_$*,$(FLOORPLAN_STAGE_rld_$*)) flow/rld_$*/config.mk \
 		| tee build/sta/floorplan-rld_$*-$(subst /,-,$(FLOORPLAN_STAGE_rld_$*)).log
 
+# RESET CONE
+# The plan SRAMs' inputs and the APB side's access registers, and every register that they read,
+# have no asynchronous reset from core_rst_n (sign-off's crossing check leaves resets within one
+# clock domain out). Any stage of the top.
+RESET_CONE_STAGE ?= 6_final
+
+.PHONY: reset-cone
+reset-cone:
+	mkdir -p build/sta
+	set -o pipefail; openroad -python -no_splash -exit scripts/reset_cone.py \
+		$(call stage_database,rld_top,$(RESET_CONE_STAGE)) \
+		| tee build/sta/reset-cone-$(subst /,-,$(RESET_CONE_STAGE)).log
+
 # OWN CHECKS
 # What sign-off does not check, on the routed databases of both levels. Every part runs to its end
 # when another fails, and the target fails when any part does.
@@ -53,7 +66,7 @@ OWN_STAGE ?= 6_final
 # The top is read after its ECO, the slice from its back end.
 OWN_TOP_STAGE ?= eco2/6_final
 OWN_SLICE_STAGE ?= $(OWN_STAGE)
-OWN_PARTS = flat-timing slice-budgets clock-report floorplan-slice floorplan-top scan-slice scan-top xcheck-netlist
+OWN_PARTS = flat-timing slice-budgets clock-report floorplan-slice floorplan-top scan-slice scan-top xcheck-netlist reset-cone
 
 .PHONY: own-checks
 own-checks:
@@ -62,7 +75,8 @@ own-checks:
 		echo "== $$part"; \
 		$(MAKE) --no-print-directory $$part STA_TOP_STAGE=$(OWN_TOP_STAGE) STA_SLICE_STAGE=$(OWN_SLICE_STAGE) \
 			SCAN_STAGE_rld_top=$(OWN_TOP_STAGE) SCAN_STAGE_rld_slice=$(OWN_SLICE_STAGE) \
-			FLOORPLAN_STAGE_rld_top=$(OWN_TOP_STAGE) FLOORPLAN_STAGE_rld_slice=$(OWN_SLICE_STAGE) || failed="$$failed $$part"; \
+			FLOORPLAN_STAGE_rld_top=$(OWN_TOP_STAGE) FLOORPLAN_STAGE_rld_slice=$(OWN_SLICE_STAGE) \
+			RESET_CONE_STAGE=$(OWN_TOP_STAGE) || failed="$$failed $$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"

@@ -42,10 +42,10 @@ modes = ["func"]
 reason = "outside pins, asserted at any time and released through reset synchronizers"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_reset.u_core_reset_sync.stage2"]
 modes = ["func"]
-reason = "the synchronized core reset also resets the pclk-side core-state synchronizer, so APB accesses see the core as not ready from its assertion until two pclk edges after its release"
+reason = "the synchronized core reset is read on pclk as a level through a two-stage synchronizer without reset, so the APB side sees the core's reset state change only on pclk edges, at its assertion as at its release, and no pclk flop takes it as a clear"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -65,4 +65,4 @@ reason = "held by the APB side from before the request rises until the acknowled
 [[crossing]]
 scheme = "qualified"
 from = ["core_read_data", "core_error"]
-reason = "held by the core from before the acknowledge rises until the request falls, and taken in by the APB side when the synchronized acknowledge is seen"
+reason = "loaded by the core one edge before it raises the acknowledge and never cleared, so they stay as they are through a core reset until the next answer, which needs a new request, and the APB side takes them only with the synchronized acknowledge"
