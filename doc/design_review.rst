@@ -326,3 +326,80 @@ answered by a change of the slice port rule, which the ECO'd layout meets.
        0.367 ns at the slow corner inside the slice with the 4.6 ns budget
        (OpenSTA by hand on L's database with its extracted SPEF), by
        3.686 ns or more in flat timing, and both sign-off runs pass
+
+
+Release 1.3 change
+------------------
+
+Release 1.3 takes release 1.1's change into the RTL and mends four faults
+against the Kyushu-RLD interface, F1 and F2 in the slice and F3 and F4 in the
+top. Both levels are laid out again from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Slot s+2 is shortened by a misaligned strobe, so slot s+3 begins a
+       cycles after it (a below 11). The sequencer took a lag of 3 as an
+       open window and a ready head whatever time had passed, so the first
+       release of slot s was decided at S + 7 + a (a of 1 to 4) or S + 12
+       (a of 5 to 10) at the slice, before the rule's cycle, and a burst that
+       the cut should have closed went out whole.
+     - fault
+     - The count from the start of slot s+2 goes on across the boundary
+       (`age_prev_reg`), and a lag of 3 opens the window 5 cycles and makes
+       the head ready 11 cycles after the start of slot s+2, as a lag of 2
+       does. The decision is the first beat slot at or after B + 19.
+     - `test=slots` (its units with a short slot s+2: `n` of 1 to 4, slot
+       s+2 of 1 to 16 cycles, cuts just after the first decisions)
+   * - F2
+     - Two bursts of one carrier before the first strobe. The carrier's seen
+       flag was set by a header while no slot ran, so the second counted as
+       `HDR_ERR` instead of `INACTIVE`.
+     - fault
+     - A header sets the seen flag only while a slot is in progress.
+     - `test=errors` (three bursts of one carrier before the first strobe,
+       the third with a bad CRC-16)
+   * - F3
+     - A read of a core register whose acknowledge has been synchronized
+       meets `core_rst_n` falling within the setup and hold window of the
+       `pclk` edge that completes it. The core-ready state on `pclk`, the
+       core's read data and its error were cleared asynchronously by the core
+       reset, and each of the 33 flops of `prdata` and `pslverr` chose between
+       the refusal and the answer on its own, so the access could complete
+       with `pslverr` 0 and part of `prdata` cleared. The same holds when the
+       reset falls at the core edge that loads the answer and raises the
+       acknowledge together.
+     - fault
+     - The core reset reaches `pclk` as a level through a two-stage
+       synchronizer without reset (`u_core_state_sync`), so the APB side sees
+       its assertion as well as its release only on `pclk` edges. The core's
+       read data and error have no reset, and the acknowledge rises one edge
+       after they are loaded, so a reset at the loading edge clears the
+       acknowledge before the APB side can take the answer.
+     - sign-off crossing check: the synchroniser entry of the core reset
+       into `pclk` fails when that reset clears a `pclk` flop (run record
+       fix-01); the timing of the answer against the acknowledge is read in
+       the RTL only
+   * - F4
+     - A `PLAN_i` write is granted and `core_rst_n` falls inside the plan
+       SRAM's setup window before the edge at which the macro writes. The
+       SRAM input registers and the registers they read were cleared
+       asynchronously, so the macro could see select and write still high
+       with part of the address and record already 0, or the select of the
+       active plan, and write another word.
+     - fault
+     - No asynchronous reset reaches the plan SRAMs' input registers or the
+       registers that they read: select, write and read are cleared on the
+       clock edge, address and write data are never cleared, and the slot
+       timer's strobe, counter and plan selection registers, the plan
+       store's access request and the register block's command registers
+       reset on the clock edge or not at all.
+     - the reset-cone check of the own checks (`make reset-cone`); sign-off's
+       crossing check does not judge resets within one clock domain

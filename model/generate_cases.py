@@ -393,6 +393,16 @@ def case_errors():
     for slice_index in (0, 1, 3):
         case.burst(slice_index, 4 + slice_index, first - 190 + 20 * slice_index, 3)
 
+    # Three bursts of one carrier before the first strobe, the last with a bad CRC, count as inactive and
+    # not as second headers. Slices 2 and 3 then send a good burst on that carrier in slot 0.
+    for slice_index, carrier in enumerate((0, 3, 6, 1)):
+        cycle = first - 390 + 10 * slice_index
+        case.burst(slice_index, carrier, cycle, 3)
+        case.burst(slice_index, carrier, cycle + 7, 2)
+        case.burst(slice_index, carrier, cycle + 14, 4, bad_crc=True)
+        if slice_index >= 2:
+            case.burst(slice_index, carrier, begin(0) + 20, 6)
+
     # counters and interrupts
     quiet = begin(32)
     case.apb.append(ApbAction(quiet, "irq"))
@@ -909,6 +919,56 @@ def lengths_for(chooser, beats, parts):
     return [2 * count - 2 - chooser.randrange(2) for count in counts]
 
 
+def short_slot_units(case, cycle):
+    """Slot s + 2 of 1 to 16 cycles between two full slots. Each length gets a unit whose slot s + 3 is long
+    enough for the whole release of slot s, with one burst on every slice that ends in the last cycle of
+    slot s + 1, and up to 12 cycles a unit in which slot s + 4 cuts the release a few cycles after its first
+    decision."""
+    groups = [
+        record(dwell(0, 20), dwell(1, 21), dwell(1, 22), dwell(1, 23)),
+        record(dwell(0, 24), dwell(0, 25), dwell(2, 26), dwell(2, 27)),
+        record(dwell(3, 28), dwell(3, 29), dwell(3, 30), dwell(3, 31)),
+    ]
+    case.strobe(cycle, 0xD00)
+    case.write(cycle + 60, rld.ADDR_SLOT_CYCLES, 528)
+    number = 1
+
+    # Every unit's slot s is slot 0, and a plan swap at a strobe changes the slices' sharing. Records 0 to 2
+    # are written in the one slot without a strobe, and the first swap fills the rest of the plan.
+    def swap(at, value, records=3):
+        case.configure(at, plan={index: value for index in range(records)})
+
+    swap(cycle + 60, groups[0], 16)
+    cycle = case.finish() + 40
+    for group, value in enumerate(groups):
+        units = [(short, short + 150, False) for short in range(1, 17)]
+        units += [(short, max(short + 1, 12 + (short + group) % 5), True) for short in range(1, 13)]
+        for position, (short, until_cut, cut) in enumerate(units):
+            case.strobe(cycle, 0xD00 + number)
+            for slice_index in range(rld.SLICES):
+                lengths = [0] * rld.CARRIERS
+                if cut:
+                    lengths[0] = 1 + (short - 1 + slice_index) % 6
+                    if short % 2 == 0:
+                        lengths[5] = case.random.randrange(1, 65)
+                else:
+                    for carrier in case.random.sample(range(rld.CARRIERS - 1), 3):
+                        lengths[carrier] = case.random.randrange(1, 25)
+                    length = case.random.randrange(1, 9)
+                    stride = -(-560 // (length + 1))
+                    case.burst(slice_index, 7, cycle + 2 * 528 - 1 - (length + 1) * stride, length, stride=stride)
+                case.sequential(slice_index, cycle + 2 + slice_index, lengths)
+            if position == len(units) - 1 and group + 1 < len(groups):
+                swap(cycle + 560, groups[group + 1])
+            window = cycle + 2 * 528
+            case.strobe(window + short, 0xD00 + number + 1)
+            cycle = window + until_cut
+            number += 2
+    case.strobe(cycle, 0xD00 + number)
+    done = cycle + 3 * 528
+    closing_reads(case, done, events=(rld.LATE_DROP,), beams=range(20, 32))
+
+
 def case_slots():
     """Beat slots across boundaries of slots that are no multiple of n long, a release fetched far behind,
     and cuts by a slot of one cycle."""
@@ -1016,6 +1076,9 @@ def case_slots():
     done = cycle + length * 3
     closing_reads(case, done, events=(rld.HDR_ERR, rld.LEN_ERR, rld.INACTIVE, rld.LATE_DROP),
                   beams=range(0, 32, 3))
+
+    # The first release of a slot after a short slot s + 2, and its cut
+    short_slot_units(case, case.finish() + 100)
     case.end(case.finish() + 20)
     return case
 

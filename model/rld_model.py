@@ -567,7 +567,13 @@ class Model:
                 cut_slot = self.slots[position + 4] if position + 4 < len(self.slots) else None
                 cut = cut_slot.cycle + SLICE_DELAY if cut_slot and cut_slot.epoch == release.slot.epoch else None
                 reset = next((low for low, _ in resets if low > release.slot.cycle), None)
-                normal = window.cycle + FIRST_DECISION + release.rank
+                # The first decision is B + 19 + r, or the first beat slot from B + 19 on where a short slot s + 2
+                # has moved them. A slot cut by B + 19 sends nothing and keeps the plain figure.
+                first = window.cycle + FIRST_DECISION
+                if cut is not None and cut <= first:
+                    normal = first + release.rank
+                else:
+                    normal = self.beat_slot(first, release.share, release.rank, begins)
                 if release.slot is stopped and (busy is None or busy < cut):
                     # The cut came before this slot's release started, so every later burst of it
                     # is dropped too. The last beat sent belongs to an older slot and must not time them.

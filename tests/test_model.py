@@ -9,13 +9,14 @@ import rld_model as rld  # noqa: E402
 from rld_model import ApbAction, Burst, CoreAction  # noqa: E402
 
 
-def one_slot_model(bursts, record, slots=8, strobe=1000):
+def one_slot_model(bursts, record, slots=8, strobe=1000, later=()):
     """Plan B written and armed before the strobe, slots of 528 cycles."""
     apb = [ApbAction(120, "write", rld.ADDR_SLOTS_PER_SF, slots)]
     apb += [ApbAction(120, "write", rld.plan_address(index), record) for index in range(slots)]
     apb.append(ApbAction(120, "write", rld.ADDR_CONTROL, 1))
     end = strobe + 528 * (slots - 1)
     core = [CoreAction(strobe, "strobe", 5), CoreAction(end, "end")]
+    core += [CoreAction(cycle, "strobe", 6 + number) for number, cycle in enumerate(later)]
     return rld.Model(bursts, core, apb, end=end).run()
 
 
@@ -91,6 +92,26 @@ def test_four_slices_cut_closes_open_burst():
     assert len(drops) == sum(1 for release in model.releases if release.truncated or not release.sent)
 
 
+def test_first_decision_after_one_cycle_slot():
+    window = 1000 + 2 * 528
+    burst = Burst(0, 0, 1010, 1, 0x21, 9)
+    model = one_slot_model([burst], dwell(0, 1), later=(window + 1, window + 13))
+    release = model.releases[0]
+    assert release.decision == window + rld.FIRST_DECISION
+    assert release.truncated and release.beat_cycles == [window + 19, window + 20]
+    assert [event.kind for event in model.events] == [rld.LATE_DROP]
+
+
+def test_short_slot_moves_beat_slots():
+    window = 1000 + 2 * 528
+    bursts = [Burst(slice_index, 0, 1010 + slice_index, 5, 1, 7) for slice_index in (0, 1)]
+    model = one_slot_model(bursts, dwell(0, 1) | dwell(0, 2) << 8, later=(window + 1, window + 200))
+    first, second = sorted(model.releases, key=lambda release: release.burst.slice)
+    assert (first.rank, second.rank) == (0, 1)
+    assert second.beat_cycles == [window + 19, window + 21, window + 23, window + 25]
+    assert first.beat_cycles == [window + 20, window + 22, window + 24, window + 26]
+
+
 # PARSER
 
 def test_errors_count_once():
@@ -104,6 +125,14 @@ def test_errors_count_once():
     assert kinds.count(rld.CRC_ERR) == 1
     assert kinds.count(rld.LEN_ERR) == 1
     assert not model.releases
+
+
+def test_headers_before_first_strobe():
+    bursts = [Burst(0, 0, 500, 3, 1, 3), Burst(0, 0, 507, 2, 1, 4), Burst(0, 0, 514, 4, 1, 5, bad_crc=True),
+              Burst(0, 0, 1020, 6, 1, 6)]
+    model = one_slot_model(bursts, dwell(0, 1))
+    assert sorted(event.kind for event in model.events) == [rld.INACTIVE] * 3
+    assert [release.burst.cycle for release in model.releases] == [1020]
 
 
 def test_case_files_are_current():
