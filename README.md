@@ -9,30 +9,30 @@ slots and release them through a 4x4 crossbar to four output ports on the east
 edge. The top (`rld_top`) owns the hopping plans, the slot timing, the
 crossbar, the framers, the per-beam counters and the APB register block.
 
-![Routed top level, run top-14](runs/top-14.png)
+![Routed top level of release 1.0, run top-14](runs/top-14.png)
 
-Release 1.0 is commit fb31bbf, and it is signed off at both levels. Its
-release run top-14 (`make -j2 signoff SIGNOFF_FLAGS=--record` and `make
-handoff` from a clean checkout of commit a79b591) built both levels from
-their RTL and ended with SIGNOFF PASS at `rld_slice` and at `rld_top`, every
-own check passing (record checks-07) and HANDOFF PASS. While its top was in
-detailed route, the checkout was brought to commit fb31bbf, which changes
-only the pending file and the marker report of an ECO round that changes no
-cell, before any stage read either. The top meets setup by 0.438 ns at the slow corner and hold by
-0.014 ns at the fast corner, after one ECO round that mended hold alone
-(runs/top-14.rst).
+Release 1.3 is in progress. Its RTL holds release 1.1's change and the
+mends of four faults against the Kyushu-RLD interface (design review rows F1
+to F4, run record fix-01), and both levels are laid out again from it with
+release 1.0's flow by `make -j2 signoff`. The figures in the targets table
+are release 1.0's unless a row names a run of release 1.3. The README's
+figures come from the commits that each run names.
 
-That run's `--record` rewrote runs/signoff.csv in the checkout, so the
-hand-off's sources.txt names fb31bbf-dirty. A release run now passes no
-`--record`. Its record check compares the figures with the committed
-runs/signoff.csv, so the checkout stays clean and the hand-off names an exact
-commit. Figures that a change moves are recorded beforehand, in a working
-checkout, and committed with the change.
+| release | commit | content | built by |
+|---|---|---|---|
+| 1.0 | fb31bbf | both levels from RTL, signed off (runs slice-14, top-14, checks-07) | `make -j2 signoff`, `make handoff` at fb31bbf |
+| 1.1 | ad689d1 | functional ECO of the routed slice for two interface deviations and the review's E8 and E9, signed off (run eco-02) | `make eco` at ad689d1, or at any commit up to 198bd97 |
+| 1.2 | not made | power rework of the top, stopped at its detailed route (runs top-16, top-17) and deferred | `make top12-groute` and the other `top12` targets at 198bd97 |
+| 1.3 | in progress | release 1.1's change and the mends F1 to F4 in the RTL, both levels laid out again | `make -j2 signoff`, `make handoff` at the present commit |
 
-Release 1.1 is commit ad689d1: a functional ECO of the routed slice that
-fixes its two known deviations from the interface, signed off at both levels
-in release run eco-02 (section Release 1.1). The targets table below holds
-release 1.0's figures; release 1.1's are in its own section.
+Release 1.0's record of its release run: `make -j2 signoff` and `make
+handoff` from a clean checkout of commit a79b591 built both levels from their
+RTL and ended with SIGNOFF PASS at `rld_slice` and at `rld_top`, every own
+check passing (record checks-07) and HANDOFF PASS (runs/top-14.rst). A
+release run passes no `--record`: its record check compares the figures with
+the committed runs/signoff.csv, so the checkout stays clean and the hand-off
+names an exact commit. Figures that a change moves are recorded beforehand,
+in a working checkout, and committed with the change.
 
 ## Targets and results
 
@@ -95,6 +95,15 @@ index fanned out to all 32 counters in the sampling cycle, 5.5 ns of the
 read-sample path). It changes no behaviour at the pins, and the bench,
 coverage and mutant bars pass on it.
 
+A third change, for release 1.3, takes in release 1.1's change (eco/rld-1.1.patch,
+applied to the tree at commit b4f50d2) and mends four faults against the
+interface (commits 2488586 to 2f1bd28, rows F1 to F4 of the design review,
+run record fix-01): the slice's first release after a shortened slot s+2,
+headers before the first strobe counted against the one-header rule, an APB
+answer that a core reset could leave half cleared, and plan SRAM inputs that
+a core reset could change between clock edges. The outline and the ports do
+not change.
+
 ## Release 1.1
 
 Release 1.1 fixes the slice's two deviations of release 1.0 from the
@@ -102,13 +111,15 @@ Kyushu-RLD interface (a beat one beat slot late when three or four slices
 share a port and a release runs over a slot boundary after a slot whose
 length is not a multiple of `n`; a burst released more than 32 slots behind
 not counted as `LATE_DROP`) and the review's faults E8 and E9, as a
-functional ECO of the released design. The frozen RTL and scripts stay as
-they are, so `make signoff` and `make handoff` still build release 1.0. The
-RTL and test change is eco/rld-1.1.patch, which make applies to a copy; the
+functional ECO of the released design. The RTL and test change is
+eco/rld-1.1.patch, which the build of release 1.1 applies to a copy; the
 layout change is flow/scripts/eco_slice.tcl on the routed 1.0 slice (run
 records eco-01 and eco-02); each level has its own sign-off configuration
 (signoff/rld_slice_eco.toml, signoff/rld_top_eco.toml) with the locked
-limits, a `[frozen]` table against release 1.0 and its own goals.
+limits, a `[frozen]` table against release 1.0 and its own goals. Since
+release 1.3 the patch is part of the RTL, and the ECO's files (flow/eco.mk,
+flow/scripts/eco_*, the two configurations and tests/test_eco_*.py) stay in
+the tree outside the build and CI. They run at any commit up to 198bd97.
 
 Release 1.1 is commit ad689d1, and it is signed off at both levels. Its
 release run (run record eco-02) ran `make eco` with no `--record` in a clone
@@ -134,104 +145,77 @@ places, and HANDOFF PASS into build/handoff-1.1, whose sources.txt names
 
 ![ECO'd slice, added and resized cells in red, run eco-02](runs/eco-02.png)
 
-## Release 1.2 (in progress)
+## Release 1.2 (not made)
 
-Release 1.2 reworks the top's back end for power and area, on the slice of
-release 1.1 as `make eco` builds it. The top's RTL, netlist logic, scan
-chains, outline, pins and macro placement stay as they are. It starts from
-release 1.0's floorplan up to its tap cells and builds, in the flow variant
-top12 (flow/release12.mk):
+Release 1.2 was to rework the top's back end for power and area on release
+1.1's slice: Metal5 straps in the top's region, release 1.1's scan chains
+copied flop by flop, a clock tree with a balance step, smaller hold margins
+and diodes only at the level's inputs and the slices' edges. It reached
+global route (run top-17: no overflow, functional setup +0.483 ns, hold
++0.020 ns, 1,022 diodes where release 1.0 has 7,400, 533 hold buffers, a
+register span of 0.485 ns on the placed tree against a goal of 0.40 ns), and
+its detailed route stood at seven Metal2 markers at FIFO 1's entry gates
+from its 16th iteration and was stopped. Release 1.1's top draws 108.96 mW
+on the workload, 46.61 mW of it in the top's own cells and 15.86 mW in the
+tree's buffers (run record power-01).
 
-- a grid with Metal5 straps in the top's own region, midway between two cell
-  rails and joined to the TopMetal1 straps (flow/rld_top/pdn12.tcl), at the
-  TopMetal1 pitch (doc/floorplan.rst, Power grid),
-- placement with release 1.1's scan chains copied flop by flop
-  (flow/rld_top/scan_keep.tcl), since sign-off compares the logic with
-  release 1.1's top,
-- a clock tree with buffers every 200 um and no dummy loads, its long leaves
-  split beside their buffer, and a balance step (flow/rld_top/clock_tree.tcl)
-  that moves late branches and the slices' clock pins up their own path and
-  gives early ones delay buffers, toward a target 0.06 ns after the slices'
-  register arrival,
-- hold repair with no margin after the tree, 0.02 ns at global route and
-  0.04 ns in two ECO rounds (release 1.0: 0.03, 0.10 and 0.05 ns),
-- global and detailed route with diodes only at the level's inputs and the
-  slices' edges, every other net left to the detailed route's antenna repair.
+The work is deferred behind the mends of release 1.3, whose top logic
+differs from release 1.1's, against which signoff/rld_top_12.toml is frozen.
+Its files (flow/release12.mk, flow/rld_top/release12*.mk, clock_tree.tcl,
+scan_keep.tcl, pdn12.tcl and the reports beside them) stay in the tree
+outside the build and CI, and run at commit 198bd97.
 
-The figures so far are runs top-16 and top-17, from the working build of
-commits 4d95c12 to 63db73a (the power breakdown on release 1.1 built in the same folder). At global route the top12 top has no overflow,
-functional setup +0.483 ns at the slow corner and hold +0.020 ns at the fast
-one, 1,022 diodes where release 1.0 has 7,400, 2,741 tree cells where it has
-3,213, and 533 hold buffers where it has 889. Two goals are missed there: the
-registers span 0.485 ns on the placed tree (0.365 ns on the placement of
-run top-16, goal 0.40 ns after routing), and the hold buffers stand above
-the goal of 220. Both have one cause in run top-17: the step balances at the
-slow corner, and gated branches behind long wires come out 0.10 ns late at
-the fast corner, where the scan inputs between a gated and an ungated
-neighbour then need a hold buffer. The Metal5 straps take 3.9% of the
-band's Metal5 and do not change the flow's drop estimate. The detailed route
-stood at seven markers from its 16th iteration, all on Metal2 at FIFO 1's
-entry gates beside the tree builder's wide-spaced gated roots, and was
-stopped in its 26th, so release 1.2 has no routed top yet.
+## Release 1.3 (in progress)
 
-Release 1.1's top draws 108.96 mW on the workload, 46.61 mW of it in the
-top's own cells: registers 21.46 mW, clock buffers 15.86 mW (all
-`sg13g2_buf_8` and dummy-load inverters), logic 6.91 mW, repair buffers
-1.89 mW, and hold buffers and diodes almost nothing (run record power-01).
-The power goal (105.7 mW) thus rests on the tree's buffers. The 1.2
-sign-off configuration holds the goals for power, clock power (below
-18.797 mW) and hold (above +0.014 ns).
+Release 1.3 is a new run of both levels from the RTL, with release 1.0's
+flow and sign-off configurations (signoff/rld_slice.toml,
+signoff/rld_top.toml) and the own checks, which gain the reset-cone check
+(`make reset-cone`). The RTL holds release 1.1's change and four mends:
 
-`make release12` is to build release 1.2 from a clean checkout: release 1.0's
-databases, release 1.1's slice and top database, the 1.2 top, the sign-off of
-the slice of record (signoff/rld_slice_eco.toml) and of the 1.2 top
-(signoff/rld_top_12.toml, frozen against release 1.1's top database), the own
-checks with the tree's span (at most 0.40 ns) and the top's hold buffers (at
-most 220), the picture and the 1.2 hand-off. Release 1.0 is built by `make
--j2 signoff` and `make handoff`, and release 1.1 by `make eco`, at any later
-commit.
+| row | level | fault | mend |
+|---|---|---|---|
+| F1 | slice | after a shortened slot s+2 the first release of slot s was decided before the rule's first beat slot at or after B + 19, and a burst that the cut should close went out whole | the fetch and the head's decision count from the start of slot s+2 across the boundary of slot s+3 |
+| F2 | slice | a second burst of one carrier before the first strobe counted as `HDR_ERR` | a header counts toward the one-header rule only while a slot is in progress |
+| F3 | top | an APB read met by `core_rst_n` at its completing `pclk` edge could end with `pslverr` 0 and part of `prdata` cleared | the core's reset state reaches `pclk` through a two-flop synchronizer, the answer has no reset, the acknowledge rises an edge after the answer is loaded |
+| F4 | top | a plan write met by `core_rst_n` could write a partly cleared record into another word, or into the active plan | no asynchronous reset reaches the plan SRAMs' input registers or the registers they read |
+
+F1 and F2 have cases from the reference model in `test=slots` and
+`test=errors` that fail on the RTL before the mend and pass after. F3 shows
+in sign-off's crossing check, F4 only in the reset-cone check, since the
+crossing check leaves resets within one clock domain out (signoff/pending
+keeps a `tool:` row for it). Bench, coverage and mutants at both levels pass
+on the new RTL: slice lines 100% and branches 99.38%, mutants 26 of 30 and
+20 of 20; top 99.81% and 99.44%, mutants 27 of 30 and 18 of 20.
+
+SLICE_STATUS_PLACEHOLDER
 
 ## Status
 
 Closed:
 
 - the specification (doc/plan.rst, doc/interface.rst, doc/floorplan.rst),
-  the design review table with the review of the closure change
-  (doc/design_review.rst), and the integration notes (doc/integration.rst),
+  the design review table with the reviews of the closure change, of
+  release 1.1's change and the faults of release 1.3 (doc/design_review.rst),
+  and the integration notes (doc/integration.rst, of release 1.0 and 1.1),
 - the full-size RTL of both levels, the reference model with its cases, and
-  the testbench: eleven runs pass, every timed header is checked at its
-  decision plus 7 cycles, coverage and the mutant bars run in CI,
+  the testbench: every run passes on release 1.3's RTL, every timed header is
+  checked at its decision plus 7 cycles, coverage and the mutant bars run in
+  CI,
 - constraints by level and mode,
-- both levels from RTL to GDS in one `make -j2 signoff` from a clean
-  checkout, with SIGNOFF PASS at both (run top-14, the slice as run
-  slice-14), the ECO included: global route with no overflow, a detailed
-  route of 79 minutes with two antenna rounds, one ECO round that mended
-  hold on two scan inputs and a second that found nothing to repair,
-- every own check on the release run's databases (record checks-07): flat
-  timing at both corners and modes, the slice budgets in all four
-  placements, the clock report, both floorplan checks, scan shift through
-  every chain of both levels and the four-state reset check,
-- release 1.0: the hand-off views of both levels and the flat reports
-  (`make handoff`, HANDOFF PASS, doc/integration.rst),
-- release 1.1, the functional ECO of the slice for its two interface
-  deviations and the review's faults E8 and E9 (section above): both ECO
-  sign-off runs, the own checks and the 1.1 hand-off in release run eco-02,
-  the review's E11 path judged in the layout (doc/design_review.rst).
+- release 1.0, both levels from RTL to GDS in one `make -j2 signoff` with
+  SIGNOFF PASS at both (run top-14) and every own check (record checks-07),
+  and its hand-off,
+- release 1.1, the functional ECO of the slice, signed off at both levels
+  with every own check and handed off in release run eco-02.
 
 Open:
 
-- release 1.2, the power and back-end rework of the top (section above), is
-  not made: its flow, grid, tree balance, kept scan chains, ECO rounds,
-  sign-off configuration with goals and own checks are in place and judged
-  at global route; its detailed route did not converge (run top-17), and
-  its sign-off runs and release run are to come,
-- in release 1.1 the top's clock skew between gated and ungated branches
-  (registers from 3.60 to 4.37 ns at the slow corner) is not reduced, and the
-  top's fast hold margin after the ECO is 0.014 ns,
-- the slice's ECO repair strings five `sg13g2_buf_2` in series on the
-  `slot_start` look-ahead path (review row E11), which meets setup by
-  0.367 ns in the slice and by 3.686 ns or more flat (run record eco-02);
-  it was not reworked,
+- release 1.3: OPEN_13_PLACEHOLDER
+- release 1.2, the power rework of the top, is not made and is deferred
+  (section above),
+- in release 1.0 and 1.1 the top's clock skew between gated and ungated
+  branches (registers from 3.60 to 4.37 ns at the slow corner) is not
+  reduced, and the top's fast hold margin after the ECO is 0.014 ns,
 - a stage's record hashes its inputs under the names that make passes, and
   the RTL files are named by their absolute path, so a build folder serves
   only a checkout at the same path: another path synthesizes both levels
@@ -242,6 +226,10 @@ Open:
 - the sign-off command traces no scan chain, so the own checks (floorplan
   check and scan shift) are the only check of the chains: the ECO's attempt
   K passed the slice's sign-off with a forked chain (run record eco-01),
+- the sign-off command judges no reset within one clock domain, so the
+  reset-cone check stands in for the plan SRAMs and the APB access
+  registers (a `tool:` row in signoff/pending); it reads the netlist's
+  structure only,
 - the GDS decks' density rules are not checked by the sign-off command, and
   the top has no Metal5 straps in the cross.
 
@@ -257,12 +245,12 @@ SG13G2 PDK with its SRAMs in `$PDK_ROOT`, and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: lock check, pytest (model, check scripts), bench, coverage and mutants at both levels, the slice flow through placement with its stage checks, early sign-off of both levels, floorplan check, and the ECO's bench, coverage and mutants on the patched copy (`make eco-function`) |
+| `make test` | the test command: lock check, bench, coverage and mutants at both levels, the slice flow through placement with its stage checks, early sign-off of both levels, floorplan check, and pytest (model, check scripts) |
 | `make -j2 signoff` | both levels from RTL to GDS (`slice-backend`, then the top through two rounds of its timing ECO, `top-eco2-gds`), `signoff run` on each (the slice's beside the top's back end), and `make own-checks`; a release run passes no `--record` |
 | `make slice-backend`, `make top-backend` | one level to GDS; the slice also writes its views for the top |
 | `make top-eco-gds`, `make top-eco2-gds` | one or two rounds of the timing ECO on the routed top (flow/scripts/eco.tcl), each with its fill, final report and GDS |
-| `make own-checks` | the project's own checks on the final databases (scripts/) |
-| `make eco` | release 1.1: the layout ECO of the slice on release 1.0, both ECO sign-off runs, the own checks on the ECO'd slice, its picture and the 1.1 hand-off (below) |
+| `make own-checks` | the project's own checks on the final databases (scripts/): flat timing, slice budgets, clock report, both floorplan checks, scan shift of both levels, four-state reset on the netlists, reset cone |
+| `make reset-cone` | the reset-cone check on a stage of the top (`RESET_CONE_STAGE`, default 6_final) |
 | `make handoff` | the hand-off views of both levels and the flat reports into build/handoff (doc/integration.rst) |
 | `make xcheck` | four-state reset simulation of the RTL in Icarus |
 | `make cases` | regenerates the reference cases in tests/cases/ from the model |
@@ -271,47 +259,14 @@ build/ is a link to a folder under /var/cache on the development machines, so
 that long results survive a fresh checkout. Every stage is redone when the
 content of its inputs changes. A clean `make -j2 signoff` took 168 minutes on
 15 cores in run top-14, most of it in the top's detailed route (79 minutes)
-and its sign-off. A single `make -j2 eco` from an empty build folder at
-commit 9c6013e, with nothing else running on the 15 cores, took 7 hours
-37 minutes: release 1.0's databases (the top's detailed route ran three
-antenna rounds), the ECO and both ECO sign-off runs, of which the top's LVS
-alone took 37 minutes.
+and its sign-off. Release 1.1's single `make -j2 eco` from an empty build
+folder at commit 9c6013e took 7 hours 37 minutes on 15 cores with nothing
+else running.
 
-Release 1.1 changes the slice's function by an ECO on the routed slice of
-release 1.0, whose RTL and scripts stay as they are, so `make signoff` and
-`make handoff` still build and hand off release 1.0. The RTL and test change
-is one patch, eco/rld-1.1.patch, described by its lines above the first diff.
-`make eco-source` copies the files that git tracks, with their content in the
-working tree, to build/eco/src and applies the patch there. The copy is made
-again only when the content of a tracked file or of the patch changes, and its
-own build folder is kept. The target fails when the patch is missing or does
-not apply cleanly, and when a signoff/*.limits.toml of the copy differs from
-the checkout's, because the lock check reads N/A inside the copy (no locked
-folder stands beside it).
-
-The ECO's sign-off configurations (signoff/rld_slice_eco.toml and
-signoff/rld_top_eco.toml) run from the copy's root, where the patched cases
-are. Their record check needs rows of their own in runs/signoff.csv, which a
-first whole run with `SIGNOFF_FLAGS=--record` writes into the copy's file and
-which are then committed here. `make eco-function` runs their bench, coverage
-and mutants, and `make test` includes it.
-`make eco` is the whole ECO from a clean checkout: the release 1.0 databases,
-the copy and its synthesis, the comparison of the two netlists (`make
-eco-cones`), the layout ECO (`make slice-eco`, flow/scripts/eco_slice.tcl),
-the slice's final report, GDS and views in the flow variant eco11, the top's
-GDS streamed again with the new slice, both sign-off runs, the own checks on
-the ECO'd slice, its picture (`make eco-picture`) and the hand-off of
-release 1.1 into build/handoff-1.1. On top of a built release 1.0, the ECO
-itself (layout ECO, final report, GDS and views) takes about 25 minutes at
-four threads, the slice's sign-off 11 and the top's 32 at eight jobs (run
-record eco-02).
-`make eco-frozen` writes the removed cells, added flops and moved cells of
-the layout ECO into the frozen table of signoff/rld_slice_eco.toml, and the
-slice's ECO sign-off fails first when the committed list differs from the
-change list. The frozen table's start of the top is release 1.0's DEF,
-since sign-off takes no start that equals the final database, and the top's
-database is a copy of release 1.0's. Do not run an ECO target while an ECO
-sign-off runs: a changed tracked file makes the copy again under it.
+The ECO of release 1.1 and the top flow of release 1.2 are no longer part
+of the build. Their make files (flow/eco.mk, flow/release12.mk) are not
+included by the Makefile, and pytest leaves out the ECO scripts' tests.
+Check out commit 198bd97 to run them.
 
 ## Layout of the repository
 
