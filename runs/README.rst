@@ -12,7 +12,7 @@ core.
 
 The project's own checks on routed databases have records of their own:
 flat-02 (flat timing, slice budgets, clocks), scan-02 (scan shift),
-checks-02 to checks-07 (every part of `make own-checks`), checks-08 (new checks seen to fail) and antenna-01
+checks-02 to checks-07 (every part of `make own-checks`), checks-08 and fix-01 (new checks seen to fail) and antenna-01
 (the stricter antenna deck, no longer a part). Those of release 1.1's ECO'd
 slice are in run record eco-02.
 
@@ -211,6 +211,14 @@ slice are in run record eco-02.
      - 0
      - 0
      - 715,041 (52.7%)
+   * - slice-15
+     - sign-off of release 1.3's slice, failed on one input hold (rel_ready's pin register 820 um from its pin)
+     - +0.098
+     - 0
+     - -0.048
+     - 0
+     - 0
+     - 718,485 (53.0%)
    * - top-09
      - routed, sign-off without bench
      - -0.189
@@ -387,11 +395,27 @@ slice are in run record eco-02.
      - 0
      - 7 (router, stopped)
      - not measured
+   * - top-18
+     - release 1.3's top: global route, detailed route stopped at 58 markers in its 19th iteration
+     - -0.075
+     - -0.075
+     - -0.052
+     - 0
+     - 58 (router, stopped)
+     - not measured
    * - power-01
      - sign-off's power of release 1.1's top by cell kind (108.96 mW, clock 18.797 mW)
      - not timed
      - not timed
      - not timed
      - 0
+     - not run
+     - not measured
+   * - fix-01
+     - the four RTL faults of release 1.3 before and after the mend (bench, crossing check, reset-cone check)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
      - not run
      - not measured

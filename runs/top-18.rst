@@ -1,0 +1,36 @@
+Run top-18: release 1.3's top, detailed route stopped without converging
+========================================================================
+
+The top of release 1.3 (RTL of commit 2f1bd28) built by `make top-eco2-gds`
+with release 1.0's flow on the views of run slice-15, at eight threads. A
+first start at commit c094bd9 was stopped at global route when the
+reset-cone check showed `SLOTS_PER_SF` still cleared asynchronously, and the
+run began again at 2f1bd28 at 11:24.
+
+Synthesis to the clock tree took 9 minutes, the global route with its repair
+18. Global route has no overflow (29.7% of the resources, 5.03 m of wire),
+and the functional mode reads (`make top-groute-timing`)::
+
+    global route slow: setup -0.075 ns (TNS -0.075), hold 0.192 ns (TNS 0.000)
+    global route fast: setup 3.010 ns (TNS 0.000), hold -0.052 ns (TNS -0.233)
+
+with one slew pin (a scan input of the west receive pipeline behind a slice
+edge diode, 3.44 ns of 2.51) and one capacitance pin (0.61 pF of 0.60) over.
+The tree step inserted 382 hold buffers and the global route 2. The flow's own
+worst slack at global route, -4.75 ns, is the recovery of the core reset
+from `test_mode`, which the flow leaves free and sign-off holds at 0.
+
+The detailed route did not converge. Its violation count by iteration:
+
+.. code-block:: text
+
+   40778 18617 17440 3568 2140 1814 1690 1619 1416 980 521 332 273 150 113 92 58 58 58
+
+It stood at 58 from the 17th optimization iteration, and was stopped in the
+19th after about three hours (release 1.0's top routed in 79 minutes). The
+markers' places were not read, because the router writes its report only at
+its end. Since the slice has to change for its pin registers (run slice-15),
+whose views the top reads, the top is to be built again in any case.
+
+Not reached: the route, the ECO rounds, the top's sign-off, the own checks
+and the hand-off of release 1.3.

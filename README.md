@@ -187,7 +187,17 @@ keeps a `tool:` row for it). Bench, coverage and mutants at both levels pass
 on the new RTL: slice lines 100% and branches 99.38%, mutants 26 of 30 and
 20 of 20; top 99.81% and 99.44%, mutants 27 of 30 and 18 of 20.
 
-SLICE_STATUS_PLACEHOLDER
+The first build of release 1.3 (runs slice-15 and top-18, commits 2f1bd28
+to 50ee0c9) is not signed off. The slice routed clean and passes 28 of its
+29 sign-off checks. It fails slack on one endpoint, hold -0.048 ns at the
+fast corner from `rel_ready` to its pin register, which the placer put
+820 um from the pin (setup +0.098 ns, 53.0% utilization, 15.95 mW on the
+workload). The flow holds no pin register next to its pin, and that rule is
+to be added, which changes the slice's views. The top reached global route
+with no overflow and functional setup -0.075 ns and hold -0.052 ns, and its
+detailed route stood at 58 markers from its 17th iteration and was stopped.
+The top's route, ECO rounds, sign-off, the own checks and the hand-off of
+release 1.3 are still to come. signoff/pending lists the slice's miss.
 
 ## Status
 
@@ -210,7 +220,11 @@ Closed:
 
 Open:
 
-- release 1.3: OPEN_13_PLACEHOLDER
+- release 1.3 is not signed off: the slice misses hold on `rel_ready`'s pin
+  register by 0.048 ns (run slice-15, listed in signoff/pending), the pin
+  registers need a placement rule next to their pins, and the top's detailed
+  route did not converge (run top-18), so its sign-off, the own checks and
+  the hand-off have not run,
 - release 1.2, the power rework of the top, is not made and is deferred
   (section above),
 - in release 1.0 and 1.1 the top's clock skew between gated and ungated
