@@ -48,16 +48,24 @@ def input_iterms(inst, names=None):
             yield iterm
 
 
+# The cell that drives a pin's net, once a walk; a port's name or None where no cell drives it.
+def driving_cell(iterm, seen):
+    source = driver(iterm.getNet())
+    if source is None or isinstance(source, odb.dbBTerm):
+        return source.getName() if source is not None else None, None
+    inst = source.getInst()
+    if inst.getId() in seen:
+        return None, None
+    seen.add(inst.getId())
+    return None, inst
+
+
 # DATA CONE
 # Registers behind a pin, through combinational cells only.
 def source_registers(iterm, found, seen):
-    source = driver(iterm.getNet())
-    if source is None or isinstance(source, odb.dbBTerm):
+    _, inst = driving_cell(iterm, seen)
+    if inst is None:
         return
-    inst = source.getInst()
-    if inst.getId() in seen:
-        return
-    seen.add(inst.getId())
     master = inst.getMaster()
     if TIE_CELLS.match(master.getName()) or BLOCKS.match(master.getName()):
         return
@@ -115,17 +123,14 @@ def cone(inst):
 # RESET SOURCE
 # The ports behind an asynchronous reset pin, through buffers, muxes and reset synchronizers.
 def reset_ports(iterm, ports, seen):
-    source = driver(iterm.getNet())
-    if source is None:
+    if driver(iterm.getNet()) is None:
         ports.add("undriven")
         return
-    if isinstance(source, odb.dbBTerm):
-        ports.add(source.getName())
+    port, inst = driving_cell(iterm, seen)
+    if port is not None:
+        ports.add(port)
+    if inst is None:
         return
-    inst = source.getInst()
-    if inst.getId() in seen:
-        return
-    seen.add(inst.getId())
     master = inst.getMaster()
     if TIE_CELLS.match(master.getName()):
         return
