@@ -100,7 +100,9 @@ the acknowledge before the APB side can take the answer.
 
 The bench (16 of 16) and the four-state reset check (XCHECK PASS) pass on
 every step of the mend. The check reads the database of any stage, and the
-own checks read the top's final one.
+own checks read the top's final one. On the global-routed top of run top-18,
+with its scan chains, clock tree and repair buffers, it reads the same 128
+and 17 registers and passes (`make reset-cone RESET_CONE_STAGE=backend/5_1_grt`).
 
 Not checked: the reset-cone rule is a sufficient condition read from the
 netlist's structure, not a timing analysis of the reset's assertion, and it
