@@ -219,6 +219,14 @@ slice are in run record eco-02.
      - 0
      - 0
      - 718,485 (53.0%)
+   * - slice-16
+     - final report of release 1.3's slice with every pin register at its pin (flow change taken out again)
+     - -0.541
+     - -0.761
+     - +0.020
+     - 0
+     - 0
+     - not measured
    * - top-09
      - routed, sign-off without bench
      - -0.189
