@@ -447,7 +447,13 @@ Slice port budgets
 Every slice data and control port is registered next to its pin inside the
 slice, and every slice input comes from a register next to the slice in the
 top, so each path across the slice edge has one long wire at most, on the
-top's side. From release 1.1 `slot_start` also feeds the release's beat-slot
+top's side. The placer alone puts an input's pin register near the logic that
+reads it, so before the detailed placement each input register and its port
+buffer are moved to their pin's height, 15 um inside the core's east edge,
+and the detailed placement sets them on legal sites there
+(flow/rld_slice/pin_registers.tcl). The release output registers stay beside
+the sequencer and the banks that feed them, and their long wire runs to the
+pins within the output budget. From release 1.1 `slot_start` also feeds the release's beat-slot
 look-ahead ahead of its pin register. That path runs inside the slice to the
 bank registers and is held to the same input budget. Budgets count from the mean clock arrival of the registers at
 each level, and one set serves all four slices because their pin groups stand

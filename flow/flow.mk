@@ -24,7 +24,7 @@ synth_inputs = $(2) constraints/$(1).sdc flow/$(1)/config.mk $(FLOW_SCRIPTS)/syn
 floorplan_inputs = flow/$(1)/config.mk flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(FLOW_SCRIPTS)/make_tracks.tcl \
 	$(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/scan_replace.tcl $(wildcard flow/$(1)/parasitics.tcl) $(2)
 place_inputs = $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/connect_supplies.tcl $(wildcard flow/$(1)/feed_place.tcl flow/$(1)/hold_nets.tcl flow/$(1)/release_regions.tcl \
-	flow/$(1)/global_place.tcl flow/$(1)/block_outputs.tcl)
+	flow/$(1)/global_place.tcl flow/$(1)/block_outputs.tcl flow/$(1)/pin_registers.tcl)
 cts_inputs = $(FLOW_SCRIPTS)/post_cts.tcl constraints/$(1).sdc
 grt_inputs = $(FLOW_SCRIPTS)/route_layers.tcl
 

@@ -227,6 +227,14 @@ slice are in run record eco-02.
      - 0
      - 0
      - not measured
+   * - slice-17
+     - final report of release 1.3's slice with the input pin registers at their pins (sign-off not run)
+     - +0.307
+     - 0
+     - +0.045
+     - 0
+     - 0 (router)
+     - not measured
    * - top-09
      - routed, sign-off without bench
      - -0.189

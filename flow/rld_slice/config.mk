@@ -38,6 +38,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/rld_slice/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/rld_slice/pin_registers.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk_core:0,1,2,3

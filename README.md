@@ -192,10 +192,12 @@ to 50ee0c9) is not signed off. The slice routed clean and passes 28 of its
 29 sign-off checks. It fails slack on one endpoint, hold -0.048 ns at the
 fast corner from `rel_ready` to its pin register, which the placer put
 820 um from the pin (setup +0.098 ns, 53.0% utilization, 15.95 mW on the
-workload). The flow holds no pin register next to its pin, and that rule is
-to be added, which changes the slice's views. A first form that moved
-every pin register, outputs too, met that hold but missed setup by
-0.541 ns on the release outputs (run slice-16) and was taken out again. The top reached global route
+workload). The flow held no pin register next to its pin, and that rule is
+added, which changes the slice's views. A first form that moved every pin
+register, outputs too, met that hold but missed setup by 0.541 ns on the
+release outputs (run slice-16). The flow now moves the input registers only,
+and that slice's final report meets setup by 0.307 ns and hold by 0.045 ns
+(run slice-17, sign-off not yet run). The top reached global route
 with no overflow and functional setup -0.075 ns and hold -0.052 ns, and its
 detailed route stood at 58 markers from its 17th iteration and was stopped.
 The top's route, ECO rounds, sign-off, the own checks and the hand-off of
@@ -223,9 +225,9 @@ Closed:
 Open:
 
 - release 1.3 is not signed off: the slice misses hold on `rel_ready`'s pin
-  register by 0.048 ns (run slice-15, listed in signoff/pending), the input
-  pin registers need a placement rule next to their pins (moving the output
-  registers too missed setup, run slice-16), and the top's detailed
+  register by 0.048 ns (run slice-15, listed in signoff/pending); the
+  flow now places the input pin registers at their pins (run slice-17, final
+  report met, sign-off not run), and the top's detailed
   route did not converge (run top-18), so its sign-off, the own checks and
   the hand-off have not run,
 - release 1.2, the power rework of the top, is not made and is deferred
