@@ -333,7 +333,13 @@ Release 1.3 change
 
 Release 1.3 takes release 1.1's change into the RTL and mends four faults
 against the Kyushu-RLD interface, F1 and F2 in the slice and F3 and F4 in the
-top. Both levels are laid out again from the RTL.
+top. Both levels are laid out again from the RTL. The change (commits
+2488586 to c094bd9) was read by one reviewer with only the requirements, the
+plan and the interface, who ran its cases on harnesses of its own (not part
+of the repository) against the change and against b4f50d2. The reviewer
+found F5, which the change did not cause and does not yet mend, and the
+asynchronous reset of `SLOTS_PER_SF` in the plan SRAMs' address cone, which
+commit 2f1bd28 had already removed.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +409,15 @@ top. Both levels are laid out again from the RTL.
        reset on the clock edge or not at all.
      - the reset-cone check of the own checks (`make reset-cone`); sign-off's
        crossing check does not judge resets within one clock domain
+   * - F5
+     - A presetn of 3 to 20 ns clears the APB request while the core is
+       answering a plan read. The sequencer goes on to RAISE and raises its
+       acknowledge without a request behind it, and the next access, started
+       after presetn rises, completes on that acknowledge with the previous
+       access's data and `pslverr` 0 (169 of 1,640 reviewer runs over widths,
+       phases and fall times; 319 of 1,640 at b4f50d2).
+     - fault
+     - Not yet mended. The acknowledge in RAISE is to follow the
+       synchronized request (`ack <= request_sync`), which passed all 1,640
+       reviewer runs.
+     - open; `test=apb`'s presetn case passes by its timing
