@@ -230,6 +230,10 @@ Open:
   report met, sign-off not run), and the top's detailed
   route did not converge (run top-18), so its sign-off, the own checks and
   the hand-off have not run,
+- review finding F5 (doc/design_review.rst): a short `presetn` during a plan
+  read can leave an acknowledge that the next access completes on, with the
+  previous data and `pslverr` 0; it is older than release 1.3 and not yet
+  mended (the acknowledge in RAISE is to follow the synchronized request),
 - release 1.2, the power rework of the top, is not made and is deferred
   (section above),
 - in release 1.0 and 1.1 the top's clock skew between gated and ungated
