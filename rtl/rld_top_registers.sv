@@ -238,8 +238,10 @@ module rld_top_registers #(
                     end
                 end
                 RAISE: begin
+                    // Only a request that is still up is answered: after a presetn during the
+                    // access the request has fallen, and no acknowledge is left for the next one.
                     state <= IDLE;
-                    ack   <= 1'b1;
+                    ack   <= request_sync;
                 end
                 default: begin
                     state <= IDLE;
