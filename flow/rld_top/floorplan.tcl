@@ -92,9 +92,10 @@ foreach plan $plans {
 # the band. The slice-facing registers stay out of it: each FIFO's ready register goes beside its slice
 # pin (feed_place.tcl) and each credit pin register to the east edge. The region leaves a channel
 # beside each slice for the feed registers and the vertical nets, and is sized for the members at
-# 60% of its area.
+# 50% of its area. At 60% the placer packed the FIFOs at the region's ends to 0.93 of the rows, the
+# gate leaves and hold buffers filled them, and the detailed route stalled there (run top-18).
 set crossbar_channel [expr {40 * $dbu}]
-set crossbar_fill 0.60
+set crossbar_fill 0.50
 set crossbar_members {}
 set crossbar_area 0
 foreach inst [$block getInsts] {
