@@ -12,7 +12,7 @@ backend_config = flow/$(1)/backend.mk
 backend_results = $(call flow_work,$(1))/results/$(FLOW_PLATFORM)/$(1)/$(BACKEND_VARIANT)
 backend_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call backend_config,$(1)) \
 	WORK_HOME=$(CURDIR)/$(call flow_work,$(1)) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(BACKEND_CORES_$(1)) \
-	FLOW_VARIANT=$(BACKEND_VARIANT)
+	FLOW_VARIANT=$(BACKEND_VARIANT) $(LEVEL_SETTINGS_$(1))
 # $(1) level, $(2) stamp, $(3) stamp of the stage before, $(4) database or file the stage leaves
 backend_stage = python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,$(1))/$(2).stamp \
 	--previous $(call flow_work,$(1))/$(3).stamp --output $(4) --settings NUM_CORES=$(BACKEND_CORES_$(1))
@@ -57,63 +57,71 @@ endef
 $(eval $(call backend_level,rld_slice,slice,))
 $(eval $(call backend_level,rld_top,top,,$$(TOP_SLICE_GDS)))
 
-# SLICE GDS IN THE TOP
-# The slice GDS that the top's GDS merges (SLICE_GDS in flow/rld_top/config.mk) is an input of every
-# top GDS stage, so the stage's record shows by content which slice the top holds.
-TOP_SLICE_GDS = $(call backend_results,rld_slice)/6_final.gds
-top-gds: slice-gds
-
-# TOP TIMING ECO
-# The routed top's last setup, hold, slew and capacitance misses are repaired on its extracted
+# TIMING ECO
+# The routed level's last setup, hold, slew and capacitance misses are repaired on its extracted
 # database, and only the nets of changed cells are routed again (flow/scripts/eco.tcl). Fill, the
 # final report and the GDS then run as the flow's own steps in the round's variant. The rerouted nets
 # move timing again once extracted (run top-11: +0.121 ns of setup estimated, -0.162 ns extracted). A
-# second round (eco2) repairs the first round's extracted result. In run top-11 its detailed route
-# stood at 22 to 36 markers and was stopped; on run top-12's database (by hand) it changed 12 cells,
-# routed clean and took setup from -0.171 to +0.056 ns and hold from -0.032 to +0.042 ns.
-TOP_BACKEND = $(call backend_results,rld_top)
-eco_round_results = $(call flow_work,rld_top)/results/$(FLOW_PLATFORM)/rld_top/$(1)
-eco_round_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call backend_config,rld_top) \
-	WORK_HOME=$(CURDIR)/$(call flow_work,rld_top) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(BACKEND_CORES_rld_top) FLOW_VARIANT=$(1)
+# second round of the top (eco2) repairs the first round's extracted result. In run top-11 its
+# detailed route stood at 22 to 36 markers and was stopped; on run top-12's database (by hand) it
+# changed 12 cells, routed clean and took setup from -0.171 to +0.056 ns and hold from -0.032 to
+# +0.042 ns. The slice has one round (eco), whose configuration adds the ECO margins to its back end's.
+ECO_CONFIG_rld_top = flow/rld_top/backend.mk
+ECO_CONFIG_rld_slice = flow/rld_slice/timing_eco.mk
+eco_round_results = $(call flow_work,$(1))/results/$(FLOW_PLATFORM)/$(1)/$(2)
+eco_round_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(ECO_CONFIG_$(1)) \
+	WORK_HOME=$(CURDIR)/$(call flow_work,$(1)) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(BACKEND_CORES_$(1)) FLOW_VARIANT=$(2) \
+	$(LEVEL_SETTINGS_$(1))
 
-# $(1) target and variant (eco, eco2), $(2) target before, $(3) its stamp, $(4) its results
+# SLICE IN THE TOP
+# The top merges the slice's GDS after its ECO. That file is an input of every top GDS stage, so the
+# stage's record shows by content which slice the top holds. It is passed on the command line, which
+# overrides SLICE_GDS in flow/rld_top/config.mk, the back end's GDS.
+TOP_SLICE_GDS = $(call eco_round_results,rld_slice,eco)/6_final.gds
+LEVEL_SETTINGS_rld_top = SLICE_GDS=$(CURDIR)/$(TOP_SLICE_GDS)
+
+# $(1) level, $(2) target prefix, $(3) round and variant (eco, eco2), $(4) target before, $(5) its
+# stamp, $(6) its results, $(7) the GDS stage's other prerequisites and inputs
 define eco_round
-.PHONY: top-$(1) top-$(1)-final top-$(1)-gds
-top-$(1): $(2)
-	$$(call backend_stage,rld_top,$(1),$(3),$$(call eco_round_results,$(1))/5_route.odb) \
-		--inputs flow/rld_top/backend.mk $$(FLOW_SCRIPTS)/eco.tcl -- \
-		sh -c 'mkdir -p $$(call eco_round_results,$(1)) && \
-			cp $(4)/6_final.odb $(4)/6_final_slow.spef $(4)/6_final_fast.spef $$(call eco_round_results,$(1))/ && \
-			cp $(4)/6_final.sdc $$(call eco_round_results,$(1))/6_final.sdc && \
-			cp $(4)/6_final.sdc $$(call eco_round_results,$(1))/5_route.sdc && \
-			$$(call eco_round_orfs,$(1)) run RUN_SCRIPT=$$(CURDIR)/$$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
+.PHONY: $(2)-$(3) $(2)-$(3)-final $(2)-$(3)-gds
+$(2)-$(3): $(4)
+	$$(call backend_stage,$(1),$(3),$(5),$$(call eco_round_results,$(1),$(3))/5_route.odb) \
+		--inputs $$(ECO_CONFIG_$(1)) $$(FLOW_SCRIPTS)/eco.tcl -- \
+		sh -c 'mkdir -p $$(call eco_round_results,$(1),$(3)) && \
+			cp $(6)/6_final.odb $(6)/6_final_slow.spef $(6)/6_final_fast.spef $$(call eco_round_results,$(1),$(3))/ && \
+			cp $(6)/6_final.sdc $$(call eco_round_results,$(1),$(3))/6_final.sdc && \
+			cp $(6)/6_final.sdc $$(call eco_round_results,$(1),$(3))/5_route.sdc && \
+			$$(call eco_round_orfs,$(1),$(3)) run RUN_SCRIPT=$$(CURDIR)/$$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
 
-top-$(1)-final: top-$(1)
-	$$(call backend_stage,rld_top,$(1)_final,$(1),$$(call eco_round_results,$(1))/6_final.odb) \
-		--inputs $$(FLOW_SCRIPTS)/backend_final_report.tcl constraints/rld_top_func.sdc -- \
-		$$(call eco_round_orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(2)-$(3)-final: $(2)-$(3)
+	$$(call backend_stage,$(1),$(3)_final,$(3),$$(call eco_round_results,$(1),$(3))/6_final.odb) \
+		--inputs $$(FLOW_SCRIPTS)/backend_final_report.tcl constraints/$(1)_func.sdc -- \
+		$$(call eco_round_orfs,$(1),$(3)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-top-$(1)-gds: top-$(1)-final slice-gds
-	$$(call backend_stage,rld_top,$(1)_gds,$(1)_final,$$(call eco_round_results,$(1))/6_final.gds) \
-		--inputs flow/rld_top/backend.mk $$(TOP_SLICE_GDS) -- $$(call eco_round_orfs,$(1)) do-gds
+$(2)-$(3)-gds: $(2)-$(3)-final $(7)
+	$$(call backend_stage,$(1),$(3)_gds,$(3)_final,$$(call eco_round_results,$(1),$(3))/6_final.gds) \
+		--inputs $$(ECO_CONFIG_$(1)) $(7) -- $$(call eco_round_orfs,$(1),$(3)) do-gds
 endef
 
-$(eval $(call eco_round,eco,top-final,final,$(TOP_BACKEND)))
-$(eval $(call eco_round,eco2,top-eco-final,eco_final,$(call eco_round_results,eco)))
+$(eval $(call eco_round,rld_slice,slice,eco,slice-final,final,$(call backend_results,rld_slice),))
+$(eval $(call eco_round,rld_top,top,eco,top-final,final,$(call backend_results,rld_top),$(TOP_SLICE_GDS)))
+$(eval $(call eco_round,rld_top,top,eco2,top-eco-final,eco_final,$(call eco_round_results,rld_top,eco),$(TOP_SLICE_GDS)))
+$(TOP_SLICE_GDS): slice-eco-gds
+top-gds: slice-eco-gds
 
 # make signoff runs both rounds, and sign-off, the own checks and the hand-off read the top from the
-# eco2 variant.
+# eco2 variant and the slice from its eco variant.
 
 # SLICE VIEWS
-# LEF and one Liberty file a corner from the routed slice, each corner in a session of its own, into a
-# folder that the top's configuration names.
+# LEF and one Liberty file a corner from the slice after its ECO, each corner in a session of its
+# own, into a folder that the top's configuration names.
 SLICE_VIEWS_DIR = $(call flow_work,rld_slice)/views
 .PHONY: slice-views
-slice-views: slice-final
-	$(call backend_stage,rld_slice,views,final,$(SLICE_VIEWS_DIR)/rld_slice_slow.lib) \
+slice-views: slice-eco-final
+	$(call backend_stage,rld_slice,views,eco_final,$(SLICE_VIEWS_DIR)/rld_slice_slow.lib) \
 		--inputs $(FLOW_SCRIPTS)/backend_views.tcl constraints/rld_slice.sdc -- \
 		sh -c 'mkdir -p $(SLICE_VIEWS_DIR) && for corner in fast typ slow; do \
-			$(call backend_orfs,rld_slice) run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/backend_views.tcl \
+			$(call eco_round_orfs,rld_slice,eco) run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/backend_views.tcl \
 				RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS_DIR) || exit 1; done'
 
-slice-backend: slice-views
+slice-backend: slice-views slice-eco-gds

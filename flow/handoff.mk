@@ -9,13 +9,12 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-HANDOFF_SLICE_FINAL = $(call backend_results,rld_slice)/6_final
-# The stages that wrote the slice's final database, GDS and views: final, gds and views for the back
-# end, or with a prefix for another variant.
-HANDOFF_SLICE_STAGE ?=
+HANDOFF_SLICE_FINAL = $(call eco_round_results,rld_slice,eco)/6_final
+# The stages that wrote the slice's final database and GDS: eco_final and eco_gds for its ECO round.
+HANDOFF_SLICE_STAGE ?= eco_
 # The top's final database is the ECO'd one. Another is named by its path without the suffix, for
 # example HANDOFF_TOP_FINAL=build/flow/rld_top/results/ihp-sg13g2/rld_top/backend/6_final.
-HANDOFF_TOP_FINAL ?= $(call eco_round_results,eco2)/6_final
+HANDOFF_TOP_FINAL ?= $(call eco_round_results,rld_top,eco2)/6_final
 
 handoff_database_files = $(1).odb $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef)
 handoff_final_files = $(call handoff_database_files,$(1)) $(1).gds
@@ -71,7 +70,7 @@ handoff-slice:
 	@status=0; \
 	$(call handoff_check,rld_slice,$(HANDOFF_SLICE_STAGE)final,$(call handoff_database_files,$(HANDOFF_SLICE_FINAL))) || status=1; \
 	$(call handoff_check,rld_slice,$(HANDOFF_SLICE_STAGE)gds,$(HANDOFF_SLICE_FINAL).gds) || status=1; \
-	$(call handoff_check,rld_slice,$(HANDOFF_SLICE_STAGE)views,$(SLICE_VIEW_FILES)) || status=1; \
+	$(call handoff_check,rld_slice,views,$(SLICE_VIEW_FILES)) || status=1; \
 	exit $$status
 	mkdir -p $(HANDOFF_SLICE) $(HANDOFF_WORK)/rld_slice
 	$(call handoff_sources,$(call handoff_final_files,$(HANDOFF_SLICE_FINAL)) $(SLICE_VIEW_FILES),rld_slice)

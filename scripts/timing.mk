@@ -62,10 +62,9 @@ reset-cone:
 # OWN CHECKS
 # What sign-off does not check, on the routed databases of both levels. Every part runs to its end
 # when another fails, and the target fails when any part does.
-OWN_STAGE ?= 6_final
-# The top is read after its ECO, the slice from its back end.
+# Both levels are read after their ECO rounds.
 OWN_TOP_STAGE ?= eco2/6_final
-OWN_SLICE_STAGE ?= $(OWN_STAGE)
+OWN_SLICE_STAGE ?= eco/6_final
 OWN_PARTS = flat-timing slice-budgets clock-report floorplan-slice floorplan-top scan-slice scan-top xcheck-netlist reset-cone
 
 .PHONY: own-checks

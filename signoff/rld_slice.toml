@@ -3,8 +3,8 @@ design = "designs/rld_slice.json"
 
 [files]
 synth = "build/flow/rld_slice/results/ihp-sg13g2/rld_slice/base/1_2_yosys.v"
-odb = "build/flow/rld_slice/results/ihp-sg13g2/rld_slice/backend/6_final.odb"
-gds = "build/flow/rld_slice/results/ihp-sg13g2/rld_slice/backend/6_final.gds"
+odb = "build/flow/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.odb"
+gds = "build/flow/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"

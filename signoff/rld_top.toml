@@ -17,5 +17,5 @@ gds = "$top_final.gds"
 [[macro]]
 name = "rld_slice"
 lef = "$slice_views/rld_slice.lef"
-gds = "build/flow/rld_slice/results/ihp-sg13g2/rld_slice/backend/6_final.gds"
+gds = "build/flow/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.gds"
 lib = { slow = "$slice_views/rld_slice_slow.lib", typical = "$slice_views/rld_slice_typ.lib", fast = "$slice_views/rld_slice_fast.lib" }
