@@ -70,31 +70,54 @@ if {$slew_misses + $capacitance_misses > 0} {
     puts "eco: no slew or capacitance miss, repair_design not run"
 }
 
-# DRIVERS STILL OVER CAPACITANCE
+# DRIVERS STILL OVER CAPACITANCE OR SLEW
 # repair_design judges a net by its own estimate of the wire, not by the extraction: in both ECO
 # rounds on run top-12 it found a beam counter clear select at 309 of 300 fF and left it, and buffered
-# 1 of the 5 nets that it found. A driver still over its limit (the extraction's load, read by STA)
-# is swapped for the next drive strength of its family (sg13g2_sdfrbpq_1 has 0.3 pF, _2 has 0.6 pF).
-proc capacitance_violators {} {
+# 1 of the 5 nets that it found, and on run slice-18 it changed nothing for an SRAM input at 0.607 ns
+# of slew against 0.595 ns. A driver still over its capacitance limit, or driving a pin still over
+# its slew limit (the extraction's load, read by STA), is swapped for the next drive strength of its
+# family (sg13g2_sdfrbpq_1 has 0.3 pF, _2 has 0.6 pF).
+proc check_violators {check} {
     sta::redirect_string_begin
-    report_check_types -max_capacitance -violators
+    report_check_types -$check -violators
     set report [sta::redirect_string_end]
     set pins {}
     foreach line [split $report "\n"] {
         if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
             lappend pins $pin
         } elseif {[string match *VIOLATED* $line]} {
-            utl::error FLW 61 "unread line of the capacitance report: $line"
+            utl::error FLW 61 "unread line of the $check report: $line"
         }
     }
-    puts "eco: [llength $pins] pins over capacitance read, STA counts [sta::max_capacitance_violation_count]"
-    return $pins
+    return [lsort -unique $pins]
 }
-set upsized_drivers {}
-foreach pin [capacitance_violators] {
+
+proc net_drivers {pin} {
     set sta_pin [sta::find_pin $pin]
     if {$sta_pin eq "NULL" || $sta_pin eq ""} {
-        utl::warn FLW 64 "$pin over capacitance is no cell pin"
+        utl::warn FLW 64 "$pin over its limit is no cell pin"
+        return {}
+    }
+    set drivers {}
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $sta_pin] -filter "direction==output"] {
+        lappend drivers [get_full_name $driver]
+    }
+    return $drivers
+}
+
+set capacitance_pins [check_violators max_capacitance]
+set slew_pins [check_violators max_slew]
+puts "eco: [llength $capacitance_pins] pins over capacitance and [llength $slew_pins] over slew read,\
+    STA counts [sta::max_capacitance_violation_count] and [sta::max_slew_violation_count]"
+set drivers $capacitance_pins
+foreach pin $slew_pins {
+    lappend drivers {*}[net_drivers $pin]
+}
+set upsized_drivers {}
+foreach pin [lsort -unique $drivers] {
+    set sta_pin [sta::find_pin $pin]
+    if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+        utl::warn FLW 64 "$pin over its limit is no cell pin"
         continue
     }
     set cell [get_cells -of_objects $sta_pin]
@@ -117,7 +140,7 @@ foreach pin [capacitance_violators] {
     replace_cell $cell $next
     lappend upsized_drivers "[get_full_name $cell] $master $next"
 }
-puts "eco: [llength $upsized_drivers] drivers over capacitance upsized"
+puts "eco: [llength $upsized_drivers] drivers over capacitance or slew upsized"
 foreach line $upsized_drivers {
     puts "eco:   $line"
 }
