@@ -337,7 +337,7 @@ top. Both levels are laid out again from the RTL. The change (commits
 2488586 to c094bd9) was read by one reviewer with only the requirements, the
 plan and the interface, who ran its cases on harnesses of its own (not part
 of the repository) against the change and against b4f50d2. The reviewer
-found F5, which the change did not cause and does not yet mend, and the
+found F5, which the change did not cause and which is mended since, and the
 asynchronous reset of `SLOTS_PER_SF` in the plan SRAMs' address cone, which
 commit 2f1bd28 had already removed.
 
@@ -417,7 +417,17 @@ commit 2f1bd28 had already removed.
        access's data and `pslverr` 0 (169 of 1,640 reviewer runs over widths,
        phases and fall times; 319 of 1,640 at b4f50d2).
      - fault
-     - Not yet mended. The acknowledge in RAISE is to follow the
-       synchronized request (`ack <= request_sync`), which passed all 1,640
-       reviewer runs.
-     - open; `test=apb`'s presetn case passes by its timing
+     - The acknowledge in RAISE follows the synchronized request
+       (`ack <= request_sync`, commit de6ee7d), so a request that presetn
+       withdrew gets none. All 1,640 reviewer runs pass on it. Reasoned from
+       the RTL and not shown in a simulation, a narrower window stays open:
+       if the core serves a plan access for longer than the request stays
+       low, RAISE samples the next access's request and answers it with the
+       interrupted access's data (a presetn of a few ns and a plan grant
+       delayed by a slot read). A flag that marks the request as withdrawn
+       while it is served would close it; it is not made.
+     - `test=apb` (18 plan writes with a presetn of 1 ns across the phases
+       of `clk_core`, and presetn at each cycle of plan and `SLOT_CYCLES`
+       writes, each followed at once by a read), which fails on the RTL
+       before the mend; a presetn during a plan read is not in the
+       testbench, which interrupts only writes

@@ -742,7 +742,24 @@ def case_apb():
     case.read(boundary[10] + 100, rld.ADDR_STATUS)
     case.read(boundary[10] + 100, rld.plan_address(2))
 
-    done = boundary[23] + 100
+    # presetn during plan and SLOT_CYCLES writes, each followed at once by a read
+    # Each slot's first write starts one cycle earlier than the last, which moves its request by
+    # 0.68 ns against clk_core. SLOT_CYCLES gets the value that it holds, so slots keep their length.
+    for step in range(18):
+        at = boundary[11 + step] + 80 - step
+        case.apb.append(ApbAction(at, "write_preset", rld.plan_address(1), other[1], aux=2 << 8))
+        case.read(at, rld.plan_address(1), alternate=other[1])
+        into = step % 9
+        if step < 9:
+            case.apb.append(ApbAction(at + 240, "write_preset", rld.plan_address(1), other[1], aux=(into << 8) | 1))
+            case.read(at + 240, rld.plan_address(1), alternate=other[1])
+        else:
+            case.apb.append(ApbAction(at + 240, "write_preset", rld.ADDR_SLOT_CYCLES, 600, aux=(into << 8) | 1))
+            case.read(at + 240, rld.ADDR_SLOTS_PER_SF)
+    case.write(boundary[29] + 60, rld.plan_address(1), plan[1])
+    case.read(boundary[29] + 60, rld.plan_address(1))
+
+    done = boundary[30] + 100
     case.read(done, rld.ADDR_SLOT)
     closing_reads(case, done, events=(rld.HDR_ERR, rld.LATE_DROP, rld.INACTIVE), beams=range(0, 32, 3))
     for beam in range(0, 32, 3):
