@@ -342,9 +342,15 @@ instance name and leaves out each FIFO's ready register and each credit pin
 register, which stand at the slice pins and at the east edge. The region spans
 the strip less a 40 um channel beside each slice for the feed registers and
 the vertical nets. It is centred on the band and sized so that its members
-fill 60% of it. In a trial placement it came to 460.48 x 835.38 um at
-(1439.68, 695.52) um and held 9,320 cells of 229,821 um2. Any two of its cells
-are then at most 1.30 mm apart, inside the 1.8 mm limit.
+fill 50% of it. In run top-18 it was sized for 60% (460.48 x 820.26 um). The
+placer then packed the FIFOs at both ends of the region to 0.93 of the rows'
+area in the densest 40 um band, against 0.45 to 0.5 in its middle.
+The clock gates' leaf buffers and the hold buffers took that band past 1.0
+by global route, and the detailed route stalled at 58 markers there, nearly
+all on `g_fifo[1]`'s nets. Sized for 50%, a trial placement came to
+460.48 x 986.58 um at (1439.68, 619.92) um for 8,839 cells of 226,495 um2,
+and its densest 40 um band held 0.68. Any two of its cells are then at most
+1.45 mm apart, inside the 1.8 mm limit.
 
 Each port's transit register follows its crossbar output register and takes
 the run east to the framer. The 1.4 mm from the region's east side to the east

@@ -27,10 +27,43 @@ The detailed route did not converge. Its violation count by iteration:
    40778 18617 17440 3568 2140 1814 1690 1619 1416 980 521 332 273 150 113 92 58 58 58
 
 It stood at 58 from the 17th optimization iteration, and was stopped in the
-19th after about three hours (release 1.0's top routed in 79 minutes). The
-markers' places were not read, because the router writes its report only at
-its end. Since the slice has to change for its pin registers (run slice-15),
-whose views the top reads, the top is to be built again in any case.
+19th after about three hours (release 1.0's top routed in 79 minutes). Since
+the slice has to change for its pin registers (run slice-15), whose views the
+top reads, the top is to be built again in any case.
+
+The router's report of its 15th iteration (92 markers: 66 shorts, 26 spacing)
+was read afterwards. Every marker is on Metal2, Metal3 or Metal5 in the south
+end of the crossbar region, at x = 1440 to 1540 um and y = 760 to 800 um, and
+seven at (1520, 920) um. Nearly all are between nets of `g_fifo[1]`, among
+them its entry gates' clock leaves. The global route had overflowed in the
+same place before its extra iterations cleared it. The region's cell area by
+40 um band (standard cells without fill, a cell counted at its centre) shows
+why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - region
+     - south end (703 to 823 um)
+     - middle (983 to 1263 um)
+     - north end (1423 to 1503 um)
+   * - 3_place
+     - 0.64
+     - 0.82 to 0.93
+     - 0.40 to 0.64
+     - 0.78 to 0.95
+   * - 5_1_grt
+     - 0.77
+     - 0.93 to 1.02
+     - 0.47 to 0.73
+     - 0.93 to 1.01
+
+In the band at 703 to 823 um the placed logic takes 0.79 of the area, the
+entry gates' leaf buffers (`sg13g2_buf_8`) 0.08 and the hold buffers 0.06
+more by global route. The region was sized for its members at 60%, above the
+placement density of 0.45, so the placer could not spread them to its target
+there. The next top sizes the region for 50% (flow/rld_top/floorplan.tcl).
 
 Not reached: the route, the ECO rounds, the top's sign-off, the own checks
 and the hand-off of release 1.3.
