@@ -113,15 +113,29 @@ top-gds: slice-eco-gds
 # eco2 variant and the slice from its eco variant.
 
 # SLICE VIEWS
-# LEF and one Liberty file a corner from the slice after its ECO, each corner in a session of its
-# own, into a folder that the top's configuration names.
+# LEF and one Liberty file a corner from the routed slice, each corner in a session of its own. The
+# top is placed and routed on those of the slice's back end (build/flow/rld_slice/views, which its
+# configuration names). Its sign-off and the hand-off read those of the slice after its ECO round,
+# which changes only cells inside the slice: in run slice-18 the two differ by at most 7.7 ps at the
+# slow corner and 2.5 ps at the fast one, and the top would be built again on new views.
 SLICE_VIEWS_DIR = $(call flow_work,rld_slice)/views
-.PHONY: slice-views
-slice-views: slice-eco-final
-	$(call backend_stage,rld_slice,views,eco_final,$(SLICE_VIEWS_DIR)/rld_slice_slow.lib) \
-		--inputs $(FLOW_SCRIPTS)/backend_views.tcl constraints/rld_slice.sdc -- \
-		sh -c 'mkdir -p $(SLICE_VIEWS_DIR) && for corner in fast typ slow; do \
-			$(call eco_round_orfs,rld_slice,eco) run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/backend_views.tcl \
-				RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS_DIR) || exit 1; done'
+SLICE_ECO_VIEWS_DIR = $(call eco_round_results,rld_slice,eco)/views
+SLICE_ECO_VIEW_FILES = $(patsubst $(SLICE_VIEWS_DIR)/%,$(SLICE_ECO_VIEWS_DIR)/%,$(SLICE_VIEW_FILES))
 
-slice-backend: slice-views slice-eco-gds
+# $(1) stamp, $(2) stamp before, $(3) folder, $(4) flow command of the database's variant
+define slice_views_stage
+	$(call backend_stage,rld_slice,$(1),$(2),$(3)/rld_slice_slow.lib) \
+		--inputs $(FLOW_SCRIPTS)/backend_views.tcl constraints/rld_slice.sdc -- \
+		sh -c 'mkdir -p $(3) && for corner in fast typ slow; do \
+			$(4) run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/backend_views.tcl \
+				RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DIR=$(CURDIR)/$(3) || exit 1; done'
+endef
+
+.PHONY: slice-views slice-eco-views
+slice-views: slice-final
+	$(call slice_views_stage,views,final,$(SLICE_VIEWS_DIR),$(call backend_orfs,rld_slice))
+
+slice-eco-views: slice-eco-final
+	$(call slice_views_stage,eco_views,eco_final,$(SLICE_ECO_VIEWS_DIR),$(call eco_round_orfs,rld_slice,eco))
+
+slice-backend: slice-views slice-eco-views slice-eco-gds

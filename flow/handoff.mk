@@ -35,7 +35,7 @@ handoff_sources = { echo "Kyushu-RLD $(HANDOFF_VERSION)"; git describe --always 
 # $(1) level, $(2) final database; the flow's own settings of the level, its logs under build/handoff
 handoff_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call backend_config,$(1)) \
 	WORK_HOME=$(abspath $(HANDOFF_WORK)/$(1)) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(HANDOFF_THREADS) \
-	FLOW_VARIANT=handoff RESULTS_DIR=$(abspath $(dir $(2)))
+	FLOW_VARIANT=handoff RESULTS_DIR=$(abspath $(dir $(2))) SLICE_VIEWS=$(CURDIR)/$(SLICE_ECO_VIEWS_DIR)
 
 # NETLIST, PARASITICS AND CONSTRAINTS
 # $(1) level, $(2) final database. The netlist is written from the database, because the flow's
@@ -62,7 +62,7 @@ define handoff_level
 endef
 
 # SLICE
-# The abstract and the timing views are the ones that the top was built on.
+# The abstract and the timing views of the slice after its ECO round, which the top's sign-off reads.
 HANDOFF_SLICE = $(HANDOFF_DIR)/rld_slice
 .PHONY: handoff handoff-slice handoff-top handoff-flat
 handoff-slice:
@@ -70,11 +70,11 @@ handoff-slice:
 	@status=0; \
 	$(call handoff_check,rld_slice,$(HANDOFF_SLICE_STAGE)final,$(call handoff_database_files,$(HANDOFF_SLICE_FINAL))) || status=1; \
 	$(call handoff_check,rld_slice,$(HANDOFF_SLICE_STAGE)gds,$(HANDOFF_SLICE_FINAL).gds) || status=1; \
-	$(call handoff_check,rld_slice,views,$(SLICE_VIEW_FILES)) || status=1; \
+	$(call handoff_check,rld_slice,eco_views,$(SLICE_ECO_VIEW_FILES)) || status=1; \
 	exit $$status
 	mkdir -p $(HANDOFF_SLICE) $(HANDOFF_WORK)/rld_slice
-	$(call handoff_sources,$(call handoff_final_files,$(HANDOFF_SLICE_FINAL)) $(SLICE_VIEW_FILES),rld_slice)
-	cp $(SLICE_VIEW_FILES) $(HANDOFF_SLICE)/
+	$(call handoff_sources,$(call handoff_final_files,$(HANDOFF_SLICE_FINAL)) $(SLICE_ECO_VIEW_FILES),rld_slice)
+	cp $(SLICE_ECO_VIEW_FILES) $(HANDOFF_SLICE)/
 	cp $(HANDOFF_SLICE_FINAL).gds $(HANDOFF_SLICE)/rld_slice.gds
 	$(call handoff_level,rld_slice,$(HANDOFF_SLICE_FINAL))
 

@@ -3,10 +3,10 @@ design = "designs/rld_top.json"
 # The top's decks read the four slices and the die flat, about five times the slice's area.
 patience = 4
 
-# The routed slice's views; an early run before the slice is routed takes the views of the slice
-# after its clock tree (-D slice_views=build/flow/rld_slice/abstract).
+# The views of the slice after its ECO round; an early run before the slice is routed takes the views
+# of the slice after its clock tree (-D slice_views=build/flow/rld_slice/abstract).
 [vars]
-slice_views = "build/flow/rld_slice/views"
+slice_views = "build/flow/rld_slice/results/ihp-sg13g2/rld_slice/eco/views"
 top_final = "build/flow/rld_top/results/ihp-sg13g2/rld_top/eco2/6_final"
 
 [files]
