@@ -235,6 +235,14 @@ slice are in run record eco-02.
      - 0
      - 0 (router)
      - not measured
+   * - slice-18
+     - release 1.3's slice after its timing ECO (one SRAM input's driver upsized for slew), SIGNOFF PASS
+     - +0.253
+     - 0
+     - +0.038
+     - 0
+     - 0 (sign-off)
+     - 716,777 (52.8%)
    * - top-09
      - routed, sign-off without bench
      - -0.189
