@@ -66,10 +66,15 @@ $(eval $(call backend_level,rld_top,top,,$$(TOP_SLICE_GDS)))
 # detailed route stood at 22 to 36 markers and was stopped; on run top-12's database (by hand) it
 # changed 12 cells, routed clean and took setup from -0.171 to +0.056 ns and hold from -0.032 to
 # +0.042 ns. The slice has one round (eco), whose configuration adds the ECO margins to its back end's.
+# A third round of the top (eco3) runs flow/rld_top/slice_clock.tcl in place of the repair.
 ECO_CONFIG_rld_top = flow/rld_top/backend.mk
 ECO_CONFIG_rld_slice = flow/rld_slice/timing_eco.mk
+ECO_CONFIG_rld_top_eco3 = flow/rld_top/slice_clock.mk
+ECO_SCRIPT_rld_top_eco3 = flow/rld_top/slice_clock.tcl
+eco_config = $(or $(ECO_CONFIG_$(1)_$(2)),$(ECO_CONFIG_$(1)))
+eco_script = $(or $(ECO_SCRIPT_$(1)_$(2)),$(FLOW_SCRIPTS)/eco.tcl)
 eco_round_results = $(call flow_work,$(1))/results/$(FLOW_PLATFORM)/$(1)/$(2)
-eco_round_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(ECO_CONFIG_$(1)) \
+eco_round_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(call eco_config,$(1),$(2)) \
 	WORK_HOME=$(CURDIR)/$(call flow_work,$(1)) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(BACKEND_CORES_$(1)) FLOW_VARIANT=$(2) \
 	$(LEVEL_SETTINGS_$(1))
 
@@ -86,12 +91,12 @@ define eco_round
 .PHONY: $(2)-$(3) $(2)-$(3)-final $(2)-$(3)-gds
 $(2)-$(3): $(4)
 	$$(call backend_stage,$(1),$(3),$(5),$$(call eco_round_results,$(1),$(3))/5_route.odb) \
-		--inputs $$(ECO_CONFIG_$(1)) $$(FLOW_SCRIPTS)/eco.tcl -- \
+		--inputs $$(call eco_config,$(1),$(3)) $$(call eco_script,$(1),$(3)) -- \
 		sh -c 'mkdir -p $$(call eco_round_results,$(1),$(3)) && \
 			cp $(6)/6_final.odb $(6)/6_final_slow.spef $(6)/6_final_fast.spef $$(call eco_round_results,$(1),$(3))/ && \
 			cp $(6)/6_final.sdc $$(call eco_round_results,$(1),$(3))/6_final.sdc && \
 			cp $(6)/6_final.sdc $$(call eco_round_results,$(1),$(3))/5_route.sdc && \
-			$$(call eco_round_orfs,$(1),$(3)) run RUN_SCRIPT=$$(CURDIR)/$$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
+			$$(call eco_round_orfs,$(1),$(3)) run RUN_SCRIPT=$$(CURDIR)/$$(call eco_script,$(1),$(3)) RUN_LOG_NAME_STEM=5_4_eco'
 
 $(2)-$(3)-final: $(2)-$(3)
 	$$(call backend_stage,$(1),$(3)_final,$(3),$$(call eco_round_results,$(1),$(3))/6_final.odb) \
@@ -100,12 +105,13 @@ $(2)-$(3)-final: $(2)-$(3)
 
 $(2)-$(3)-gds: $(2)-$(3)-final $(7)
 	$$(call backend_stage,$(1),$(3)_gds,$(3)_final,$$(call eco_round_results,$(1),$(3))/6_final.gds) \
-		--inputs $$(ECO_CONFIG_$(1)) $(7) -- $$(call eco_round_orfs,$(1),$(3)) do-gds
+		--inputs $$(call eco_config,$(1),$(3)) $(7) -- $$(call eco_round_orfs,$(1),$(3)) do-gds
 endef
 
 $(eval $(call eco_round,rld_slice,slice,eco,slice-final,final,$(call backend_results,rld_slice),))
 $(eval $(call eco_round,rld_top,top,eco,top-final,final,$(call backend_results,rld_top),$(TOP_SLICE_GDS)))
 $(eval $(call eco_round,rld_top,top,eco2,top-eco-final,eco_final,$(call eco_round_results,rld_top,eco),$(TOP_SLICE_GDS)))
+$(eval $(call eco_round,rld_top,top,eco3,top-eco2-final,eco2_final,$(call eco_round_results,rld_top,eco2),$(TOP_SLICE_GDS)))
 $(TOP_SLICE_GDS): slice-eco-gds
 top-gds: slice-eco-gds
 
