@@ -20,7 +20,9 @@ foreach inst [$block getInsts] {
         lappend slices $inst
     }
 }
+# The property reads a timing graph that only a timing update builds.
 proc pin_arrival {inst} {
+    sta::worst_slack -max
     return [get_property [get_pins [$inst getName]/clk_core] arrival_max_rise]
 }
 set latest 0.0
