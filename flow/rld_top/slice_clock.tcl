@@ -71,7 +71,16 @@ foreach inst $slices {
     set name [$inst getName]_clock_delay
     insert_buffer -buffer_cell $::env(SLICE_CLOCK_BUFFER) -load_pins [get_pins [$inst getName]/clk_core] \
         -buffer_name $name -net_name [$inst getName]_clock
-    set buffer [$block findInst $name]
+    # The buffer is the new driver of the pin; insert_buffer may add a suffix to its name.
+    set buffer ""
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq "" || [[$buffer getMaster] getName] ne $::env(SLICE_CLOCK_BUFFER)} {
+        utl::error FLW 66 "no $::env(SLICE_CLOCK_BUFFER) drives [$inst getName]/clk_core after the insertion"
+    }
     set best {}
     foreach share {0.0 0.25 0.5 0.75 1.0} {
         set x [expr {round($driver_x + $share * ($pin_x - $driver_x))}]
