@@ -40,8 +40,9 @@ pytest:
 	python3 -m pytest -q tests --ignore=tests/test_eco_cones.py --ignore=tests/test_eco_frozen.py
 
 # SIGN-OFF
-# Both levels from their RTL to GDS, the top through two rounds of its timing ECO, the sign-off
-# command on each, and the project's own checks on the final databases. Each part records its exit
+# Both levels from their RTL to GDS, the slice through its timing ECO round and the top through its
+# four (two timing ECO rounds, the slice clock round and one more timing round), the sign-off command
+# on each, and the project's own checks on the final databases. Each part records its exit
 # status and the target fails if any part failed, so every part runs to its end. With make -j2 the
 # slice's sign-off runs beside the top's back end. A release run passes no --record: its record check
 # compares the figures with the committed runs/signoff.csv, so the checkout stays clean.
@@ -53,7 +54,7 @@ signoff-slice: slice-backend
 	signoff run signoff/rld_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rld_slice; \
 		echo $$? > $(SIGNOFF_OUT)/rld_slice.status
 
-signoff-top: top-eco2-gds
+signoff-top: top-eco4-gds
 	mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/rld_top.status
 	signoff run signoff/rld_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rld_top; \
 		echo $$? > $(SIGNOFF_OUT)/rld_top.status

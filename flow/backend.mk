@@ -66,7 +66,8 @@ $(eval $(call backend_level,rld_top,top,,$$(TOP_SLICE_GDS)))
 # detailed route stood at 22 to 36 markers and was stopped; on run top-12's database (by hand) it
 # changed 12 cells, routed clean and took setup from -0.171 to +0.056 ns and hold from -0.032 to
 # +0.042 ns. The slice has one round (eco), whose configuration adds the ECO margins to its back end's.
-# A third round of the top (eco3) runs flow/rld_top/slice_clock.tcl in place of the repair.
+# A third round of the top (eco3) runs flow/rld_top/slice_clock.tcl in place of the repair, and a
+# fourth (eco4) repairs what that moved. In run top-19 one scan input missed hold by 0.006 ns after it.
 ECO_CONFIG_rld_top = flow/rld_top/backend.mk
 ECO_CONFIG_rld_slice = flow/rld_slice/timing_eco.mk
 ECO_CONFIG_rld_top_eco3 = flow/rld_top/slice_clock.mk
@@ -112,11 +113,12 @@ $(eval $(call eco_round,rld_slice,slice,eco,slice-final,final,$(call backend_res
 $(eval $(call eco_round,rld_top,top,eco,top-final,final,$(call backend_results,rld_top),$(TOP_SLICE_GDS)))
 $(eval $(call eco_round,rld_top,top,eco2,top-eco-final,eco_final,$(call eco_round_results,rld_top,eco),$(TOP_SLICE_GDS)))
 $(eval $(call eco_round,rld_top,top,eco3,top-eco2-final,eco2_final,$(call eco_round_results,rld_top,eco2),$(TOP_SLICE_GDS)))
+$(eval $(call eco_round,rld_top,top,eco4,top-eco3-final,eco3_final,$(call eco_round_results,rld_top,eco3),$(TOP_SLICE_GDS)))
 $(TOP_SLICE_GDS): slice-eco-gds
 top-gds: slice-eco-gds
 
-# make signoff runs both rounds, and sign-off, the own checks and the hand-off read the top from the
-# eco2 variant and the slice from its eco variant.
+# make signoff runs the four rounds, and sign-off, the own checks and the hand-off read the top from the
+# eco4 variant and the slice from its eco variant.
 
 # SLICE VIEWS
 # LEF and one Liberty file a corner from the routed slice, each corner in a session of its own. The
