@@ -347,10 +347,11 @@ placer then packed the FIFOs at both ends of the region to 0.93 of the rows'
 area in the densest 40 um band, against 0.45 to 0.5 in its middle.
 The clock gates' leaf buffers and the hold buffers took that band past 1.0
 by global route, and the detailed route stalled at 58 markers there, nearly
-all on `g_fifo[1]`'s nets. Sized for 50%, a trial placement came to
-460.48 x 986.58 um at (1439.68, 619.92) um for 8,839 cells of 226,495 um2,
-and its densest 40 um band held 0.68. Any two of its cells are then at most
-1.45 mm apart, inside the 1.8 mm limit.
+all on `g_fifo[1]`'s nets. Sized for 50% in run top-19, the region came to
+460.48 x 986.58 um at (1439.68, 619.92) um for 8,839 cells of 226,495 um2.
+Its densest 40 um band held 0.70 after placement and 0.83 at global route,
+and the detailed route ended clean in 39 minutes. Any two of its cells are
+then at most 1.45 mm apart, inside the 1.8 mm limit.
 
 Each port's transit register follows its crossbar output register and takes
 the run east to the framer. The 1.4 mm from the region's east side to the east
