@@ -67,11 +67,14 @@ $(eval $(call backend_level,rld_top,top,,$$(TOP_SLICE_GDS)))
 # changed 12 cells, routed clean and took setup from -0.171 to +0.056 ns and hold from -0.032 to
 # +0.042 ns. The slice has one round (eco), whose configuration adds the ECO margins to its back end's.
 # A third round of the top (eco3) runs flow/rld_top/slice_clock.tcl in place of the repair, and a
-# fourth (eco4) repairs what that moved. In run top-19 one scan input missed hold by 0.006 ns after it.
+# fourth (eco4) puts a delay cell at each pin still short of hold (flow/rld_top/hold_pins.tcl). In run
+# top-19 one scan input missed hold by 0.006 ns after the third, and a round of the repair left it so.
 ECO_CONFIG_rld_top = flow/rld_top/backend.mk
 ECO_CONFIG_rld_slice = flow/rld_slice/timing_eco.mk
 ECO_CONFIG_rld_top_eco3 = flow/rld_top/slice_clock.mk
 ECO_SCRIPT_rld_top_eco3 = flow/rld_top/slice_clock.tcl
+ECO_CONFIG_rld_top_eco4 = flow/rld_top/hold_pins.mk
+ECO_SCRIPT_rld_top_eco4 = flow/rld_top/hold_pins.tcl
 eco_config = $(or $(ECO_CONFIG_$(1)_$(2)),$(ECO_CONFIG_$(1)))
 eco_script = $(or $(ECO_SCRIPT_$(1)_$(2)),$(FLOW_SCRIPTS)/eco.tcl)
 eco_round_results = $(call flow_work,$(1))/results/$(FLOW_PLATFORM)/$(1)/$(2)
