@@ -34,7 +34,16 @@ global_route -start_incremental
 foreach entry $short {
     lassign $entry name slack
     set pin [get_pins $name]
-    set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+    # The database keeps the brackets of bus-style instance names escaped.
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 67 "no instance $cell in the database"
+    }
+    set box [$inst getBBox]
     insert_buffer -buffer_cell $::env(HOLD_PIN_CELL) -load_pins $pin \
         -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
     puts [format "hold pins: %s at %.3f ns gets %s" $name $slack $::env(HOLD_PIN_CELL)]
