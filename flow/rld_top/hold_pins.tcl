@@ -31,6 +31,7 @@ foreach {layers share} $::env(ROUTE_ADJUSTMENTS) {
 }
 remove_fillers
 global_route -start_incremental
+set number 0
 foreach entry $short {
     lassign $entry name slack
     set pin [get_pins $name]
@@ -44,7 +45,10 @@ foreach entry $short {
         utl::error FLW 67 "no instance $cell in the database"
     }
     set box [$inst getBBox]
-    insert_buffer -buffer_cell $::env(HOLD_PIN_CELL) -load_pins $pin \
+    # Without names of its own the insertion stopped with a segmentation fault.
+    incr number
+    insert_buffer -buffer_cell $::env(HOLD_PIN_CELL) -load_pins $pin -buffer_name hold_pin_$number \
+        -net_name hold_pin_net_$number \
         -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
     puts [format "hold pins: %s at %.3f ns gets %s" $name $slack $::env(HOLD_PIN_CELL)]
 }
