@@ -157,11 +157,35 @@ signed off at both levels in a working checkout and again in the release
 run of commit ad689d1 (run record eco-02), whose change list and views are
 byte for byte the same.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of both levels from an RTL that holds release
+1.1's change and the mends F1 to F5 of the design review (README, Release
+1.3; runs slice-18 and top-19). For integration:
+
+- the ports, pin order and outline of both levels are those of release 1.0,
+  and the slice's pins are on the same edges. The slice's input pin
+  registers now stand at their pins,
+- behaviour changes only where the interface already asked for it: the
+  first release after a shortened slot s+2 keeps its fixed delay (F1), a
+  header before the first strobe counts only as `INACTIVE` (F2), an APB
+  access met by `core_rst_n` completes with the value or with `pslverr` 1
+  and never a mixture (F3), a plan write met by `core_rst_n` writes its word
+  whole or not at all (F4), and no access completes on an acknowledge from
+  before a `presetn` (F5),
+- the views come from `make handoff` at the commit that the README names
+  for release 1.3. The slice's views are written from the slice after its
+  timing ECO round. The top was placed and routed on the views from before
+  that round, which differ from them by at most 7.7 ps at the slow corner,
+  and its sign-off and hand-off read those after it.
+
 Views
 -----
 
 `make handoff` writes every view into build/handoff from the final
-databases that `make signoff` leaves, the slice's back end and the ECO'd top.
+databases that `make signoff` leaves, the slice after its timing ECO round
+and the top after its fourth round.
 It builds no database. It fails on an input that is missing or is not the
 file that its stage wrote, and on a constraint that finds nothing in the
 database, because the constraints then belong to another build. Every stage
@@ -177,17 +201,19 @@ checks that the slice cell in the top's GDS is filled and placed four times.
 A top GDS record without inputs, from an earlier build or from `--adopt`,
 fails this check until the stage runs again. The top's input is named by
 `HANDOFF_TOP_FINAL`, which defaults to
-build/flow/rld_top/results/ihp-sg13g2/rld_top/eco2/6_final. Another top is
+build/flow/rld_top/results/ihp-sg13g2/rld_top/eco4/6_final. Another top is
 named by its path without the suffix, for example the top before its ECO::
 
     make handoff HANDOFF_TOP_FINAL=build/flow/rld_top/results/ihp-sg13g2/rld_top/backend/6_final
 
 The three parts (`handoff-slice`, `handoff-top`, `handoff-flat`) can also run
 alone. Each level's folder holds a sources.txt with the commit and the hash
-of each input file. On runs slice-14 and top-14 `make handoff` wrote
-every view and ended `HANDOFF PASS`. Its flat timing passes in both modes at
-both corners (setup +0.153 ns, hold +0.010 ns), and so do the slice budgets
-in the four placements. In runs slice-12 and top-12 it had ended `HANDOFF
+of each input file. On runs slice-18 and top-19 (release 1.3, commit
+663839c) `make handoff` wrote every view and ended `HANDOFF PASS`, with flat
+timing passing in both modes at both corners (setup +0.382 ns, hold
++0.014 ns) and the slice budgets in the four placements (worst +0.116 ns).
+On runs slice-14 and top-14 (release 1.0) it had also ended `HANDOFF PASS`,
+with flat timing at setup +0.153 ns and hold +0.010 ns. In runs slice-12 and top-12 it had ended `HANDOFF
 FAIL: handoff-flat` on the top's misses after one ECO round.
 
 .. list-table::
@@ -201,74 +227,74 @@ FAIL: handoff-flat` on the top's misses after one ECO round.
    * - rld_slice
      - LEF abstract
      - rld_slice/rld_slice.lef
-     - `make slice-views`
-     - slice-14
+     - `make slice-eco-views`
+     - slice-18 after its ECO round
    * - rld_slice
      - Liberty, slow, typical and fast
      - rld_slice/rld_slice_slow.lib, _typ.lib, _fast.lib
-     - `make slice-views`
-     - slice-14
+     - `make slice-eco-views`
+     - slice-18 after its ECO round
    * - rld_slice
      - GDS
      - rld_slice/rld_slice.gds
-     - `make slice-gds`
-     - slice-14
+     - `make slice-eco-gds`
+     - slice-18 after its ECO round
    * - rld_slice
      - netlist
      - rld_slice/rld_slice.v
      - `make handoff`
-     - slice-14
+     - slice-18 after its ECO round
    * - rld_slice
      - SPEF, slow, typical and fast
      - rld_slice/rld_slice_slow.spef, _typ.spef, _fast.spef
-     - `make slice-final`
-     - slice-14
+     - `make slice-eco-final`
+     - slice-18 after its ECO round
    * - rld_slice
      - SDC, functional and shift
      - rld_slice/rld_slice_func.sdc, _shift.sdc
      - `make handoff`
-     - slice-14
+     - slice-18 after its ECO round
    * - rld_top
      - GDS with the four slices merged
      - rld_top/rld_top.gds
-     - `make top-eco2-gds`
-     - top-14 after its ECO, on slice-14
+     - `make top-eco4-gds`
+     - top-19 after its fourth round, on slice-18
    * - rld_top
      - LEF abstract of the die
      - rld_top/rld_top.lef
      - `make handoff`
-     - top-14 after its ECO
+     - top-19 after its fourth round
    * - rld_top
      - Liberty timing model, slow, typical and fast
      - rld_top/rld_top_slow.lib, _typ.lib, _fast.lib
      - `make handoff`
-     - top-14 after its ECO, on slice-14's Liberty (estimate)
+     - top-19 after its fourth round, on slice-18's Liberty (estimate)
    * - rld_top
      - netlist
      - rld_top/rld_top.v
      - `make handoff`
-     - top-14 after its ECO
+     - top-19 after its fourth round
    * - rld_top
      - SPEF, slow, typical and fast
      - rld_top/rld_top_slow.spef, _typ.spef, _fast.spef
-     - `make top-eco2-final`
-     - top-14 after its ECO
+     - `make top-eco4-final`
+     - top-19 after its fourth round
    * - rld_top
      - SDC, functional and shift
      - rld_top/rld_top_func.sdc, _shift.sdc
      - `make handoff`
-     - top-14 after its ECO
+     - top-19 after its fourth round
    * - flat
      - timing of both levels together, each mode at each corner, with the
        five worst paths of every path group and the worst 30 endpoints
      - flat/timing/MODE-CORNER.rpt, flat/timing/summary.txt
      - `make handoff`
-     - slice-14 and top-14 after its ECO
+     - slice-18 and top-19 after its fourth round
    * - flat
      - slice port budgets in the four placements
      - flat/budgets/summary.txt
      - `make handoff`
-     - slice-14 and top-14 after its ECO
+     - slice-18 and top-19 after its fourth round
 
 Notes on the views:
 
@@ -582,7 +608,7 @@ need 0.85 to 1.05 ns of hold, so the early clock adds margin to the read path
 and saves most of the hold buffers at the inputs (Kyushu-RLD floorplan, SRAM
 read path and clock). Measured leads on the register mean are 0.688 ns slow
 and 0.292 ns fast in the slice (runs slice-12 and slice-14), 0.910 ns and
-0.378 ns for the top's plans (run top-14 after its ECO, 0.895 ns and
+0.378 ns for the top's plans (run top-19 after its fourth round, 0.895 ns and
 0.365 ns in run top-12). A chip-level tree or skew repair must leave these
 leads in place.
 
@@ -680,7 +706,7 @@ after the first detailed route and 1 in a second round, and 1 diode in the
 route of the first ECO round. The second round routed nothing.
 
 No net of the top breaks an antenna rule in the flow's own check of run
-top-14 after its ECO, nor in sign-off's check of run top-14. These checks
+top-19 after its fourth round, nor in sign-off's check of run top-14. These checks
 read the slices as abstracts (sign-off notes that the slice's inputs carry
 no gate area in its LEF), and no check has judged the nets across a slice
 edge in the GDS of run top-12 or top-14. In run top-10 none of them had an

@@ -165,7 +165,7 @@ Its files (flow/release12.mk, flow/rld_top/release12*.mk, clock_tree.tcl,
 scan_keep.tcl, pdn12.tcl and the reports beside them) stay in the tree
 outside the build and CI, and run at commit 198bd97.
 
-## Release 1.3 (in progress)
+## Release 1.3
 
 Release 1.3 is a new run of both levels from the RTL, with release 1.0's
 flow and sign-off configurations (signoff/rld_slice.toml,
@@ -187,21 +187,37 @@ keeps a `tool:` row for it). Bench, coverage and mutants at both levels pass
 on the new RTL: slice lines 100% and branches 99.38%, mutants 26 of 30 and
 20 of 20; top 99.81% and 99.44%, mutants 27 of 30 and 18 of 20.
 
-The first build of release 1.3 (runs slice-15 and top-18, commits 2f1bd28
-to 50ee0c9) is not signed off. The slice routed clean and passes 28 of its
-29 sign-off checks. It fails slack on one endpoint, hold -0.048 ns at the
-fast corner from `rel_ready` to its pin register, which the placer put
-820 um from the pin (setup +0.098 ns, 53.0% utilization, 15.95 mW on the
-workload). The flow held no pin register next to its pin, and that rule is
-added, which changes the slice's views. A first form that moved every pin
-register, outputs too, met that hold but missed setup by 0.541 ns on the
-release outputs (run slice-16). The flow now moves the input registers only,
-and that slice's final report meets setup by 0.307 ns and hold by 0.045 ns
-(run slice-17, sign-off not yet run). The top reached global route
-with no overflow and functional setup -0.075 ns and hold -0.052 ns, and its
-detailed route stood at 58 markers from its 17th iteration and was stopped.
-The top's route, ECO rounds, sign-off, the own checks and the hand-off of
-release 1.3 are still to come. signoff/pending lists the slice's miss.
+The first build of release 1.3 (runs slice-15 and top-18) was not signed
+off. The slice missed hold by 0.048 ns on `rel_ready`'s pin register, which
+the placer had put 820 um from its pin, and the top's detailed route stalled
+at 58 markers in the crossbar region, where the placer had packed the FIFOs
+to 0.93 of the rows' area. The second build changes the flow in four places
+and the RTL in one:
+
+- the slice's input pin registers and their port buffers are placed at their
+  pins before the detailed placement (flow/rld_slice/pin_registers.tcl; the
+  outputs stay beside their logic, run slice-16),
+- the slice has a timing ECO round after its route (`make slice-eco-gds`): it
+  upsized the driver of one SRAM data input that sign-off found at 0.607 ns
+  of slew against 0.595 ns (run slice-18). The top is built on the slice's
+  views from before the round, and judged and handed off with those from
+  after it, which differ by at most 7.7 ps,
+- the top's crossbar region is sized for its members at 50% of its area
+  instead of 60% (run top-19: global route without overflow and with timing
+  met, detailed route clean in 39 minutes),
+- the top has two more rounds after its two timing ECO rounds. The slice
+  clock round buffers the clock pins of `u_slice1` and `u_slice3`, which the
+  tree clocked 0.16 ns before the other two, so that the crossbar registers
+  take their release outputs within the slices' output budget (the own
+  slice-budget check had failed by 0.070 ns on 34 pins, with flat hold at
+  +0.226 ns). The hold pin round puts a delay cell at the one scan input that
+  the clock change left 0.006 ns short of hold,
+- the register block answers only a request that stayed up while it was
+  served (review finding F5, commit de6ee7d, with cases in `test=apb`).
+
+Run slice-18 gives SIGNOFF PASS for the slice. Run top-19 gave SIGNOFF PASS
+for the top after its second round (setup +0.611 ns, hold +0.015 ns), and
+its final sign-off, after the fourth round, is in the targets table.
 
 ## Status
 
@@ -269,9 +285,9 @@ SG13G2 PDK with its SRAMs in `$PDK_ROOT`, and Python 3 with pytest.
 | command | what it does |
 |---|---|
 | `make test` | the test command: lock check, bench, coverage and mutants at both levels, the slice flow through placement with its stage checks, early sign-off of both levels, floorplan check, and pytest (model, check scripts) |
-| `make -j2 signoff` | both levels from RTL to GDS (`slice-backend`, then the top through two rounds of its timing ECO, `top-eco2-gds`), `signoff run` on each (the slice's beside the top's back end), and `make own-checks`; a release run passes no `--record` |
-| `make slice-backend`, `make top-backend` | one level to GDS; the slice also writes its views for the top |
-| `make top-eco-gds`, `make top-eco2-gds` | one or two rounds of the timing ECO on the routed top (flow/scripts/eco.tcl), each with its fill, final report and GDS |
+| `make -j2 signoff` | both levels from RTL to GDS (`slice-backend` with the slice's timing ECO round, then the top through its four rounds, `top-eco4-gds`), `signoff run` on each (the slice's beside the top's back end), and `make own-checks`; a release run passes no `--record` |
+| `make slice-backend`, `make top-backend` | one level to GDS; the slice also runs its timing ECO round (`slice-eco-gds`) and writes its views before the round, for the top's flow, and after it, for the top's sign-off and the hand-off |
+| `make top-eco-gds` to `make top-eco4-gds` | the rounds on the routed top, each with its fill, final report and GDS: two of the timing ECO (flow/scripts/eco.tcl), the slice clock round (flow/rld_top/slice_clock.tcl) and the hold pin round (flow/rld_top/hold_pins.tcl) |
 | `make own-checks` | the project's own checks on the final databases (scripts/): flat timing, slice budgets, clock report, both floorplan checks, scan shift of both levels, four-state reset on the netlists, reset cone |
 | `make reset-cone` | the reset-cone check on a stage of the top (`RESET_CONE_STAGE`, default 6_final) |
 | `make handoff` | the hand-off views of both levels and the flat reports into build/handoff (doc/integration.rst) |
