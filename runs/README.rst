@@ -12,7 +12,7 @@ core.
 
 The project's own checks on routed databases have records of their own:
 flat-02 (flat timing, slice budgets, clocks), scan-02 (scan shift),
-checks-02 to checks-07 (every part of `make own-checks`), checks-08 and fix-01 (new checks seen to fail) and antenna-01
+checks-02 to checks-07 and checks-09 (every part of `make own-checks`), checks-08 and fix-01 (new checks seen to fail) and antenna-01
 (the stricter antenna deck, no longer a part). Those of release 1.1's ECO'd
 slice are in run record eco-02.
 
@@ -427,6 +427,14 @@ slice are in run record eco-02.
      - 0
      - 58 (router, stopped)
      - not measured
+   * - top-19
+     - release 1.3's top: crossbar region at 50%, route clean, two timing ECO rounds, slice clock and hold pin rounds, SIGNOFF PASS
+     - +0.610
+     - 0
+     - +0.014
+     - 0
+     - 0 (sign-off)
+     - 6,476,487 (88.5%)
    * - power-01
      - sign-off's power of release 1.1's top by cell kind (108.96 mW, clock 18.797 mW)
      - not timed

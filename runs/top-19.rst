@@ -54,10 +54,18 @@ The detailed route took 39 minutes and ended clean:
      - +0.608
      - -0.006 (sign-off)
      - a `sg13g2_buf_4` on the clock pins of `u_slice1` and `u_slice3`
-   * - ECO round 4
-     - see below
-     - see below
-     - 
+   * - first try of round 4 (repair_timing, not kept)
+     - +0.610
+     - -0.006 (sign-off)
+     - 21 hold buffers by estimate, the scan input unchanged
+   * - hold pin round (eco4)
+     - +0.610
+     - +0.014
+     - a `sg13g2_dlygate4sd3_1` at the scan input, 0 markers
+   * - sign-off of round 4
+     - +0.610
+     - +0.014
+     - SIGNOFF PASS, 30 checks
 
 The sign-off of round 2 passed every check, but the own slice-budget check
 failed on 34 release outputs of `u_slice1` and `u_slice3` by up to
@@ -75,4 +83,23 @@ database the budget check passes in all four slices, worst +0.116 ns
 (`u_slice0` `ev_hdr_err`), and flat hold through the release pins is
 +0.295 ns or more. Sign-off's slack check on it found one scan input 0.006 ns
 short of hold at the fast corner (`plan_access_data[14]` to
-`g_rx[3].u_pipeline/carrier[19]` SCD), which round 4 repairs.
+`g_rx[3].u_pipeline/carrier[19]` SCD). The buffer on `u_slice1`'s pin took
+load off the leaf that also clocks the register block's command gate, so that
+launch came 16 ps earlier. A round of `repair_timing` (the timing ECO's
+script) saw the endpoint at -0.006 ns, buffered another sink of the same net,
+estimated +0.051 ns and read -0.006 ns again once extracted. The fourth
+round therefore puts a delay cell at each pin that the extraction shows short
+of hold (flow/rld_top/hold_pins.tcl).
+
+The final sign-off (commit 663839c, `make signoff-top`, -j 8) passed every
+check::
+
+    SIGNOFF PASS rld_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with 109.09 mW on the workload (clock 18.85 mW), 0.173% of static IR drop,
+86.2 ps of clock slew at the typical corner and 88.5% of the core used with
+the slices. The own checks on it pass (record checks-09), and so does
+`make handoff`.
+
+Not checked: a clean release run from an empty build folder; the slice
+clock and hold pin rounds have run only on this database.

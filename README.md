@@ -9,21 +9,25 @@ slots and release them through a 4x4 crossbar to four output ports on the east
 edge. The top (`rld_top`) owns the hopping plans, the slot timing, the
 crossbar, the framers, the per-beam counters and the APB register block.
 
-![Routed top level of release 1.0, run top-14](runs/top-14.png)
+![Routed top level of release 1.3, run top-19](runs/top-19.png)
 
-Release 1.3 is in progress. Its RTL holds release 1.1's change and the
-mends of four faults against the Kyushu-RLD interface (design review rows F1
-to F4, run record fix-01), and both levels are laid out again from it with
-release 1.0's flow by `make -j2 signoff`. The figures in the targets table
-are release 1.0's unless a row names a run of release 1.3. The README's
-figures come from the commits that each run names.
+Release 1.3 is signed off at both levels: SIGNOFF PASS at `rld_slice` (run
+slice-18) and at `rld_top` (run top-19), every own check passing (record
+checks-09) and HANDOFF PASS. Its RTL holds release 1.1's change and the
+mends of five faults against the Kyushu-RLD interface (design review rows F1
+to F5, run record fix-01). It was built stage by stage in a working checkout
+from commit 9192497 to commit 663839c, whose files every stage's record
+matches, so its figures are those of commit 663839c. A clean release run of
+it (`make -j2 signoff` from an empty build folder) has not been made. The
+targets table gives release 1.3's figures, and the README's other figures
+come from the commits that each run names.
 
 | release | commit | content | built by |
 |---|---|---|---|
 | 1.0 | fb31bbf | both levels from RTL, signed off (runs slice-14, top-14, checks-07) | `make -j2 signoff`, `make handoff` at fb31bbf |
 | 1.1 | ad689d1 | functional ECO of the routed slice for two interface deviations and the review's E8 and E9, signed off (run eco-02) | `make eco` at ad689d1, or at any commit up to 198bd97 |
 | 1.2 | not made | power rework of the top, stopped at its detailed route (runs top-16, top-17) and deferred | `make top12-groute` and the other `top12` targets at 198bd97 |
-| 1.3 | in progress | release 1.1's change and the mends F1 to F4 in the RTL, both levels laid out again | `make -j2 signoff`, `make handoff` at the present commit |
+| 1.3 | 663839c | release 1.1's change and the mends F1 to F5 in the RTL, both levels laid out again, signed off (runs slice-18, top-19, checks-09) | `make -j2 signoff`, `make handoff` at 663839c or later |
 
 Release 1.0's record of its release run: `make -j2 signoff` and `make
 handoff` from a clean checkout of commit a79b591 built both levels from their
@@ -37,32 +41,32 @@ in a working checkout, and committed with the change.
 ## Targets and results
 
 Every figure names the run that made it (runs/README.rst and the record beside
-it). Runs slice-14 and top-14 and record checks-07 are the release run. Flat
+it). Runs slice-18 and top-19 and record checks-09 are release 1.3's. Flat
 figures read both routed levels with extracted parasitics. Top figures are
 judged through the slice's Liberty views, as sign-off does.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | SIGNOFF PASS, both modes, every corner: setup +0.140 ns (slow), hold +0.025 ns (fast) | slice-14 (equal to slice-12) |
-| `clk_core`, top | as above | SIGNOFF PASS, both modes, every corner: setup +0.438 ns (slow), hold +0.014 ns (fast); before the ECO +0.443 ns and -0.012 ns (2 endpoints) | top-14 |
-| flat timing | both levels, both corners and modes | pass: setup +0.153 ns (slow, inside a slice), hold +0.010 ns (fast) | checks-07 |
-| slice budgets | every placed instance | met in all four, worst +0.249 ns (`u_slice2` `slot_index[2]` hold) | checks-07 |
+| `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | SIGNOFF PASS, both modes, every corner: setup +0.253 ns (slow), hold +0.038 ns (fast) | slice-18 |
+| `clk_core`, top | as above | SIGNOFF PASS, both modes, every corner: setup +0.610 ns (slow), hold +0.014 ns (fast); routed before the rounds +0.609 ns and -0.005 ns | top-19 |
+| flat timing | both levels, both corners and modes | pass: setup +0.382 ns (slow, inside a slice), hold +0.014 ns (fast) | checks-09 |
+| slice budgets | every placed instance | met in all four, worst +0.116 ns (`u_slice0` `ev_hdr_err` hold) | checks-09 |
 | release latency | at most 8 cycles | 7 cycles, every uncontended burst (RTL) | bench `test=workload`, `test=shared` |
 | throughput | 14.7 Gb/s | 14.747 Gb/s (RTL) | bench `test=workload` |
-| coverage | 90% of lines and branches | slice 100% and 99.3%, top 99.6% and 99.1% | slice-14, top-14 |
-| slice utilization | 52% | 52.7% (cells and SRAMs over the core) | slice-14 |
-| outline | 1.5 : 1 rectangle, frozen | 3339.84 x 2226.42 um (1.500), 7,435,887 um2 of 7,435,900; slice 1,376,204 of 1,376,300 | top-14, slice-14 |
-| channels between slices | at most 30 um of gap with no top logic | band 223.0 um (west half 49.5% filled, east half 29.2%), strip 540.5 um (north half 52.9%, south half 54.7%) | checks-07 (check_floorplan.py) |
-| slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified, routing check passed | slice-14 |
-| top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1, routing and grid checks passed; no Metal5 straps in the cross | top-14 |
-| static IR drop | 1.5% per level | slice 0.062%, top 0.155% | slice-14, top-14 |
-| power on the workload | | slice 15.46 mW, top 108.4 mW with its four slices | slice-14, top-14 |
-| clock insertion, skew (slow) | | slice 1.85 ns, 0.357 ns; top registers 3.60 to 4.37 ns (mean 3.99) | slice-14, checks-07 |
-| clock slew | sign-off's 150 ps at the typical corner | slice 110.0 ps, top 93.4 ps | slice-14, top-14 |
-| DRC, LVS | clean | slice clean; top clean over the whole die, the slices checked in their own run (density rules not checked) | slice-14, top-14 |
-| antennas | kit rules | slice clean, top clean. Nets across a slice edge are protected by diodes by construction, and no check has judged them in the assembled GDS | slice-14, top-14 |
-| scan | every chain shifts | every chain of both routed levels flushes; the top's own `clk_core` flops in two chains of 3,572 | checks-07 |
-| size | about 15,000 cells a level, 75,000 in all, 14 SRAMs | slice 11,899 cells at 8 carriers, top 22,481 of its own, 65,866 over both levels; 14 SRAMs | slice-14, top-14 |
+| coverage | 90% of lines and branches | slice 100% and 99.38%, top 99.81% and 99.44% | slice-18, top-19 |
+| slice utilization | 52% | 52.8% (cells and SRAMs over the core) | slice-18 |
+| outline | 1.5 : 1 rectangle, frozen | 3339.84 x 2226.42 um (1.500), 7,435,887 um2 of 7,435,900; slice 1,376,204 of 1,376,300 | top-19, slice-18 |
+| channels between slices | at most 30 um of gap with no top logic | band 223.0 um (west half 54.8% filled, east half 28.7%), strip 540.5 um (north half 53.4%, south half 54.1%) | checks-09 (check_floorplan.py) |
+| slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified, routing check passed | slice-18 |
+| top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1, routing and grid checks passed; no Metal5 straps in the cross | top-19 |
+| static IR drop | 1.5% per level | slice 0.077%, top 0.173% | slice-18, top-19 |
+| power on the workload | | slice 15.60 mW, top 109.09 mW with its four slices | slice-18, top-19 |
+| clock insertion, skew (slow) | | slice 1.95 ns, 0.492 ns; top registers 3.90 to 4.81 ns (mean 4.32) | slice-18, checks-09 |
+| clock slew | sign-off's 150 ps at the typical corner | slice 117.5 ps, top 86.2 ps | slice-18, top-19 |
+| DRC, LVS | clean | slice clean; top clean over the whole die, the slices checked in their own run (density rules not checked) | slice-18, top-19 |
+| antennas | kit rules | slice clean, top clean. Nets across a slice edge are protected by diodes by construction, and no check has judged them in the assembled GDS | slice-18, top-19 |
+| scan | every chain shifts | every chain of both routed levels flushes; the top's own `clk_core` flops in chains of 3,573 and 3,572 | checks-09 |
+| size | about 15,000 cells a level, 75,000 in all, 14 SRAMs | slice 12,016 cells at 8 carriers, top 22,024 of its own, 65,791 over both levels; 14 SRAMs | slice-18, top-19 |
 
 The channel rule is read as the specification states it for gaps: a gap
 between neighbouring slices that holds none of the top's logic is at most
@@ -70,7 +74,7 @@ between neighbouring slices that holds none of the top's logic is at most
 where its logic and SRAMs stand, so they are not capped. The floorplan check
 measures each channel as the rectangle between the facing slice edges and
 gives the share of its free area (less the top's SRAMs in it) that the top's
-cells fill, from the final database of run top-14 (record checks-07).
+cells fill, from the final database of run top-19 (record checks-09).
 
 The slice holds fewer cells than the plan estimated even at the largest
 `CARRIERS` (8), and the top more, mostly in its 32 four-way beam counters.
@@ -170,7 +174,7 @@ outside the build and CI, and run at commit 198bd97.
 Release 1.3 is a new run of both levels from the RTL, with release 1.0's
 flow and sign-off configurations (signoff/rld_slice.toml,
 signoff/rld_top.toml) and the own checks, which gain the reset-cone check
-(`make reset-cone`). The RTL holds release 1.1's change and four mends:
+(`make reset-cone`). The RTL holds release 1.1's change and five mends:
 
 | row | level | fault | mend |
 |---|---|---|---|
@@ -178,12 +182,14 @@ signoff/rld_top.toml) and the own checks, which gain the reset-cone check
 | F2 | slice | a second burst of one carrier before the first strobe counted as `HDR_ERR` | a header counts toward the one-header rule only while a slot is in progress |
 | F3 | top | an APB read met by `core_rst_n` at its completing `pclk` edge could end with `pslverr` 0 and part of `prdata` cleared | the core's reset state reaches `pclk` through a two-flop synchronizer, the answer has no reset, the acknowledge rises an edge after the answer is loaded |
 | F4 | top | a plan write met by `core_rst_n` could write a partly cleared record into another word, or into the active plan | no asynchronous reset reaches the plan SRAMs' input registers or the registers they read |
+| F5 | top | after a `presetn` during an access the core still raised its acknowledge, and the next access completed on it with the previous answer | the acknowledge follows the synchronized request |
 
 F1 and F2 have cases from the reference model in `test=slots` and
 `test=errors` that fail on the RTL before the mend and pass after. F3 shows
 in sign-off's crossing check, F4 only in the reset-cone check, since the
 crossing check leaves resets within one clock domain out (signoff/pending
-keeps a `tool:` row for it). Bench, coverage and mutants at both levels pass
+keeps a `tool:` row for it). F5 has cases in `test=apb` that fail before its
+mend. Bench, coverage and mutants at both levels pass
 on the new RTL: slice lines 100% and branches 99.38%, mutants 26 of 30 and
 20 of 20; top 99.81% and 99.44%, mutants 27 of 30 and 18 of 20.
 
@@ -226,7 +232,8 @@ Closed:
 - the specification (doc/plan.rst, doc/interface.rst, doc/floorplan.rst),
   the design review table with the reviews of the closure change, of
   release 1.1's change and the faults of release 1.3 (doc/design_review.rst),
-  and the integration notes (doc/integration.rst, of release 1.0 and 1.1),
+  and the integration notes (doc/integration.rst, of releases 1.0, 1.1 and
+  1.3),
 - the full-size RTL of both levels, the reference model with its cases, and
   the testbench: every run passes on release 1.3's RTL, every timed header is
   checked at its decision plus 7 cycles, coverage and the mutant bars run in
@@ -236,25 +243,29 @@ Closed:
   SIGNOFF PASS at both (run top-14) and every own check (record checks-07),
   and its hand-off,
 - release 1.1, the functional ECO of the slice, signed off at both levels
-  with every own check and handed off in release run eco-02.
+  with every own check and handed off in release run eco-02,
+- release 1.3, the mends F1 to F5 laid out again at both levels, SIGNOFF PASS
+  at both (runs slice-18 and top-19), every own check (record checks-09) and
+  its hand-off, in a working checkout.
 
 Open:
 
-- release 1.3 is not signed off: the slice misses hold on `rel_ready`'s pin
-  register by 0.048 ns (run slice-15, listed in signoff/pending); the
-  flow now places the input pin registers at their pins (run slice-17, final
-  report met, sign-off not run), and the top's detailed
-  route did not converge (run top-18), so its sign-off, the own checks and
-  the hand-off have not run,
-- review finding F5 (doc/design_review.rst): a short `presetn` during a plan
-  read can leave an acknowledge that the next access completes on, with the
-  previous data and `pslverr` 0; it is older than release 1.3 and not yet
-  mended (the acknowledge in RAISE is to follow the synchronized request),
+- release 1.3 has had no clean release run from an empty build folder; its
+  stages ran across commits 9192497 to 663839c in one build folder, and
+  their records match the files of commit 663839c,
+- the top is placed and routed on the slice's views from before the slice's
+  timing ECO round and judged with those from after it (at most 7.7 ps
+  apart, runs slice-18 and top-19),
+- review finding F5: reasoning from the RTL leaves a narrower window that the
+  mend does not close (the register block can answer the next access's
+  request after a short `presetn` during a long plan access); no simulation
+  has shown it (doc/design_review.rst),
+- the top's clock tree clocks the crossbar registers up to 0.5 ns after the
+  slices' registers at the slow corner; the slice clock round brings two
+  slices into their output budget with a buffer each, and the worst budget
+  margin is +0.116 ns,
 - release 1.2, the power rework of the top, is not made and is deferred
   (section above),
-- in release 1.0 and 1.1 the top's clock skew between gated and ungated
-  branches (registers from 3.60 to 4.37 ns at the slow corner) is not
-  reduced, and the top's fast hold margin after the ECO is 0.014 ns,
 - a stage's record hashes its inputs under the names that make passes, and
   the RTL files are named by their absolute path, so a build folder serves
   only a checkout at the same path: another path synthesizes both levels
@@ -267,7 +278,8 @@ Open:
   K passed the slice's sign-off with a forked chain (run record eco-01),
 - the sign-off command judges no reset within one clock domain, so the
   reset-cone check stands in for the plan SRAMs and the APB access
-  registers (a `tool:` row in signoff/pending); it reads the netlist's
+  registers (a `tool:` row in signoff/pending, keyed under the own checks,
+  since sign-off's crossing check itself passes); it reads the netlist's
   structure only,
 - the GDS decks' density rules are not checked by the sign-off command, and
   the top has no Metal5 straps in the cross.
