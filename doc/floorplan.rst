@@ -554,6 +554,15 @@ slice's own insertion delay as its clock pin's clock-tree path (0.95 to
 arrival of 3.61 ns at the slow corner. Only flat timing shows how well the
 registers of the two levels line up.
 
+In run top-19 the tree clocked the pins of `u_slice1` and `u_slice3`
+0.16 ns before those of the other two slices at the slow corner, and the
+crossbar registers then took those slices' release outputs up to 0.52 ns
+after the slices' mean arrival, past the 0.4 ns that the outputs hold. A
+round after the timing ECO (flow/rld_top/slice_clock.tcl) puts one buffer on
+the clock net of each slice pin that arrives more than 0.05 ns before the
+latest. In run top-19 it added about 0.21 ns at `u_slice1` and `u_slice3`,
+and the worst output budget margin became +0.151 ns (record checks-09).
+
 In release 1.2 the top's tree gets buffers every 200 um and no dummy loads,
 and a balance step after it (flow/rld_top/clock_tree.tcl). The tree builder
 puts the 130 clock gates on the tree of the slices and plans and balances
