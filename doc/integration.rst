@@ -40,10 +40,13 @@ repaired to its margin (0.3 ns and 0.05 ns) on a negative worst slack. Nets
 that the repair touches are timed from placement and all others from the
 extracted SPEF, so a repair of a class that already passes can only make it
 worse once extracted. Only the nets of the cells that the round changed are
-routed again, and a round that changes no cell routes nothing. `make
-signoff` runs two rounds (`make top-eco-gds`, then `make top-eco2-gds` on
-the first round's extracted result), and sign-off, the own checks and the
-hand-off read build/flow/rld_top/results/ihp-sg13g2/rld_top/eco2/6_final.
+routed again, and a round that changes no cell routes nothing. In release
+1.0 `make signoff` ran two rounds (`make top-eco-gds`, then `make
+top-eco2-gds` on the first round's extracted result), and sign-off, the own
+checks and the hand-off read
+build/flow/rld_top/results/ihp-sg13g2/rld_top/eco2/6_final. From release
+1.3 it runs two more, the slice clock round and the hold pin round, and
+they read the result of the fourth (eco4).
 
 In run top-14 the routed top missed only hold at the fast corner, on two
 scan inputs by 0.012 ns. The first round repaired hold alone with 13 hold
