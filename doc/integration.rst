@@ -165,7 +165,11 @@ Release 1.3
 
 Release 1.3 is a new layout of both levels from an RTL that holds release
 1.1's change and the mends F1 to F5 of the design review (README, Release
-1.3; runs slice-18 and top-19). For integration:
+1.3; runs slice-18 and top-19). It is not signed off. Its stages passed
+sign-off at both levels, every own check and the hand-off in a working
+checkout, and the release run (`make -j2 signoff` and `make handoff` from a
+clean checkout with an empty build folder) has not been made. For
+integration:
 
 - the ports, pin order and outline of both levels are those of release 1.0,
   and the slice's pins are on the same edges. The slice's input pin

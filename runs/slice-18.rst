@@ -1,5 +1,5 @@
-Run slice-18: release 1.3's slice signed off after a timing ECO
-===============================================================
+Run slice-18: release 1.3's slice passes sign-off after a timing ECO
+===================================================================
 
 The slice of release 1.3 built by `make slice-backend` at commit 9192497
 (the flow of run slice-17, input pin registers at their pins), at four

@@ -1,5 +1,5 @@
-Run top-19: release 1.3's top, signed off
-=========================================
+Run top-19: release 1.3's top passes sign-off in a working checkout
+==================================================================
 
 The top of release 1.3 built by `make top-groute-timing` and `make
 top-eco2-final` at commit 9192497 and its successors (flow files of 9192497,

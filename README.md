@@ -11,23 +11,24 @@ crossbar, the framers, the per-beam counters and the APB register block.
 
 ![Routed top level of release 1.3, run top-19](runs/top-19.png)
 
-Release 1.3 is signed off at both levels: SIGNOFF PASS at `rld_slice` (run
-slice-18) and at `rld_top` (run top-19), every own check passing (record
-checks-09) and HANDOFF PASS. Its RTL holds release 1.1's change and the
+Release 1.3 is not signed off. Its RTL holds release 1.1's change and the
 mends of five faults against the Kyushu-RLD interface (design review rows F1
-to F5, run record fix-01). It was built stage by stage in a working checkout
-from commit 9192497 to commit 663839c, whose files every stage's record
-matches, so its figures are those of commit 663839c. A clean release run of
-it (`make -j2 signoff` from an empty build folder) has not been made. The
-targets table gives release 1.3's figures, and the README's other figures
-come from the commits that each run names.
+to F5, run record fix-01). Its stages passed sign-off at both levels
+(SIGNOFF PASS at `rld_slice` in run slice-18 and at `rld_top` in run top-19),
+every own check (record checks-09) and the hand-off, but they were built stage
+by stage in a working checkout from commit 9192497 to commit 663839c. The
+release run that defines sign-off, `make -j2 signoff` and `make handoff` from
+a clean checkout with an empty build folder, has not been made for it. Every
+stage's record matches the files of commit 663839c, so the targets table gives
+that commit's figures, and the README's other figures come from the commits
+that each run names.
 
 | release | commit | content | built by |
 |---|---|---|---|
 | 1.0 | fb31bbf | both levels from RTL, signed off (runs slice-14, top-14, checks-07) | `make -j2 signoff`, `make handoff` at fb31bbf |
 | 1.1 | ad689d1 | functional ECO of the routed slice for two interface deviations and the review's E8 and E9, signed off (run eco-02) | `make eco` at ad689d1, or at any commit up to 198bd97 |
 | 1.2 | not made | power rework of the top, stopped at its detailed route (runs top-16, top-17) and deferred | `make top12-groute` and the other `top12` targets at 198bd97 |
-| 1.3 | 663839c | release 1.1's change and the mends F1 to F5 in the RTL, both levels laid out again, signed off (runs slice-18, top-19, checks-09) | `make -j2 signoff`, `make handoff` at 663839c or later |
+| 1.3 | 663839c | release 1.1's change and the mends F1 to F5 in the RTL, both levels laid out again; not signed off: every stage passed in a working checkout (runs slice-18, top-19, checks-09), no release run | `make -j2 signoff`, `make handoff` at 663839c or later |
 
 Release 1.0's record of its release run: `make -j2 signoff` and `make
 handoff` from a clean checkout of commit a79b591 built both levels from their
@@ -41,7 +42,8 @@ in a working checkout, and committed with the change.
 ## Targets and results
 
 Every figure names the run that made it (runs/README.rst and the record beside
-it). Runs slice-18 and top-19 and record checks-09 are release 1.3's. Flat
+it). Runs slice-18 and top-19 and record checks-09 are release 1.3's stages
+in a working checkout, not a release run. Flat
 figures read both routed levels with extracted parasitics. Top figures are
 judged through the slice's Liberty views, as sign-off does.
 
@@ -244,15 +246,16 @@ Closed:
   and its hand-off,
 - release 1.1, the functional ECO of the slice, signed off at both levels
   with every own check and handed off in release run eco-02,
-- release 1.3, the mends F1 to F5 laid out again at both levels, SIGNOFF PASS
-  at both (runs slice-18 and top-19), every own check (record checks-09) and
-  its hand-off, in a working checkout.
 
 Open:
 
-- release 1.3 has had no clean release run from an empty build folder; its
-  stages ran across commits 9192497 to 663839c in one build folder, and
-  their records match the files of commit 663839c,
+- release 1.3 is not signed off: no release run (`make -j2 signoff` and
+  `make handoff` from a clean checkout with an empty build folder) has been
+  made. Its stages passed sign-off at both levels (runs slice-18 and top-19),
+  every own check (record checks-09) and the hand-off in one working build
+  folder across commits 9192497 to 663839c, whose files their records match.
+  The slice's timing ECO round and the top's slice clock and hold pin rounds
+  have run only on that build's databases,
 - the top is placed and routed on the slice's views from before the slice's
   timing ECO round and judged with those from after it (at most 7.7 ps
   apart, runs slice-18 and top-19),
