@@ -419,15 +419,23 @@ commit 2f1bd28 had already removed.
      - fault
      - The acknowledge in RAISE follows the synchronized request
        (`ack <= request_sync`, commit de6ee7d), so a request that presetn
-       withdrew gets none. All 1,640 reviewer runs pass on it. Reasoned from
-       the RTL and not shown in a simulation, a narrower window stays open:
-       if the core serves a plan access for longer than the request stays
-       low, RAISE samples the next access's request and answers it with the
-       interrupted access's data (a presetn of a few ns and a plan grant
-       delayed by a slot read). A flag that marks the request as withdrawn
-       while it is served would close it; it is not made.
+       withdrew gets none. All 1,640 reviewer runs pass on it. A narrower
+       window stays open, shown by a probe harness outside the repository
+       (zero-delay RTL runs of `rld_top`): when the plan store's grant is
+       held back for two or more cycles (a strobe in the cycle after a slot
+       boundary, or a strobe held high) and presetn falls and rises within
+       the pclk period after the plan read's request is loaded, the next
+       access, started in the first cycle that presetn allows, raises its
+       request before RAISE samples it and completes with the interrupted
+       read's record and `pslverr` 0 (79 of 400 runs with a strobe one cycle
+       after a boundary). A plan write needs five such cycles and is then
+       lost while the next write completes. With one such cycle, as at every
+       on-time boundary, the window stays shut by at least 1.88 ns. A flag
+       that marks the request as withdrawn while it is served closed the
+       window in all 42,616 probe runs; it is not made in release 1.3.
      - `test=apb` (18 plan writes with a presetn of 1 ns across the phases
        of `clk_core`, and presetn at each cycle of plan and `SLOT_CYCLES`
        writes, each followed at once by a read), which fails on the RTL
        before the mend; a presetn during a plan read is not in the
-       testbench, which interrupts only writes
+       testbench, which interrupts only writes and never holds the plan
+       grant back for two cycles

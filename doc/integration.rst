@@ -180,7 +180,10 @@ integration:
   access met by `core_rst_n` completes with the value or with `pslverr` 1
   and never a mixture (F3), a plan write met by `core_rst_n` writes its word
   whole or not at all (F4), and no access completes on an acknowledge from
-  before a `presetn` (F5),
+  before a `presetn` (F5). One window of F5 stays open: a `presetn` of a few
+  ns during a plan read whose grant a strobe in the cycle after a slot
+  boundary holds back can let the next access complete with the plan
+  record and `pslverr` 0 (design review, F5),
 - the views come from `make handoff` at the commit that the README names
   for release 1.3. The slice's views are written from the slice after its
   timing ECO round. The top was placed and routed on the views from before

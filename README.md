@@ -259,10 +259,13 @@ Open:
 - the top is placed and routed on the slice's views from before the slice's
   timing ECO round and judged with those from after it (at most 7.7 ps
   apart, runs slice-18 and top-19),
-- review finding F5: reasoning from the RTL leaves a narrower window that the
-  mend does not close (the register block can answer the next access's
-  request after a short `presetn` during a long plan access); no simulation
-  has shown it (doc/design_review.rst),
+- review finding F5: a narrower window stays open in release 1.3's RTL. A
+  probe harness outside the repository shows it: with the plan grant held
+  back two cycles (a strobe one cycle after a slot boundary) and a `presetn`
+  inside the pclk period after a plan read's request, the next access
+  completes with the read's record and `pslverr` 0 (79 of 400 runs). A
+  withdrawn-request flag in the register block closed it in every probe run
+  and is not made (doc/design_review.rst),
 - the top's clock tree clocks the crossbar registers up to 0.5 ns after the
   slices' registers at the slow corner; the slice clock round brings two
   slices into their output budget with a buffer each, and the worst budget
