@@ -165,11 +165,9 @@ Release 1.3
 
 Release 1.3 is a new layout of both levels from an RTL that holds release
 1.1's change and the mends F1 to F5 of the design review (README, Release
-1.3; runs slice-18 and top-19). It is not signed off. Its stages passed
-sign-off at both levels, every own check and the hand-off in a working
-checkout, and the release run (`make -j2 signoff` and `make handoff` from a
-clean checkout with an empty build folder) has not been made. For
-integration:
+1.3; runs slice-18 and top-19). It is signed off in its release run (run
+top-20), `make -j2 signoff` and `make handoff` from a clean checkout of
+commit 962a068 with an empty build folder. For integration:
 
 - the ports, pin order and outline of both levels are those of release 1.0,
   and the slice's pins are on the same edges. The slice's input pin
@@ -218,8 +216,8 @@ named by its path without the suffix, for example the top before its ECO::
 
 The three parts (`handoff-slice`, `handoff-top`, `handoff-flat`) can also run
 alone. Each level's folder holds a sources.txt with the commit and the hash
-of each input file. On runs slice-18 and top-19 (release 1.3, commit
-663839c) `make handoff` wrote every view and ended `HANDOFF PASS`, with flat
+of each input file. In release run top-20 (release 1.3, commit 962a068)
+`make handoff` wrote every view and ended `HANDOFF PASS`, with flat
 timing passing in both modes at both corners (setup +0.382 ns, hold
 +0.014 ns) and the slice budgets in the four placements (worst +0.116 ns).
 On runs slice-14 and top-14 (release 1.0) it had also ended `HANDOFF PASS`,

@@ -12,7 +12,8 @@ core.
 
 The project's own checks on routed databases have records of their own:
 flat-02 (flat timing, slice budgets, clocks), scan-02 (scan shift),
-checks-02 to checks-07 and checks-09 (every part of `make own-checks`), checks-08 and fix-01 (new checks seen to fail) and antenna-01
+checks-02 to checks-07 and checks-09 (every part of `make own-checks`; release
+run top-20 ran them again), checks-08 and fix-01 (new checks seen to fail) and antenna-01
 (the stricter antenna deck, no longer a part). Those of release 1.1's ECO'd
 slice are in run record eco-02.
 
@@ -243,6 +244,14 @@ slice are in run record eco-02.
      - 0
      - 0 (sign-off)
      - 716,777 (52.8%)
+   * - slice-19
+     - sign-off, passed (clean build of release run top-20, same figures as slice-18)
+     - +0.253
+     - 0
+     - +0.038
+     - 0
+     - 0 (sign-off)
+     - 716,777 (52.8%)
    * - top-09
      - routed, sign-off without bench
      - -0.189
@@ -429,6 +438,14 @@ slice are in run record eco-02.
      - not measured
    * - top-19
      - release 1.3's top: crossbar region at 50%, route clean, two timing ECO rounds, slice clock and hold pin rounds, SIGNOFF PASS
+     - +0.610
+     - 0
+     - +0.014
+     - 0
+     - 0 (sign-off)
+     - 6,476,487 (88.5%)
+   * - top-20
+     - release run 1.3 from an empty build folder, SIGNOFF PASS at both levels, own checks and hand-off pass, same figures as top-19
      - +0.610
      - 0
      - +0.014

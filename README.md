@@ -11,64 +11,61 @@ crossbar, the framers, the per-beam counters and the APB register block.
 
 ![Routed top level of release 1.3, run top-19](runs/top-19.png)
 
-Release 1.3 is not signed off. Its RTL holds release 1.1's change and the
-mends of five faults against the Kyushu-RLD interface (design review rows F1
-to F5, run record fix-01). Its stages passed sign-off at both levels
-(SIGNOFF PASS at `rld_slice` in run slice-18 and at `rld_top` in run top-19),
-every own check (record checks-09) and the hand-off, but they were built stage
-by stage in a working checkout from commit 9192497 to commit 663839c. The
-release run that defines sign-off, `make -j2 signoff` and `make handoff` from
-a clean checkout with an empty build folder, has not been made for it. Every
-stage's record matches the files of commit 663839c, so the targets table gives
-that commit's figures, and the README's other figures come from the commits
-that each run names.
+Release 1.3 is signed off at both levels. Its release run (run top-20),
+`make -j2 signoff` and `make handoff` from a clean checkout of commit 962a068
+with an empty build folder, ended with SIGNOFF PASS at `rld_slice` and at
+`rld_top`, every own check passing and HANDOFF PASS. Its RTL holds release
+1.1's change and the mends of five faults against the Kyushu-RLD interface
+(design review rows F1 to F5, run record fix-01). One window of F5 stays open
+(Status). The targets table gives the release run's figures, and the
+README's other figures come from the commits that each run names.
 
 | release | commit | content | built by |
 |---|---|---|---|
 | 1.0 | fb31bbf | both levels from RTL, signed off (runs slice-14, top-14, checks-07) | `make -j2 signoff`, `make handoff` at fb31bbf |
 | 1.1 | ad689d1 | functional ECO of the routed slice for two interface deviations and the review's E8 and E9, signed off (run eco-02) | `make eco` at ad689d1, or at any commit up to 198bd97 |
 | 1.2 | not made | power rework of the top, stopped at its detailed route (runs top-16, top-17) and deferred | `make top12-groute` and the other `top12` targets at 198bd97 |
-| 1.3 | 663839c | release 1.1's change and the mends F1 to F5 in the RTL, both levels laid out again; not signed off: every stage passed in a working checkout (runs slice-18, top-19, checks-09), no release run | `make -j2 signoff`, `make handoff` at 663839c or later |
+| 1.3 | 962a068 | release 1.1's change and the mends F1 to F5 in the RTL, both levels laid out again, signed off (release run top-20) | `make -j2 signoff`, `make handoff` at 962a068 |
 
-Release 1.0's record of its release run: `make -j2 signoff` and `make
-handoff` from a clean checkout of commit a79b591 built both levels from their
-RTL and ended with SIGNOFF PASS at `rld_slice` and at `rld_top`, every own
-check passing (record checks-07) and HANDOFF PASS (runs/top-14.rst). A
-release run passes no `--record`: its record check compares the figures with
-the committed runs/signoff.csv, so the checkout stays clean and the hand-off
-names an exact commit. Figures that a change moves are recorded beforehand,
-in a working checkout, and committed with the change.
+Release 1.3's release run (runs/top-20.rst) passed no `--record`. Its
+record check compared the figures with the committed runs/signoff.csv, so
+the checkout stayed clean and the hand-off names commit 962a068. Figures
+that a change moves are recorded beforehand, in a working checkout, and
+committed with the change. Release 1.0's release run, from a clean checkout
+of commit a79b591 brought to fb31bbf during its run, recorded its figures
+with `--record` (runs/top-14.rst, record checks-07).
 
 ## Targets and results
 
 Every figure names the run that made it (runs/README.rst and the record beside
-it). Runs slice-18 and top-19 and record checks-09 are release 1.3's stages
-in a working checkout, not a release run. Flat
+it). Release 1.3's release run is top-20, and slice-19 is its slice part.
+It repeated every figure of runs slice-18 and top-19 and record checks-09,
+which built the same files stage by stage in a working checkout. Flat
 figures read both routed levels with extracted parasitics. Top figures are
 judged through the slice's Liberty views, as sign-off does.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | SIGNOFF PASS, both modes, every corner: setup +0.253 ns (slow), hold +0.038 ns (fast) | slice-18 |
-| `clk_core`, top | as above | SIGNOFF PASS, both modes, every corner: setup +0.610 ns (slow), hold +0.014 ns (fast); routed before the rounds +0.609 ns and -0.005 ns | top-19 |
-| flat timing | both levels, both corners and modes | pass: setup +0.382 ns (slow, inside a slice), hold +0.014 ns (fast) | checks-09 |
-| slice budgets | every placed instance | met in all four, worst +0.116 ns (`u_slice0` `ev_hdr_err` hold) | checks-09 |
+| `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | SIGNOFF PASS, both modes, every corner: setup +0.253 ns (slow), hold +0.038 ns (fast) | slice-19 |
+| `clk_core`, top | as above | SIGNOFF PASS, both modes, every corner: setup +0.610 ns (slow), hold +0.014 ns (fast); routed before the rounds +0.609 ns and -0.005 ns | top-20 |
+| flat timing | both levels, both corners and modes | pass: setup +0.382 ns (slow, inside a slice), hold +0.014 ns (fast) | top-20 |
+| slice budgets | every placed instance | met in all four, worst +0.116 ns (`u_slice0` `ev_hdr_err` hold) | top-20 |
 | release latency | at most 8 cycles | 7 cycles, every uncontended burst (RTL) | bench `test=workload`, `test=shared` |
 | throughput | 14.7 Gb/s | 14.747 Gb/s (RTL) | bench `test=workload` |
-| coverage | 90% of lines and branches | slice 100% and 99.38%, top 99.81% and 99.44% | slice-18, top-19 |
-| slice utilization | 52% | 52.8% (cells and SRAMs over the core) | slice-18 |
-| outline | 1.5 : 1 rectangle, frozen | 3339.84 x 2226.42 um (1.500), 7,435,887 um2 of 7,435,900; slice 1,376,204 of 1,376,300 | top-19, slice-18 |
-| channels between slices | at most 30 um of gap with no top logic | band 223.0 um (west half 54.8% filled, east half 28.7%), strip 540.5 um (north half 53.4%, south half 54.1%) | checks-09 (check_floorplan.py) |
-| slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified, routing check passed | slice-18 |
-| top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1, routing and grid checks passed; no Metal5 straps in the cross | top-19 |
-| static IR drop | 1.5% per level | slice 0.077%, top 0.173% | slice-18, top-19 |
-| power on the workload | | slice 15.60 mW, top 109.09 mW with its four slices | slice-18, top-19 |
-| clock insertion, skew (slow) | | slice 1.95 ns, 0.492 ns; top registers 3.90 to 4.81 ns (mean 4.32) | slice-18, checks-09 |
-| clock slew | sign-off's 150 ps at the typical corner | slice 117.5 ps, top 86.2 ps | slice-18, top-19 |
-| DRC, LVS | clean | slice clean; top clean over the whole die, the slices checked in their own run (density rules not checked) | slice-18, top-19 |
-| antennas | kit rules | slice clean, top clean. Nets across a slice edge are protected by diodes by construction, and no check has judged them in the assembled GDS | slice-18, top-19 |
-| scan | every chain shifts | every chain of both routed levels flushes; the top's own `clk_core` flops in chains of 3,573 and 3,572 | checks-09 |
-| size | about 15,000 cells a level, 75,000 in all, 14 SRAMs | slice 12,016 cells at 8 carriers, top 22,024 of its own, 65,791 over both levels; 14 SRAMs | slice-18, top-19 |
+| coverage | 90% of lines and branches | slice 100% and 99.38%, top 99.81% and 99.44% | slice-19, top-20 |
+| slice utilization | 52% | 52.8% (cells and SRAMs over the core) | slice-19 |
+| outline | 1.5 : 1 rectangle, frozen | 3339.84 x 2226.42 um (1.500), 7,435,887 um2 of 7,435,900; slice 1,376,204 of 1,376,300 | top-20, slice-19 |
+| channels between slices | at most 30 um of gap with no top logic | band 223.0 um (west half 54.8% filled, east half 28.7%), strip 540.5 um (north half 53.4%, south half 54.1%) | top-20 (check_floorplan.py) |
+| slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified, routing check passed | slice-19 |
+| top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1, routing and grid checks passed; no Metal5 straps in the cross | top-20 |
+| static IR drop | 1.5% per level | slice 0.077%, top 0.173% | slice-19, top-20 |
+| power on the workload | | slice 15.60 mW, top 109.09 mW with its four slices | slice-19, top-20 |
+| clock insertion, skew (slow) | | slice 1.95 ns, 0.492 ns; top registers 3.90 to 4.81 ns (mean 4.32) | slice-19, top-20 |
+| clock slew | sign-off's 150 ps at the typical corner | slice 117.5 ps, top 86.2 ps | slice-19, top-20 |
+| DRC, LVS | clean | slice clean; top clean over the whole die, the slices checked in their own run (density rules not checked) | slice-19, top-20 |
+| antennas | kit rules | slice clean, top clean. Nets across a slice edge are protected by diodes by construction, and no check has judged them in the assembled GDS | slice-19, top-20 |
+| scan | every chain shifts | every chain of both routed levels flushes; the top's own `clk_core` flops in chains of 3,573 and 3,572 | top-20 |
+| size | about 15,000 cells a level, 75,000 in all, 14 SRAMs | slice 12,016 cells at 8 carriers, top 22,024 of its own, 65,791 over both levels; 14 SRAMs | slice-19, top-20 |
 
 The channel rule is read as the specification states it for gaps: a gap
 between neighbouring slices that holds none of the top's logic is at most
@@ -76,7 +73,7 @@ between neighbouring slices that holds none of the top's logic is at most
 where its logic and SRAMs stand, so they are not capped. The floorplan check
 measures each channel as the rectangle between the facing slice edges and
 gives the share of its free area (less the top's SRAMs in it) that the top's
-cells fill, from the final database of run top-19 (record checks-09).
+cells fill, from the final database of release run top-20.
 
 The slice holds fewer cells than the plan estimated even at the largest
 `CARRIERS` (8), and the top more, mostly in its 32 four-way beam counters.
@@ -223,9 +220,11 @@ and the RTL in one:
 - the register block answers only a request that stayed up while it was
   served (review finding F5, commit de6ee7d, with cases in `test=apb`).
 
-Run slice-18 gives SIGNOFF PASS for the slice. Run top-19 gave SIGNOFF PASS
-for the top after its second round (setup +0.611 ns, hold +0.015 ns), and
-its final sign-off, after the fourth round, is in the targets table.
+Run slice-18 gave SIGNOFF PASS for the slice. Run top-19 gave SIGNOFF PASS
+for the top after its second round (setup +0.611 ns, hold +0.015 ns) and
+after its fourth. The release run of commit 962a068 (run top-20) built both
+levels again from an empty build folder with the same figures, and they are
+in the targets table.
 
 ## Status
 
@@ -246,19 +245,15 @@ Closed:
   and its hand-off,
 - release 1.1, the functional ECO of the slice, signed off at both levels
   with every own check and handed off in release run eco-02,
+- release 1.3, the mends F1 to F5 laid out again at both levels and built
+  in one `make -j2 signoff` with SIGNOFF PASS at both and every own check,
+  and its hand-off (release run top-20, commit 962a068),
 
 Open:
 
-- release 1.3 is not signed off: no release run (`make -j2 signoff` and
-  `make handoff` from a clean checkout with an empty build folder) has been
-  made. Its stages passed sign-off at both levels (runs slice-18 and top-19),
-  every own check (record checks-09) and the hand-off in one working build
-  folder across commits 9192497 to 663839c, whose files their records match.
-  The slice's timing ECO round and the top's slice clock and hold pin rounds
-  have run only on that build's databases,
 - the top is placed and routed on the slice's views from before the slice's
   timing ECO round and judged with those from after it (at most 7.7 ps
-  apart, runs slice-18 and top-19),
+  apart, runs slice-18 and top-20),
 - review finding F5: a narrower window stays open in release 1.3's RTL. A
   probe harness outside the repository shows it: with the plan grant held
   back two cycles (a strobe one cycle after a slot boundary) and a `presetn`
@@ -314,9 +309,10 @@ SG13G2 PDK with its SRAMs in `$PDK_ROOT`, and Python 3 with pytest.
 
 build/ is a link to a folder under /var/cache on the development machines, so
 that long results survive a fresh checkout. Every stage is redone when the
-content of its inputs changes. A clean `make -j2 signoff` took 168 minutes on
-15 cores in run top-14, most of it in the top's detailed route (79 minutes)
-and its sign-off. Release 1.1's single `make -j2 eco` from an empty build
+content of its inputs changes. A clean `make -j2 signoff` of release 1.3
+took 173 minutes on 15 cores in run top-20, most of it in the top's
+detailed route (46 minutes), its four rounds and its sign-off, and `make
+handoff` 8 more. Release 1.1's single `make -j2 eco` from an empty build
 folder at commit 9c6013e took 7 hours 37 minutes on 15 cores with nothing
 else running.
 
