@@ -604,7 +604,10 @@ top also beside every slice input pin and every top gate that a slice output
 drives. The slice's views carry no antenna figures, so neither level's check
 sees a net that crosses the slice edge. Such nets are protected by design:
 the diode at each slice input pin and at each top gate that a slice output
-drives covers the gate whatever metal the other level adds.
+drives covers the gate whatever metal the other level adds. The SRAMs' LEFs
+carry no antenna figures either, and their input pins get no diode, so the
+router's repair does not see the gates behind them. One of them stands above
+the ratio that may stand in the stricter reading (run record antenna-02).
 
 NW.b1 wants 1.8 um of PWell between an SRAM's NWell and a cell's. Five sites
 are blocked beside the east and west sides of every SRAM, and two rows along

@@ -13,8 +13,9 @@ core.
 The project's own checks on routed databases have records of their own:
 flat-02 (flat timing, slice budgets, clocks), scan-02 (scan shift),
 checks-02 to checks-07 and checks-09 (every part of `make own-checks`; release
-run top-20 ran them again), checks-08 and fix-01 (new checks seen to fail) and antenna-01
-(the stricter antenna deck, no longer a part). Those of release 1.1's ECO'd
+run top-20 ran them again), checks-08 and fix-01 (new checks seen to fail),
+antenna-01 (the stricter antenna deck, no longer a part) and antenna-02 (that
+deck run by hand on release 1.3's GDS). Those of release 1.1's ECO'd
 slice are in run record eco-02.
 
 .. list-table::

@@ -63,7 +63,7 @@ judged through the slice's Liberty views, as sign-off does.
 | clock insertion, skew (slow) | | slice 1.95 ns, 0.492 ns; top registers 3.90 to 4.81 ns (mean 4.32) | slice-19, top-20 |
 | clock slew | sign-off's 150 ps at the typical corner | slice 117.5 ps, top 86.2 ps | slice-19, top-20 |
 | DRC, LVS | clean | slice clean; top clean over the whole die, the slices checked in their own run (density rules not checked) | slice-19, top-20 |
-| antennas | kit rules | slice clean, top clean. Nets across a slice edge are protected by diodes by construction, and no check has judged them in the assembled GDS | slice-19, top-20 |
+| antennas | kit rules | sign-off: slice clean, top clean. The stricter deck of sign-off's help, run by hand on both GDS files, finds one gate above the 220 that may stand, inside the slice's descriptor SRAM (238.65 against 200), and nothing across a slice edge or in the top | slice-19, top-20, antenna-02 |
 | scan | every chain shifts | every chain of both routed levels flushes; the top's own `clk_core` flops in chains of 3,573 and 3,572 | top-20 |
 | size | about 15,000 cells a level, 75,000 in all, 14 SRAMs | slice 12,016 cells at 8 carriers, top 22,024 of its own, 65,791 over both levels; 14 SRAMs | slice-19, top-20 |
 
@@ -261,6 +261,13 @@ Open:
   completes with the read's record and `pslverr` 0 (79 of 400 runs). A
   withdrawn-request flag in the register block closed it in every probe run
   and is not made (doc/design_review.rst),
+- the stricter antenna deck that sign-off's help gives, run by hand on
+  release 1.3's GDS, finds one gate inside the slice's descriptor SRAM
+  (`A_ADDR[2]`) at a cumulative ratio of 238.65 against the limit of 200,
+  above the 220 that may stand. Sign-off's antenna check passes it, since
+  the SRAM's LEF has no antenna figures. A diode at the slice's SRAM input
+  pins would clear it and needs a new layout of both levels (run record
+  antenna-02),
 - the top's clock tree clocks the crossbar registers up to 0.5 ns after the
   slices' registers at the slow corner; the slice clock round brings two
   slices into their output budget with a buffer each, and the worst budget
