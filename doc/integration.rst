@@ -186,7 +186,11 @@ commit 962a068 with an empty build folder. For integration:
   for release 1.3. The slice's views are written from the slice after its
   timing ECO round. The top was placed and routed on the views from before
   that round, which differ from them by at most 7.7 ps at the slow corner,
-  and its sign-off and hand-off read those after it.
+  and its sign-off and hand-off read those after it,
+- sign-off's antenna check passes both GDS files. The stricter reading of
+  the deck finds one gate inside the slice's descriptor SRAM, behind
+  `A_ADDR[2]`, at a cumulative ratio of 238.65 against the limit of 200, and
+  nothing across a slice edge or in the top (run record antenna-02).
 
 Views
 -----
