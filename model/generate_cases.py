@@ -18,7 +18,7 @@ PROMPT_CREDITS = 8             # switch credit return, in cycles, where the timi
 CONFIG_START = 120             # first APB access after the power-on reset
 
 APB_KINDS = {"write": 1, "read": 2, "preset": 3, "write_preset": 4, "poll": 5, "irq": 6,
-             "after_reset": 7, "observed": 8}
+             "after_reset": 7, "observed": 8, "read_preset": 9}
 CORE_KINDS = {"strobe": 1, "reset": 2, "credit_delay": 3, "credit_hold": 4, "credit_count": 5, "end": 6}
 
 
@@ -653,6 +653,12 @@ def case_reset():
     return case
 
 
+# (lead, late_ns) of each plan read that presetn cuts in run apb: the access's earliest cycle is lead
+# cycles before a slot boundary, and presetn falls 1 + late_ns ns after the pclk edge that raises the
+# access's request, inside that edge's period.
+PLAN_PRESET_STEPS = [(13 + (step // 2) % 3, 8 + step % 8) for step in range(24)]
+
+
 def case_apb():
     case = Case("apb", 6)
     slots = 5
@@ -758,17 +764,42 @@ def case_apb():
             case.read(at + 240, rld.ADDR_SLOTS_PER_SF)
     case.write(boundary[29] + 60, rld.plan_address(1), plan[1])
     case.read(boundary[29] + 60, rld.plan_address(1))
+    for number in range(0, 31, slots):
+        case.strobe(boundary[number], 0xFFFFFFFE + number // slots)
 
-    done = boundary[30] + 100
+    # presetn inside the pclk period after a plan read's request, while a strobe one cycle after a
+    # slot boundary holds the plan grant back, each followed at once by a read, or by a write that is
+    # read back. Every slot from boundary 31 ends in such a strobe, so each starts 601 cycles after
+    # the last, and the pclk edges move by 3.32 ns against clk_core from step to step. The request
+    # rises 9 to 12 cycles after the access's earliest cycle, so about 1 to 6 cycles before the
+    # boundary: the register block takes it as the boundary's and the strobe's plan reads come to the
+    # plan store, and the next access's request rises before that plan read has its data.
+    plain = boundary[31]
+    for step, (lead, late_ns) in enumerate(PLAN_PRESET_STEPS):
+        at = plain - lead
+        case.apb.append(ApbAction(at, "read_preset", rld.plan_address(step % slots),
+                                  aux=(late_ns << 24) | (2 << 8)))
+        if step % 2 == 0:
+            case.read(at, rld.ADDR_IRQ_ENABLE)
+        else:
+            case.write(at, rld.ADDR_IRQ_ENABLE, 0x40 | step)
+            case.read(at, rld.ADDR_IRQ_ENABLE)
+        case.strobe(plain + 1, 0x100 + step)
+        plain += 601
+    restart = plain - 600
+    case.write(restart + 100, rld.ADDR_IRQ_ENABLE, 0x01)
+
+    done = restart + 3000 + 100
     case.read(done, rld.ADDR_SLOT)
     closing_reads(case, done, events=(rld.HDR_ERR, rld.LATE_DROP, rld.INACTIVE), beams=range(0, 32, 3))
     for beam in range(0, 32, 3):
         case.write(done, rld.beam_address(beam), 1)
         case.read(done, rld.beam_address(beam))
     finish = case.finish()
-    for number in range(0, len(lengths), slots):
-        if boundary[number] <= finish + 3000:
-            case.strobe(boundary[number], 0xFFFFFFFE + number // slots)
+    number = 1
+    while restart + 3000 * number <= finish + 3000:
+        case.strobe(restart + 3000 * number, 0x200 + number)
+        number += 1
     case.end(finish + 20)
     return case
 

@@ -167,7 +167,8 @@ class CoreAction:
 @dataclass
 class ApbAction:
     at: int                    # earliest start, in clk_core cycles
-    kind: str                  # write, read, preset, write_preset, poll, irq, after_reset, observed, slot_delta
+    kind: str                  # write, read, preset, write_preset, read_preset, poll, irq, after_reset, observed,
+                               # slot_delta
     address: int = 0
     data: int = 0
     mask: int = 0xFFFFFFFF
@@ -266,7 +267,7 @@ def schedule(apb, resets):
             assert released, "an access after a reset needs a reset"
             length = released[0] - start + 2 * ACCESS_CYCLES
             done = released[0]
-        elif action.kind == "write_preset":
+        elif action.kind in ("write_preset", "read_preset"):
             length = 2 * ACCESS_CYCLES
             done = earliest + 2
         else:

@@ -66,6 +66,7 @@ module rld_top_registers #(
 
     state_t      state;
     logic        request_sync;
+    logic        withdrawn;
     logic        start;
     logic        command_clk;
     logic [9:0]  command_address;
@@ -195,13 +196,22 @@ module rld_top_registers #(
     // request is registered beside its clock gate lands at the end of SETTLE, before the answer.
     // The acknowledge rises one edge after the answer is loaded, so that a core reset that falls
     // at the loading edge clears the acknowledge before the APB side can take a mixed answer.
+    // A request that falls while it is served has been withdrawn by a presetn: the service then
+    // ends without an acknowledge, even if the next access's request is up by RAISE, and that
+    // access is served from IDLE with its own command.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state <= IDLE;
-            ack   <= 1'b0;
+            state     <= IDLE;
+            ack       <= 1'b0;
+            withdrawn <= 1'b0;
         end else begin
             if (!request_sync) begin
                 ack <= 1'b0;
+            end
+            if (state == IDLE) begin
+                withdrawn <= 1'b0;
+            end else if (!request_sync) begin
+                withdrawn <= 1'b1;
             end
             case (state)
                 IDLE: begin
@@ -238,10 +248,11 @@ module rld_top_registers #(
                     end
                 end
                 RAISE: begin
-                    // Only a request that is still up is answered: after a presetn during the
-                    // access the request has fallen, and no acknowledge is left for the next one.
+                    // Only the request that started the service is answered, and only while it
+                    // is up: after a presetn during the access no acknowledge is left for the
+                    // next one, and none goes to a request that rose after the fall.
                     state <= IDLE;
-                    ack   <= request_sync;
+                    ack   <= request_sync && !withdrawn;
                 end
                 default: begin
                     state <= IDLE;
