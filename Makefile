@@ -41,7 +41,8 @@ pytest:
 
 # SIGN-OFF
 # Both levels from their RTL to GDS, the slice through its timing ECO round and the top through its
-# four (two timing ECO rounds, the slice clock round and one more timing round), the sign-off command
+# five (two timing ECO rounds, the slice clock round, the hold pin round and the clock pin round), the
+# sign-off command
 # on each, and the project's own checks on the final databases. Each part records its exit
 # status and the target fails if any part failed, so every part runs to its end. With make -j2 the
 # slice's sign-off runs beside the top's back end. A release run passes no --record: its record check
@@ -54,7 +55,7 @@ signoff-slice: slice-backend
 	signoff run signoff/rld_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rld_slice; \
 		echo $$? > $(SIGNOFF_OUT)/rld_slice.status
 
-signoff-top: top-eco4-gds
+signoff-top: top-eco5-gds
 	mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/rld_top.status
 	signoff run signoff/rld_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rld_top; \
 		echo $$? > $(SIGNOFF_OUT)/rld_top.status

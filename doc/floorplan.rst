@@ -563,6 +563,17 @@ the clock net of each slice pin that arrives more than 0.05 ns before the
 latest. In run top-19 it added about 0.21 ns at `u_slice1` and `u_slice3`,
 and the worst output budget margin became +0.151 ns (record checks-09).
 
+The tree builder can also leave a register on a branch net, beside the
+inputs of the leaf buffers that the net drives. In run top-21 it put
+`g_rx[0].u_pipeline/data[159]` on a level-7 branch net with 0.235 pF of
+wire, and that clock pin had 244 ps of slew at the typical corner against
+the specification's 150 ps. The clock pin round (flow/rld_top/clock_pins.tcl),
+the top's last, puts a `sg13g2_buf_4` at every register clock pin whose
+extracted slew at the slow corner is over 0.20 ns; the typical corner's
+slews were 0.70 to 0.74 of the slow corner's on that top, so the bound
+stands for about 140 to 148 ps. The tree step itself is unchanged, so
+another placement can leave another register so.
+
 In release 1.2 the top's tree gets buffers every 200 um and no dummy loads,
 and a balance step after it (flow/rld_top/clock_tree.tcl). The tree builder
 puts the 130 clock gates on the tree of the slices and plans and balances

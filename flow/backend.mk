@@ -69,12 +69,16 @@ $(eval $(call backend_level,rld_top,top,,$$(TOP_SLICE_GDS)))
 # A third round of the top (eco3) runs flow/rld_top/slice_clock.tcl in place of the repair, and a
 # fourth (eco4) puts a delay cell at each pin still short of hold (flow/rld_top/hold_pins.tcl). In run
 # top-19 one scan input missed hold by 0.006 ns after the third, and a round of the repair left it so.
+# A fifth (eco5) puts a buffer at each register clock pin whose slew is over the limit
+# (flow/rld_top/clock_pins.tcl): in run top-21 the tree left one register on a branch net.
 ECO_CONFIG_rld_top = flow/rld_top/backend.mk
 ECO_CONFIG_rld_slice = flow/rld_slice/timing_eco.mk
 ECO_CONFIG_rld_top_eco3 = flow/rld_top/slice_clock.mk
 ECO_SCRIPT_rld_top_eco3 = flow/rld_top/slice_clock.tcl
 ECO_CONFIG_rld_top_eco4 = flow/rld_top/hold_pins.mk
 ECO_SCRIPT_rld_top_eco4 = flow/rld_top/hold_pins.tcl
+ECO_CONFIG_rld_top_eco5 = flow/rld_top/clock_pins.mk
+ECO_SCRIPT_rld_top_eco5 = flow/rld_top/clock_pins.tcl
 eco_config = $(or $(ECO_CONFIG_$(1)_$(2)),$(ECO_CONFIG_$(1)))
 eco_script = $(or $(ECO_SCRIPT_$(1)_$(2)),$(FLOW_SCRIPTS)/eco.tcl)
 eco_round_results = $(call flow_work,$(1))/results/$(FLOW_PLATFORM)/$(1)/$(2)
@@ -117,11 +121,12 @@ $(eval $(call eco_round,rld_top,top,eco,top-final,final,$(call backend_results,r
 $(eval $(call eco_round,rld_top,top,eco2,top-eco-final,eco_final,$(call eco_round_results,rld_top,eco),$(TOP_SLICE_GDS)))
 $(eval $(call eco_round,rld_top,top,eco3,top-eco2-final,eco2_final,$(call eco_round_results,rld_top,eco2),$(TOP_SLICE_GDS)))
 $(eval $(call eco_round,rld_top,top,eco4,top-eco3-final,eco3_final,$(call eco_round_results,rld_top,eco3),$(TOP_SLICE_GDS)))
+$(eval $(call eco_round,rld_top,top,eco5,top-eco4-final,eco4_final,$(call eco_round_results,rld_top,eco4),$(TOP_SLICE_GDS)))
 $(TOP_SLICE_GDS): slice-eco-gds
 top-gds: slice-eco-gds
 
-# make signoff runs the four rounds, and sign-off, the own checks and the hand-off read the top from the
-# eco4 variant and the slice from its eco variant.
+# make signoff runs the five rounds, and sign-off, the own checks and the hand-off read the top from the
+# eco5 variant and the slice from its eco variant.
 
 # SLICE VIEWS
 # LEF and one Liberty file a corner from the routed slice, each corner in a session of its own. The

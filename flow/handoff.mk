@@ -14,12 +14,12 @@ HANDOFF_SLICE_FINAL = $(call eco_round_results,rld_slice,eco)/6_final
 HANDOFF_SLICE_STAGE ?= eco_
 # The top's final database is the ECO'd one. Another is named by its path without the suffix, for
 # example HANDOFF_TOP_FINAL=build/flow/rld_top/results/ihp-sg13g2/rld_top/backend/6_final.
-HANDOFF_TOP_FINAL ?= $(call eco_round_results,rld_top,eco4)/6_final
+HANDOFF_TOP_FINAL ?= $(call eco_round_results,rld_top,eco5)/6_final
 
 handoff_database_files = $(1).odb $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef)
 handoff_final_files = $(call handoff_database_files,$(1)) $(1).gds
 # The stages that wrote the top's final database and GDS follow its flow variant: final and gds for
-# the back end, eco4_final and eco4_gds for the last ECO round.
+# the back end, eco5_final and eco5_gds for the last ECO round.
 handoff_top_variant = $(notdir $(patsubst %/,%,$(dir $(HANDOFF_TOP_FINAL))))
 HANDOFF_TOP_STAGE = $(if $(filter $(BACKEND_VARIANT),$(handoff_top_variant)),,$(handoff_top_variant)_)
 

@@ -31,7 +31,7 @@ STAGES = {
     "5_route": ("extracted", True, "backend"),
     "6_final": ("final", True, "backend"),
 }
-VARIANTS = ("base", "backend", "eco", "eco2", "eco3", "eco4", "eco11")
+VARIANTS = ("base", "backend", "eco", "eco2", "eco3", "eco4", "eco5", "eco11")
 
 
 class TimingError(Exception):

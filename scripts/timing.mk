@@ -63,7 +63,7 @@ reset-cone:
 # What sign-off does not check, on the routed databases of both levels. Every part runs to its end
 # when another fails, and the target fails when any part does.
 # Both levels are read after their ECO rounds.
-OWN_TOP_STAGE ?= eco4/6_final
+OWN_TOP_STAGE ?= eco5/6_final
 OWN_SLICE_STAGE ?= eco/6_final
 OWN_PARTS = flat-timing slice-budgets clock-report floorplan-slice floorplan-top scan-slice scan-top xcheck-netlist reset-cone
 

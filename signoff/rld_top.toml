@@ -7,7 +7,7 @@ patience = 4
 # of the slice after its clock tree (-D slice_views=build/flow/rld_slice/abstract).
 [vars]
 slice_views = "build/flow/rld_slice/results/ihp-sg13g2/rld_slice/eco/views"
-top_final = "build/flow/rld_top/results/ihp-sg13g2/rld_top/eco4/6_final"
+top_final = "build/flow/rld_top/results/ihp-sg13g2/rld_top/eco5/6_final"
 
 [files]
 synth = "build/flow/rld_top/results/ihp-sg13g2/rld_top/base/1_2_yosys.v"
