@@ -415,27 +415,26 @@ commit 2f1bd28 had already removed.
        acknowledge without a request behind it, and the next access, started
        after presetn rises, completes on that acknowledge with the previous
        access's data and `pslverr` 0 (169 of 1,640 reviewer runs over widths,
-       phases and fall times; 319 of 1,640 at b4f50d2).
+       phases and fall times; 319 of 1,640 at b4f50d2). Where the plan
+       store's grant is held back two cycles (the plan reads of a slot
+       boundary and of a strobe in the next cycle) and presetn falls inside
+       the pclk period after a plan read's request, the next access's
+       request is up by the time the service reaches RAISE, and the next
+       access completes with the interrupted read's record and `pslverr` 0;
+       a write completed so is never done.
      - fault
-     - The acknowledge in RAISE follows the synchronized request
-       (`ack <= request_sync`, commit de6ee7d), so a request that presetn
-       withdrew gets none. All 1,640 reviewer runs pass on it. A narrower
-       window stays open, shown by a probe harness outside the repository
-       (zero-delay RTL runs of `rld_top`): when the plan store's grant is
-       held back for two or more cycles (a strobe in the cycle after a slot
-       boundary, or a strobe held high) and presetn falls and rises within
-       the pclk period after the plan read's request is loaded, the next
-       access, started in the first cycle that presetn allows, raises its
-       request before RAISE samples it and completes with the interrupted
-       read's record and `pslverr` 0 (79 of 400 runs with a strobe one cycle
-       after a boundary). A plan write needs five such cycles and is then
-       lost while the next write completes. With one such cycle, as at every
-       on-time boundary, the window stays shut by at least 1.88 ns. A flag
-       that marks the request as withdrawn while it is served closed the
-       window in all 42,616 probe runs; it is not made in release 1.3.
-     - `test=apb` (18 plan writes with a presetn of 1 ns across the phases
-       of `clk_core`, and presetn at each cycle of plan and `SLOT_CYCLES`
-       writes, each followed at once by a read), which fails on the RTL
-       before the mend; a presetn during a plan read is not in the
-       testbench, which interrupts only writes and never holds the plan
-       grant back for two cycles
+     - RAISE acknowledges only the request that started the service, and
+       only while it is up: the acknowledge follows the synchronized request
+       (commit de6ee7d), and a flag set whenever the synchronized request is
+       low outside IDLE withholds it from a request that rose after the fall
+       (commit b577b22). The next access is then served from IDLE with its
+       own command. All 1,640 reviewer runs pass on the first part, and the
+       probe runs that showed the second window (zero-delay RTL runs of
+       `rld_top` outside the repository) all pass on the flag.
+     - `test=apb`: 18 plan writes with a presetn of 1 ns across the phases of
+       `clk_core`, presetn at each cycle of plan and `SLOT_CYCLES` writes,
+       and 24 plan reads cut by a presetn inside the pclk period after their
+       request while a strobe one cycle after a slot boundary holds the
+       grant back, each followed at once by a read or a write that is read
+       back. Each part fails on the RTL before its mend (tb/README.rst,
+       Acknowledge after presetn)

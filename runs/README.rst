@@ -453,6 +453,14 @@ slice are in run record eco-02.
      - 0
      - 0 (sign-off)
      - 6,476,487 (88.5%)
+   * - top-21
+     - release 1.4's top (withdrawn flag): route clean, four rounds, sign-off's clocks check failed on one clock pin's slew (244 ps), clock pin round (eco5), the recorded checks pass
+     - +0.007
+     - 0
+     - +0.002
+     - 0
+     - 0 (router)
+     - not measured
    * - power-01
      - sign-off's power of release 1.1's top by cell kind (108.96 mW, clock 18.797 mW)
      - not timed

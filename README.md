@@ -16,9 +16,12 @@ Release 1.3 is signed off at both levels. Its release run (run top-20),
 with an empty build folder, ended with SIGNOFF PASS at `rld_slice` and at
 `rld_top`, every own check passing and HANDOFF PASS. Its RTL holds release
 1.1's change and the mends of five faults against the Kyushu-RLD interface
-(design review rows F1 to F5, run record fix-01). One window of F5 stays open
-(Status). The targets table gives the release run's figures, and the
-README's other figures come from the commits that each run names.
+(design review rows F1 to F5, run record fix-01). Release 1.4 closes the
+last window of F5 in the register block and lays out the top again (run
+top-21, which passed sign-off in a working checkout); it is not signed off
+until its release run passes. The targets table gives release 1.3's
+release run's figures, and the README's other figures come from the commits
+that each run names.
 
 | release | commit | content | built by |
 |---|---|---|---|
@@ -26,6 +29,7 @@ README's other figures come from the commits that each run names.
 | 1.1 | ad689d1 | functional ECO of the routed slice for two interface deviations and the review's E8 and E9, signed off (run eco-02) | `make eco` at ad689d1, or at any commit up to 198bd97 |
 | 1.2 | not made | power rework of the top, stopped at its detailed route (runs top-16, top-17) and deferred | `make top12-groute` and the other `top12` targets at 198bd97 |
 | 1.3 | 962a068 | release 1.1's change and the mends F1 to F5 in the RTL, both levels laid out again, signed off (release run top-20) | `make -j2 signoff`, `make handoff` at 962a068 |
+| 1.4 | not yet | F5's last window closed in the register block, the top laid out again with a fifth round (run top-21); its release run has not run | |
 
 Release 1.3's release run (runs/top-20.rst) passed no `--record`. Its
 record check compared the figures with the committed runs/signoff.csv, so
@@ -254,13 +258,12 @@ Open:
 - the top is placed and routed on the slice's views from before the slice's
   timing ECO round and judged with those from after it (at most 7.7 ps
   apart, runs slice-18 and top-20),
-- review finding F5: a narrower window stays open in release 1.3's RTL. A
-  probe harness outside the repository shows it: with the plan grant held
-  back two cycles (a strobe one cycle after a slot boundary) and a `presetn`
-  inside the pclk period after a plan read's request, the next access
-  completes with the read's record and `pslverr` 0 (79 of 400 runs). A
-  withdrawn-request flag in the register block closed it in every probe run
-  and is not made (doc/design_review.rst),
+- release 1.4: the register block acknowledges only the request that
+  started a service (review finding F5, commit b577b22, with 24 cases in
+  `test=apb` that fail before the mend), and the top is laid out again with
+  a fifth round, the clock pin round (run top-21, sign-off's checks passing
+  in a working checkout). Its release run from an empty build folder has
+  not run, so release 1.4 is not signed off,
 - the stricter antenna deck that sign-off's help gives, run by hand on
   release 1.3's GDS, finds one gate inside the slice's descriptor SRAM
   (`A_ADDR[2]`) at a cumulative ratio of 238.65 against the limit of 200,
