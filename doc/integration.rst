@@ -46,7 +46,8 @@ top-eco2-gds` on the first round's extracted result), and sign-off, the own
 checks and the hand-off read
 build/flow/rld_top/results/ihp-sg13g2/rld_top/eco2/6_final. From release
 1.3 it runs two more, the slice clock round and the hold pin round, and
-they read the result of the fourth (eco4).
+from release 1.4 a fifth, the clock pin round; they read the result of the
+last (eco5 in release 1.4, eco4 in release 1.3).
 
 In run top-14 the routed top missed only hold at the fast corner, on two
 scan inputs by 0.012 ns. The first round repaired hold alone with 13 hold
@@ -181,7 +182,7 @@ commit 962a068 with an empty build folder. For integration:
   before a `presetn` (F5). One window of F5 stays open: a `presetn` of a few
   ns during a plan read whose grant a strobe in the cycle after a slot
   boundary holds back can let the next access complete with the plan
-  record and `pslverr` 0 (design review, F5),
+  record and `pslverr` 0 (design review, F5). Release 1.4 closes it,
 - the views come from `make handoff` at the commit that the README names
   for release 1.3. The slice's views are written from the slice after its
   timing ECO round. The top was placed and routed on the views from before
@@ -192,12 +193,43 @@ commit 962a068 with an empty build folder. For integration:
   `A_ADDR[2]`, at a cumulative ratio of 238.65 against the limit of 200, and
   nothing across a slice edge or in the top (run record antenna-02).
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with the last window of review finding F5 closed
+in the register block, and a new layout of the top (run top-21). It is signed
+off in its release run (run top-22), `make -j2 signoff` and `make handoff`
+from a clean checkout of commit 402223b with an empty build folder. For
+integration:
+
+- the ports, pin order, outline and timing views of the slice are release
+  1.3's: the slice's RTL and flow did not change, and its views are byte for
+  byte those of release 1.3. Only the top's views and GDS are new,
+- behaviour changes in one place: after a `presetn` during an access, the
+  next access is answered with its own command and data, also when the
+  interrupted access is a plan read whose grant a strobe in the cycle after
+  a slot boundary holds back (design review, F5). Before, that access could
+  complete with the plan record and `pslverr` 0, and a write so completed
+  was never done,
+- the top has a fifth round on its routed database, which buffers a register
+  clock pin whose slew is over the limit (Kyushu-RLD floorplan, Clock tree).
+  The top's worst setup path meets timing by 0.007 ns at the slow corner
+  (0.610 ns in release 1.3), from the event counters' sample index to their
+  read register; hold is met by 0.002 ns at the fast corner,
+- the views come from `make handoff` at the commit that the README names
+  for release 1.4, the top's from its fifth round,
+- sign-off's antenna check passes both GDS files. The stricter reading's
+  gate inside the slice's descriptor SRAM is unchanged, since the slice is
+  unchanged (run record antenna-02), and the top adds two gates of its own
+  at 200.36 and 200.74, below the 220 that may stand (run record
+  antenna-03).
+
 Views
 -----
 
 `make handoff` writes every view into build/handoff from the final
 databases that `make signoff` leaves, the slice after its timing ECO round
-and the top after its fourth round.
+and the top after its fifth round.
 It builds no database. It fails on an input that is missing or is not the
 file that its stage wrote, and on a constraint that finds nothing in the
 database, because the constraints then belong to another build. Every stage
@@ -213,17 +245,19 @@ checks that the slice cell in the top's GDS is filled and placed four times.
 A top GDS record without inputs, from an earlier build or from `--adopt`,
 fails this check until the stage runs again. The top's input is named by
 `HANDOFF_TOP_FINAL`, which defaults to
-build/flow/rld_top/results/ihp-sg13g2/rld_top/eco4/6_final. Another top is
+build/flow/rld_top/results/ihp-sg13g2/rld_top/eco5/6_final. Another top is
 named by its path without the suffix, for example the top before its ECO::
 
     make handoff HANDOFF_TOP_FINAL=build/flow/rld_top/results/ihp-sg13g2/rld_top/backend/6_final
 
 The three parts (`handoff-slice`, `handoff-top`, `handoff-flat`) can also run
 alone. Each level's folder holds a sources.txt with the commit and the hash
-of each input file. In release run top-20 (release 1.3, commit 962a068)
+of each input file. In release run top-22 (release 1.4, commit 402223b)
 `make handoff` wrote every view and ended `HANDOFF PASS`, with flat
-timing passing in both modes at both corners (setup +0.382 ns, hold
-+0.014 ns) and the slice budgets in the four placements (worst +0.116 ns).
+timing passing in both modes at both corners (setup +0.007 ns, hold
++0.002 ns) and the slice budgets in the four placements (worst +0.275 ns).
+In release run top-20 (release 1.3, commit 962a068) it had also ended
+`HANDOFF PASS` (setup +0.382 ns, hold +0.014 ns, budgets +0.116 ns).
 On runs slice-14 and top-14 (release 1.0) it had also ended `HANDOFF PASS`,
 with flat timing at setup +0.153 ns and hold +0.010 ns. In runs slice-12 and top-12 it had ended `HANDOFF
 FAIL: handoff-flat` on the top's misses after one ECO round.
@@ -269,44 +303,44 @@ FAIL: handoff-flat` on the top's misses after one ECO round.
    * - rld_top
      - GDS with the four slices merged
      - rld_top/rld_top.gds
-     - `make top-eco4-gds`
-     - top-19 after its fourth round, on slice-18
+     - `make top-eco5-gds`
+     - top-21 after its fifth round, on slice-18
    * - rld_top
      - LEF abstract of the die
      - rld_top/rld_top.lef
      - `make handoff`
-     - top-19 after its fourth round
+     - top-21 after its fifth round
    * - rld_top
      - Liberty timing model, slow, typical and fast
      - rld_top/rld_top_slow.lib, _typ.lib, _fast.lib
      - `make handoff`
-     - top-19 after its fourth round, on slice-18's Liberty (estimate)
+     - top-21 after its fifth round, on slice-18's Liberty (estimate)
    * - rld_top
      - netlist
      - rld_top/rld_top.v
      - `make handoff`
-     - top-19 after its fourth round
+     - top-21 after its fifth round
    * - rld_top
      - SPEF, slow, typical and fast
      - rld_top/rld_top_slow.spef, _typ.spef, _fast.spef
-     - `make top-eco4-final`
-     - top-19 after its fourth round
+     - `make top-eco5-final`
+     - top-21 after its fifth round
    * - rld_top
      - SDC, functional and shift
      - rld_top/rld_top_func.sdc, _shift.sdc
      - `make handoff`
-     - top-19 after its fourth round
+     - top-21 after its fifth round
    * - flat
      - timing of both levels together, each mode at each corner, with the
        five worst paths of every path group and the worst 30 endpoints
      - flat/timing/MODE-CORNER.rpt, flat/timing/summary.txt
      - `make handoff`
-     - slice-18 and top-19 after its fourth round
+     - slice-18 and top-21 after its fifth round
    * - flat
      - slice port budgets in the four placements
      - flat/budgets/summary.txt
      - `make handoff`
-     - slice-18 and top-19 after its fourth round
+     - slice-18 and top-21 after its fifth round
 
 Notes on the views:
 

@@ -13,9 +13,10 @@ core.
 The project's own checks on routed databases have records of their own:
 flat-02 (flat timing, slice budgets, clocks), scan-02 (scan shift),
 checks-02 to checks-07 and checks-09 (every part of `make own-checks`; release
-run top-20 ran them again), checks-08 and fix-01 (new checks seen to fail),
-antenna-01 (the stricter antenna deck, no longer a part) and antenna-02 (that
-deck run by hand on release 1.3's GDS). Those of release 1.1's ECO'd
+runs top-20 and top-22 ran them again, and run record top-21 gives those of
+release 1.4), checks-08 and fix-01 (new checks seen to fail), antenna-01 (the
+stricter antenna deck, no longer a part), antenna-02 (that deck run by hand
+on release 1.3's GDS) and antenna-03 (on release 1.4's top). Those of release 1.1's ECO'd
 slice are in run record eco-02.
 
 .. list-table::
@@ -253,6 +254,14 @@ slice are in run record eco-02.
      - 0
      - 0 (sign-off)
      - 716,777 (52.8%)
+   * - slice-20
+     - sign-off, passed (clean build of release run top-22, same figures as slice-18)
+     - +0.253
+     - 0
+     - +0.038
+     - 0
+     - 0 (sign-off)
+     - 716,777 (52.8%)
    * - top-09
      - routed, sign-off without bench
      - -0.189
@@ -461,6 +470,14 @@ slice are in run record eco-02.
      - 0
      - 0 (router)
      - not measured
+   * - top-22
+     - release run 1.4 from an empty build folder, SIGNOFF PASS at both levels, own checks and hand-off pass, same figures as top-21
+     - +0.007
+     - 0
+     - +0.002
+     - 0
+     - 0 (sign-off)
+     - 6,498,082 (88.8%)
    * - power-01
      - sign-off's power of release 1.1's top by cell kind (108.96 mW, clock 18.797 mW)
      - not timed

@@ -102,7 +102,22 @@ slices' 15.60 mW each, as in run top-19, the top would read 48.61 + 62.41
 run measures it.
 
 The own checks on the fifth round and the slice after its ECO round
-(`make own-checks`) print FLAT PASS, BUDGETS PASS, CLOCKS PASS, FLOORPLAN
-PASS at both levels and SCAN PASS for the slice; the rest had not ended
-when this record was written. The full sign-off of the fifth round runs
-beside the release run.
+(`make own-checks`) all pass: flat timing setup +0.007 ns (slow, the top's
+event counter path) and hold +0.002 ns (fast), slice budgets worst
++0.275 ns (`u_slice3` `slot_seq[1]` hold; +0.116 ns in release 1.3), the
+top's registers clocked 3.51 to 4.62 ns at the slow corner (mean 4.13 ns,
+spread 1.11 ns against 0.91 ns in release 1.3), both floorplan checks
+(band 223.0 um, west half 55.4% filled, east half 29.4%; strip 540.5 um,
+north half 57.2%, south half 56.4%), scan shift of both levels (the top's
+own `clk_core` flops in chains of 3,573 and 3,573), four-state reset and
+reset cone.
+
+A full sign-off run on the fifth round (no `--record`) beside the release
+run passed the 26 checks that ended, `mutants` the last (frozen and rebuilt not
+applicable), and was stopped in `drc` after 90 minutes. In this build
+folder no slice run had judged the slice's GDS, so the top's deck read the
+slice's inside flat, SRAMs included, and its back-end part reported 10,240
+`metal1_pin_Offgrid` markers inside `u_slice2` (release 1.3's run, whose
+slice had its own run, left the slice out and reported none). `levels`
+fails for the same reason. The release run, which signs off the slice
+first, judges both.

@@ -9,19 +9,17 @@ slots and release them through a 4x4 crossbar to four output ports on the east
 edge. The top (`rld_top`) owns the hopping plans, the slot timing, the
 crossbar, the framers, the per-beam counters and the APB register block.
 
-![Routed top level of release 1.3, run top-19](runs/top-19.png)
+![Routed top level of release 1.4, run top-21 (release run top-22 built the same layout)](runs/top-21.png)
 
-Release 1.3 is signed off at both levels. Its release run (run top-20),
-`make -j2 signoff` and `make handoff` from a clean checkout of commit 962a068
+Release 1.4 is signed off at both levels. Its release run (run top-22),
+`make -j2 signoff` and `make handoff` from a clean checkout of commit 402223b
 with an empty build folder, ended with SIGNOFF PASS at `rld_slice` and at
 `rld_top`, every own check passing and HANDOFF PASS. Its RTL holds release
 1.1's change and the mends of five faults against the Kyushu-RLD interface
-(design review rows F1 to F5, run record fix-01). Release 1.4 closes the
-last window of F5 in the register block and lays out the top again (run
-top-21, which passed sign-off in a working checkout); it is not signed off
-until its release run passes. The targets table gives release 1.3's
-release run's figures, and the README's other figures come from the commits
-that each run names.
+(design review rows F1 to F5, run record fix-01); release 1.4 closes the last
+window of F5, which release 1.3 left open, and lays out the top again. The
+targets table gives the release run's figures, and the README's other
+figures come from the commits that each run names.
 
 | release | commit | content | built by |
 |---|---|---|---|
@@ -29,47 +27,52 @@ that each run names.
 | 1.1 | ad689d1 | functional ECO of the routed slice for two interface deviations and the review's E8 and E9, signed off (run eco-02) | `make eco` at ad689d1, or at any commit up to 198bd97 |
 | 1.2 | not made | power rework of the top, stopped at its detailed route (runs top-16, top-17) and deferred | `make top12-groute` and the other `top12` targets at 198bd97 |
 | 1.3 | 962a068 | release 1.1's change and the mends F1 to F5 in the RTL, both levels laid out again, signed off (release run top-20) | `make -j2 signoff`, `make handoff` at 962a068 |
-| 1.4 | not yet | F5's last window closed in the register block, the top laid out again with a fifth round (run top-21); its release run has not run | |
+| 1.4 | 402223b | F5's last window closed in the register block, the top laid out again with a fifth round, signed off (release run top-22) | `make -j2 signoff`, `make handoff` at 402223b |
 
-Release 1.3's release run (runs/top-20.rst) passed no `--record`. Its
+Release 1.4's release run (runs/top-22.rst) passed no `--record`. Its
 record check compared the figures with the committed runs/signoff.csv, so
-the checkout stayed clean and the hand-off names commit 962a068. Figures
+the checkout stayed clean and the hand-off names commit 402223b. Figures
 that a change moves are recorded beforehand, in a working checkout, and
-committed with the change. Release 1.0's release run, from a clean checkout
-of commit a79b591 brought to fb31bbf during its run, recorded its figures
-with `--record` (runs/top-14.rst, record checks-07).
+committed with the change: the top's rows come from run top-21, except its
+power row, which stays at release 1.3's 109.087 mW (run top-21 could not
+count the slices' share); the release run's 111.03 mW lies within the
+check's 2% of it. Release 1.3's release run (top-20) was made the same way.
+Release 1.0's release run, from a clean checkout of commit a79b591 brought
+to fb31bbf during its run, recorded its figures with `--record`
+(runs/top-14.rst, record checks-07).
 
 ## Targets and results
 
 Every figure names the run that made it (runs/README.rst and the record beside
-it). Release 1.3's release run is top-20, and slice-19 is its slice part.
-It repeated every figure of runs slice-18 and top-19 and record checks-09,
-which built the same files stage by stage in a working checkout. Flat
+it). Release 1.4's release run is top-22, and slice-20 is its slice part.
+The slice is release 1.3's, and slice-20 repeated every figure of run
+slice-18. The top repeated the figures of run top-21, which built the same
+files stage by stage in a working checkout. Flat
 figures read both routed levels with extracted parasitics. Top figures are
 judged through the slice's Liberty views, as sign-off does.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | SIGNOFF PASS, both modes, every corner: setup +0.253 ns (slow), hold +0.038 ns (fast) | slice-19 |
-| `clk_core`, top | as above | SIGNOFF PASS, both modes, every corner: setup +0.610 ns (slow), hold +0.014 ns (fast); routed before the rounds +0.609 ns and -0.005 ns | top-20 |
-| flat timing | both levels, both corners and modes | pass: setup +0.382 ns (slow, inside a slice), hold +0.014 ns (fast) | top-20 |
-| slice budgets | every placed instance | met in all four, worst +0.116 ns (`u_slice0` `ev_hdr_err` hold) | top-20 |
+| `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | SIGNOFF PASS, both modes, every corner: setup +0.253 ns (slow), hold +0.038 ns (fast) | slice-20 |
+| `clk_core`, top | as above | SIGNOFF PASS, both modes, every corner: setup +0.007 ns (slow), hold +0.002 ns (fast); routed before the rounds +0.092 ns and +0.003 ns | top-22 |
+| flat timing | both levels, both corners and modes | pass: setup +0.007 ns (slow, the top's event counter read path), hold +0.002 ns (fast) | top-22 |
+| slice budgets | every placed instance | met in all four, worst +0.275 ns (`u_slice3` `slot_seq[1]` hold) | top-22 |
 | release latency | at most 8 cycles | 7 cycles, every uncontended burst (RTL) | bench `test=workload`, `test=shared` |
 | throughput | 14.7 Gb/s | 14.747 Gb/s (RTL) | bench `test=workload` |
-| coverage | 90% of lines and branches | slice 100% and 99.38%, top 99.81% and 99.44% | slice-19, top-20 |
-| slice utilization | 52% | 52.8% (cells and SRAMs over the core) | slice-19 |
-| outline | 1.5 : 1 rectangle, frozen | 3339.84 x 2226.42 um (1.500), 7,435,887 um2 of 7,435,900; slice 1,376,204 of 1,376,300 | top-20, slice-19 |
-| channels between slices | at most 30 um of gap with no top logic | band 223.0 um (west half 54.8% filled, east half 28.7%), strip 540.5 um (north half 53.4%, south half 54.1%) | top-20 (check_floorplan.py) |
-| slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified, routing check passed | slice-19 |
-| top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1, routing and grid checks passed; no Metal5 straps in the cross | top-20 |
-| static IR drop | 1.5% per level | slice 0.077%, top 0.173% | slice-19, top-20 |
-| power on the workload | | slice 15.60 mW, top 109.09 mW with its four slices | slice-19, top-20 |
-| clock insertion, skew (slow) | | slice 1.95 ns, 0.492 ns; top registers 3.90 to 4.81 ns (mean 4.32) | slice-19, top-20 |
-| clock slew | sign-off's 150 ps at the typical corner | slice 117.5 ps, top 86.2 ps | slice-19, top-20 |
-| DRC, LVS | clean | slice clean; top clean over the whole die, the slices checked in their own run (density rules not checked) | slice-19, top-20 |
-| antennas | kit rules | sign-off: slice clean, top clean. The stricter deck of sign-off's help, run by hand on both GDS files, finds one gate above the 220 that may stand, inside the slice's descriptor SRAM (238.65 against 200), and nothing across a slice edge or in the top | slice-19, top-20, antenna-02 |
-| scan | every chain shifts | every chain of both routed levels flushes; the top's own `clk_core` flops in chains of 3,573 and 3,572 | top-20 |
-| size | about 15,000 cells a level, 75,000 in all, 14 SRAMs | slice 12,016 cells at 8 carriers, top 22,024 of its own, 65,791 over both levels; 14 SRAMs | slice-19, top-20 |
+| coverage | 90% of lines and branches | slice 100% and 99.38%, top 99.82% and 99.45% | slice-20, top-22 |
+| slice utilization | 52% | 52.8% (cells and SRAMs over the core) | slice-20 |
+| outline | 1.5 : 1 rectangle, frozen | 3339.84 x 2226.42 um (1.500), 7,435,887 um2 of 7,435,900; slice 1,376,204 of 1,376,300 | top-22, slice-20 |
+| channels between slices | at most 30 um of gap with no top logic | band 223.0 um (west half 55.4% filled, east half 29.4%), strip 540.5 um (north half 57.2%, south half 56.4%) | top-22 (check_floorplan.py) |
+| slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified, routing check passed | slice-20 |
+| top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1, routing and grid checks passed; no Metal5 straps in the cross | top-22 |
+| static IR drop | 1.5% per level | slice 0.077%, top 0.166% | slice-20, top-22 |
+| power on the workload | | slice 15.60 mW, top 111.03 mW with its four slices | slice-20, top-22 |
+| clock insertion, skew (slow) | | slice 1.95 ns, 0.492 ns; top registers 3.51 to 4.62 ns (mean 4.13) | slice-20, top-22 |
+| clock slew | sign-off's 150 ps at the typical corner | slice 117.5 ps, top 131.6 ps, after the clock pin round | slice-20, top-22 |
+| DRC, LVS | clean | slice clean; top clean over the whole die, the slices checked in their own run (density rules not checked) | slice-20, top-22 |
+| antennas | kit rules | sign-off: slice clean, top clean. The stricter deck of sign-off's help, run by hand, finds one gate above the 220 that may stand, inside the slice's descriptor SRAM (238.65 against 200), nothing across a slice edge, and two gates of the top's own at 200.36 and 200.74 | slice-20, top-22, antenna-02, antenna-03 |
+| scan | every chain shifts | every chain of both routed levels flushes; the top's own `clk_core` flops in chains of 3,573 and 3,573 | top-22 |
+| size | about 15,000 cells a level, 75,000 in all, 14 SRAMs | slice 12,016 cells at 8 carriers, top 22,034 of its own, 65,795 over both levels; 14 SRAMs | slice-20, top-22 |
 
 The channel rule is read as the specification states it for gaps: a gap
 between neighbouring slices that holds none of the top's logic is at most
@@ -77,7 +80,7 @@ between neighbouring slices that holds none of the top's logic is at most
 where its logic and SRAMs stand, so they are not capped. The floorplan check
 measures each channel as the rectangle between the facing slice edges and
 gives the share of its free area (less the top's SRAMs in it) that the top's
-cells fill, from the final database of release run top-20.
+cells fill, from the final database of release run top-22.
 
 The slice holds fewer cells than the plan estimated even at the largest
 `CARRIERS` (8), and the top more, mostly in its 32 four-way beam counters.
@@ -110,6 +113,11 @@ headers before the first strobe counted against the one-header rule, an APB
 answer that a core reset could leave half cleared, and plan SRAM inputs that
 a core reset could change between clock edges. The outline and the ports do
 not change.
+
+A fourth change, for release 1.4 (commit b577b22), closes the last window of
+review finding F5 in the register block: a service whose request falls while
+it is served ends without an acknowledge, so the next access after a
+`presetn` is always served with its own command. The ports do not change.
 
 ## Release 1.1
 
@@ -230,6 +238,30 @@ after its fourth. The release run of commit 962a068 (run top-20) built both
 levels again from an empty build folder with the same figures, and they are
 in the targets table.
 
+## Release 1.4
+
+Release 1.4 is release 1.3 with the register block's withdrawn flag (review
+finding F5, commit b577b22) and a new layout of the top; the slice's RTL and
+flow are unchanged, and its views are release 1.3's byte for byte. Until
+then RAISE acknowledged whatever request was up when it was reached: after a
+`presetn` inside the pclk period after a plan read's request, with the plan
+grant held back two cycles by the plan reads of a slot boundary and of a
+strobe in the next cycle, the next access completed with the plan record and
+`pslverr` 0, and a write so completed was never done. `test=apb` now ends
+with 24 such plan reads, each followed at once by a read or by a write that
+is read back, and fails on the RTL before the mend (tb/README.rst,
+Acknowledge after presetn). Bench, coverage and mutants at both levels pass
+with the same surviving mutants.
+
+The top was laid out again with release 1.3's flow (run top-21). Its tree
+left one register on a branch net, with 244 ps of clock slew at the typical
+corner against 150 ps, so the top has a fifth round, the clock pin round
+(flow/rld_top/clock_pins.tcl), which buffers every register clock pin whose
+slew is over the limit. The new placement meets setup by only 0.007 ns at
+the slow corner, on a read path of the event counters whose capture clock
+arrives 0.80 ns before its launch clock; release 1.3's top met it by
+0.610 ns.
+
 ## Status
 
 Closed:
@@ -237,10 +269,10 @@ Closed:
 - the specification (doc/plan.rst, doc/interface.rst, doc/floorplan.rst),
   the design review table with the reviews of the closure change, of
   release 1.1's change and the faults of release 1.3 (doc/design_review.rst),
-  and the integration notes (doc/integration.rst, of releases 1.0, 1.1 and
-  1.3),
+  and the integration notes (doc/integration.rst, of releases 1.0, 1.1, 1.3
+  and 1.4),
 - the full-size RTL of both levels, the reference model with its cases, and
-  the testbench: every run passes on release 1.3's RTL, every timed header is
+  the testbench: every run passes on release 1.4's RTL, every timed header is
   checked at its decision plus 7 cycles, coverage and the mutant bars run in
   CI,
 - constraints by level and mode,
@@ -252,35 +284,50 @@ Closed:
 - release 1.3, the mends F1 to F5 laid out again at both levels and built
   in one `make -j2 signoff` with SIGNOFF PASS at both and every own check,
   and its hand-off (release run top-20, commit 962a068),
+- release 1.4, the last window of F5 closed in the register block (commit
+  b577b22, with 24 cases in `test=apb` that fail before the mend) and the
+  top laid out again with a fifth round, built in one `make -j2 signoff`
+  with SIGNOFF PASS at both levels and every own check, and its hand-off
+  (release run top-22, commit 402223b),
 
 Open:
 
 - the top is placed and routed on the slice's views from before the slice's
   timing ECO round and judged with those from after it (at most 7.7 ps
-  apart, runs slice-18 and top-20),
-- release 1.4: the register block acknowledges only the request that
-  started a service (review finding F5, commit b577b22, with 24 cases in
-  `test=apb` that fail before the mend), and the top is laid out again with
-  a fifth round, the clock pin round (run top-21, sign-off's checks passing
-  in a working checkout). Its release run from an empty build folder has
-  not run, so release 1.4 is not signed off,
+  apart, runs slice-18 and top-22),
+- release 1.4's top meets setup by 0.007 ns at the slow corner (release
+  1.3's by 0.610 ns), on the event counters' read path from
+  `sample_request_index[4]` to `read_value[6]`, where an `sg13g2_nand4_1`
+  drives 0.123 pF and the capture clock arrives 0.80 ns before the launch
+  clock. No round repairs a path that meets setup (run top-21),
+- the tree builder can leave a register on a branch net of the top's tree;
+  the clock pin round buffers such a clock pin on the routed top, and the
+  tree step itself is unchanged. The top's registers spread over 1.11 ns of
+  clock arrival at the slow corner (0.91 ns in release 1.3),
+- runs/signoff.csv keeps release 1.3's power row for the top (109.087 mW);
+  release 1.4's release run measured 111.03 mW, inside the record check's 2%,
 - the stricter antenna deck that sign-off's help gives, run by hand on
   release 1.3's GDS, finds one gate inside the slice's descriptor SRAM
   (`A_ADDR[2]`) at a cumulative ratio of 238.65 against the limit of 200,
   above the 220 that may stand. Sign-off's antenna check passes it, since
   the SRAM's LEF has no antenna figures. A diode at the slice's SRAM input
   pins would clear it and needs a new layout of both levels (run record
-  antenna-02),
-- the top's clock tree clocks the crossbar registers up to 0.5 ns after the
-  slices' registers at the slow corner; the slice clock round brings two
-  slices into their output budget with a buffer each, and the worst budget
-  margin is +0.116 ns,
+  antenna-02). Release 1.4's slice is the same, and its top adds two gates
+  of its own at 200.36 and 200.74, below 220 (run record antenna-03),
+- the top's clock tree clocks the crossbar registers after the slices'
+  registers at the slow corner; the slice clock round brings the slices into
+  their output budget with a buffer each (three in release 1.4), and the
+  worst budget margin is +0.275 ns (run top-21),
+- the three rounds on the routed top after the timing ECO (slice clock, hold
+  pin and clock pin rounds) repeat one legalization, reroute and fill tail of
+  about 50 lines; factoring it out changes the inputs of rounds that have
+  run,
 - release 1.2, the power rework of the top, is not made and is deferred
   (section above),
 - a stage's record hashes its inputs under the names that make passes, and
   the RTL files are named by their absolute path, so a build folder serves
   only a checkout at the same path: another path synthesizes both levels
-  again,
+  again (run top-21 rebuilt the slice so),
 - the slice's repair after global route runs without wire resistance (its
   hook sets capacitance alone); its sign-off reads its own extraction and
   passes,
@@ -308,9 +355,9 @@ SG13G2 PDK with its SRAMs in `$PDK_ROOT`, and Python 3 with pytest.
 | command | what it does |
 |---|---|
 | `make test` | the test command: lock check, bench, coverage and mutants at both levels, the slice flow through placement with its stage checks, early sign-off of both levels, floorplan check, and pytest (model, check scripts) |
-| `make -j2 signoff` | both levels from RTL to GDS (`slice-backend` with the slice's timing ECO round, then the top through its four rounds, `top-eco4-gds`), `signoff run` on each (the slice's beside the top's back end), and `make own-checks`; a release run passes no `--record` |
+| `make -j2 signoff` | both levels from RTL to GDS (`slice-backend` with the slice's timing ECO round, then the top through its five rounds, `top-eco5-gds`), `signoff run` on each (the slice's beside the top's back end), and `make own-checks`; a release run passes no `--record` |
 | `make slice-backend`, `make top-backend` | one level to GDS; the slice also runs its timing ECO round (`slice-eco-gds`) and writes its views before the round, for the top's flow, and after it, for the top's sign-off and the hand-off |
-| `make top-eco-gds` to `make top-eco4-gds` | the rounds on the routed top, each with its fill, final report and GDS: two of the timing ECO (flow/scripts/eco.tcl), the slice clock round (flow/rld_top/slice_clock.tcl) and the hold pin round (flow/rld_top/hold_pins.tcl) |
+| `make top-eco-gds` to `make top-eco5-gds` | the rounds on the routed top, each with its fill, final report and GDS: two of the timing ECO (flow/scripts/eco.tcl), the slice clock round (flow/rld_top/slice_clock.tcl), the hold pin round (flow/rld_top/hold_pins.tcl) and the clock pin round (flow/rld_top/clock_pins.tcl) |
 | `make own-checks` | the project's own checks on the final databases (scripts/): flat timing, slice budgets, clock report, both floorplan checks, scan shift of both levels, four-state reset on the netlists, reset cone |
 | `make reset-cone` | the reset-cone check on a stage of the top (`RESET_CONE_STAGE`, default 6_final) |
 | `make handoff` | the hand-off views of both levels and the flat reports into build/handoff (doc/integration.rst) |
@@ -319,10 +366,10 @@ SG13G2 PDK with its SRAMs in `$PDK_ROOT`, and Python 3 with pytest.
 
 build/ is a link to a folder under /var/cache on the development machines, so
 that long results survive a fresh checkout. Every stage is redone when the
-content of its inputs changes. A clean `make -j2 signoff` of release 1.3
-took 173 minutes on 15 cores in run top-20, most of it in the top's
-detailed route (46 minutes), its four rounds and its sign-off, and `make
-handoff` 8 more. Release 1.1's single `make -j2 eco` from an empty build
+content of its inputs changes. A clean `make -j2 signoff` of release 1.4
+took 162 minutes on 15 cores in run top-22, most of it in the top's
+detailed route (39 minutes), its five rounds and its sign-off, and `make
+handoff` 6 more. Release 1.1's single `make -j2 eco` from an empty build
 folder at commit 9c6013e took 7 hours 37 minutes on 15 cores with nothing
 else running.
 
