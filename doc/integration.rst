@@ -179,7 +179,7 @@ commit 962a068 with an empty build folder. For integration:
   access met by `core_rst_n` completes with the value or with `pslverr` 1
   and never a mixture (F3), a plan write met by `core_rst_n` writes its word
   whole or not at all (F4), and no access completes on an acknowledge from
-  before a `presetn` (F5). One window of F5 stays open: a `presetn` of a few
+  before a `presetn` (F5). Release 1.3 leaves one window of F5 open: a `presetn` of a few
   ns during a plan read whose grant a strobe in the cycle after a slot
   boundary holds back can let the next access complete with the plan
   record and `pslverr` 0 (design review, F5). Release 1.4 closes it,
