@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 # The release that the RTL and scripts build (make signoff, make handoff), named in each hand-off's
 # build/handoff/LEVEL/sources.txt. Earlier releases are built at their own commits (README).
-VERSION := 1.4
+VERSION := 1.5
 export TMPDIR ?= /tmp
 SIGNOFF_JOBS ?= 8
 

@@ -16,7 +16,8 @@ backend_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(
 # $(1) level, $(2) stamp, $(3) stamp of the stage before, $(4) database or file the stage leaves
 backend_stage = python3 $(FLOW_SCRIPTS)/stage.py --stamp $(call flow_work,$(1))/$(2).stamp \
 	--previous $(call flow_work,$(1))/$(3).stamp --output $(4) --settings NUM_CORES=$(BACKEND_CORES_$(1))
-BACKEND_SCRIPTS = $(FLOW_SCRIPTS)/backend_global_route.tcl $(FLOW_SCRIPTS)/backend_global_repair.tcl
+BACKEND_SCRIPTS = $(FLOW_SCRIPTS)/backend_global_route.tcl $(FLOW_SCRIPTS)/backend_global_repair.tcl \
+	$(FLOW_SCRIPTS)/block_diodes.tcl
 BACKEND_SCRIPTS_rld_top = flow/rld_top/global_route.tcl
 
 # STAGES
@@ -99,7 +100,7 @@ define eco_round
 .PHONY: $(2)-$(3) $(2)-$(3)-final $(2)-$(3)-gds
 $(2)-$(3): $(4)
 	$$(call backend_stage,$(1),$(3),$(5),$$(call eco_round_results,$(1),$(3))/5_route.odb) \
-		--inputs $$(call eco_config,$(1),$(3)) $$(call eco_script,$(1),$(3)) -- \
+		--inputs $$(call eco_config,$(1),$(3)) $$(call eco_script,$(1),$(3)) $$(FLOW_SCRIPTS)/block_diodes.tcl -- \
 		sh -c 'mkdir -p $$(call eco_round_results,$(1),$(3)) && \
 			cp $(6)/6_final.odb $(6)/6_final_slow.spef $(6)/6_final_fast.spef $$(call eco_round_results,$(1),$(3))/ && \
 			cp $(6)/6_final.sdc $$(call eco_round_results,$(1),$(3))/6_final.sdc && \

@@ -60,6 +60,11 @@ foreach entry $over {
     puts [format "clock pins: %s at %.3f ns gets %s" $name $slew $::env(CLOCK_PIN_BUFFER)]
 }
 
+# HARDENED BLOCK EDGES
+# Each block pin or gate that this round left with no diode of its net beside it gets one.
+source $::env(PROJECT_ROOT)/flow/scripts/block_diodes.tcl
+block_diodes_round $block clock_pin_diode "clock pins"
+
 # LEGALIZATION
 # Only the new cells move.
 set locked {}

@@ -53,6 +53,11 @@ foreach entry $short {
     puts [format "hold pins: %s at %.3f ns gets %s" $name $slack $::env(HOLD_PIN_CELL)]
 }
 
+# HARDENED BLOCK EDGES
+# Each block pin or gate that this round left with no diode of its net beside it gets one.
+source $::env(PROJECT_ROOT)/flow/scripts/block_diodes.tcl
+block_diodes_round $block hold_pin_diode "hold pins"
+
 # LEGALIZATION
 # Only the new cells move.
 set locked {}

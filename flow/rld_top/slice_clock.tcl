@@ -99,6 +99,11 @@ foreach inst $slices {
         [$inst getName] $arrival($inst) $wanted $::env(SLICE_CLOCK_BUFFER) $share $delay]
 }
 
+# HARDENED BLOCK EDGES
+# Each block pin or gate that this round left with no diode of its net beside it gets one.
+source $::env(PROJECT_ROOT)/flow/scripts/block_diodes.tcl
+block_diodes_round $block slice_clock_diode "slice clock"
+
 # LEGALIZATION
 # Only the new buffers move.
 set locked {}

@@ -49,6 +49,21 @@ if {[sta::worst_slack -max] < $::env(SETUP_SLACK_MARGIN) || [sta::worst_slack -m
 unset_path_exceptions -setup -from $test_controls
 unset_clock_uncertainty -hold $sram_clock_pins
 
+# HARDENED BLOCK EDGES
+# A repair that splits a net into a block can leave the net's diode on the driver's side of the new
+# buffer: each block pin or gate with no diode of its net within reach gets one again
+# (flow/scripts/block_diodes.tcl).
+source $::env(PROJECT_ROOT)/flow/scripts/block_diodes.tcl
+set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+lassign [block_diodes [ord::get_db_block] $diode_master repair_diode] points added
+puts "block diodes after repair: $added added for $points block pins and gates"
+if {$added > 0} {
+    global_route -start_incremental
+    detailed_placement {*}[env_var_or_empty BACKEND_LEGALIZE_ARGS]
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_block_diodes.rpt
+}
+block_diode_report [ord::get_db_block] $diode_master repaired
+
 # ANTENNAS
 # Repaired with a margin on the ratio, so that the detailed route, whose wires differ from the
 # global route's, seldom needs another round. With no margin set, global route adds no diode and

@@ -18,13 +18,10 @@ proc is_sram {inst} {
     return [string match RM_IHPSG13_* [[$inst getMaster] getName]]
 }
 
-proc is_partition {inst} {
-    return [expr {[[$inst getMaster] isBlock] && ![is_sram $inst]}]
-}
-
 # SRAM INPUTS
 # The kit's SRAM views give every input pin its gate area, so check_antennas and repair_antennas
-# count the nets into the SRAMs. Stop if a view ever comes without it.
+# count the nets into the SRAMs up to their pins; the macro's own wire beyond the pin is left out,
+# which the block diodes below stand for. Stop if a view ever comes without it.
 foreach sram [$block getInsts] {
     if {![is_sram $sram]} continue
     set master [$sram getMaster]
@@ -63,33 +60,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "edge diodes: $::edge_diodes beside the gates of $inputs inputs"
 
-# PARTITION EDGES
-# The same holds across a hardened partition's edge, seen from this level: each partition input gets
-# a diode beside its pin, for the gates inside that this level's wire reaches, and each gate here that
-# a partition output drives gets one beside it, for the partition's driver is no diode in its view.
-set before $::edge_diodes
-set partition_pins 0
-foreach partition [$block getInsts] {
-    if {![is_partition $partition]} continue
-    foreach iterm [$partition getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        incr partition_pins
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            add_diode $block $diode_master $net $x $y
-        } elseif {[$iterm isOutputSignal]} {
-            foreach sink [$net getITerms] {
-                if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
-                lassign [[$sink getInst] getLocation] x y
-                add_diode $block $diode_master $net $x $y
-            }
-        }
-    }
-}
-if {$partition_pins} {
-    puts "edge diodes: [expr {$::edge_diodes - $before}] at the edges of hardened partitions ($partition_pins pins)"
-}
+# HARDENED BLOCK EDGES
+# A diode beside each input pin of every SRAM and slice, and beside each gate that one of them drives
+# (flow/scripts/block_diodes.tcl).
+source $::env(PROJECT_ROOT)/flow/scripts/block_diodes.tcl
+lassign [block_diodes $block $diode_master block_diode] points added
+puts "block diodes: $added beside $points block pins and the gates that blocks drive"
 
 # LONG NETS
 # A gate at the end of a long net of this level breaks the antenna rule once the detailed router takes
@@ -166,3 +142,4 @@ foreach sram [$block getInsts] {
 detailed_placement {*}[env_var_or_empty BACKEND_LEGALIZE_ARGS]
 check_placement -verbose
 global_connect
+block_diode_report $block $diode_master legalized

@@ -164,6 +164,11 @@ if {$hold_before < 0} {
 # estimate read +0.058 ns; the same round without them ended at +0.020 ns.
 report_slack repaired
 
+# HARDENED BLOCK EDGES
+# Each block pin or gate that this round left with no diode of its net beside it gets one.
+source $::env(PROJECT_ROOT)/flow/scripts/block_diodes.tcl
+block_diodes_round $block eco_diode "eco"
+
 # LEGALIZATION
 # Only new and resized cells may move: every other cell is locked while they are legalized, so that
 # no routed neighbour is pushed onto wires that stay (run top-09's reroute stalled at 54 markers beside
