@@ -59,13 +59,34 @@ reset-cone:
 		$(call stage_database,rld_top,$(RESET_CONE_STAGE)) \
 		| tee build/sta/reset-cone-$(subst /,-,$(RESET_CONE_STAGE)).log
 
+# STRICT ANTENNAS
+# Each level's GDS, read whole with the metal and gates inside the SRAMs and slices, against the
+# stricter copy of the kit's antenna deck that sign-off's help gives (scripts/antenna_strict.py): a
+# gate above 220 fails. Sign-off's antenna check reads the levels' LEF views, where an SRAM or a slice
+# hides its own wire and gates. Both levels side by side, ANTENNA_THREADS threads each; the top's GDS
+# holds the slice's cell too.
+ANTENNA_STAGE ?= 6_final
+ANTENNA_STAGE_rld_slice ?= $(ANTENNA_STAGE)
+ANTENNA_STAGE_rld_top ?= $(ANTENNA_STAGE)
+ANTENNA_THREADS ?= 4
+stage_gds = $(patsubst %.odb,%.gds,$(call stage_database,$(1),$(2)))
+
+.PHONY: antenna-strict antenna-strict-slice antenna-strict-top
+antenna-strict-slice antenna-strict-top: antenna-strict-%:
+	python3 scripts/antenna_strict.py $(call stage_gds,rld_$*,$(ANTENNA_STAGE_rld_$*)) rld_$* \
+		build/antenna/rld_$*-$(subst /,-,$(ANTENNA_STAGE_rld_$*)) --threads $(ANTENNA_THREADS)
+
+antenna-strict:
+	$(MAKE) --no-print-directory -j2 -k --output-sync=target antenna-strict-slice antenna-strict-top
+
 # OWN CHECKS
 # What sign-off does not check, on the routed databases of both levels. Every part runs to its end
 # when another fails, and the target fails when any part does.
 # Both levels are read after their ECO rounds.
 OWN_TOP_STAGE ?= eco5/6_final
 OWN_SLICE_STAGE ?= eco/6_final
-OWN_PARTS = flat-timing slice-budgets clock-report floorplan-slice floorplan-top scan-slice scan-top xcheck-netlist reset-cone
+OWN_PARTS = flat-timing slice-budgets clock-report floorplan-slice floorplan-top scan-slice scan-top xcheck-netlist reset-cone \
+	antenna-strict
 
 .PHONY: own-checks
 own-checks:
@@ -75,7 +96,8 @@ own-checks:
 		$(MAKE) --no-print-directory $$part STA_TOP_STAGE=$(OWN_TOP_STAGE) STA_SLICE_STAGE=$(OWN_SLICE_STAGE) \
 			SCAN_STAGE_rld_top=$(OWN_TOP_STAGE) SCAN_STAGE_rld_slice=$(OWN_SLICE_STAGE) \
 			FLOORPLAN_STAGE_rld_top=$(OWN_TOP_STAGE) FLOORPLAN_STAGE_rld_slice=$(OWN_SLICE_STAGE) \
-			RESET_CONE_STAGE=$(OWN_TOP_STAGE) || failed="$$failed $$part"; \
+			RESET_CONE_STAGE=$(OWN_TOP_STAGE) ANTENNA_STAGE_rld_top=$(OWN_TOP_STAGE) \
+			ANTENNA_STAGE_rld_slice=$(OWN_SLICE_STAGE) || failed="$$failed $$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
