@@ -1,18 +1,18 @@
 name,figure,value
 rld_slice,bench_release_latency_cycles,7
 rld_slice,bench_rx_gbps,14.747
-rld_slice,cell_area_um2,367084
+rld_slice,cell_area_um2,372326
 rld_slice,core_area_um2,1.35626e+06
 rld_slice,die_area_um2,1.3762e+06
 rld_slice,excepted_endpoints,0
 rld_slice,exceptions,5
-rld_slice,hold_slack_ns,0.037686
+rld_slice,hold_slack_ns,0.036956
 rld_slice,period_ns,8.68
-rld_slice,power_mw,15.6028
-rld_slice,setup_slack_ns,0.252632
+rld_slice,power_mw,15.6316
+rld_slice,setup_slack_ns,0.219533
 rld_slice,synth_cells,12016
 rld_slice,timed_endpoints,16036
-rld_slice,wire_length_um,1.1747e+06
+rld_slice,wire_length_um,1.18264e+06
 rld_slice_eco,bench_release_latency_cycles,7
 rld_slice_eco,bench_rx_gbps,14.747
 rld_slice_eco,cell_area_um2,369091
