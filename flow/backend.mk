@@ -100,7 +100,8 @@ define eco_round
 .PHONY: $(2)-$(3) $(2)-$(3)-final $(2)-$(3)-gds
 $(2)-$(3): $(4)
 	$$(call backend_stage,$(1),$(3),$(5),$$(call eco_round_results,$(1),$(3))/5_route.odb) \
-		--inputs $$(call eco_config,$(1),$(3)) $$(call eco_script,$(1),$(3)) $$(FLOW_SCRIPTS)/block_diodes.tcl -- \
+		--inputs $$(call eco_config,$(1),$(3)) $$(call eco_script,$(1),$(3)) $$(FLOW_SCRIPTS)/block_diodes.tcl \
+			$$(FLOW_SCRIPTS)/block_diodes_round.tcl -- \
 		sh -c 'mkdir -p $$(call eco_round_results,$(1),$(3)) && \
 			cp $(6)/6_final.odb $(6)/6_final_slow.spef $(6)/6_final_fast.spef $$(call eco_round_results,$(1),$(3))/ && \
 			cp $(6)/6_final.sdc $$(call eco_round_results,$(1),$(3))/6_final.sdc && \

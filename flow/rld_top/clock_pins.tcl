@@ -61,9 +61,9 @@ foreach entry $over {
 }
 
 # HARDENED BLOCK EDGES
-# Each block pin or gate that this round left with no diode of its net beside it gets one.
-source $::env(PROJECT_ROOT)/flow/scripts/block_diodes.tcl
-block_diodes_round $block clock_pin_diode "clock pins"
+# Each block pin or gate that this round left on a net with no diode gets one.
+source $::env(PROJECT_ROOT)/flow/scripts/block_diodes_round.tcl
+block_diodes_missing $block clock_pin_diode "clock pins"
 
 # LEGALIZATION
 # Only the new cells move.

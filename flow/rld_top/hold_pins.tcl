@@ -54,9 +54,9 @@ foreach entry $short {
 }
 
 # HARDENED BLOCK EDGES
-# Each block pin or gate that this round left with no diode of its net beside it gets one.
-source $::env(PROJECT_ROOT)/flow/scripts/block_diodes.tcl
-block_diodes_round $block hold_pin_diode "hold pins"
+# Each block pin or gate that this round left on a net with no diode gets one.
+source $::env(PROJECT_ROOT)/flow/scripts/block_diodes_round.tcl
+block_diodes_missing $block hold_pin_diode "hold pins"
 
 # LEGALIZATION
 # Only the new cells move.

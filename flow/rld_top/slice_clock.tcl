@@ -100,9 +100,9 @@ foreach inst $slices {
 }
 
 # HARDENED BLOCK EDGES
-# Each block pin or gate that this round left with no diode of its net beside it gets one.
-source $::env(PROJECT_ROOT)/flow/scripts/block_diodes.tcl
-block_diodes_round $block slice_clock_diode "slice clock"
+# Each block pin or gate that this round left on a net with no diode gets one.
+source $::env(PROJECT_ROOT)/flow/scripts/block_diodes_round.tcl
+block_diodes_missing $block slice_clock_diode "slice clock"
 
 # LEGALIZATION
 # Only the new buffers move.

@@ -165,9 +165,9 @@ if {$hold_before < 0} {
 report_slack repaired
 
 # HARDENED BLOCK EDGES
-# Each block pin or gate that this round left with no diode of its net beside it gets one.
-source $::env(PROJECT_ROOT)/flow/scripts/block_diodes.tcl
-block_diodes_round $block eco_diode "eco"
+# Each block pin or gate that this round left on a net with no diode gets one.
+source $::env(PROJECT_ROOT)/flow/scripts/block_diodes_round.tcl
+block_diodes_missing $block eco_diode "eco"
 
 # LEGALIZATION
 # Only new and resized cells may move: every other cell is locked while they are legalized, so that
