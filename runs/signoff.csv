@@ -29,19 +29,19 @@ rld_slice_eco,timed_endpoints,16011
 rld_slice_eco,wire_length_um,1.11446e+06
 rld_top,bench_release_latency_cycles,7
 rld_top,bench_rx_gbps,14.747
-rld_top,cell_area_um2,833826
+rld_top,cell_area_um2,838452
 rld_top,core_area_um2,7.31571e+06
 rld_top,die_area_um2,7.43589e+06
-rld_top,excepted_endpoints,372
+rld_top,excepted_endpoints,374
 rld_top,exceptions,12
-rld_top,hold_slack_ns,0.001524
+rld_top,hold_slack_ns,0.026826
 rld_top,max_delays_ns,8.68
 rld_top,period_ns,8.68
-rld_top,power_mw,109.087
-rld_top,setup_slack_ns,0.00745
+rld_top,power_mw,111.729
+rld_top,setup_slack_ns,0.124971
 rld_top,synth_cells,22034
-rld_top,timed_endpoints,35572
-rld_top,wire_length_um,4.48144e+06
+rld_top,timed_endpoints,35573
+rld_top,wire_length_um,4.47076e+06
 rld_top_eco,bench_release_latency_cycles,7
 rld_top_eco,bench_rx_gbps,14.747
 rld_top_eco,cell_area_um2,804186
