@@ -610,15 +610,28 @@ Back end
 
 Both levels go from the clock tree to GDS in the same flow variant
 (flow/backend.mk), on the same global-route hooks. Before global route, a
-diode is placed beside every gate on an input net of the level, and at the
-top also beside every slice input pin and every top gate that a slice output
-drives. The slice's views carry no antenna figures, so neither level's check
-sees a net that crosses the slice edge. Such nets are protected by design:
-the diode at each slice input pin and at each top gate that a slice output
-drives covers the gate whatever metal the other level adds. The SRAMs' LEFs
-carry no antenna figures either, and their input pins get no diode, so the
-router's repair does not see the gates behind them. One of them stands above
-the ratio that may stand in the stricter reading (run record antenna-02).
+diode is placed beside every gate on an input net of the level, beside
+every input pin of each hardened block (the SRAMs at both levels, and the
+slices at the top), and beside every gate that a block output drives
+(flow/scripts/block_diodes.tcl). A block's view hides part of each net
+across its edge: an SRAM's LEF gives an input pin its gate area but not the
+macro's own wire from the pin to its gates, which takes up to 41% of the
+kit's ratio, and the slice's abstract carries no antenna figures at all. So
+the flow's antenna check and repair cannot see such a net whole, and the
+diodes protect it whatever metal the route adds. After the repair that
+follows global route, a block pin or block-driven gate with no diode of its
+net within 50 um gets another, and in every round on a routed level, one
+whose net holds no diode gets one (a split by a repair or a new cell at the
+pin). The slice has 111 level-input diodes and 872 block diodes (722 SRAM
+input pins, 150 gates behind SRAM outputs); the top has 252 and 1,148 (440
+slice input pins, 332 gates behind slice outputs, 312 SRAM input pins, 64
+gates behind SRAM outputs). After the repair, 81 more went into the slice
+and 234 into the top, most of those beside the slices' pins, where the feed
+registers crowd the rows and legalization had put the first diode up to
+111 um away (runs slice-21 and top-23). The project's strict antenna check
+(make antenna-strict) reads each level's GDS with the SRAMs' and the
+slices' insides, as sign-off's antenna check cannot (run record
+antenna-04).
 
 NW.b1 wants 1.8 um of PWell between an SRAM's NWell and a cell's. Five sites
 are blocked beside the east and west sides of every SRAM, and two rows along

@@ -193,6 +193,32 @@ commit 962a068 with an empty build folder. For integration:
   `A_ADDR[2]`, at a cumulative ratio of 238.65 against the limit of 200, and
   nothing across a slice edge or in the top (run record antenna-02).
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with an antenna diode beside every input pin of
+each hardened block (the SRAMs at both levels, the slices at the top) and
+beside every gate that one of them drives, and both levels laid out again
+(runs slice-21 and top-23). It is signed off in its release run (run
+top-24, slice part slice-22). For integration:
+
+- the RTL, ports, pin order and outline of both levels are release 1.4's.
+  The slice's layout and timing views are new: 1,077 antenna diodes stand in
+  it, and its sign-off slack moves by at most 0.030 ns (setup +0.223 ns,
+  hold +0.038 ns, against +0.253 ns and +0.038 ns in release 1.4),
+- release 1.4's slice holds an input gate of its descriptor SRAM at a
+  cumulative antenna ratio of 238.65 against the kit's 200, which sign-off's
+  antenna check, reading the SRAM's LEF, does not see (run records
+  antenna-02 and antenna-04). Release 1.5 replaces it; the strict antenna
+  check finds no gate of release 1.5's slice above 200. In the top's GDS it
+  finds six gates between 200 and 220, which stand, two of them inside the
+  slices at their pin edge (211.11 at most),
+- the top meets setup by 0.125 ns at the slow corner and hold by 0.027 ns
+  at the fast one; its registers' clock arrival spreads over 1.54 ns at the
+  slow corner (3.63 to 5.17 ns),
+- the views come from `make handoff` at the commit that the README names
+  for release 1.5.
+
 Release 1.4
 -----------
 
@@ -252,10 +278,12 @@ named by its path without the suffix, for example the top before its ECO::
 
 The three parts (`handoff-slice`, `handoff-top`, `handoff-flat`) can also run
 alone. Each level's folder holds a sources.txt with the commit and the hash
-of each input file. In release run top-22 (release 1.4, commit 402223b)
+of each input file. In release run top-24 (release 1.5, commit 45bb879)
 `make handoff` wrote every view and ended `HANDOFF PASS`, with flat
-timing passing in both modes at both corners (setup +0.007 ns, hold
-+0.002 ns) and the slice budgets in the four placements (worst +0.275 ns).
+timing passing in both modes at both corners (setup +0.125 ns, hold
++0.027 ns) and the slice budgets in the four placements (worst +0.085 ns).
+In release run top-22 (release 1.4, commit 402223b) it had also ended
+`HANDOFF PASS` (setup +0.007 ns, hold +0.002 ns, budgets +0.275 ns).
 In release run top-20 (release 1.3, commit 962a068) it had also ended
 `HANDOFF PASS` (setup +0.382 ns, hold +0.014 ns, budgets +0.116 ns).
 On runs slice-14 and top-14 (release 1.0) it had also ended `HANDOFF PASS`,
@@ -274,73 +302,73 @@ FAIL: handoff-flat` on the top's misses after one ECO round.
      - LEF abstract
      - rld_slice/rld_slice.lef
      - `make slice-eco-views`
-     - slice-18 after its ECO round
+     - slice-22 after its ECO round
    * - rld_slice
      - Liberty, slow, typical and fast
      - rld_slice/rld_slice_slow.lib, _typ.lib, _fast.lib
      - `make slice-eco-views`
-     - slice-18 after its ECO round
+     - slice-22 after its ECO round
    * - rld_slice
      - GDS
      - rld_slice/rld_slice.gds
      - `make slice-eco-gds`
-     - slice-18 after its ECO round
+     - slice-22 after its ECO round
    * - rld_slice
      - netlist
      - rld_slice/rld_slice.v
      - `make handoff`
-     - slice-18 after its ECO round
+     - slice-22 after its ECO round
    * - rld_slice
      - SPEF, slow, typical and fast
      - rld_slice/rld_slice_slow.spef, _typ.spef, _fast.spef
      - `make slice-eco-final`
-     - slice-18 after its ECO round
+     - slice-22 after its ECO round
    * - rld_slice
      - SDC, functional and shift
      - rld_slice/rld_slice_func.sdc, _shift.sdc
      - `make handoff`
-     - slice-18 after its ECO round
+     - slice-22 after its ECO round
    * - rld_top
      - GDS with the four slices merged
      - rld_top/rld_top.gds
      - `make top-eco5-gds`
-     - top-21 after its fifth round, on slice-18
+     - top-24 after its fifth round, on slice-22
    * - rld_top
      - LEF abstract of the die
      - rld_top/rld_top.lef
      - `make handoff`
-     - top-21 after its fifth round
+     - top-24 after its fifth round
    * - rld_top
      - Liberty timing model, slow, typical and fast
      - rld_top/rld_top_slow.lib, _typ.lib, _fast.lib
      - `make handoff`
-     - top-21 after its fifth round, on slice-18's Liberty (estimate)
+     - top-24 after its fifth round, on slice-22's Liberty (estimate)
    * - rld_top
      - netlist
      - rld_top/rld_top.v
      - `make handoff`
-     - top-21 after its fifth round
+     - top-24 after its fifth round
    * - rld_top
      - SPEF, slow, typical and fast
      - rld_top/rld_top_slow.spef, _typ.spef, _fast.spef
      - `make top-eco5-final`
-     - top-21 after its fifth round
+     - top-24 after its fifth round
    * - rld_top
      - SDC, functional and shift
      - rld_top/rld_top_func.sdc, _shift.sdc
      - `make handoff`
-     - top-21 after its fifth round
+     - top-24 after its fifth round
    * - flat
      - timing of both levels together, each mode at each corner, with the
        five worst paths of every path group and the worst 30 endpoints
      - flat/timing/MODE-CORNER.rpt, flat/timing/summary.txt
      - `make handoff`
-     - slice-18 and top-21 after its fifth round
+     - slice-22 and top-24 after its fifth round
    * - flat
      - slice port budgets in the four placements
      - flat/budgets/summary.txt
      - `make handoff`
-     - slice-18 and top-21 after its fifth round
+     - slice-22 and top-24 after its fifth round
 
 Notes on the views:
 
@@ -728,35 +756,50 @@ sides.
 Antenna protection
 ------------------
 
-Neither abstract carries antenna figures, so no level's antenna check sees
-a net that crosses a slice edge, and no chip-level check sees the gates
-behind the top's pins. Diodes protect these nets by construction. They are
-placed before global route by the back end's hook at each level:
+A net across the edge of a hardened block is seen whole by no level's
+antenna check: the slice's abstract carries no antenna figures, an SRAM's
+LEF gives an input pin its gate area but not the macro's own wire from the
+pin to its gates, and no chip-level check sees the gates behind the top's
+pins. Diodes protect these nets by construction. The back end's hook at
+each level places them before global route (flow/scripts/block_diodes.tcl),
+counts of runs slice-21 and top-23:
 
-- in the slice, a diode beside every gate on each input net, 111 for its 110
-  inputs (runs slice-12 and slice-14),
-- in the top, a diode beside every slice input pin and beside every top gate
-  that a slice output drives, 768 at the 768 slice signal pins (run top-14).
-  Each slice output now drives one gate, its output buffer or, for the last
-  slice's scan outputs, a port buffer, so the count fell from 2,805 in run
-  top-12,
-- in the top, a diode beside every gate on each of the top's own input nets,
-  252 for its 253 inputs (run top-14, 254 in run top-12), so wire that the
-  chip adds on a top input is covered too.
+- in the slice, a diode beside every gate on each input net, 111 for its
+  110 inputs, so wire that the top adds on a slice input is covered,
+- in the slice, a diode beside each of its 722 SRAM input pins and beside
+  each of the 150 gates that SRAM outputs drive,
+- in the top, a diode beside every gate on each of the top's own input
+  nets, 252 for its 253 inputs, so wire that the chip adds on a top input
+  is covered,
+- in the top, a diode beside each of the 440 slice input pins that carry a
+  signal, beside each of the 332 top gates that slice outputs drive, beside
+  each of the 312 input pins of the two plan SRAMs and beside each of the 64
+  gates that their outputs drive,
+- in the top, a diode beside every gate on a net that spans more than
+  400 um (`LONG_NET_DIODE_SPAN`), 6,631 on 2,249 nets.
 
-The top's hook also puts a diode beside every gate on a net that spans more
-than 400 um (`LONG_NET_DIODE_SPAN`), 6,375 on 2,129 nets in run top-14
-(5,642 on 2,241 nets in run top-12). In run top-14 antenna repair then added
-71 jumpers on 59 nets and 5 diodes at global route, 34 diodes on 26 nets
-after the first detailed route and 1 in a second round, and 1 diode in the
-route of the first ECO round. The second round routed nothing.
+After the repair that follows global route, a block pin or block-driven
+gate with no diode of its net within 50 um gets another (81 in the slice,
+234 in the top, most of those beside the slices' pins, where the feed
+registers crowd the rows and legalization had put the first up to 111 um
+away). Every round on a routed level gives a diode to a block pin or
+block-driven gate whose net holds none, as after a buffer at a slice's
+clock pin (two in the slice clock round of run top-23). The flow's own
+antenna repair then adds what its check finds on the level's own nets.
 
-No net of the top breaks an antenna rule in the flow's own check of run
-top-19 after its fourth round, nor in sign-off's check of run top-14. These checks
-read the slices as abstracts (sign-off notes that the slice's inputs carry
-no gate area in its LEF), and no check has judged the nets across a slice
-edge in the GDS of run top-12 or top-14. In run top-10 none of them had an
-antenna marker (record antenna-01).
+Sign-off's antenna check passes both levels, reading their LEF views. The
+project's strict antenna check (`make antenna-strict`, one of the own
+checks) runs the stricter copy of the kit's deck from sign-off's help on
+each level's GDS, read whole with the metal and gates inside the SRAMs and
+slices, and fails a gate above 220 (the limit is 200, and up to 220 may
+stand). In runs slice-21 and top-23 it finds no gate of the slice above
+200, and in the top's GDS six gates between 200 and 220, which stand: two
+inside the slices at their pin edge, on nets that cross it (211.11 in
+`u_slice0`, 208.93 in `u_slice1`), and four of the top's own (202.70,
+201.37, 200.55 and 200.18; two of them the inputs of hold delay cells).
+The SRAM gates behind the slice's and the top's SRAM inputs, the slice
+inputs and the gates that blocks drive are otherwise below 200 (run record
+antenna-04).
 
 Scan and test
 -------------

@@ -13,10 +13,11 @@ core.
 The project's own checks on routed databases have records of their own:
 flat-02 (flat timing, slice budgets, clocks), scan-02 (scan shift),
 checks-02 to checks-07 and checks-09 (every part of `make own-checks`; release
-runs top-20 and top-22 ran them again, and run record top-21 gives those of
-release 1.4), checks-08 and fix-01 (new checks seen to fail), antenna-01 (the
+runs top-20, top-22 and top-24 ran them again, and run records top-21 and top-23
+give those of releases 1.4 and 1.5), checks-08 and fix-01 (new checks seen to fail), antenna-01 (the
 stricter antenna deck, no longer a part), antenna-02 (that deck run by hand
-on release 1.3's GDS) and antenna-03 (on release 1.4's top). Those of release 1.1's ECO'd
+on release 1.3's GDS), antenna-03 (on release 1.4's top) and antenna-04 (the
+strict antenna check, now a part, before and after the block diodes). Those of release 1.1's ECO'd
 slice are in run record eco-02.
 
 .. list-table::
@@ -262,6 +263,22 @@ slice are in run record eco-02.
      - 0
      - 0 (sign-off)
      - 716,777 (52.8%)
+   * - slice-21
+     - release 1.5's slice (diodes at its SRAM pins and the gates behind their outputs), SIGNOFF PASS, working build
+     - +0.220
+     - 0
+     - +0.037
+     - 0
+     - 0 (sign-off)
+     - 722,019 (53.2%)
+   * - slice-22
+     - sign-off, passed (clean build of release run top-24; its timing ECO round changed no cell)
+     - +0.223
+     - 0
+     - +0.038
+     - 0
+     - 0 (sign-off)
+     - 722,014 (53.2%)
    * - top-09
      - routed, sign-off without bench
      - -0.189
@@ -478,6 +495,22 @@ slice are in run record eco-02.
      - 0
      - 0 (sign-off)
      - 6,498,082 (88.8%)
+   * - top-23
+     - release 1.5's top (diodes at every slice and SRAM pin and the gates behind them), five rounds, SIGNOFF PASS, own checks pass, working build
+     - +0.125
+     - 0
+     - +0.027
+     - 0
+     - 0 (sign-off)
+     - 6,502,709 (88.9%)
+   * - top-24
+     - release run 1.5 from an empty build folder, SIGNOFF PASS at both levels, own checks and hand-off pass, same sign-off figures as top-23
+     - +0.125
+     - 0
+     - +0.027
+     - 0
+     - 0 (sign-off)
+     - 6,502,709 (88.9%)
    * - power-01
      - sign-off's power of release 1.1's top by cell kind (108.96 mW, clock 18.797 mW)
      - not timed

@@ -9,17 +9,21 @@ slots and release them through a 4x4 crossbar to four output ports on the east
 edge. The top (`rld_top`) owns the hopping plans, the slot timing, the
 crossbar, the framers, the per-beam counters and the APB register block.
 
-![Routed top level of release 1.4, run top-21 (release run top-22 built the same layout)](runs/top-21.png)
+![Routed top level of release 1.5, run top-23 (release run top-24 built the same layout)](runs/top-23.png)
 
-Release 1.4 is signed off at both levels. Its release run (run top-22),
-`make -j2 signoff` and `make handoff` from a clean checkout of commit 402223b
-with an empty build folder, ended with SIGNOFF PASS at `rld_slice` and at
-`rld_top`, every own check passing and HANDOFF PASS. Its RTL holds release
-1.1's change and the mends of five faults against the Kyushu-RLD interface
-(design review rows F1 to F5, run record fix-01); release 1.4 closes the last
-window of F5, which release 1.3 left open, and lays out the top again. The
-targets table gives the release run's figures, and the README's other
-figures come from the commits that each run names.
+Release 1.5 is signed off at both levels. Its release run (run top-24),
+`make -j2 signoff` and `make handoff` from a clean checkout with an empty
+build folder, taken at commit ae24899 and brought to commit 45bb879 during
+its run, ended with SIGNOFF PASS at `rld_slice` and at `rld_top`, every own
+check passing and HANDOFF PASS. Its RTL is release 1.4's: release 1.1's
+change and the mends of five faults against the Kyushu-RLD interface
+(design review rows F1 to F5, run record fix-01). Release 1.5 puts an
+antenna diode beside every input pin of each SRAM and slice and beside
+every gate that one of them drives, and lays out both levels again, since
+release 1.4's slice held an SRAM input gate above the antenna ratio that
+sign-off's check could not see. The targets table gives the release run's
+figures, and the README's other figures come from the commits that each
+run names.
 
 | release | commit | content | built by |
 |---|---|---|---|
@@ -28,51 +32,57 @@ figures come from the commits that each run names.
 | 1.2 | not made | power rework of the top, stopped at its detailed route (runs top-16, top-17) and deferred | `make top12-groute` and the other `top12` targets at 198bd97 |
 | 1.3 | 962a068 | release 1.1's change and the mends F1 to F5 in the RTL, both levels laid out again, signed off (release run top-20) | `make -j2 signoff`, `make handoff` at 962a068 |
 | 1.4 | 402223b | F5's last window closed in the register block, the top laid out again with a fifth round, signed off (release run top-22) | `make -j2 signoff`, `make handoff` at 402223b |
+| 1.5 | 45bb879 | antenna diodes at every SRAM and slice pin and the gates behind them, both levels laid out again, signed off (release run top-24) | `make -j2 signoff`, `make handoff` at 45bb879 |
 
-Release 1.4's release run (runs/top-22.rst) passed no `--record`. Its
+Release 1.5's release run (runs/top-24.rst) passed no `--record`. Its
 record check compared the figures with the committed runs/signoff.csv, so
-the checkout stayed clean and the hand-off names commit 402223b. Figures
+the checkout stayed clean and the hand-off names commit 45bb879. Figures
 that a change moves are recorded beforehand, in a working checkout, and
-committed with the change: the top's rows come from run top-21, except its
-power row, which stays at release 1.3's 109.087 mW (run top-21 could not
-count the slices' share); the release run's 111.03 mW lies within the
-check's 2% of it. Release 1.3's release run (top-20) was made the same way.
-Release 1.0's release run, from a clean checkout of commit a79b591 brought
-to fb31bbf during its run, recorded its figures with `--record`
-(runs/top-14.rst, record checks-07).
+committed with the change: the rows of both levels come from runs slice-21
+and top-23, and were pulled into the release run's clone before its
+sign-off read them. The clone gained three commits during its run: the
+slice's figures, the rounds' diode rule (before any round ran; the make
+that was running kept the stage rules of ae24899, in which the rounds do
+not list flow/scripts/block_diodes_round.tcl among their inputs, though
+they ran it) and the top's figures. Release 1.3's and 1.4's release runs
+(top-20, top-22) were made from one commit each, and release 1.0's, from
+commit a79b591 brought to fb31bbf during its run, recorded its figures with
+`--record` (runs/top-14.rst, record checks-07).
 
 ## Targets and results
 
 Every figure names the run that made it (runs/README.rst and the record beside
-it). Release 1.4's release run is top-22, and slice-20 is its slice part.
-The slice is release 1.3's, and slice-20 repeated every figure of run
-slice-18. The top repeated the figures of run top-21, which built the same
-files stage by stage in a working checkout. Flat
+it). Release 1.5's release run is top-24, and slice-22 is its slice part.
+Runs slice-21 and top-23 built the same files stage by stage in a working
+checkout, and the release run repeated their stages; its slice differs
+from slice-21's by one diode that slice-21's timing ECO round added under
+the rounds' earlier rule, and its top repeated every sign-off figure of
+top-23. Flat
 figures read both routed levels with extracted parasitics. Top figures are
 judged through the slice's Liberty views, as sign-off does.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | SIGNOFF PASS, both modes, every corner: setup +0.253 ns (slow), hold +0.038 ns (fast) | slice-20 |
-| `clk_core`, top | as above | SIGNOFF PASS, both modes, every corner: setup +0.007 ns (slow), hold +0.002 ns (fast); routed before the rounds +0.092 ns and +0.003 ns | top-22 |
-| flat timing | both levels, both corners and modes | pass: setup +0.007 ns (slow, the top's event counter read path), hold +0.002 ns (fast) | top-22 |
-| slice budgets | every placed instance | met in all four, worst +0.275 ns (`u_slice3` `slot_seq[1]` hold) | top-22 |
+| `clk_core`, slice | 8.68 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% OCV | SIGNOFF PASS, both modes, every corner: setup +0.223 ns (slow), hold +0.038 ns (fast) | slice-22 |
+| `clk_core`, top | as above | SIGNOFF PASS, both modes, every corner: setup +0.125 ns (slow), hold +0.027 ns (fast); routed before the rounds -0.289 ns and -0.038 ns, which the first timing ECO round repaired | top-24 |
+| flat timing | both levels, both corners and modes | pass: setup +0.125 ns (slow, the top's beam counter sample path), hold +0.027 ns (fast) | top-24 |
+| slice budgets | every placed instance | met in all four, worst +0.085 ns (`u_slice2` `rel_data[60]` hold) | top-24 |
 | release latency | at most 8 cycles | 7 cycles, every uncontended burst (RTL) | bench `test=workload`, `test=shared` |
 | throughput | 14.7 Gb/s | 14.747 Gb/s (RTL) | bench `test=workload` |
-| coverage | 90% of lines and branches | slice 100% and 99.38%, top 99.82% and 99.45% | slice-20, top-22 |
-| slice utilization | 52% | 52.8% (cells and SRAMs over the core) | slice-20 |
-| outline | 1.5 : 1 rectangle, frozen | 3339.84 x 2226.42 um (1.500), 7,435,887 um2 of 7,435,900; slice 1,376,204 of 1,376,300 | top-22, slice-20 |
-| channels between slices | at most 30 um of gap with no top logic | band 223.0 um (west half 55.4% filled, east half 29.4%), strip 540.5 um (north half 57.2%, south half 56.4%) | top-22 (check_floorplan.py) |
-| slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified, routing check passed | slice-20 |
-| top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1, routing and grid checks passed; no Metal5 straps in the cross | top-22 |
-| static IR drop | 1.5% per level | slice 0.077%, top 0.166% | slice-20, top-22 |
-| power on the workload | | slice 15.60 mW, top 111.03 mW with its four slices | slice-20, top-22 |
-| clock insertion, skew (slow) | | slice 1.95 ns, 0.492 ns; top registers 3.51 to 4.62 ns (mean 4.13) | slice-20, top-22 |
-| clock slew | sign-off's 150 ps at the typical corner | slice 117.5 ps, top 131.6 ps, after the clock pin round | slice-20, top-22 |
-| DRC, LVS | clean | slice clean; top clean over the whole die, the slices checked in their own run (density rules not checked) | slice-20, top-22 |
-| antennas | kit rules | sign-off: slice clean, top clean. The stricter deck of sign-off's help, run by hand, finds one gate above the 220 that may stand, inside the slice's descriptor SRAM (238.65 against 200), nothing across a slice edge, and two gates of the top's own at 200.36 and 200.74 | slice-20, top-22, antenna-02, antenna-03 |
-| scan | every chain shifts | every chain of both routed levels flushes; the top's own `clk_core` flops in chains of 3,573 and 3,573 | top-22 |
-| size | about 15,000 cells a level, 75,000 in all, 14 SRAMs | slice 12,016 cells at 8 carriers, top 22,034 of its own, 65,795 over both levels; 14 SRAMs | slice-20, top-22 |
+| coverage | 90% of lines and branches | slice 100% and 99.38%, top 99.82% and 99.45% | slice-22, top-24 |
+| slice utilization | 52% | 53.2% (cells and SRAMs over the core, with 1,077 antenna diodes) | slice-22 |
+| outline | 1.5 : 1 rectangle, frozen | 3339.84 x 2226.42 um (1.500), 7,435,887 um2 of 7,435,900; slice 1,376,204 of 1,376,300 | top-24, slice-22 |
+| channels between slices | at most 30 um of gap with no top logic | band 223.0 um (west half 55.9% filled, east half 29.5%), strip 540.5 um (north half 57.0%, south half 56.0%) | top-24 (check_floorplan.py) |
+| slice layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid as specified, routing check passed | slice-22 |
+| top layers | signals to TopMetal1, grid Metal5, TopMetal1, TopMetal2 | signals Metal2 to TopMetal1, routing and grid checks passed; no Metal5 straps in the cross | top-24 |
+| static IR drop | 1.5% per level | slice 0.076%, top 0.169% | slice-22, top-24 |
+| power on the workload | | slice 15.63 mW, top 111.73 mW with its four slices | slice-22, top-24 |
+| clock insertion, skew (slow) | | slice 1.95 ns, 0.511 ns; top registers 3.63 to 5.17 ns (mean 4.52) | slice-22, top-24 |
+| clock slew | sign-off's 150 ps at the typical corner | slice 119.4 ps, top 141.9 ps | slice-22, top-24 |
+| DRC, LVS | clean | slice clean; top clean over the whole die, the slices checked in their own run (density rules not checked) | slice-22, top-24 |
+| antennas | kit rules | sign-off (check_antennas on each level's LEF views): slice clean, top clean. The strict antenna check (`make antenna-strict`, own check, each level's GDS read whole): slice no gate above 200; top no gate above 220, with two gates inside the slices at their pin edge, on nets that cross it, at 211.11 and 208.93, and four of the top's own at 200.18 to 202.70 standing | slice-22, top-24, antenna-04 |
+| scan | every chain shifts | every chain of both routed levels flushes; the top's own `clk_core` flops in chains of 3,573 and 3,573 | top-24 |
+| size | about 15,000 cells a level, 75,000 in all, 14 SRAMs | slice 12,016 cells at 8 carriers, top 22,034 of its own, 65,795 over both levels; 14 SRAMs | slice-22, top-24 |
 
 The channel rule is read as the specification states it for gaps: a gap
 between neighbouring slices that holds none of the top's logic is at most
@@ -80,7 +90,7 @@ between neighbouring slices that holds none of the top's logic is at most
 where its logic and SRAMs stand, so they are not capped. The floorplan check
 measures each channel as the rectangle between the facing slice edges and
 gives the share of its free area (less the top's SRAMs in it) that the top's
-cells fill, from the final database of release run top-22.
+cells fill, from the final database of release run top-24.
 
 The slice holds fewer cells than the plan estimated even at the largest
 `CARRIERS` (8), and the top more, mostly in its 32 four-way beam counters.
@@ -262,6 +272,43 @@ the slow corner, on a read path of the event counters whose capture clock
 arrives 0.80 ns before its launch clock; release 1.3's top met it by
 0.610 ns.
 
+## Release 1.5
+
+Release 1.5 is release 1.4 with an antenna diode at the edge of every
+hardened block, and both levels laid out again; the RTL, constraints and
+floorplans are release 1.4's. Release 1.4's slice passed sign-off's antenna
+check, while its GDS, read whole with the SRAMs' insides by the stricter
+copy of the kit's antenna deck that sign-off's help gives, holds the gate
+behind `A_ADDR[2]` of the descriptor table's SRAM at a cumulative ratio of
+238.65 against 200, above the 220 that may stand (run records antenna-02
+and antenna-04). The SRAM's LEF gives an input pin its gate area but not
+the macro's own wire beyond the pin, so the flow's antenna repair could
+not see the whole net, and a new route only moves such a fault to another
+net. Both levels now put a diode beside every input pin of each SRAM and
+slice and beside every gate that one of them drives, before global route,
+and again wherever a repair or a round on the routed level splits such a
+net from its diode (flow/scripts/block_diodes.tcl and
+block_diodes_round.tcl; Kyushu-RLD floorplan, Back end).
+
+The strict antenna check (`make antenna-strict`, scripts/antenna_strict.py)
+runs that deck on each level's GDS and fails a gate above 220; it is one of
+the own checks. Sign-off's antenna check reads the levels' LEF views, so it
+keeps a `tool:` row in signoff/pending (keyed under the own checks, since
+the check itself passes), and the strict check stands in for it. On
+release 1.4's slice, built again at commit 503f161, it fails at 238.65; on
+release 1.5's slice it finds no gate above 200 (run record antenna-04).
+
+The relayout moves the figures a little. The slice meets setup by 0.223 ns
+(0.253 ns in release 1.4) and hold by 0.038 ns, with 1,077 diodes at 53.2%
+utilization. The top missed setup by 0.289 ns and hold by 0.038 ns once
+routed, and its first timing ECO round repaired both (three setup endpoints
+and 70 hold endpoints); after its five rounds it meets setup by 0.125 ns
+(0.007 ns in release 1.4) and hold by 0.027 ns. The slice clock round
+buffered two slices' clock pins, and gave each a diode, since the buffer
+split the pin from its net's diode. In the top's GDS the strict check finds
+six gates between 200 and 220, which stand: two inside the slices at their
+pin edge and four of the top's own (run record antenna-04).
+
 ## Status
 
 Closed:
@@ -269,12 +316,12 @@ Closed:
 - the specification (doc/plan.rst, doc/interface.rst, doc/floorplan.rst),
   the design review table with the reviews of the closure change, of
   release 1.1's change and the faults of release 1.3 (doc/design_review.rst),
-  and the integration notes (doc/integration.rst, of releases 1.0, 1.1, 1.3
-  and 1.4),
+  and the integration notes (doc/integration.rst, of releases 1.0, 1.1, 1.3,
+  1.4 and 1.5),
 - the full-size RTL of both levels, the reference model with its cases, and
-  the testbench: every run passes on release 1.4's RTL, every timed header is
-  checked at its decision plus 7 cycles, coverage and the mutant bars run in
-  CI,
+  the testbench: every run passes on release 1.5's RTL (release 1.4's),
+  every timed header is checked at its decision plus 7 cycles, coverage and
+  the mutant bars run in CI,
 - constraints by level and mode,
 - release 1.0, both levels from RTL to GDS in one `make -j2 signoff` with
   SIGNOFF PASS at both (run top-14) and every own check (record checks-07),
@@ -289,35 +336,54 @@ Closed:
   top laid out again with a fifth round, built in one `make -j2 signoff`
   with SIGNOFF PASS at both levels and every own check, and its hand-off
   (release run top-22, commit 402223b),
+- release 1.5, an antenna diode beside every input pin of each SRAM and
+  slice and beside every gate that one drives, both levels laid out again
+  (runs slice-21 and top-23) and built in one `make -j2 signoff` with
+  SIGNOFF PASS at both levels and every own check, the strict antenna check
+  among them, and its hand-off (release run top-24, commit 45bb879),
+- the input gate of the slice's descriptor SRAM that release 1.4's GDS
+  holds at a cumulative antenna ratio of 238.65: release 1.5's slice has no
+  gate above 200 in the strict antenna check (run record antenna-04),
 
 Open:
 
 - the top is placed and routed on the slice's views from before the slice's
-  timing ECO round and judged with those from after it (at most 7.7 ps
-  apart, runs slice-18 and top-22),
-- release 1.4's top meets setup by 0.007 ns at the slow corner (release
-  1.3's by 0.610 ns), on the event counters' read path from
-  `sample_request_index[4]` to `read_value[6]`, where an `sg13g2_nand4_1`
-  drives 0.123 pF and the capture clock arrives 0.80 ns before the launch
-  clock. No round repairs a path that meets setup (run top-21),
+  timing ECO round and judged with those from after it. In release 1.5 the
+  round changed no cell, and the two differ only in the Liberty area line
+  (release run top-24); in release 1.4 they were at most 7.7 ps apart,
 - the tree builder can leave a register on a branch net of the top's tree;
   the clock pin round buffers such a clock pin on the routed top, and the
-  tree step itself is unchanged. The top's registers spread over 1.11 ns of
-  clock arrival at the slow corner (0.91 ns in release 1.3),
-- runs/signoff.csv keeps release 1.3's power row for the top (109.087 mW);
-  release 1.4's release run measured 111.03 mW, inside the record check's 2%,
-- the stricter antenna deck that sign-off's help gives, run by hand on
-  release 1.3's GDS, finds one gate inside the slice's descriptor SRAM
-  (`A_ADDR[2]`) at a cumulative ratio of 238.65 against the limit of 200,
-  above the 220 that may stand. Sign-off's antenna check passes it, since
-  the SRAM's LEF has no antenna figures. A diode at the slice's SRAM input
-  pins would clear it and needs a new layout of both levels (run record
-  antenna-02). Release 1.4's slice is the same, and its top adds two gates
-  of its own at 200.36 and 200.74, below 220 (run record antenna-03),
+  tree step itself is unchanged. The top's registers spread over 1.54 ns of
+  clock arrival at the slow corner in release 1.5 (1.11 ns in release 1.4,
+  0.91 ns in release 1.3),
+- the strict antenna check finds six gates of release 1.5's top between
+  the kit's 200 and the 220 that may stand: two inside the slices at their
+  pin edge, on nets that cross it (211.11 and 208.93), and four of the
+  top's own (200.18 to 202.70), in runs top-23 and top-24 alike. Which
+  slice input nets the two are was not traced (run record antenna-04),
+- the strict antenna check is the project's, on a copy of the kit's deck;
+  its test draws single gates, and on release 1.4's slice, built again, it
+  repeats the figure that run antenna-02 read by hand (238.65); it has not
+  been compared with another reading of release 1.5's GDS,
+- sign-off's antenna check reads each level's LEF views, where an SRAM shows
+  its pin's gate area but not its own wire and a slice no antenna figures,
+  so the strict antenna check stands in (a `tool:` row in signoff/pending,
+  keyed under the own checks, since sign-off's check itself passes). It
+  reads the GDS by a copy of the kit's deck that the project makes at run
+  time, as sign-off's help gives it,
+- at the top, legalization puts the diodes of slice input pins up to 111 um
+  from their pins, where the feed registers crowd the rows beside the
+  slices (run top-23); the repair after global route then adds a second
+  diode for 234 points, and 249 stand more than 50 um from their nearest
+  diode after it. The strict check passes those nets,
+- flow/scripts/block_diodes.tcl still defines `block_diodes_round`, which
+  no script calls since the rounds moved to block_diodes_round.tcl; the file
+  is an input of both levels' global route, so it is left until those hooks
+  next change,
 - the top's clock tree clocks the crossbar registers after the slices'
   registers at the slow corner; the slice clock round brings the slices into
-  their output budget with a buffer each (three in release 1.4), and the
-  worst budget margin is +0.275 ns (run top-21),
+  their output budget with a buffer each (two in release 1.5), and the
+  worst budget margin is +0.085 ns (release run top-24),
 - the three rounds on the routed top after the timing ECO (slice clock, hold
   pin and clock pin rounds) repeat one legalization, reroute and fill tail of
   about 50 lines; factoring it out changes the inputs of rounds that have
@@ -358,18 +424,21 @@ SG13G2 PDK with its SRAMs in `$PDK_ROOT`, and Python 3 with pytest.
 | `make -j2 signoff` | both levels from RTL to GDS (`slice-backend` with the slice's timing ECO round, then the top through its five rounds, `top-eco5-gds`), `signoff run` on each (the slice's beside the top's back end), and `make own-checks`; a release run passes no `--record` |
 | `make slice-backend`, `make top-backend` | one level to GDS; the slice also runs its timing ECO round (`slice-eco-gds`) and writes its views before the round, for the top's flow, and after it, for the top's sign-off and the hand-off |
 | `make top-eco-gds` to `make top-eco5-gds` | the rounds on the routed top, each with its fill, final report and GDS: two of the timing ECO (flow/scripts/eco.tcl), the slice clock round (flow/rld_top/slice_clock.tcl), the hold pin round (flow/rld_top/hold_pins.tcl) and the clock pin round (flow/rld_top/clock_pins.tcl) |
-| `make own-checks` | the project's own checks on the final databases (scripts/): flat timing, slice budgets, clock report, both floorplan checks, scan shift of both levels, four-state reset on the netlists, reset cone |
+| `make own-checks` | the project's own checks on the final databases (scripts/): flat timing, slice budgets, clock report, both floorplan checks, scan shift of both levels, four-state reset on the netlists, reset cone, strict antenna check of both GDS files |
 | `make reset-cone` | the reset-cone check on a stage of the top (`RESET_CONE_STAGE`, default 6_final) |
+| `make antenna-strict` | the strict antenna check (scripts/antenna_strict.py) on the GDS of a stage of each level (`ANTENNA_STAGE_rld_slice`, `ANTENNA_STAGE_rld_top`, default 6_final), both side by side on four threads each, into build/antenna |
 | `make handoff` | the hand-off views of both levels and the flat reports into build/handoff (doc/integration.rst) |
 | `make xcheck` | four-state reset simulation of the RTL in Icarus |
 | `make cases` | regenerates the reference cases in tests/cases/ from the model |
 
 build/ is a link to a folder under /var/cache on the development machines, so
 that long results survive a fresh checkout. Every stage is redone when the
-content of its inputs changes. A clean `make -j2 signoff` of release 1.4
-took 162 minutes on 15 cores in run top-22, most of it in the top's
-detailed route (39 minutes), its five rounds and its sign-off, and `make
-handoff` 6 more. Release 1.1's single `make -j2 eco` from an empty build
+content of its inputs changes. A clean `make -j2 signoff` of release 1.5
+took 214 minutes on 15 cores in run top-24, beside a working build of the
+same stages (release 1.4's took 162 minutes alone in run top-22), most of
+it in the top's detailed route (40 minutes), its five rounds, its sign-off
+(DRC alone 37 minutes) and the own checks (the strict antenna check of the
+top about 20 minutes), and `make handoff` 7 more. Release 1.1's single `make -j2 eco` from an empty build
 folder at commit 9c6013e took 7 hours 37 minutes on 15 cores with nothing
 else running.
 
