@@ -8,10 +8,11 @@
 # shows above the ratio. Every input pin of a block therefore gets an antenna diode beside it, and
 # every gate that a block output drives gets one beside it, whatever the route.
 #
-# block_diodes can run again after any step that splits nets (a repair, a delay cell at a pin): a
-# pin or gate counts as served when a diode on its net stands within 50 um of it, and a diode
-# left on the driver's side of a new buffer serves nothing. It returns the pins and gates looked at
-# and the diodes added. New diodes stand at the pin or gate, and the caller legalizes them.
+# block_diodes runs before global route and again after the repair that follows it: a pin or gate
+# counts as served when a diode on its net stands within 50 um of it, and a diode left on the
+# driver's side of a new buffer serves nothing. It returns the pins and gates looked at and the
+# diodes added. New diodes stand at the pin or gate, and the caller legalizes them. The rounds on a
+# routed level use flow/scripts/block_diodes_round.tcl.
 
 proc block_diode_is_diode {inst} {
     return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
@@ -132,13 +133,4 @@ proc block_diode_report {block master label {reach 50.0}} {
     puts [format "block diodes %s: %d points, nearest diode at most %.1f um away, %d with none within %.0f um" \
         $label [llength $points] $worst $beyond $reach]
     return $beyond
-}
-
-# In a round on a routed level (an ECO, a delay cell or buffer at pins): a new cell at a block's pin,
-# or a repair that splits a net into a block, can leave the net's diode on the other side. The diodes
-# that this adds are new cells, which the round legalizes and routes with its own.
-proc block_diodes_round {block prefix label} {
-    set master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
-    lassign [block_diodes $block $master $prefix] points added
-    puts "$label: $added block diodes added for $points block pins and gates"
 }

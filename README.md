@@ -376,10 +376,11 @@ Open:
   slices (run top-23); the repair after global route then adds a second
   diode for 234 points, and 249 stand more than 50 um from their nearest
   diode after it. The strict check passes those nets,
-- flow/scripts/block_diodes.tcl still defines `block_diodes_round`, which
-  no script calls since the rounds moved to block_diodes_round.tcl; the file
-  is an input of both levels' global route, so it is left until those hooks
-  next change,
+- after the release commit 45bb879, flow/scripts/block_diodes.tcl lost a
+  procedure that nothing called and its comment (commit after c375322).
+  The file is an input of both levels' global route, so `make signoff` at
+  a later commit lays out both levels again from there; that build has not
+  been run, and release 1.5 is built at 45bb879,
 - the top's clock tree clocks the crossbar registers after the slices'
   registers at the slow corner; the slice clock round brings the slices into
   their output budget with a buffer each (two in release 1.5), and the
